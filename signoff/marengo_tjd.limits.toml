@@ -1,0 +1,86 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000
+
+[limits]
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# EVERY SRAM ACTIVE AT PEAK WORKLOAD
+[power.macro_mw]
+RM_IHPSG13_1P_512x64_c2_bm_bist = 10.70
+RM_IHPSG13_1P_512x16_c2_bm_bist = 3.01
+RM_IHPSG13_1P_64x64_c2_bm_bist = 6.65
+RM_IHPSG13_1P_256x64_c2_bm_bist = 8.49
+
+# CORE CLOCK
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.55
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# FRONT-END BUS CLOCK
+[[timing.clock]]
+name = "fe_clk"
+modes = ["func"]
+period_ns = 9.615
+uncertainty_ns = [0.05, 0.29]
+
+[[timing.clock]]
+name = "fe_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.29]
+
+# JOB INPUT
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+# RESULTS
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "m_axis_*"
+load_ff = 50.0
+
+# FRONT-END BUS
+[[timing.port]]
+name = "fe_bus_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+# OTHER PORTS AND SCAN SHIFT
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_job_cycles"
+max = 24000
+
+[[goal]]
+figure = "job_cycles_over_plan"
+value = "bench_job_cycles - (12500 + (16 - bench_acs_units) * 1125)"
+max = 0
