@@ -17,15 +17,27 @@ Burst positions
 
 A burst has 148 symbol positions ``n = 0 .. 147``. Each user has its own symbol at every position.
 
-========================  ================================  ===========================
-Positions                 Content                           Known value
-========================  ================================  ===========================
-0, 1, 2 and 145, 146, 147 tail bits                         bit 0
-3 .. 59                   data bits ``j = n - 3``           none
-60 and 87                 stealing flags                    bit 0 (speech)
-61 .. 86                  training bits ``t = n - 61``      the user's training bit ``t``
-88 .. 144                 data bits ``j = n - 31``          none
-========================  ================================  ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Content
+     - Known value
+   * - 0, 1, 2 and 145, 146, 147 tail bits
+     - 
+     - bit 0
+   * - 3 .. 59
+     - data bits ``j = n - 3``
+     - none
+   * - 60 and 87
+     - stealing flags
+     - bit 0 (speech)
+   * - 61 .. 86
+     - training bits ``t = n - 61``
+     - the user's training bit ``t``
+   * - 88 .. 144
+     - data bits ``j = n - 31``
+     - none
 
 Each user's 26 training bits come with the job (``doc/interface.rst``, job descriptor). Bit ``t`` of the descriptor field is the training bit at position ``61 + t``.
 
@@ -47,21 +59,81 @@ A burst carries two sets of taps per user, ``h[u][l]`` for user ``u`` (0, 1) and
 
 In the first iteration the detector uses the supplied training-based taps scaled once by the subchannel power ratio. For a ratio of ``d`` dB (user 0 over user 1, ``d`` from -10 to +10) with ``x = 10^(d/10)``, the gains are ``g0 = round(128 sqrt(2x/(1+x)))`` and ``g1 = round(128 sqrt(2/(1+x)))``, and each part of each tap becomes ``clamp((h g_u + 64) >>> 7, -128, 127)``. At 0 dB both gains are 128. The gains for every ``d``:
 
-=====  ===  ===   =====  ===  ===
-d      g0   g1    d      g0   g1
-=====  ===  ===   =====  ===  ===
--10    55   173   1      135  120
--9     61   171   2      142  113
--8     67   168   3      148  105
--7     74   165   4      153  97
--6     81   162   5      158  89
--5     89   158   6      162  81
--4     97   153   7      165  74
--3     105  148   8      168  67
--2     113  142   9      171  61
--1     120  135   10     173  55
-0      128  128
-=====  ===  ===   =====  ===  ===
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - g0
+     - g1
+     - d
+     - g0
+     - g1
+   * - -10
+     - 55
+     - 173
+     - 1
+     - 135
+     - 120
+   * - -9
+     - 61
+     - 171
+     - 2
+     - 142
+     - 113
+   * - -8
+     - 67
+     - 168
+     - 3
+     - 148
+     - 105
+   * - -7
+     - 74
+     - 165
+     - 4
+     - 153
+     - 97
+   * - -6
+     - 81
+     - 162
+     - 5
+     - 158
+     - 89
+   * - -5
+     - 89
+     - 158
+     - 6
+     - 162
+     - 81
+   * - -4
+     - 97
+     - 153
+     - 7
+     - 165
+     - 74
+   * - -3
+     - 105
+     - 148
+     - 8
+     - 168
+     - 67
+   * - -2
+     - 113
+     - 142
+     - 9
+     - 171
+     - 61
+   * - -1
+     - 120
+     - 135
+     - 10
+     - 173
+     - 55
+   * - 0
+     - 128
+     - 128
+     - 
+     - 
+     - 
 
 In later iterations the detector uses the taps refitted after the previous iteration, unscaled.
 

@@ -6,30 +6,114 @@ Marengo-TJD takes jobs on a 64-bit AXI4-Stream input and returns one result pack
 Ports
 -----
 
-=================  =====  ======  ======  ==========================================================
-Port               Dir    Width   Clock   Function
-=================  =====  ======  ======  ==========================================================
-``clk``            in     1               core clock, 117 MHz
-``rst_n``          in     1               core reset, active low, asserted asynchronously
-``fe_clk``         in     1               front-end bus clock, 104 MHz, asynchronous to ``clk``
-``s_axis_tdata``   in     64      clk     job input data
-``s_axis_tvalid``  in     1       clk     job input valid
-``s_axis_tlast``   in     1       clk     last beat of a packet
-``s_axis_tready``  out    1       clk     job input ready
-``m_axis_tdata``   out    32      clk     result data
-``m_axis_tvalid``  out    1       clk     result valid
-``m_axis_tlast``   out    1       clk     last beat of a result packet
-``m_axis_tready``  in     1       clk     result ready
-``fe_bus_in``      in     128     fe_clk  front-end samples, west edge
-``fe_bus_out``     out    128     fe_clk  ``fe_bus_in`` two ``fe_clk`` cycles later, east edge
-``test_mode``      in     1               0 in operation, 1 in scan test
-``scan_en``        in     1               scan shift enable, 0 in operation
-``scan_in``        in     10              chains 0 to 7 on ``clk``, 8 and 9 on ``fe_clk``
-``scan_out``       out    10              as ``scan_in``
-``mbist_start``    in     1       clk     a rising edge requests the memory test
-``mbist_done``     out    1       clk     memory test finished
-``mbist_fail``     out    1       clk     memory test found a fault
-=================  =====  ======  ======  ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 117 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - 
+     - core reset, active low, asserted asynchronously
+   * - ``fe_clk``
+     - in
+     - 1
+     - 
+     - front-end bus clock, 104 MHz, asynchronous to ``clk``
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - clk
+     - job input data
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - job input valid
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a packet
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - job input ready
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - clk
+     - result data
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - result valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - last beat of a result packet
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - result ready
+   * - ``fe_bus_in``
+     - in
+     - 128
+     - fe_clk
+     - front-end samples, west edge
+   * - ``fe_bus_out``
+     - out
+     - 128
+     - fe_clk
+     - ``fe_bus_in`` two ``fe_clk`` cycles later, east edge
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - 0 in operation, 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable, 0 in operation
+   * - ``scan_in``
+     - in
+     - 10
+     - 
+     - chains 0 to 7 on ``clk``, 8 and 9 on ``fe_clk``
+   * - ``scan_out``
+     - out
+     - 10
+     - 
+     - as ``scan_in``
+   * - ``mbist_start``
+     - in
+     - 1
+     - clk
+     - a rising edge requests the memory test
+   * - ``mbist_done``
+     - out
+     - 1
+     - clk
+     - memory test finished
+   * - ``mbist_fail``
+     - out
+     - 1
+     - clk
+     - memory test found a fault
 
 A transfer takes place on a rising edge of ``clk`` where valid and ready are both high. ``s_axis_tready`` may fall in any cycle, and the source must hold a beat until it is taken. ``m_axis_tvalid`` never falls before the beat is taken, and ``m_axis_tdata`` and ``m_axis_tlast`` are stable while it waits.
 
@@ -38,16 +122,30 @@ Packets on the input
 
 Every packet starts with a header beat.
 
-=========  ======  ===============================================================
-Bits       Field   Meaning
-=========  ======  ===============================================================
-63:48      sync    ``0x5AC3``
-47:44      type    1 job, 2 configuration, others unknown
-43:32      count   beats in the packet, header included
-31:16      tag     job tag, returned in the job's result
-15:8       spare   ignored, but covered by the check
-7:0        check   CRC-8 of bits 63:8
-=========  ======  ===============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:48
+     - sync
+     - ``0x5AC3``
+   * - 47:44
+     - type
+     - 1 job, 2 configuration, others unknown
+   * - 43:32
+     - count
+     - beats in the packet, header included
+   * - 31:16
+     - tag
+     - job tag, returned in the job's result
+   * - 15:8
+     - spare
+     - ignored, but covered by the check
+   * - 7:0
+     - check
+     - CRC-8 of bits 63:8
 
 The check is the CRC-8 with polynomial ``x^8 + x^2 + x + 1``, initial value 0, no final inversion, over the seven bytes from bits 63:56 down to 15:8, most significant bit first. A header is valid when the sync field and the check both match.
 
@@ -58,13 +156,25 @@ Configuration packet
 
 The second beat holds the settings.
 
-=========  =================  ===========================  ========
-Bits       Field              Valid range                  Default
-=========  =================  ===========================  ========
-2:0        iterations         1 to 4                       4
-12:8       power ratio        -10 to +10 dB, signed        0
-19:16      metric shift       0 to 12                      8
-=========  =================  ===========================  ========
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Valid range
+     - Default
+   * - 2:0
+     - iterations
+     - 1 to 4
+     - 4
+   * - 12:8
+     - power ratio
+     - -10 to +10 dB, signed
+     - 0
+   * - 19:16
+     - metric shift
+     - 0 to 12
+     - 8
 
 Other bits are ignored. A configuration packet with any field out of range is dropped whole, and the old settings stay. A valid one takes effect when its last beat is taken, and applies to every job whose header is taken after that.
 
@@ -73,26 +183,37 @@ Job packet
 
 Beat 1 is the job descriptor.
 
-=========  ===================================================================
-Bits       Field
-=========  ===================================================================
-25:0       user 0 training bits, bit ``t`` at burst position ``61 + t``
-51:26      user 1 training bits, bit ``t`` at bit ``26 + t``
-55:52      ignored, but covered by the check
-63:56      CRC-8 of bits 55:0, computed as for the header over seven bytes
-=========  ===================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 25:0
+     - user 0 training bits, bit ``t`` at burst position ``61 + t``
+   * - 51:26
+     - user 1 training bits, bit ``t`` at bit ``26 + t``
+   * - 55:52
+     - ignored, but covered by the check
+   * - 63:56
+     - CRC-8 of bits 55:0, computed as for the header over seven bytes
 
 Beats 2 to 345 hold the eight bursts in order, 43 beats each.
 
-=============  ==========================================================================
-Beat in burst  Content
-=============  ==========================================================================
-0 to 36        samples ``4w`` to ``4w + 3`` of beat ``w``. Sample ``s`` sits in bits ``16 (s mod 4) + 15 .. 16 (s mod 4)``, with I in the low byte and Q in the high byte. Beat 36 holds samples 144 to 147.
-37, 38         user 0 keystream, bit ``j`` of 114 at bit ``j`` of beat 37 (``j < 64``) or bit ``j - 64`` of beat 38
-39, 40         user 1 keystream, laid out as user 0's
-41             user 0 taps, tap ``l`` in bits ``16 l + 15 .. 16 l`` (I low byte, Q high byte), bits 63:48 ignored
-42             user 1 taps, as user 0's
-=============  ==========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Beat in burst
+     - Content
+   * - 0 to 36
+     - samples ``4w`` to ``4w + 3`` of beat ``w``. Sample ``s`` sits in bits ``16 (s mod 4) + 15 .. 16 (s mod 4)``, with I in the low byte and Q in the high byte. Beat 36 holds samples 144 to 147.
+   * - 37, 38
+     - user 0 keystream, bit ``j`` of 114 at bit ``j`` of beat 37 (``j < 64``) or bit ``j - 64`` of beat 38
+   * - 39, 40
+     - user 1 keystream, laid out as user 0's
+   * - 41
+     - user 0 taps, tap ``l`` in bits ``16 l + 15 .. 16 l`` (I low byte, Q high byte), bits 63:48 ignored
+   * - 42
+     - user 1 taps, as user 0's
 
 The samples are symbol-spaced and derotated. Taps are the training-based estimates of each user at unit power. The block scales them by the configured power ratio in the first iteration.
 
@@ -101,17 +222,33 @@ Errors on the input
 
 After reset the first beat taken is checked as a header. A beat that fails the header check is dropped, and so is every beat after it up to and including the next beat with ``s_axis_tlast`` high. If the failing beat itself has ``s_axis_tlast`` high, dropping ends with it, and the next beat is checked as a header.
 
-=====================================================  =============================================  ==========
-Case                                                   Outcome                                        Flag
-=====================================================  =============================================  ==========
-header fails its check                                 beats dropped through the next ``tlast``       0
-``tlast`` before the count, or count wrong for type    packet dropped, no result for a job            1
-count reached without ``tlast``                        packet ends at its count, following beats are checked as a header   1
-unknown type                                           packet dropped through its count or ``tlast``  2
-configuration field out of range                       packet dropped, settings kept                  3
-job descriptor fails its check                         job dropped through its count or ``tlast``     4
-a job dropped for any reason                           no result for that job                         5
-=====================================================  =============================================  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Flag
+   * - header fails its check
+     - beats dropped through the next ``tlast``
+     - 0
+   * - ``tlast`` before the count, or count wrong for type
+     - packet dropped, no result for a job
+     - 1
+   * - count reached without ``tlast``
+     - packet ends at its count, following beats are checked as a header
+     - 1
+   * - unknown type
+     - packet dropped through its count or ``tlast``
+     - 2
+   * - configuration field out of range
+     - packet dropped, settings kept
+     - 3
+   * - job descriptor fails its check
+     - job dropped through its count or ``tlast``
+     - 4
+   * - a job dropped for any reason
+     - no result for that job
+     - 5
 
 A job that completes at its count without ``tlast`` on its last beat is processed, and flag 1 is raised. Flags gather from the previous job header that was taken up to the next one, and go into that next job's result. A dropped job therefore never produces a result, and the next job's result says that something before it in the stream was lost. The source can match every result to its job by the tag.
 
@@ -127,16 +264,23 @@ Result packet
 
 A result packet has 22 beats, with ``m_axis_tlast`` on beat 21.
 
-=======  ==================================================================================
-Beat     Content
-=======  ==================================================================================
-0        bits 31:16 sync ``0xC35A``, bits 15:0 the job's tag
-1        bits 23:16 flags (table above), bits 2:0 the number of iterations run, other bits 0
-2        user 0 quality: bit 31 parity holds, bits 8:0 error count, other bits 0
-3 to 11  user 0 bits, 32 per beat, least significant bit first
-12       user 1 quality, as beat 2
-13 to 21 user 1 bits, as beats 3 to 11
-=======  ==================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Content
+   * - 0
+     - bits 31:16 sync ``0xC35A``, bits 15:0 the job's tag
+   * - 1
+     - bits 23:16 flags (table above), bits 2:0 the number of iterations run, other bits 0
+   * - 2
+     - user 0 quality: bit 31 parity holds, bits 8:0 error count, other bits 0
+   * - 3 to 11
+     - user 0 bits, 32 per beat, least significant bit first
+   * - 12
+     - user 1 quality, as beat 2
+   * - 13 to 21 user 1 bits, as beats 3 to 11
+     - 
 
 Each user's 288-bit field holds the decoded bits ``u(0)`` to ``u(184)`` in bits 0 to 184, the class II bits (code bits 378 to 455) in bits 185 to 262, and zeros in bits 263 to 287. ``u`` is the decoder input of TS 45.003, Section 3.1.2.2, so the host rebuilds the speech bits ``d`` from it as that section states. The quality fields are defined in *Arithmetic of the detector, decoders and refit*, section Quality figure.
 

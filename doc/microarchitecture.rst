@@ -3,19 +3,39 @@ Marengo-TJD units and their interfaces
 
 The block is one flat level, ``marengo_tjd``. The top instantiates the units below, the 12 SRAM wrappers, the reset synchronizer and the bus pass-through, and holds no logic of its own. The sequencer owns every multiplexer between units and memories.
 
-======================  ======================  ==========================================================
-Instance                Module                  Job
-======================  ======================  ==========================================================
-``u_job_input``         ``tjd_job_input``       AXI4-Stream slave, packet checks, settings, burst-buffer writes
-``u_sequencer``         ``tjd_sequencer``       buffer states, job and iteration control, memory routing, class II bits
-``u_detector``          ``tjd_detector``        16-state forward-backward detector with ``ACS_UNITS`` units ``tjd_acs``, containing ``u_bmu`` (``tjd_bmu``) and its ``u_reestimator`` (``tjd_reestimator``)
-``u_decoder0``, ``u_decoder1``  ``tjd_decoder`` max-log-MAP decoder of one user
-``u_result_output``     ``tjd_result_output``   result packets and parity check, AXI4-Stream master
-``u_mbist``             ``tjd_mbist``           March C- test of the 12 SRAMs through their BIST ports
-``u_passthrough``       ``tjd_passthrough``     two ``fe_clk`` register stages of the front-end bus
-``u_reset_sync``        ``tjd_reset_sync``      reset synchronizer
-``u_bb0`` ... ``u_fwd_hi``  ``tjd_sram``        SRAM wrappers, instance names as in the plan's memory table
-======================  ======================  ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_job_input``
+     - ``tjd_job_input``
+     - AXI4-Stream slave, packet checks, settings, burst-buffer writes
+   * - ``u_sequencer``
+     - ``tjd_sequencer``
+     - buffer states, job and iteration control, memory routing, class II bits
+   * - ``u_detector``
+     - ``tjd_detector``
+     - 16-state forward-backward detector with ``ACS_UNITS`` units ``tjd_acs``, containing ``u_bmu`` (``tjd_bmu``) and its ``u_reestimator`` (``tjd_reestimator``)
+   * - ``u_decoder0``, ``u_decoder1``
+     - ``tjd_decoder`` max-log-MAP decoder of one user
+     - 
+   * - ``u_result_output``
+     - ``tjd_result_output``
+     - result packets and parity check, AXI4-Stream master
+   * - ``u_mbist``
+     - ``tjd_mbist``
+     - March C- test of the 12 SRAMs through their BIST ports
+   * - ``u_passthrough``
+     - ``tjd_passthrough``
+     - two ``fe_clk`` register stages of the front-end bus
+   * - ``u_reset_sync``
+     - ``tjd_reset_sync``
+     - reset synchronizer
+   * - ``u_bb0`` ... ``u_fwd_hi``
+     - ``tjd_sram``
+     - SRAM wrappers, instance names as in the plan's memory table
 
 Conventions
 -----------
@@ -30,19 +50,29 @@ Burst buffer map
 
 Slot ``b`` (burst 0 to 7) starts at word ``64 b``. Beat ``2 + 43 b + i`` of a job packet goes to word ``64 b + i``.
 
-==========  ==================================================
-Word        Content
-==========  ==================================================
-0 to 36     samples, as in the job packet
-37, 38      user 0 keystream
-39, 40      user 1 keystream
-41, 42      supplied taps of users 0 and 1
-43, 44      refitted taps of users 0 and 1, same layout
-45 to 63    unused, but in slot 7
-496 to 498  user 0 decisions of decoder windows 0, 1, 2 (bit ``i`` of word ``496 + w`` is ``u(64 w + i)``)
-499, 500    user 0 class II bits 0 to 63 and 64 to 77
-504 to 508  user 1, as words 496 to 500
-==========  ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0 to 36
+     - samples, as in the job packet
+   * - 37, 38
+     - user 0 keystream
+   * - 39, 40
+     - user 1 keystream
+   * - 41, 42
+     - supplied taps of users 0 and 1
+   * - 43, 44
+     - refitted taps of users 0 and 1, same layout
+   * - 45 to 63
+     - unused, but in slot 7
+   * - 496 to 498
+     - user 0 decisions of decoder windows 0, 1, 2 (bit ``i`` of word ``496 + w`` is ``u(64 w + i)``)
+   * - 499, 500
+     - user 0 class II bits 0 to 63 and 64 to 77
+   * - 504 to 508
+     - user 1, as words 496 to 500
 
 Schedule
 --------
@@ -52,15 +82,27 @@ A job in a buffer runs its iterations back to back. Each iteration is a detector
 Memory owners by phase
 ----------------------
 
-=====================  ==========================  ==================================
-Memory                 Detector pass               Decoder pass
-=====================  ==========================  ==================================
-active burst buffer    ``u_bmu`` (read, tap writes)  decoders' decision words via the sequencer
-``u_llr_aprU``         ``u_bmu`` (read)            ``u_decoderU`` (write)
-``u_llr_detU``         ``u_detector`` (write)      ``u_decoderU`` (read), then the sequencer (class II)
-``u_fwd_lo``, ``_hi``  ``u_detector``              idle
-``u_decU_win0``, ``_win1``  idle                   ``u_decoderU``
-=====================  ==========================  ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Detector pass
+     - Decoder pass
+   * - active burst buffer
+     - ``u_bmu`` (read, tap writes)
+     - decoders' decision words via the sequencer
+   * - ``u_llr_aprU``
+     - ``u_bmu`` (read)
+     - ``u_decoderU`` (write)
+   * - ``u_llr_detU``
+     - ``u_detector`` (write)
+     - ``u_decoderU`` (read), then the sequencer (class II)
+   * - ``u_fwd_lo``, ``_hi``
+     - ``u_detector``
+     - idle
+   * - ``u_decU_win0``, ``_win1``
+     - idle
+     - ``u_decoderU``
 
 The buffer being loaded belongs to ``u_job_input`` and the buffer being sent to ``u_result_output``. During the memory test every SRAM belongs to ``u_mbist``.
 

@@ -1,0 +1,187 @@
+Marengo-TJD plan
+================
+
+Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM timeslot. The base-station transceiver has one instance, shared by its 12 carriers, which bring 96 paired timeslots every 20 ms. A job is the eight bursts over which one TCH/FS speech frame of each user is interleaved. The block runs up to four iterations of a 16-state joint detector, two max-log-MAP decoders and a channel refit, and returns each user's 260 speech bits with a quality figure. It is one flat block in IHP SG13G2, clocked at 117 MHz (8.55 ns), with 12 SRAMs and a planned 32,000 cells. A 128-bit front-end bus crosses the block on its own clock and touches nothing else.
+
+The values computed are fixed in *Arithmetic of the detector, decoders and refit*, the ports and packets in *Marengo-TJD interface*, and the units in *Marengo-TJD units and their interfaces*. This note gives the sizes, the floorplan, the clocking and the budgets, and how each was derived.
+
+Throughput
+----------
+
+Each carrier brings a paired timeslot every 20 ms / 8 = 2.5 ms per timeslot in turn, so 96 jobs arrive every 20 ms. At 117 MHz that is 2,340,000 cycles for 96 jobs, or 24,375 cycles a job. We allow 24,000 and keep the rest as I/O margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase, per iteration
+     - 16 units
+     - 8 units
+   * - Detector, 8 bursts x (148 + 148 + at most 9)
+     - 2,440
+     - 4,808
+   * - Decoders, both users at once
+     - at most 470
+     - at most 470
+   * - Four iterations
+     - 11,640
+     - 21,112
+   * - Class II bits and hand-over
+     - at most 60
+     - at most 60
+   * - Required per job
+     - at most 12,500
+     - at most 21,500
+
+The refit costs no cycles, because it accumulates during the detector's backward pass and solves during the next burst's forward pass. Loading the next job and sending the previous result overlap the processing, since they use the other burst buffer. The testbench's workload run measures the longest interval between the ends of successive jobs (``FIGURE job_cycles``).
+
+Size
+----
+
+``ACS_UNITS`` in ``tjd_pkg`` is the number of detector add-compare-select units, 8 or 16. The estimates below were made before the first synthesis, which counts each unit and sets the parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 16 units
+     - 8 units
+   * - Job input
+     - 1,500
+     - 1,500
+   * - Sequencer
+     - 2,000
+     - 2,000
+   * - Branch metrics
+     - 7,000
+     - 7,000
+   * - Detector
+     - 12,200
+     - 8,500
+   * - Decoders (two)
+     - 10,000
+     - 10,000
+   * - Re-estimator
+     - 4,000
+     - 3,000
+   * - Result output
+     - 800
+     - 800
+   * - Memory BIST
+     - 1,200
+     - 1,200
+   * - Front-end bus
+     - 256
+     - 256
+   * - Wrappers
+     - 450
+     - 450
+   * - Total
+     - about 39,400
+     - about 34,700
+
+SG13G2 has no full-adder cell, so a fast 12-bit adder takes about 74 cells, and the estimate lies above the planned 32,000. If the first synthesis is still far from 32,000 at the chosen size, we correct the planned size from the per-unit counts and change no function. About 1,000 hold cells come on top in the layout, because every driven SRAM input needs about 1 ns of hold at the slow corner.
+
+Critical loop
+-------------
+
+The detector recursion closes one trellis step per cycle at 16 units: a 12-bit add, two levels of modular compare and a select. It cannot be pipelined without halving throughput. Metrics wrap in two's complement and are compared by the sign of the difference, so no normalizing subtract sits in the loop. The spread of the 16 metrics is at most two steps of branch metric, 2 x 766, which stays under half the 4,096 range. We estimate the loop at about 6.9 ns at the slow corner with scan flops, 5% OCV and 0.26 ns uncertainty. All six pairwise compares with a one-hot select would save about 1.5 ns for about 2,000 cells, and are held in reserve.
+
+The decoder loop is radix 2 on 13 bits and is not critical. Its metric spread is at most four steps of 508 plus the 1,024 start offset, under half of 8,192.
+
+SRAM timing
+-----------
+
+At the slow corner the SRAMs' clock-to-output is 6.6 ns for 512 words and 5.3 ns for 64 and 256 words. Read data therefore goes straight into a register in the wrapper, and a read requested in cycle ``t`` is used from cycle ``t + 2``. Hold is 0.85 ns on address and 1.05 ns on data and mask pins at the slow corner (0.34 and 0.41 ns at the fast corner), so every driven SRAM input gets hold delay in the layout. SRAM clocks may be advanced by up to 0.3 ns within the skew bound, which helps both the read path and the input hold.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (hold/setup)
+     - Sinks
+   * - ``clk``
+     - ``clk``
+     - 8.55 ns in func, 40 ns in shift
+     - 0.05 / 0.26 ns
+     - core logic, 12 SRAMs
+   * - ``fe_clk`` ``fe_clk``
+     - 
+     - 9.615 ns in func, 40 ns in shift
+     - 0.05 / 0.29 ns
+     - 256 bus flops
+
+The clocks are asynchronous and no signal crosses between them. ``rst_n`` resets the core alone, asserted asynchronously and released through a two-flop synchronizer. The bus flops have no reset. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and both clocks run at 25 MHz. Scan is full, with flops swapped to scan flops after the floorplan and stitched by placement into 8 chains on ``clk`` and 2 on ``fe_clk``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+
+The clock tree of ``clk`` starts at the south edge under the spine and runs a trunk up the spine with east-west branches on Metal5. ``fe_clk`` enters on the west edge at the corridor and runs along it. Root and trunk nets, meaning every clock net that drives only clock buffers or gates, are routed on Metal4 or Metal5 at twice minimum width. Insertion delay is at most 3.0 ns and skew at most 0.6 ns per domain, over every sink including the SRAM clock pins. The estimate to the north-east corner is 2.5 to 2.8 ns, so it is measured at the first tree.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. Every port is driven by ``sg13g2_buf_4``. Outputs carry 20 fF and the result outputs 50 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget in func
+     - Reason
+   * - Job input ``s_axis_*``
+     - north
+     - 3.4 ns in and out
+     - the staging buffer abuts
+   * - Results ``m_axis_*``
+     - south
+     - 4.3 ns out and in
+     - the consumer is across the die
+   * - Front-end bus
+     - west in, east out
+     - 4.3 ns on ``fe_clk``
+     - the specification's figure
+   * - Test and BIST ports
+     - south
+     - half the period
+     - tester timing
+   * - ``scan_in[9:8]``, ``scan_out[9:8]``
+     - west, east
+     - half the ``fe_clk`` period
+     - at the corridor
+
+In ``shift`` every port has half the 40 ns period. Minimum input and output delays are 0.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side west to east, at 52% starting utilization, counted as standard-cell and macro area over core area after the scan swap and before the clock tree and repair. The macros take 0.870 mm2 (two 784.48 x 191.34 um, four 236.8 x 191.34, four 784.48 x 64.36 and two 784.48 x 118.78). With 0.55 mm2 of cells the core is 2.730 mm2, about 2,090 x 1,306 um, and every 0.1 mm2 of cells adds about 70 um of width. The floorplan stage computes the outline from the synthesized netlist.
+
+SRAM pins are all on the bottom edge, and the macros block Metal1 to Metal4. We place them as strips with their backs to the die edge or to each other and their pins facing the logic that uses them.
+
+- The bus runs in a corridor of standard-cell rows along the north edge, on Metal3, and never crosses a macro. 128 bits need about 54 um of Metal3 tracks. Stage 1 sits near W/3 and stage 2 near 2W/3. Bit ``i`` of ``fe_bus_in`` and ``fe_bus_out`` sit at the same height, in bit order from the north.
+- The burst buffers ``u_bb0`` and ``u_bb1`` form the north row under the corridor, pins facing south into band U (branch metrics, re-estimator, ACS array, result output).
+- A spine channel of 40 to 60 um runs north-south between the two 784 um columns, through every macro row. It carries the ``clk`` trunk from its pin on the south edge and the signals between band U and band L.
+- The forward-metric stores ``u_fwd_lo`` and ``u_fwd_hi`` (pins north, into the ACS array) sit back to back with decoder 1's window stores ``u_dec1_win0`` and ``u_dec1_win1`` (pins south, into band L).
+- Decoder 0's window stores form the south row, pins facing north into band L.
+- The four LLR stores stand one macro wide against the east edge, as two pairs (apr above det) facing across a channel per user. The channels open west into a street of about 220 um that joins band U and band L.
+- Macro halos are 20 to 40 um, and facing pin edges have channels of at least 40 um.
+
+Power grid
+----------
+
+Rails are ``VDD`` (the SRAMs' ``VDDARRAY!`` joined to it) and ``VSS``. Metal1 followpins feed the rows, Metal5 straps run east-west (with a set across every SRAM's Metal4 supply pins), and TopMetal1 straps run north-south. TopMetal2 belongs to the chip. Each rail takes five taps from the chip's TopMetal2, three on the north edge near W/6, W/2 and 5W/6, and two on the south edge near W/4 and 3W/4. Edge bars carry the tap current east and west, with one rail's bar on TopMetal1 and the other's on Metal5 beneath it, about five times wider (VDD on TopMetal1 at the north edge, VSS at the south). The widths and pitches are derived in *Marengo-TJD power grid*.
+
+Static IR drop must be at most 2% per rail at 1.25 times the peak workload's power, which is 1.6% at the workload's own power. Peak workload is back-to-back four-iteration jobs with all macros active and the bus toggling at 50%. Because our schedule keeps each SRAM busy only part of the time, every SRAM also counts with its datasheet power at one access per cycle at 117 MHz (10.70, 3.01, 6.65 and 8.49 mW at the typical corner for the 512x64, 512x16, 64x64 and 256x64, 77.0 mW for the 12), added to its simulated power. That over-counts by the simulated share, about a third, which we keep as margin. Electromigration allows 0.42 of the LEF DC limit (70% of 0.6) on every supply wire and via at the same load.
+
+Memory test
+-----------
+
+Memory BIST runs at speed in ``func`` mode through the macros' BIST ports. A request is taken only when the block is idle, so the test never meets a job. ``A_BIST_EN`` changes only with both memory enables low in the cycle before and after, as the datasheet requires.
+
+Sign-off
+--------
+
+The level is ``marengo_tjd``. ``signoff/marengo_tjd.toml`` includes the specification's limits in ``signoff/marengo_tjd.limits.toml``, which hold both clocks and modes, the port budgets, 64,000 cells as a ceiling against gross growth, the SRAM powers, 1.6% IR drop, signals up to Metal5 and supplies up to TopMetal1, and the job-cycle goals. The project's own scripts measure utilization, skew, insertion delay, trunk width, electromigration and scan shift.
