@@ -1,0 +1,292 @@
+// Job input stream with packet checks, settings and burst-buffer writes.
+module tjd_job_input
+  import tjd_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [63:0]       s_axis_tdata,
+  input  logic              s_axis_tvalid,
+  input  logic              s_axis_tlast,
+  output logic              s_axis_tready,
+
+  input  logic              load_free,
+  input  logic              load_buffer,
+  input  logic              hold,
+  output logic              idle,
+
+  output logic              bb_write_en,
+  output logic              bb_write_buffer,
+  output logic [8:0]        bb_write_addr,
+  output logic [63:0]       bb_write_data,
+
+  output logic              job_loaded,
+  output logic              job_buffer,
+  output logic [15:0]       job_tag,
+  output logic [25:0]       job_training0,
+  output logic [25:0]       job_training1,
+  output logic [2:0]        job_iterations,
+  output logic signed [4:0] job_scpir_db,
+  output logic [3:0]        job_metric_shift,
+  output logic [7:0]        job_flags
+);
+
+  typedef enum logic [2:0] {
+    S_RESET,
+    S_HEADER,
+    S_DROP,        // after a failed header, through tlast
+    S_SKIP,        // through the count or tlast
+    S_CONFIG,
+    S_DESCRIPTOR,
+    S_DATA
+  } state_t;
+
+  state_t            state;
+  state_t            state_next;
+  logic [11:0]       beats_left;       // beats of the packet after the one being taken
+  logic [2:0]        burst;
+  logic [5:0]        burst_word;
+  logic              closing;
+  logic [5:0]        flags_pending;
+
+  logic [2:0]        iterations;
+  logic signed [4:0] scpir_db;
+  logic [3:0]        metric_shift;
+
+  logic              accept;
+  logic              last_by_count;
+  logic              last_data_beat;
+  logic              header_ok;
+  logic [3:0]        header_type;
+  logic [11:0]       header_count;
+  logic              header_ends;
+  logic              descriptor_ok;
+  logic [2:0]        config_iterations;
+  logic signed [4:0] config_scpir_db;
+  logic [3:0]        config_metric_shift;
+  logic              config_ok;
+
+  logic              take_job;
+  logic              take_descriptor;
+  logic              take_data;
+  logic              apply_config;
+  logic              job_complete;
+  logic              job_dropped;
+  logic [5:0]        raised;
+
+  // HANDSHAKE
+  assign s_axis_tready = (state != S_RESET) & load_free & ~closing & ~job_loaded & ~(hold & (state == S_HEADER));
+  assign accept = s_axis_tvalid & s_axis_tready;
+  assign idle = (state == S_HEADER) & ~closing & ~job_loaded;
+
+  // BEAT FIELDS
+  assign header_ok = (s_axis_tdata[63:48] == HEADER_SYNC) && (crc8_56(s_axis_tdata[63:8]) == s_axis_tdata[7:0]);
+  assign header_type = s_axis_tdata[47:44];
+  assign header_count = s_axis_tdata[43:32];
+  assign header_ends = s_axis_tlast | (header_count <= 12'd1);
+  assign descriptor_ok = crc8_56(s_axis_tdata[55:0]) == s_axis_tdata[63:56];
+
+  assign config_iterations = s_axis_tdata[2:0];
+  assign config_scpir_db = s_axis_tdata[12:8];
+  assign config_metric_shift = s_axis_tdata[19:16];
+  assign config_ok = (config_iterations >= 3'd1) && (config_iterations <= 3'd4)
+                     && (config_scpir_db >= -5'sd10) && (config_scpir_db <= 5'sd10)
+                     && (config_metric_shift <= 4'd12);
+
+  assign last_by_count = beats_left == 12'd1;
+  assign last_data_beat = (burst == 3'd7) && (burst_word == 6'(BURST_BEATS - 1));
+
+  // PACKET STATE
+  always_comb begin
+    state_next = state;
+    take_job = 1'b0;
+    take_descriptor = 1'b0;
+    take_data = 1'b0;
+    apply_config = 1'b0;
+    job_complete = 1'b0;
+    job_dropped = 1'b0;
+    raised = '0;
+
+    if (state == S_RESET) begin
+      state_next = S_HEADER;
+    end else if (accept) begin
+      case (state)
+        S_HEADER: begin
+          if (!header_ok) begin
+            raised[FLAG_HEADER_CHECK] = 1'b1;
+            state_next = s_axis_tlast ? S_HEADER : S_DROP;
+          end else if (header_type == TYPE_JOB && header_count == 12'(JOB_BEATS) && !s_axis_tlast) begin
+            take_job = 1'b1;
+            state_next = S_DESCRIPTOR;
+          end else if (header_type == TYPE_CONFIG && header_count == 12'(CONFIG_BEATS) && !s_axis_tlast) begin
+            state_next = S_CONFIG;
+          end else begin
+            if (header_type == TYPE_JOB || header_type == TYPE_CONFIG) begin
+              raised[FLAG_LENGTH] = 1'b1;
+            end else begin
+              raised[FLAG_UNKNOWN_TYPE] = 1'b1;
+              raised[FLAG_LENGTH] = s_axis_tlast != (header_count <= 12'd1);
+            end
+            raised[FLAG_JOB_DISCARDED] = header_type == TYPE_JOB;
+            state_next = header_ends ? S_HEADER : S_SKIP;
+          end
+        end
+
+        S_DROP: begin
+          if (s_axis_tlast) begin
+            state_next = S_HEADER;
+          end
+        end
+
+        S_SKIP: begin
+          if (s_axis_tlast || last_by_count) begin
+            raised[FLAG_LENGTH] = s_axis_tlast != last_by_count;
+            state_next = S_HEADER;
+          end
+        end
+
+        S_CONFIG: begin
+          apply_config = config_ok;
+          raised[FLAG_CONFIG_REJECTED] = !config_ok;
+          raised[FLAG_LENGTH] = !s_axis_tlast;
+          state_next = S_HEADER;
+        end
+
+        S_DESCRIPTOR: begin
+          raised[FLAG_DESCRIPTOR_CHECK] = !descriptor_ok;
+          if (s_axis_tlast) begin
+            raised[FLAG_LENGTH] = 1'b1;
+            job_dropped = 1'b1;
+            state_next = S_HEADER;
+          end else if (!descriptor_ok) begin
+            job_dropped = 1'b1;
+            state_next = S_SKIP;
+          end else begin
+            take_descriptor = 1'b1;
+            state_next = S_DATA;
+          end
+        end
+
+        S_DATA: begin
+          take_data = 1'b1;
+          if (last_data_beat) begin
+            job_complete = 1'b1;
+            raised[FLAG_LENGTH] = !s_axis_tlast;
+            state_next = S_HEADER;
+          end else if (s_axis_tlast) begin
+            raised[FLAG_LENGTH] = 1'b1;
+            job_dropped = 1'b1;
+            state_next = S_HEADER;
+          end
+        end
+
+        default: begin
+          state_next = S_HEADER;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_RESET;
+      beats_left <= '0;
+    end else begin
+      state <= state_next;
+      if (accept) begin
+        if (state == S_HEADER) begin
+          beats_left <= header_count - 12'd1;
+        end else begin
+          beats_left <= beats_left - 12'd1;
+        end
+      end
+    end
+  end
+
+  // FLAGS
+  // A dropped job hands back the flags it took with its header, so they reach the next result.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags_pending <= '0;
+      job_flags <= '0;
+    end else if (take_job) begin
+      flags_pending <= '0;
+      job_flags <= {2'b00, flags_pending};
+    end else if (job_dropped) begin
+      flags_pending <= flags_pending | job_flags[5:0] | raised | 6'(1 << FLAG_JOB_DISCARDED);
+    end else begin
+      flags_pending <= flags_pending | raised;
+    end
+  end
+
+  // SETTINGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iterations <= DEFAULT_ITERATIONS;
+      scpir_db <= DEFAULT_SCPIR_DB;
+      metric_shift <= DEFAULT_METRIC_SHIFT;
+    end else if (apply_config) begin
+      iterations <= config_iterations;
+      scpir_db <= config_scpir_db;
+      metric_shift <= config_metric_shift;
+    end
+  end
+
+  // JOB COPY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_buffer <= 1'b0;
+      job_tag <= '0;
+      job_iterations <= DEFAULT_ITERATIONS;
+      job_scpir_db <= DEFAULT_SCPIR_DB;
+      job_metric_shift <= DEFAULT_METRIC_SHIFT;
+      job_training0 <= '0;
+      job_training1 <= '0;
+    end else begin
+      if (take_job) begin
+        job_buffer <= load_buffer;
+        job_tag <= s_axis_tdata[31:16];
+        job_iterations <= iterations;
+        job_scpir_db <= scpir_db;
+        job_metric_shift <= metric_shift;
+      end
+      if (take_descriptor) begin
+        job_training0 <= s_axis_tdata[25:0];
+        job_training1 <= s_axis_tdata[51:26];
+      end
+    end
+  end
+
+  // BURST BUFFER WRITES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst <= '0;
+      burst_word <= '0;
+      bb_write_en <= 1'b0;
+      bb_write_addr <= '0;
+      bb_write_data <= '0;
+      closing <= 1'b0;
+      job_loaded <= 1'b0;
+    end else begin
+      bb_write_en <= take_data;
+      closing <= job_complete;
+      job_loaded <= closing;
+      if (take_descriptor) begin
+        burst <= '0;
+        burst_word <= '0;
+      end else if (take_data) begin
+        bb_write_addr <= {burst, burst_word};
+        bb_write_data <= s_axis_tdata;
+        if (burst_word == 6'(BURST_BEATS - 1)) begin
+          burst <= burst + 3'd1;
+          burst_word <= '0;
+        end else begin
+          burst_word <= burst_word + 6'd1;
+        end
+      end
+    end
+  end
+
+  assign bb_write_buffer = job_buffer;
+
+endmodule
