@@ -1,0 +1,51 @@
+# THREADS
+set flow(threads) 4
+
+# FLOORPLAN
+set floorplan(utilization) 0.52
+set floorplan(aspect) 1.6
+set floorplan(core_margin) 20.0
+set floorplan(halo) 20.0
+set floorplan(spine) 60.0
+set floorplan(street_min) 150.0
+set floorplan(llr_channel) 60.0
+set floorplan(stage_width) 240.0
+set floorplan(band_u_share) 0.6      ;# of the height left to bands U and L
+set floorplan(job_share) 0.6         ;# of the height beside the LLR stores, north of them
+
+# The corridor holds 128 Metal3 tracks for the bus plus the burst buffers' halo
+set floorplan(corridor) 90.72
+
+# Unit instance, column, slot and orientation of each SRAM; R0 has its pins on the south edge
+set floorplan(slots) {
+  u_bb0        west    north  R0
+  u_bb1        middle  north  R0
+  u_fwd_lo     west    fwd    MX
+  u_fwd_hi     middle  fwd    MX
+  u_dec1_win0  west    win1   R0
+  u_dec1_win1  middle  win1   R0
+  u_dec0_win0  west    south  MX
+  u_dec0_win1  middle  south  MX
+  u_llr_apr0   east    apr0   R0
+  u_llr_det0   east    det0   MX
+  u_llr_apr1   east    apr1   R0
+  u_llr_det1   east    det1   MX
+}
+
+# PINS
+set pins(edge_layer) Metal4          ;# north and south
+set pins(side_layer) Metal3          ;# west and east
+set pins(pitch) 1.92
+set pins(bus_pitch) 0.42
+set pins(bus_top) 4.2                ;# below the core's north edge
+
+# ROUTING
+set routing(signal_layers) Metal2-Metal5
+set routing(clock_layers) Metal2-Metal5
+
+# PLACEMENT
+set place(density) 0.65
+set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+
+# GLOBAL ROUTE
+set route(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
