@@ -1,0 +1,47 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
+
+# STAGE COMMANDS
+# synthesis: output folder, SDC, then the RTL files in order
+run_synth = $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
+run_pnr = $(PNR) -exit $(1)
+PLACE_HOOK := tools/hooks/place.tcl
+
+# Warnings of the timer that mean a constraint named nothing or did nothing
+SDC_MISS := STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-047[0-9]
+
+# EQUIVALENCE
+# The job runs in its own real folder with every input one level below, as the checker asks
+EQUIV_DIR := $(FLOW_DIR)/equiv
+EQUIV_BUDGET_S := 900
+
+define run_equiv
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+$(SYNTH) ref --top marengo_tjd $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+python3 tools/equiv_netlist.py $(1) $(EQUIV_DIR)/in/netlist.v scan_out
+cp -r $(FLOW_DIR)/synth_stages $(EQUIV_DIR)/in/stages
+printf '%s\n' \
+  "input_paths: [[in/ref.v, in/ref.v.boxes], [in/netlist.v, in/ref.v.boxes]]" \
+  "verilog_design1_top: marengo_tjd" \
+  "verilog_design2_top: marengo_tjd" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(SLOW_LIBS))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [clk, fe_clk]" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: [in/stages]" \
+  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+  "threads: 4" \
+  "report_json: report.json" \
+  "log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
+cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+endef
+
+# Overflow of the final global route, the last figure of its congestion table
+route_overflow = awk '/GRT-0096/ {table = 1} table && /^Total/ {print $$NF; exit}' $(1)

@@ -1,0 +1,66 @@
+lassign $argv out_dir sdc_file
+set rtl_files [lrange $argv 2 end]
+source [file join [file dirname [info script]] .. flow kit.tcl]
+
+set_thread_count 4
+
+# LIBRARIES
+foreach lib [corner_libs slow] {
+  read_liberty $lib
+}
+foreach lef [all_lefs] {
+  read_lef $lef
+}
+
+# Scan flops come in at the swap after the floorplan, and clock gates must carry a test enable
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+unset_dont_use sg13g2_slgcp_1
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# REGISTERS AND HIERARCHY
+set_design_rules -same_polarity -keep_macros
+set_register_policy keep
+set_keep_registers
+set_keep_hierarchy -all -across
+set_clock_gating -cells sg13g2_slgcp_1
+
+# DESIGN
+read_slang -top marengo_tjd {*}$rtl_files
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -stages $out_dir/synth_stages
+
+# RESULTS
+file mkdir $out_dir/reports
+report_results > $out_dir/reports/synth_results.txt
+report_estimate > $out_dir/reports/synth_estimate.txt
+report_cell_usage > $out_dir/reports/synth_cells.txt
+write_netlist -flat -paths $out_dir/synth.v
+
+# CELLS PER UNIT
+# Names in the flat netlist begin with the path of their kept module, so the first part names the unit
+set netlist [open $out_dir/synth.v]
+array set unit_cells {}
+array set unit_area {}
+while {[gets $netlist line] >= 0} {
+  if {![regexp {^\s+(sg13g2_\w+|RM_IHPSG13_\w+)\s+\\?(\S+)\s+\(} $line -> master name]} {
+    continue
+  }
+  set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
+  incr unit_cells($unit)
+  set unit_area($unit) [expr {[info exists unit_area($unit)] ? $unit_area($unit) : 0.0}]
+  set unit_area($unit) [expr {$unit_area($unit) + [get_property [get_lib_cells $master] area]}]
+}
+close $netlist
+
+set report [open $out_dir/reports/synth_units.txt w]
+puts $report [format "%-20s %8s %12s" unit cells area_um2]
+set total_cells 0
+set total_area 0.0
+foreach unit [lsort [array names unit_cells]] {
+  puts $report [format "%-20s %8d %12.1f" $unit $unit_cells($unit) $unit_area($unit)]
+  incr total_cells $unit_cells($unit)
+  set total_area [expr {$total_area + $unit_area($unit)}]
+}
+puts $report [format "%-20s %8d %12.1f" total $total_cells $total_area]
+close $report
