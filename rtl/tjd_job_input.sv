@@ -115,20 +115,22 @@ module tjd_job_input
           if (!header_ok) begin
             raised[FLAG_HEADER_CHECK] = 1'b1;
             state_next = s_axis_tlast ? S_HEADER : S_DROP;
-          end else if (header_type == TYPE_JOB && header_count == 12'(JOB_BEATS) && !s_axis_tlast) begin
-            take_job = 1'b1;
-            state_next = S_DESCRIPTOR;
-          end else if (header_type == TYPE_CONFIG && header_count == 12'(CONFIG_BEATS) && !s_axis_tlast) begin
-            state_next = S_CONFIG;
           end else begin
-            if (header_type == TYPE_JOB || header_type == TYPE_CONFIG) begin
-              raised[FLAG_LENGTH] = 1'b1;
+            take_job = header_type == TYPE_JOB;
+            if (header_type == TYPE_JOB && header_count == 12'(JOB_BEATS) && !s_axis_tlast) begin
+              state_next = S_DESCRIPTOR;
+            end else if (header_type == TYPE_CONFIG && header_count == 12'(CONFIG_BEATS) && !s_axis_tlast) begin
+              state_next = S_CONFIG;
             end else begin
-              raised[FLAG_UNKNOWN_TYPE] = 1'b1;
-              raised[FLAG_LENGTH] = s_axis_tlast != (header_count <= 12'd1);
+              if (header_type == TYPE_JOB || header_type == TYPE_CONFIG) begin
+                raised[FLAG_LENGTH] = 1'b1;
+              end else begin
+                raised[FLAG_UNKNOWN_TYPE] = 1'b1;
+                raised[FLAG_LENGTH] = !s_axis_tlast && header_count <= 12'd1;
+              end
+              raised[FLAG_JOB_DISCARDED] = header_type == TYPE_JOB;
+              state_next = header_ends ? S_HEADER : S_SKIP;
             end
-            raised[FLAG_JOB_DISCARDED] = header_type == TYPE_JOB;
-            state_next = header_ends ? S_HEADER : S_SKIP;
           end
         end
 
@@ -138,9 +140,10 @@ module tjd_job_input
           end
         end
 
+        // The packet is already dropped, so only a count reached without tlast adds a flag
         S_SKIP: begin
           if (s_axis_tlast || last_by_count) begin
-            raised[FLAG_LENGTH] = s_axis_tlast != last_by_count;
+            raised[FLAG_LENGTH] = !s_axis_tlast;
             state_next = S_HEADER;
           end
         end
@@ -153,14 +156,14 @@ module tjd_job_input
         end
 
         S_DESCRIPTOR: begin
-          raised[FLAG_DESCRIPTOR_CHECK] = !descriptor_ok;
-          if (s_axis_tlast) begin
+          if (!descriptor_ok) begin
+            raised[FLAG_DESCRIPTOR_CHECK] = 1'b1;
+            job_dropped = 1'b1;
+            state_next = s_axis_tlast ? S_HEADER : S_SKIP;
+          end else if (s_axis_tlast) begin
             raised[FLAG_LENGTH] = 1'b1;
             job_dropped = 1'b1;
             state_next = S_HEADER;
-          end else if (!descriptor_ok) begin
-            job_dropped = 1'b1;
-            state_next = S_SKIP;
           end else begin
             take_descriptor = 1'b1;
             state_next = S_DATA;
@@ -204,18 +207,16 @@ module tjd_job_input
   end
 
   // FLAGS
-  // A dropped job hands back the flags it took with its header, so they reach the next result.
+  // Every valid job header takes the gathered flags, also one that is dropped later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flags_pending <= '0;
       job_flags <= '0;
     end else if (take_job) begin
-      flags_pending <= '0;
+      flags_pending <= raised;
       job_flags <= {2'b00, flags_pending};
-    end else if (job_dropped) begin
-      flags_pending <= flags_pending | job_flags[5:0] | raised | 6'(1 << FLAG_JOB_DISCARDED);
     end else begin
-      flags_pending <= flags_pending | raised;
+      flags_pending <= flags_pending | raised | (job_dropped ? 6'(1 << FLAG_JOB_DISCARDED) : 6'd0);
     end
   end
 
