@@ -1,0 +1,94 @@
+Marengo-TJD power grid
+======================
+
+The grid has two rails, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins join ``VDD`` and their ``VSS!`` pins join ``VSS``. Metal1 followpins feed the rows and are stacked straight up to TopMetal1 straps that run north-south. Metal5 straps run east-west across every SRAM's Metal4 supply pins and, sparsely, over the rows. Each rail is fed by five block pins on TopMetal1, where the chip's TopMetal2 lands: three on the north edge near W/6, W/2 and 5W/6, and two on the south edge near W/4 and 3W/4. Edge bars carry the tap current east and west. TopMetal2 is left to the chip.
+
+The scripts are ``flow/pdn.tcl`` (rails, straps and macro grids) and ``flow/taps.tcl`` (bars, pads and block pins). They run after macro placement and find the rows, the macros and their supply pins by query, so they follow the floorplan.
+
+Load and limits
+---------------
+
+We size the grid for the peak workload of the plan, with the SRAMs counted twice as the plan asks.
+
+=====================================  =========  ===========================================
+Part                                   Power      Source
+=====================================  =========  ===========================================
+Standard cells, bus toggling at 50%    60.0 mW    estimate, upper end of 40 to 60 mW
+12 SRAMs at one access per cycle       77.0 mW    datasheet, typical corner
+SRAMs' simulated share                 25.7 mW    estimate, a third of the datasheet power
+Total                                  162.7 mW   135.6 mA per rail at 1.2 V
+=====================================  =========  ===========================================
+
+Both estimates are replaced by the workload's own power once it exists. The plan's limits then give, per rail:
+
+- Static drop at most 1.6% of 1.2 V, which is 19.2 mV at this load (2% at 1.25 times).
+- Current at most 0.42 of the technology LEF's DC limit (``DCCURRENTDENSITY``) on every supply wire and via.
+
+==========  ===============  ===============  ==================
+Layer       Sheet or via     LEF DC limit     Allowed (x 0.42)
+==========  ===============  ===============  ==================
+Metal1      0.135 ohm        1.0 mA/um        0.42 mA/um
+Metal5      0.103 ohm        2.0 mA/um        0.84 mA/um
+TopMetal1   0.021 ohm        15 mA/um         6.3 mA/um
+Via1-Via4   20 ohm a cut     0.4 mA a cut     0.168 mA a cut
+TopVia1     4 ohm a cut      1.4 mA a cut     0.588 mA a cut
+==========  ===============  ===============  ==================
+
+Straps
+------
+
+**TopMetal1 straps** are 8 um wide at a 40 um pitch per rail, VSS and VDD 20 um apart. With the core's mean current density J (135.6 mA over 2.73 mm2) and straps fed from both edges, the drop to the middle of the core is J p R H^2 / (8 w) = 1.1 mV for p/w = 5 and H = 1,308 um. The pitch is set by the spine instead. Its rows are about 20 um wide between the macro halos, and they are removed unless a strap of each net crosses them with 2 um to spare, which needs p/2 - w at most 15.7 um. The script then picks the offset that reaches the most rows (all of them on the current floorplan). The straps cover 40% of TopMetal1, which meets its 25% minimum density without fill.
+
+**Followpin stacks** take two cuts on each level. A crossing feeds at most 0.04 mA (0.02 mA a cut, against 0.168), and the narrow stack blocks fewer Metal2 and Metal4 tracks.
+
+**Metal5 over the rows** runs parallel to the followpins, so it cannot feed them. The straps are 1.6 um wide at 83.16 um (22 rows), each placed beside the other rail's followpin, because a Metal5 strap over a followpin of its own net stops the stack of that followpin. They add a little east-west spreading and nothing else.
+
+**SRAM grids** have 1.6 um Metal5 straps at a 15 um pitch per pair over each macro, joined to the Metal4 pins below and the TopMetal1 straps above. The pitch puts at least one strap of each net inside the shortest pin span, the 18.9 um of ``VDDARRAY!`` on the 64x64 macros. A 512x64 macro draws 11.9 mA (14.3 mW) over 64 pins of each rail.
+
+Edge bars and taps
+------------------
+
+At the north edge the ``VDD`` bar is on TopMetal1 and the ``VSS`` bar on Metal5 under it. At the south edge the roles swap. The other rail's TopMetal1 straps stop 2 um short of the bar, so no strap crosses a bar of the other net on its own layer.
+
+- A north tap feeds about a fifth of the rail current (27 mA), half of it each way over W/6 = 350 um. A 10 um TopMetal1 bar drops 0.0136 A x 175 um x 0.0021 ohm/um = 5.0 mV by hand, with 1.36 mA/um against 6.3 allowed. The same current over the south taps' span of W/4 gives 7.5 mV. The full solution below is lower, because the straps and the SRAM grids share the east-west current.
+- The Metal5 bar has the same resistance when it is 0.103 / 0.021 = 4.9 times wider, so the script draws 50 um of Metal5. It is cut into east-west strips of at most 9.9 um (the wide-metal spacing starts at 10 um) between the other rail's via stacks and macro straps, and 2 um jumpers join the strips under the TopMetal1 bar to those further in. On the current floorplan the bars are 53.0 um of Metal5 over 61.6 um (north) and 50.9 um over 73.0 um (south).
+- The rail whose bar is on TopMetal1 has its pins on the bar. The other rail has 24 x 24 um TopMetal1 pads between the straps just inside the bar, with TopVia1 arrays down to its Metal5 strips. Pads stay under the 35 um plate size that needs slits.
+
+Results
+-------
+
+The run recorded as *Power grid, first estimate* read the flow's floorplan at 550,000 um2 of cells (core 2,089.92 x 1,307.88 um), built the grid, placed a uniform cell load of 60 mW on the rows and gave each SRAM its datasheet power times 4/3. The sources were the block pins at 1.2 V and 0 V.
+
+=================================  =========  =========  ==================
+Figure (162.7 mW, estimate)        VDD        VSS        Limit
+=================================  =========  =========  ==================
+Worst static drop                  5.71 mV    5.32 mV    19.2 mV
+Worst static drop                  0.48%      0.44%      1.6%
+Same, scaled to 1.25 times         0.60%      0.55%      2%
+Metal5, share of allowed current   0.50       0.40       1
+TopMetal1 bar, share               0.25       0.27       1
+Followpins, share                  0.19       0.23       1
+Stack cuts, share                  0.11       0.12       1
+=================================  =========  =========  ==================
+
+These are estimates: the load is uniform, the SRAM currents are datasheet figures, and the current shares were read for the 40 highest-current pieces of Metal1, Metal5 and TopMetal1 and for the highest-current stack. TopVia1 and Via4 arrays were not checked cut by cut.
+
+Global routing of the flow's placed design (49,864 nets, adjustment 0.3 on Metal2 to Metal5) with and without the grid:
+
+=========  ===================  ================  ========
+Layer      Capacity, no grid    With the grid     Change
+=========  ===================  ================  ========
+Metal2     470,342              444,678           -5.5%
+Metal3     518,322              515,946           -0.5%
+Metal4     466,719              441,055           -5.5%
+Metal5     709,736              546,027           -23.1%
+=========  ===================  ================  ========
+
+Overflow was zero in both, and usage rose from 21.8% to 24.4%. Most of the Metal5 loss is the two bars and the SRAM grids.
+
+Open points
+-----------
+
+- The figures rest on an assumed load. Sign-off's own drop and current files replace them once the workload's power exists.
+- pdngen reports Metal5 straps that end at a macro halo without a TopVia1 (PDN-0110). These ends are joined by the rest of their strap and carry no current of their own.
+- Over the south SRAMs the Metal5 strips under the ``VSS`` bar are joined only east of the macros (2 jumpers), since the SRAM straps block the others.
