@@ -8,7 +8,7 @@ The scripts are ``flow/pdn.tcl`` (rails, straps and macro grids) and ``flow/taps
 Load and limits
 ---------------
 
-We size the grid for the peak workload of the plan, with the SRAMs counted twice as the plan asks.
+We size the grid for the peak workload of *Marengo-TJD plan*, section Power grid, with the SRAMs counted twice as that section asks.
 
 =====================================  =========  ===========================================
 Part                                   Power      Source
@@ -19,7 +19,7 @@ SRAMs' simulated share                 25.7 mW    estimate, a third of the datas
 Total                                  162.7 mW   135.6 mA per rail at 1.2 V
 =====================================  =========  ===========================================
 
-Both estimates are replaced by the workload's own power once it exists. The plan's limits then give, per rail:
+Both estimates are replaced by the workload's own power once it exists. The limits then give, per rail:
 
 - Static drop at most 1.6% of 1.2 V, which is 19.2 mV at this load (2% at 1.25 times).
 - Current at most 0.42 of the technology LEF's DC limit (``DCCURRENTDENSITY``) on every supply wire and via.
