@@ -11,6 +11,7 @@
     "rtl/tjd_reestimator.sv",
     "rtl/tjd_bmu.sv",
     "rtl/tjd_detector.sv",
+    "rtl/tjd_decoder_acs.sv",
     "rtl/tjd_decoder.sv",
     "rtl/tjd_job_input.sv",
     "rtl/tjd_result_output.sv",
