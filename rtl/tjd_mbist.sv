@@ -61,7 +61,6 @@ module tjd_mbist (
   logic        small_delay1;
   logic        small_delay2;
   logic [11:0] mismatch;
-  logic [1:0]  drain_count;
   logic        idle_previous;
 
   logic        start_edge;
@@ -141,7 +140,6 @@ module tjd_mbist (
       wdata_bit <= 1'b0;
       element <= '0;
       second_op <= 1'b0;
-      drain_count <= '0;
       mbist_done <= 1'b0;
     end else begin
       start_previous <= start_sync;
@@ -206,18 +204,15 @@ module tjd_mbist (
         end
 
         T_RELEASE: begin
-          drain_count <= '0;
           state <= T_DRAIN;
         end
 
+        // The last read's compare reaches mbist_fail together with mbist_done
         T_DRAIN: begin
-          drain_count <= drain_count + 2'd1;
-          if (drain_count == 2'd1) begin
-            active <= 1'b0;
-            request <= 1'b0;
-            mbist_done <= 1'b1;
-            state <= T_IDLE;
-          end
+          active <= 1'b0;
+          request <= 1'b0;
+          mbist_done <= 1'b1;
+          state <= T_IDLE;
         end
 
         default: begin
