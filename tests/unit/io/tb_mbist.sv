@@ -59,9 +59,11 @@ module tb_mbist;
   logic [63:0] dout [12];
   int          errors = 0;
   bit          in_reset = 1'b0;
+  int          op_index;
 
-  // Injected fault: none, a stuck bit, or a write to one address that also lands on another
-  typedef enum {NONE, STUCK, ALIAS} fault_t;
+  // Injected fault: none, a stuck bit, a write to one address that also lands on another,
+  // or a bit that flips only in the test's last read
+  typedef enum {NONE, STUCK, ALIAS, LAST_READ} fault_t;
   fault_t fault_kind = NONE;
   int     fault_macro;
   int     fault_addr;
@@ -97,6 +99,9 @@ module tb_mbist;
           if (fault_kind == STUCK && m == fault_macro && int'(bist_addr) == fault_addr) begin
             word[fault_bit] = fault_value;
           end
+          if (fault_kind == LAST_READ && m == fault_macro && op_index == 5119) begin
+            word[fault_bit] = ~word[fault_bit];
+          end
           dout[m] <= word;
         end
       end
@@ -127,7 +132,6 @@ module tb_mbist;
 
   // MARCH ORDER
   // Every access of the 512-word macros is checked against March C- in order
-  int op_index;
   logic [10:0] expected_ops [5120];   // {write, value, address}
 
   initial begin
@@ -249,6 +253,10 @@ module tb_mbist;
       fault_other = (fault_addr + 1 + $urandom_range(0, DEPTH[m + 1] - 2)) % DEPTH[m + 1];
       run_test(1'b1, $sformatf("macro %0d writes of address %0d also hit %0d", m + 1, fault_addr, fault_other));
     end
+    fault_kind = LAST_READ;
+    fault_macro = 2;
+    fault_bit = 15;
+    run_test(1'b1, "bit flipped in the last read");
     fault_kind = NONE;
     run_test(1'b0, "clean again");
 
