@@ -31,7 +31,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=config", "+test=iterations", "+test=malformed", "+test=backpressure",
+                 "+test=reset_job", "+test=reset_packet", "+test=reset_result", "+test=mbist", "+test=mbist_during_job"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tjd_model.py",
