@@ -1,4 +1,4 @@
-# Top-level testbench on the RTL: make -C tb [verilator|poppy] [RUNS="+test=workload ..."] [SOURCE_ROOT=DIR]
+# Top-level testbench on the RTL in Verilator: make -C tb [RUNS="+test=workload ..."] [SOURCE_ROOT=DIR]
 ROOT := $(abspath ..)
 BUILD := $(ROOT)/build/verif
 # Another checkout's RTL, such as an export of a commit, can stand in for the working tree
@@ -11,7 +11,7 @@ SOURCES := $(MACROS) $(ROOT)/tb/cells/sg13g2_slgcp_1.sv $(wildcard $(addprefix $
 RUNS ?= $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') for a in json.load(open('$(ROOT)/design.json'))['bench']['plusargs']))")
 PERIOD := +period_ns=8.55
 
-.PHONY: all verilator poppy cases
+.PHONY: all verilator cases
 all: verilator
 
 $(BUILD)/obj/Vmarengo_tjd_tb: $(SOURCES)
@@ -27,14 +27,6 @@ verilator: $(BUILD)/obj/Vmarengo_tjd_tb
 	  /usr/bin/time -f "%e s" -o $$log.time $(BUILD)/obj/Vmarengo_tjd_tb $$run $(PERIOD) > $$log 2>&1 || true; \
 	  if tail -1 $$log | grep -q "^BENCH PASS"; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict $$run $$(cat $$log.time) $$(grep -h FIGURE $$log | tr '\n' ' ')"; \
-	done; exit $$status
-
-poppy:
-	@mkdir -p $(BUILD); cd $(ROOT); status=0; for run in $(RUNS); do \
-	  log=$(BUILD)/poppy_$$(echo $$run | tr -d '+' | tr '=' '_').log; \
-	  poppy sim --top marengo_tjd_tb $(SOURCES) $$run $(PERIOD) > $$log 2>&1 || true; \
-	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-	  echo "$$verdict $$run $$(grep -h FIGURE $$log | tr '\n' ' ')"; \
 	done; exit $$status
 
 cases:
