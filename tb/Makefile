@@ -25,7 +25,7 @@ verilator: $(BUILD)/obj/Vmarengo_tjd_tb
 	@cd $(ROOT); status=0; for run in $(RUNS); do \
 	  log=$(BUILD)/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
 	  /usr/bin/time -f "%e s" -o $$log.time $(BUILD)/obj/Vmarengo_tjd_tb $$run $(PERIOD) > $$log 2>&1 || true; \
-	  if tail -1 $$log | grep -q "^BENCH PASS"; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS'; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict $$run $$(cat $$log.time) $$(grep -h FIGURE $$log | tr '\n' ' ')"; \
 	done; exit $$status
 
