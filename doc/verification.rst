@@ -1,0 +1,73 @@
+Marengo-TJD verification
+========================
+
+We verify the block against a bit-exact reference model written from *Arithmetic of the detector, decoders and refit* and *Marengo-TJD interface*. The model lives in ``model/`` and is tested on its own. It writes the expected result of every testbench run into ``tests/cases``, and per-unit traces for the unit benches. The top-level testbench (``tb/marengo_tjd_tb.sv``) is written from the interface specification alone. It drives the ports, reads nothing inside the design, and compares every output with the model.
+
+Reference model
+---------------
+
+The model parses the input stream beat by beat, with settings, flags and every drop rule, and processes each loaded job through its iterations: scaled taps, branch metrics, the 16-state detector with 12-bit modular metrics, extrinsic values, the refit, both decoders with windows and acquisition, the quality count, the parity check and the class II bits. The stimulus generator codes two random speech frames as TS 45.003 states, interleaves and ciphers them, and sends them through a three-tap channel per user with a power ratio and noise. Every job has its own training sequence per user.
+
+``python3 -m pytest tests/model`` runs these tests (about 40 s):
+
+=====================================================  ====================================================================
+Test                                                   Check
+=====================================================  ====================================================================
+``test_high_snr_decodes_every_bit``                    all 263 bits of both users right at 0 dB and 4 dB, parity holds
+``test_iterations_reduce_errors_at_moderate_snr``      decoded errors after four iterations below those after one (4 jobs)
+``test_refit_brings_taps_closer_to_the_channel``       squared tap error after the first refit below half the supplied one
+``test_error_rule_flags_next_job`` and the parser tests  each drop rule of the interface raises its flag in the next job
+``test_crc_matches_hand_computed_values``              CRC-8 against hand-computed values and the catalogue check value
+=====================================================  ====================================================================
+
+Each check was seen to fail on a bad input. The bit and parity checks fail on a flipped bit (``test_bit_check_sees_a_flipped_bit``, ``test_parity_check_fails_on_a_changed_bit``), and the CRC check fails with a wrong start value. The parser tests were run against six changed copies of the parser (descriptor check, unknown type, count without ``tlast``, shift range, the drop through ``tlast`` and the CRC feedback), and every change failed at least one test. The drop through ``tlast`` survived at first, so ``test_beats_after_a_failed_header_are_dropped_through_tlast`` was added.
+
+Testbench
+---------
+
+Each run replays ``tests/cases/NAME.in.hex`` and compares the result stream with ``NAME.out.hex`` (``tests/cases/README.rst`` gives the word layout). The bench checks in every cycle:
+
+- every result beat, ``m_axis_tdata`` and ``m_axis_tlast``, against the model in order, and no beat beyond the expected ones,
+- ``m_axis_tvalid`` held and data and ``tlast`` stable while ``m_axis_tready`` is low,
+- ``s_axis_tready``, ``m_axis_tvalid``, ``mbist_done`` and ``mbist_fail`` low from the reset assertion up to the second ``clk`` edge after release, and ``tready`` and ``tvalid`` low 1 ns after an asynchronous assertion,
+- ``s_axis_tready`` low while two loaded jobs have results outstanding, after a grace of three edges from the loading beat,
+- ``fe_bus_out`` equal to ``fe_bus_in`` of two ``fe_clk`` edges earlier at every ``fe_clk`` edge, through every core reset, with the bus toggling at 50%,
+- ``mbist_fail`` low, ``mbist_done`` low until a request and high from its rise to the next request, no header taken from four cycles after a request until ``mbist_done``, and the earlier results sent and no job held when the test ends.
+
+The source holds each beat until it is taken, drives random data while ``s_axis_tvalid`` is low, and offers the next beat during every reset. A watchdog fails a run after 60,000 cycles without a transfer or a finished memory test. ``clk`` runs at 8.55 ns (``+period_ns`` overrides it) and ``fe_clk`` at 9.615 ns with an odd phase.
+
+=====================  ======================================================================================================  ===========
+Run                    Stimulus and what it checks                                                                              Finding
+=====================  ======================================================================================================  ===========
+``workload``           four different four-iteration jobs back to back with the sink always ready; prints ``FIGURE job_cycles`` (longest interval between successive results' first beats) and ``FIGURE acs_units``  R2, R9
+``config``             configuration before, between and while jobs are processed or loaded; +4 dB over four iterations, -3 dB over two, +7 dB over one  R10
+``iterations``         iteration counts 1, 2, 3 and 4 with metric shifts 0, 6, 3 and 9
+``malformed``          header check failed, early ``tlast``, count reached without ``tlast``, wrong job count, unknown type, iteration counts 0 and 5, descriptor check failed, a packet one beat longer than its count followed by a good job, a bad sync with ratio and shift out of range; each followed by a good job whose flags and iteration count are compared  R8
+``backpressure``       result sink low for 9,000 cycles (longer than three one-iteration jobs) while four jobs are offered with random gaps, then random  R4
+``reset_job``          reset while two jobs are held and one is processed; a configuration offered in the first cycle after release  R4
+``reset_packet``       reset at beat 200 of a job packet; the rest of the packet follows the release and must be dropped, then a job with default settings  R4
+``reset_result``       reset after ten words of a result with a sparse sink; a job header offered in the first cycle after release  R4
+``mbist``              memory test from idle, a two-iteration job right after it, a second test after that job, and another job  R5, R9
+``mbist_during_job``   ``mbist_start`` raised while a job is processed; the job completes, then the test, then the next job is taken  R5
+=====================  ======================================================================================================  ===========
+
+Interpretations
+---------------
+
+The model takes these readings where the interface leaves room. No run depends on the first two.
+
+- Flags move into a job when its valid job header is taken, whatever its count. A job dropped later loses them. Every dropped job in ``malformed`` follows a good job, so no flag is pending at its header.
+- A configuration packet that reaches its count without ``tlast`` is applied, and flag 1 is raised.
+- A job that reaches its count without ``tlast`` is processed, and its flag 1 goes into the next job's result.
+
+Known weaknesses
+----------------
+
+- At the default metric shift of 8 and samples of about 40 LSB the a-posteriori values stay far below 112, so the soft symbols are small and the refit's fixed diagonal shrinks the taps by up to seven times. The model test ``test_refit_at_default_shift_moves_taps_away`` shows the squared tap error rising from 796 to 8,851 on one case, against 114 at a shift of 4. The testbench runs use shifts of 4 to 7 for the good jobs, and the defaults only in ``reset_packet`` and ``reset_result``.
+- The bench allows ``s_axis_tready`` to stay high for three edges after the beat that fills the second buffer. A beat taken in that window is caught only through the results.
+- ``scan_out`` is not checked, since its value in operation is not specified.
+
+Status
+------
+
+The model tests pass. The testbench builds in Verilator and in the simulator against the skeleton top of the first commits, and fails there as expected, because the skeleton takes no input. Its checks have not yet been seen to fail on a faulty design, which needs the complete RTL.
