@@ -154,19 +154,7 @@ module tb_result_output;
   end
 
   // SEQUENCER SIDE
-  task automatic send_result(input bit parity0, input bit parity1);
-    for (int w = 0; w < 512; w++) begin
-      words[w] = {$urandom, $urandom};
-    end
-    fill_user(496, parity0);
-    fill_user(504, parity1);
-    tag = 16'($urandom);
-    flags = 8'($urandom_range(0, 63));
-    iterations = 3'($urandom_range(1, 4));
-    error_count0 = 9'($urandom_range(0, 378));
-    error_count1 = 9'($urandom_range(0, 378));
-    buffer = 1'($urandom);
-    build_expected();
+  task automatic run_case();
     @(negedge clk);
     if (!idle) fail("not idle before start");
     start = 1'b1;
@@ -180,6 +168,52 @@ module tb_result_output;
     results++;
   endtask
 
+  task automatic send_result(input bit parity0, input bit parity1);
+    for (int w = 0; w < 512; w++) begin
+      words[w] = {$urandom, $urandom};
+    end
+    fill_user(496, parity0);
+    fill_user(504, parity1);
+    tag = 16'($urandom);
+    flags = 8'($urandom_range(0, 63));
+    iterations = 3'($urandom_range(1, 4));
+    error_count0 = 9'($urandom_range(0, 378));
+    error_count1 = 9'($urandom_range(0, 378));
+    buffer = 1'($urandom);
+    build_expected();
+    run_case();
+  endtask
+
+  // Cases with the beats that the reference model sends for them
+  logic [703:0] model_cases [256];
+  logic [31:0]  model_beats [256 * 22];
+  logic [31:0]  model_count [1];
+  string        vectors;
+
+  task automatic send_model_cases();
+    $readmemh({vectors, "/result_count.hex"}, model_count);
+    $readmemh({vectors, "/result_cases.hex"}, model_cases, 0, int'(model_count[0]) - 1);
+    $readmemh({vectors, "/result_beats.hex"}, model_beats, 0, 22 * int'(model_count[0]) - 1);
+    for (int n = 0; n < int'(model_count[0]); n++) begin
+      for (int w = 0; w < 512; w++) begin
+        words[w] = {$urandom, $urandom};
+      end
+      for (int j = 0; j < 10; j++) begin
+        words[(j < 5 ? 496 : 499) + j] = model_cases[n][64 * (9 - j) +: 64];
+      end
+      tag = model_cases[n][684:669];
+      flags = model_cases[n][668:661];
+      iterations = model_cases[n][660:658];
+      error_count0 = model_cases[n][657:649];
+      error_count1 = model_cases[n][648:640];
+      for (int b = 0; b < 22; b++) begin
+        expected[b] = model_beats[22 * n + b];
+      end
+      run_case();
+    end
+    $display("result output: %0d cases from the reference model", model_count[0]);
+  endtask
+
   initial begin
     #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
@@ -189,6 +223,12 @@ module tb_result_output;
     for (int n = 0; n < 40; n++) begin
       stall_percent = (n % 4) * 30;
       send_result(n % 2 == 0, n % 3 == 0);
+    end
+    if ($value$plusargs("vectors=%s", vectors)) begin
+      stall_percent = 40;
+      send_model_cases();
+    end else begin
+      fail("no +vectors= folder with the model's result cases");
     end
 
     // Reset in the middle of a packet, then a whole packet
