@@ -10,22 +10,28 @@ The model parses the input stream beat by beat, with settings, flags and every d
 
 ``python3 -m pytest tests/model`` runs these tests (about 40 s):
 
-=====================================================  ====================================================================
-Test                                                   Check
-=====================================================  ====================================================================
-``test_high_snr_decodes_every_bit``                    all 263 bits of both users right at 0 dB and 4 dB, parity holds
-``test_iterations_reduce_errors_at_moderate_snr``      decoded errors after four iterations below those after one (4 jobs)
-``test_refit_brings_taps_closer_to_the_channel``       squared tap error after the first refit below half the supplied one
-``test_error_rule_flags_next_job`` and the parser tests  each drop rule of the interface raises its flag in the next job
-``test_crc_matches_hand_computed_values``              CRC-8 against hand-computed values and the catalogue check value
-=====================================================  ====================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Check
+   * - ``test_high_snr_decodes_every_bit``
+     - all 263 bits of both users right at 0 dB and 4 dB, and parity holds
+   * - ``test_iterations_reduce_errors_at_moderate_snr``
+     - decoded errors after four iterations below those after one, over four jobs
+   * - ``test_refit_brings_taps_closer_to_the_channel``
+     - squared tap error after the first refit below half that of the supplied taps
+   * - ``test_error_rule_flags_next_job`` and the other parser tests
+     - each drop rule of the interface raises its flag in the next job, and settings are kept or applied
+   * - ``test_crc_matches_hand_computed_values``
+     - CRC-8 against hand-computed values and the catalogue check value
 
 Each check was seen to fail on a bad input. The bit and parity checks fail on a flipped bit (``test_bit_check_sees_a_flipped_bit``, ``test_parity_check_fails_on_a_changed_bit``), and the CRC check fails with a wrong start value. The parser tests were run against six changed copies of the parser (descriptor check, unknown type, count without ``tlast``, shift range, the drop through ``tlast`` and the CRC feedback), and every change failed at least one test. The drop through ``tlast`` survived at first, so ``test_beats_after_a_failed_header_are_dropped_through_tlast`` was added.
 
 Testbench
 ---------
 
-Each run replays ``tests/cases/NAME.in.hex`` and compares the result stream with ``NAME.out.hex`` (``tests/cases/README.rst`` gives the word layout). The bench checks in every cycle:
+Each run replays ``tests/cases/NAME.in.hex`` and compares the result stream with ``NAME.out.hex`` (the README of that folder gives the word layouts). The bench checks in every cycle:
 
 - every result beat, ``m_axis_tdata`` and ``m_axis_tlast``, against the model in order, and no beat beyond the expected ones,
 - ``m_axis_tvalid`` held and data and ``tlast`` stable while ``m_axis_tready`` is low,
@@ -36,20 +42,42 @@ Each run replays ``tests/cases/NAME.in.hex`` and compares the result stream with
 
 The source holds each beat until it is taken, drives random data while ``s_axis_tvalid`` is low, and offers the next beat during every reset. A watchdog fails a run after 60,000 cycles without a transfer or a finished memory test. ``clk`` runs at 8.55 ns (``+period_ns`` overrides it) and ``fe_clk`` at 9.615 ns with an odd phase.
 
-=====================  ======================================================================================================  ===========
-Run                    Stimulus and what it checks                                                                              Finding
-=====================  ======================================================================================================  ===========
-``workload``           four different four-iteration jobs back to back with the sink always ready; prints ``FIGURE job_cycles`` (longest interval between successive results' first beats) and ``FIGURE acs_units``  R2, R9
-``config``             configuration before, between and while jobs are processed or loaded; +4 dB over four iterations, -3 dB over two, +7 dB over one  R10
-``iterations``         iteration counts 1, 2, 3 and 4 with metric shifts 0, 6, 3 and 9
-``malformed``          header check failed, early ``tlast``, count reached without ``tlast``, wrong job count, unknown type, iteration counts 0 and 5, descriptor check failed, a packet one beat longer than its count followed by a good job, a bad sync with ratio and shift out of range; each followed by a good job whose flags and iteration count are compared  R8
-``backpressure``       result sink low for 9,000 cycles (longer than three one-iteration jobs) while four jobs are offered with random gaps, then random  R4
-``reset_job``          reset while two jobs are held and one is processed; a configuration offered in the first cycle after release  R4
-``reset_packet``       reset at beat 200 of a job packet; the rest of the packet follows the release and must be dropped, then a job with default settings  R4
-``reset_result``       reset after ten words of a result with a sparse sink; a job header offered in the first cycle after release  R4
-``mbist``              memory test from idle, a two-iteration job right after it, a second test after that job, and another job  R5, R9
-``mbist_during_job``   ``mbist_start`` raised while a job is processed; the job completes, then the test, then the next job is taken  R5
-=====================  ======================================================================================================  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and check
+     - Finding
+   * - ``workload``
+     - four different four-iteration jobs back to back with the sink always ready. It prints ``FIGURE job_cycles`` (the longest interval between successive results' first beats) and ``FIGURE acs_units``.
+     - R2, R9
+   * - ``config``
+     - configuration before, between and while jobs are processed or loaded: +4 dB over four iterations, -3 dB over two, +7 dB over one
+     - R10
+   * - ``iterations``
+     - iteration counts 1, 2, 3 and 4 with metric shifts 0, 6, 3 and 9
+     - 
+   * - ``malformed``
+     - header check failed, early ``tlast``, count reached without ``tlast``, wrong job count, unknown type, iteration counts 0 and 5, descriptor check failed, a packet one beat longer than its count, a bad sync with ratio and shift out of range. Each is followed by a good job whose flags and iteration count are compared.
+     - R8
+   * - ``backpressure``
+     - result sink low for 9,000 cycles (longer than three one-iteration jobs) while four jobs are offered with random gaps, then random
+     - 
+   * - ``reset_job``
+     - reset while one job is processed and another is held, and a configuration offered in the first cycle after release
+     - R4
+   * - ``reset_packet``
+     - reset at beat 200 of a job packet. The rest of the packet follows the release and must be dropped, then a job with default settings is taken.
+     - R4
+   * - ``reset_result``
+     - reset after ten words of a result with a sparse sink, and a job header offered in the first cycle after release
+     - R4
+   * - ``mbist``
+     - memory test from idle, a two-iteration job right after it, a second test after that job, and another job
+     - R5, R9
+   * - ``mbist_during_job``
+     - ``mbist_start`` raised while a job is processed. The job completes, then the test runs, then the next job is taken.
+     - R5
 
 Interpretations
 ---------------
