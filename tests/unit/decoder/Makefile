@@ -4,9 +4,13 @@ SOURCES := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/rtl/tjd_decoder_acs.sv $(ROOT)/rtl/tjd
 SEED ?= 1
 PASSES ?= 12
 
-.PHONY: all verilator poppy lint clean
+TRACES := $(ROOT)/build/decoder/trace
+# Model jobs: the default job, a strong power ratio with more noise, and a noisy two-iteration job
+TRACE_JOBS := default:--seed=1 ratio:--seed=2,--ratio=-8,--noise=20 noisy:--seed=3,--noise=40,--iterations=2
 
-all: lint verilator poppy
+.PHONY: all verilator poppy trace lint clean
+
+all: lint verilator poppy trace
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tjd_decoder $(filter $(ROOT)/rtl/%,$(SOURCES))
@@ -21,6 +25,14 @@ poppy:
 	mkdir -p $(BUILD)
 	cd $(BUILD) && poppy sim $(SOURCES) --top tjd_decoder_tb --seed $(SEED) +seed=$(SEED) +passes=$(PASSES) | tee $(BUILD)/poppy.log
 	grep -q "^DECODER PASS" $(BUILD)/poppy.log
+
+trace: verilator
+	set -e; for job in $(TRACE_JOBS); do \
+	  name=$${job%%:*}; options=$$(echo $${job#*:} | tr ',' ' '); \
+	  cd $(ROOT) && python3 -m model.trace $(TRACES)/$$name $$options; \
+	  $(BUILD)/verilator/tjd_decoder_tb +trace=$(TRACES)/$$name | tee $(BUILD)/trace_$$name.log; \
+	  grep -q "^DECODER PASS" $(BUILD)/trace_$$name.log; \
+	done
 
 clean:
 	rm -rf $(BUILD)

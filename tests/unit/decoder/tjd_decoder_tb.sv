@@ -298,13 +298,146 @@ module tjd_decoder_tb;
         end
       endcase
     end
-    for (int a = 0; a < 512; a++) begin
-      llr_det_mem[a] = 16'($urandom);
-    end
-    for (int k = 0; k < STEPS; k++) begin
-      llr_det_mem[k] = {8'(llr1[k]), 8'(llr0[k])};
-    end
   endfunction
+
+  task automatic random_pass(input int kind, input bit last);
+    make_frame(kind);
+    load_frame();
+    model_pass();
+    expect_model_decisions();
+    run_pass(last);
+  endtask
+
+  // MODEL TRACES
+  // Inputs come from the detector's LLR writes of each iteration, and the expected values
+  // from the reference model's decoder records of the same job.
+  int trace_llr [4][2][456];
+  logic [127:0] trace_arel [4][2][STEPS];
+  logic [15:0] trace_extrinsic [4][2][STEPS];
+  logic [63:0] trace_decisions [2][3];
+  int trace_errors [2];
+  int trace_iterations;
+
+  function automatic int open_trace(input string folder, input string name);
+    int handle;
+    string columns;
+    handle = $fopen({folder, "/", name, ".hex"}, "r");
+    if (handle == 0) begin
+      $fatal(1, "no trace %s/%s.hex", folder, name);
+    end
+    void'($fgets(columns, handle));
+    return handle;
+  endfunction
+
+  task automatic read_trace(input string folder);
+    int handle;
+    int iteration;
+    int user;
+    int index;
+    int value;
+    int records;
+    logic [127:0] wide;
+    logic [9:0] posterior0;
+    logic [9:0] posterior1;
+    logic [7:0] extrinsic0;
+    logic [7:0] extrinsic1;
+    int decision;
+
+    trace_iterations = 0;
+    records = 0;
+    handle = open_trace(folder, "det_llr");
+    while ($fscanf(handle, "%h %h %h %h", iteration, user, index, value) == 4) begin
+      trace_llr[iteration - 1][user][index] = (value > 127) ? value - 256 : value;
+      trace_iterations = (iteration > trace_iterations) ? iteration : trace_iterations;
+      records++;
+    end
+    $fclose(handle);
+    if (records != trace_iterations * 2 * 456) begin
+      $fatal(1, "det_llr holds %0d records for %0d iterations", records, trace_iterations);
+    end
+
+    records = 0;
+    handle = open_trace(folder, "dec_arel");
+    while ($fscanf(handle, "%h %h %h %h", iteration, user, index, wide) == 4) begin
+      trace_arel[iteration - 1][user][index] = wide;
+      records++;
+    end
+    $fclose(handle);
+    if (records != trace_iterations * 2 * STEPS) begin
+      $fatal(1, "dec_arel holds %0d records", records);
+    end
+
+    records = 0;
+    handle = open_trace(folder, "dec_ext");
+    while ($fscanf(handle, "%h %h %h %h %h %h %h %h", iteration, user, index, posterior0, posterior1,
+                   extrinsic0, extrinsic1, decision) == 8) begin
+      trace_extrinsic[iteration - 1][user][index] = {extrinsic1, extrinsic0};
+      records++;
+    end
+    $fclose(handle);
+    if (records != trace_iterations * 2 * STEPS) begin
+      $fatal(1, "dec_ext holds %0d records", records);
+    end
+
+    records = 0;
+    handle = open_trace(folder, "decisions");
+    while ($fscanf(handle, "%h %h %h", user, index, wide) == 3) begin
+      trace_decisions[user][index] = wide[63:0];
+      records++;
+    end
+    $fclose(handle);
+    handle = open_trace(folder, "errors");
+    while ($fscanf(handle, "%h %h", user, value) == 2) begin
+      trace_errors[user] = value;
+      records++;
+    end
+    $fclose(handle);
+    if (records != 8) begin
+      $fatal(1, "decisions and errors hold %0d records", records);
+    end
+  endtask
+
+  // The direct model must agree with the trace before the trace's values stand as expected.
+  task automatic trace_pass(input int iteration, input int user);
+    bit last;
+    last = (iteration == trace_iterations);
+    for (int k = 0; k < STEPS; k++) begin
+      llr0[k] = trace_llr[iteration - 1][user][2 * k];
+      llr1[k] = trace_llr[iteration - 1][user][2 * k + 1];
+    end
+    load_frame();
+    model_pass();
+    expect_model_decisions();
+    for (int k = 0; k < STEPS; k++) begin
+      for (int t = 0; t < 16; t++) begin
+        if (8'(arel[k][t]) !== trace_arel[iteration - 1][user][k][8 * t +: 8]) begin
+          $error("model and trace differ: iteration %0d user %0d arel(%0d, %0d)", iteration, user, k - 1, t);
+          failures++;
+        end
+        arel[k][t] = int'(trace_arel[iteration - 1][user][k][8 * t +: 8]);
+      end
+      if (16'(expected_extrinsic[k]) !== trace_extrinsic[iteration - 1][user][k]) begin
+        $error("model and trace differ: iteration %0d user %0d extrinsic at step %0d", iteration, user, k);
+        failures++;
+      end
+      expected_extrinsic[k] = int'(trace_extrinsic[iteration - 1][user][k]);
+    end
+    if (last) begin
+      for (int w = 0; w < 3; w++) begin
+        if (decision_expected[w] !== trace_decisions[user][w]) begin
+          $error("model and trace differ: user %0d decisions of window %0d", user, w);
+          failures++;
+        end
+        decision_expected[w] = trace_decisions[user][w];
+      end
+      if (expected_errors != trace_errors[user]) begin
+        $error("model and trace differ: user %0d error count", user);
+        failures++;
+      end
+      expected_errors = trace_errors[user];
+    end
+    run_pass(last);
+  endtask
 
   // CHECKS
   always @(posedge clk) begin
@@ -376,16 +509,26 @@ module tjd_decoder_tb;
     end
   end
 
-  task automatic run_pass(input int kind, input bit last);
-    int cycles;
-    make_frame(kind);
-    model_pass();
+  function automatic void load_frame();
+    for (int a = 0; a < 512; a++) begin
+      llr_det_mem[a] = 16'($urandom);
+    end
+    for (int k = 0; k < STEPS; k++) begin
+      llr_det_mem[k] = {8'(llr1[k]), 8'(llr0[k])};
+    end
+  endfunction
+
+  function automatic void expect_model_decisions();
     for (int w = 0; w < 3; w++) begin
       decision_expected[w] = '0;
       for (int i = 0; i < 64 && 64 * w + i < STEPS; i++) begin
         decision_expected[w][i] = expected_decision[64 * w + i][0];
       end
     end
+  endfunction
+
+  task automatic run_pass(input bit last);
+    int cycles;
     for (int k = 0; k < STEPS; k++) begin
       apr_written[k] = 0;
     end
@@ -438,7 +581,7 @@ module tjd_decoder_tb;
       $error("error count %0d, expected %0d", error_count, expected_errors);
       failures++;
     end
-    $display("pass %0d kind %0d last %0d: %0d cycles, error count %0d", pass_count, kind, last, cycles,
+    $display("pass %0d last %0d: %0d cycles, error count %0d", pass_count, last, cycles,
              error_count);
     if ((!last || !stalls) && cycles > PASS_LIMIT) begin
       $error("pass of %0d cycles, budget %0d", cycles, PASS_LIMIT);
@@ -450,6 +593,7 @@ module tjd_decoder_tb;
 
   initial begin
     int passes;
+    string trace_folder;
     if (!$value$plusargs("seed=%d", seed_value)) begin
       seed_value = 1;
     end
@@ -468,16 +612,25 @@ module tjd_decoder_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // fixed cases first, then random ones with a slower consumer
-    run_pass(2, 1'b1);
-    run_pass(3, 1'b1);
-    run_pass(4, 1'b0);
-    run_pass(1, 1'b1);
-    run_pass(5, 1'b1);
-    ready_percent = 30;
-    stalls = 1'b1;
-    for (int i = 5; i < passes; i++) begin
-      run_pass(random_range(0, 5), ($urandom % 2) == 1);
+    if ($value$plusargs("trace=%s", trace_folder)) begin
+      read_trace(trace_folder);
+      for (int iteration = 1; iteration <= trace_iterations; iteration++) begin
+        for (int user = 0; user < 2; user++) begin
+          trace_pass(iteration, user);
+        end
+      end
+    end else begin
+      // fixed cases first, then random ones with a slower consumer
+      random_pass(2, 1'b1);
+      random_pass(3, 1'b1);
+      random_pass(4, 1'b0);
+      random_pass(1, 1'b1);
+      random_pass(5, 1'b1);
+      ready_percent = 30;
+      stalls = 1'b1;
+      for (int i = 5; i < passes; i++) begin
+        random_pass(random_range(0, 5), ($urandom % 2) == 1);
+      end
     end
 
     if (failures == 0) begin
