@@ -170,7 +170,7 @@ module tjd_job_input
           end
         end
 
-        S_DATA: begin
+        default: begin  // S_DATA
           take_data = 1'b1;
           if (last_data_beat) begin
             job_complete = 1'b1;
@@ -181,10 +181,6 @@ module tjd_job_input
             job_dropped = 1'b1;
             state_next = S_HEADER;
           end
-        end
-
-        default: begin
-          state_next = S_HEADER;
         end
       endcase
     end

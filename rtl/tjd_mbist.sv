@@ -208,14 +208,10 @@ module tjd_mbist (
         end
 
         // The last read's compare reaches mbist_fail together with mbist_done
-        T_DRAIN: begin
+        default: begin  // T_DRAIN
           active <= 1'b0;
           request <= 1'b0;
           mbist_done <= 1'b1;
-          state <= T_IDLE;
-        end
-
-        default: begin
           state <= T_IDLE;
         end
       endcase

@@ -203,19 +203,6 @@ module tjd_result_output
       end
 
       case (phase)
-        P_IDLE: begin
-          if (start) begin
-            phase <= P_PARITY;
-            beat <= '0;
-            parity_user <= 1'b0;
-            parity_word <= '0;
-            arrival_user <= 1'b0;
-            arrival_word <= '0;
-            remainder0 <= '0;
-            remainder1 <= '0;
-          end
-        end
-
         // Reads words 0 to 2 of both users back to back, two cycles ahead of their data
         P_PARITY: begin
           if (!(parity_user && parity_word == 2'd3)) begin
@@ -276,8 +263,17 @@ module tjd_result_output
           end
         end
 
-        default: begin
-          phase <= P_IDLE;
+        default: begin  // P_IDLE
+          if (start) begin
+            phase <= P_PARITY;
+            beat <= '0;
+            parity_user <= 1'b0;
+            parity_word <= '0;
+            arrival_user <= 1'b0;
+            arrival_word <= '0;
+            remainder0 <= '0;
+            remainder1 <= '0;
+          end
         end
       endcase
     end
