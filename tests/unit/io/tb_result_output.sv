@@ -154,13 +154,21 @@ module tb_result_output;
   end
 
   // SEQUENCER SIDE
+  int fastest = 1 << 30;
+
   task automatic run_case();
+    int cycles;
     @(negedge clk);
     if (!idle) fail("not idle before start");
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
-    while (!done) @(negedge clk);
+    cycles = 1;
+    while (!done) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles < fastest) fastest = cycles;
     if (beat != 0) fail("done before the last beat");
     @(negedge clk);
     if (done) fail("done longer than one cycle");
@@ -253,6 +261,7 @@ module tb_result_output;
     for (int user = 0; user < 2; user++) begin
       if (parity_seen[user][0] == 0 || parity_seen[user][1] == 0) fail("parity not seen both ways");
     end
+    $display("result output: %0d cycles from start to done without stalls", fastest);
     $display("result output: %0d results, parity held %0d/%0d times, %0d errors", results,
              parity_seen[0][1] + parity_seen[1][1], parity_seen[0][0] + parity_seen[0][1] + parity_seen[1][0] + parity_seen[1][1], errors);
     if (errors == 0) begin
