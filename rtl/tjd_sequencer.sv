@@ -602,21 +602,16 @@ module tjd_sequencer
   assign fwd_hi_wmask = detector_fwd_hi_wmask;
 
   // UNIT CONTRACTS
-  no_two_loaded: assert property (@(posedge clk) disable iff (!rst_n)
-    !(state[0] == BUFFER_LOADED && state[1] == BUFFER_LOADED));
-  input_writes_offered_buffer: assert property (@(posedge clk) disable iff (!rst_n)
-    input_bb_write_en |-> state[input_bb_write_buffer] == BUFFER_LOADING);
-  job_loaded_into_offered_buffer: assert property (@(posedge clk) disable iff (!rst_n)
-    job_loaded |-> state[job_buffer] == BUFFER_LOADING);
-  job_iterations_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    job_loaded |-> job_iterations >= 3'd1 && job_iterations <= 3'd4);
-  detector_bb_in_detect: assert property (@(posedge clk) disable iff (!rst_n)
-    detector_bb_en |-> detect);
-  decisions_in_decode: assert property (@(posedge clk) disable iff (!rst_n)
-    (decoder0_decision_valid || decoder1_decision_valid) |-> decode && iteration_last);
-  memory_test_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    mbist_active |-> phase == PHASE_IDLE && mbist_idle);
-  result_reads_while_sending: assert property (@(posedge clk) disable iff (!rst_n)
-    result_bb_read_en |-> state[sending] == BUFFER_SENDING);
+  // Checked only once reset has acted, because the state is unknown before the first reset
+  default disable iff (rst_n !== 1'b1);
+
+  no_two_loaded: assert property (@(posedge clk) !(state[0] == BUFFER_LOADED && state[1] == BUFFER_LOADED));
+  input_writes_offered_buffer: assert property (@(posedge clk) input_bb_write_en |-> state[input_bb_write_buffer] == BUFFER_LOADING);
+  job_loaded_into_offered_buffer: assert property (@(posedge clk) job_loaded |-> state[job_buffer] == BUFFER_LOADING);
+  job_iterations_in_range: assert property (@(posedge clk) job_loaded |-> job_iterations >= 3'd1 && job_iterations <= 3'd4);
+  detector_bb_in_detect: assert property (@(posedge clk) detector_bb_en |-> detect);
+  decisions_in_decode: assert property (@(posedge clk) (decoder0_decision_valid || decoder1_decision_valid) |-> decode && iteration_last);
+  memory_test_when_idle: assert property (@(posedge clk) mbist_active |-> phase == PHASE_IDLE && mbist_idle);
+  result_reads_while_sending: assert property (@(posedge clk) result_bb_read_en |-> state[sending] == BUFFER_SENDING);
 
 endmodule
