@@ -111,26 +111,26 @@ module tjd_decoder
 
   logic        issue_forward;
   logic        issue_first;
-  logic        issue_terminated;
+  logic        issue_acquire;
   logic        issue_emit;
   logic [7:0]  issue_step;
 
   logic        s1_valid;
   logic        s1_forward;
   logic        s1_first;
-  logic        s1_terminated;
+  logic        s1_acquire;
   logic        s1_emit;
   logic [7:0]  s1_step;
   logic        s2_valid;
   logic        s2_forward;
   logic        s2_first;
-  logic        s2_terminated;
+  logic        s2_acquire;
   logic        s2_emit;
   logic [7:0]  s2_step;
   logic        s3_valid;
   logic        s3_forward;
   logic        s3_first;
-  logic        s3_terminated;
+  logic        s3_acquire;
   logic        s3_emit;
   logic [7:0]  s3_step;
   logic        s4_valid;
@@ -212,16 +212,17 @@ module tjd_decoder
             phase <= FORWARD;
             window <= 2'd0;
             step <= 8'd0;
+            first_pending <= 1'b1;
           end
         end
         FORWARD: begin
+          first_pending <= forward_end;
           if (forward_end) begin
             // Window 2 reads its first metric two cycles after the forward pass writes it,
             // and a decision word still waiting to be taken must not be overwritten.
             phase <= (window == 2'd2 || decision_valid) ? TURN : BACKWARD;
             step <= (window == 2'd2) ? step : {window + 2'd1, 6'd31};
             turn_wait <= 1'b0;
-            first_pending <= 1'b1;
           end else begin
             step <= step + 8'd1;
           end
@@ -258,25 +259,25 @@ module tjd_decoder
       llr_det_en <= 1'b0;
       issue_forward <= 1'b0;
       issue_first <= 1'b0;
-      issue_terminated <= 1'b0;
+      issue_acquire <= 1'b0;
       issue_emit <= 1'b0;
       issue_step <= 8'd0;
       s1_valid <= 1'b0;
       s1_forward <= 1'b0;
       s1_first <= 1'b0;
-      s1_terminated <= 1'b0;
+      s1_acquire <= 1'b0;
       s1_emit <= 1'b0;
       s1_step <= 8'd0;
       s2_valid <= 1'b0;
       s2_forward <= 1'b0;
       s2_first <= 1'b0;
-      s2_terminated <= 1'b0;
+      s2_acquire <= 1'b0;
       s2_emit <= 1'b0;
       s2_step <= 8'd0;
       s3_valid <= 1'b0;
       s3_forward <= 1'b0;
       s3_first <= 1'b0;
-      s3_terminated <= 1'b0;
+      s3_acquire <= 1'b0;
       s3_emit <= 1'b0;
       s3_step <= 8'd0;
       s4_valid <= 1'b0;
@@ -293,25 +294,25 @@ module tjd_decoder
       llr_det_en <= (phase == FORWARD) || (phase == BACKWARD);
       issue_forward <= (phase == FORWARD);
       issue_first <= first_pending;
-      issue_terminated <= (window == 2'd2);
+      issue_acquire <= (phase == BACKWARD) && (window != 2'd2);
       issue_emit <= (phase == BACKWARD) && (step[7:6] == window);
       issue_step <= step;
       s1_valid <= llr_det_en;
       s1_forward <= issue_forward;
       s1_first <= issue_first;
-      s1_terminated <= issue_terminated;
+      s1_acquire <= issue_acquire;
       s1_emit <= issue_emit;
       s1_step <= issue_step;
       s2_valid <= s1_valid;
       s2_forward <= s1_forward;
       s2_first <= s1_first;
-      s2_terminated <= s1_terminated;
+      s2_acquire <= s1_acquire;
       s2_emit <= s1_emit;
       s2_step <= s1_step;
       s3_valid <= s2_valid;
       s3_forward <= s2_forward;
       s3_first <= s2_first;
-      s3_terminated <= s2_terminated;
+      s3_acquire <= s2_acquire;
       s3_emit <= s2_emit;
       s3_step <= s2_step;
       s4_valid <= s3_valid;
@@ -352,10 +353,10 @@ module tjd_decoder
   // RECURSION
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      if (s3_forward) begin
+      if (s3_first) begin
+        source[p] = (s3_acquire || p == 0) ? 13'd0 : START_OTHER;
+      end else if (s3_forward) begin
         source[p] = alpha[p];
-      end else if (s3_first) begin
-        source[p] = (s3_terminated && p != 0) ? START_OTHER : 13'd0;
       end else begin
         source[p] = beta[p];
       end
@@ -375,12 +376,7 @@ module tjd_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (start && phase == IDLE) begin
-      alpha[0] <= 13'd0;
-      for (int s = 1; s < 16; s++) begin
-        alpha[s] <= START_OTHER;
-      end
-    end else if (s3_valid && s3_forward) begin
+    if (s3_valid && s3_forward) begin
       for (int j = 0; j < 8; j++) begin
         alpha[j] <= top[j];
         alpha[j + 8] <= bottom[j];
@@ -388,12 +384,12 @@ module tjd_decoder
     end
   end
 
+  // Beta loads in every cycle, because a backward window issues without gaps and its first
+  // step takes the start metrics.
   always_ff @(posedge clk) begin
-    if (s3_valid && !s3_forward) begin
-      for (int j = 0; j < 8; j++) begin
-        beta[position(2 * j)] <= top[j];
-        beta[position(2 * j + 1)] <= bottom[j];
-      end
+    for (int j = 0; j < 8; j++) begin
+      beta[position(2 * j)] <= top[j];
+      beta[position(2 * j + 1)] <= bottom[j];
     end
   end
 
