@@ -1,0 +1,46 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/bmu/unit
+TRACES := $(ROOT)/build/bmu/trace
+RTL := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/rtl/tjd_burst_position.sv $(ROOT)/rtl/tjd_reestimator.sv $(ROOT)/rtl/tjd_bmu.sv
+SOURCES := $(RTL) $(ROOT)/tests/unit/bmu/tjd_bmu_tb.sv
+
+# Model jobs as name:options of the trace command, and runs as job:plusargs
+JOBS := default:--seed=1 \
+        strong:--seed=2,--ratio=-10,--shift=0,--noise=20 \
+        coarse:--seed=3,--ratio=7,--shift=12,--iterations=3 \
+        middle:--seed=4,--ratio=3,--shift=8,--noise=40,--iterations=2
+RUNS := default:+lag=6 \
+        strong:+ratio=-10,+shift=0,+lag=3,+stall=30 \
+        coarse:+ratio=7,+shift=12,+iterations=3,+lag=7,+pace=2 \
+        middle:+ratio=3,+shift=8,+iterations=2,+lag=5,+stall=10
+
+.PHONY: all lint traces verilator poppy clean
+
+all: lint verilator poppy
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tjd_bmu $(RTL)
+
+traces:
+	set -e; for job in $(JOBS); do \
+	  name=$${job%%:*}; options=$$(echo $${job#*:} | tr ',' ' '); \
+	  cd $(ROOT) && python3 -m model.trace $(TRACES)/$$name $$options; \
+	done
+
+verilator: traces
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module tjd_bmu_tb -Mdir $(BUILD)/verilator \
+	  -o tjd_bmu_tb $(SOURCES)
+	set -e; for run in $(RUNS); do \
+	  name=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); \
+	  $(BUILD)/verilator/tjd_bmu_tb +trace=$(TRACES)/$$name $$plusargs | tee $(BUILD)/verilator_$$name.log; \
+	  grep -q "^BMU PASS" $(BUILD)/verilator_$$name.log; \
+	done
+
+poppy: traces
+	mkdir -p $(BUILD)
+	cd $(BUILD) && poppy sim $(SOURCES) --top tjd_bmu_tb --seed 1 +trace=$(TRACES)/default +lag=6 | tee $(BUILD)/poppy.log
+	grep -q "^BMU PASS" $(BUILD)/poppy.log
+
+clean:
+	rm -rf $(BUILD) $(TRACES)
