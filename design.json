@@ -8,6 +8,7 @@
     "rtl/tjd_sram.sv",
     "rtl/tjd_passthrough.sv",
     "rtl/tjd_acs.sv",
+    "rtl/tjd_burst_position.sv",
     "rtl/tjd_reestimator.sv",
     "rtl/tjd_bmu.sv",
     "rtl/tjd_detector.sv",
