@@ -55,7 +55,7 @@ The source holds each beat until it is taken, drives random data while ``s_axis_
      - configuration before, between and while jobs are processed or loaded: +4 dB over four iterations, -3 dB over two, +7 dB over one
      - R10
    * - ``iterations``
-     - iteration counts 1, 2, 3 and 4 with metric shifts 0, 6, 3 and 9
+     - iteration counts 3, 1, 4 and 2 with metric shifts 3, 5, 9 and 0. The one-iteration job follows another job, so a-priori values left over from it would change its result.
      - 
    * - ``malformed``
      - header check failed, early ``tlast``, count reached without ``tlast``, wrong job count, unknown type, iteration counts 0 and 5, descriptor check failed, a packet one beat longer than its count, a bad sync with ratio and shift out of range. Each is followed by a good job whose flags and iteration count are compared.

@@ -134,7 +134,8 @@ def config():
 
 def iterations():
     case = Case("iterations", 300)
-    for index, (count, shift) in enumerate(((1, 0), (2, 6), (3, 3), (4, 9))):
+    # The one-iteration job follows another job, so a-priori values left from it would show in its result
+    for index, (count, shift) in enumerate(((3, 3), (1, 5), (4, 9), (2, 0))):
         case.beats(case.config(count, 0, shift))
         case.beats(case.job(301 + index, 0x301 + index, noise=12.0))
     return case
