@@ -43,6 +43,9 @@ module tjd_job_input
 
   state_t            state;
   state_t            state_next;
+  logic              beat_valid;       // a taken beat waits to be checked
+  logic              beat_last;
+  logic [63:0]       beat_data;
   logic [11:0]       beats_left;       // beats of the packet after the one being taken
   logic [2:0]        burst;
   logic [5:0]        burst_word;
@@ -54,6 +57,7 @@ module tjd_job_input
   logic [3:0]        metric_shift;
 
   logic              accept;
+  logic              accept_closes;
   logic              last_by_count;
   logic              last_data_beat;
   logic              header_ok;
@@ -75,20 +79,42 @@ module tjd_job_input
   logic [5:0]        raised;
 
   // HANDSHAKE
-  assign s_axis_tready = (state != S_RESET) & load_free & ~closing & ~job_loaded & ~(hold & (state == S_HEADER));
+  // A taken beat is checked in the next cycle. While hold is high the input waits for that check before
+  // it takes another beat, so that no header is taken after hold rose.
+  assign s_axis_tready = (state != S_RESET) & load_free & ~closing & ~job_loaded
+                         & ~(hold & (beat_valid | (state == S_HEADER)));
   assign accept = s_axis_tvalid & s_axis_tready;
-  assign idle = (state == S_HEADER) & ~closing & ~job_loaded;
+  assign idle = (state == S_HEADER) & ~beat_valid & ~job_loaded;
+
+  // The last beat of a job closes the input until the sequencer has seen job_loaded and moved its offer
+  assign accept_closes = accept && (state == S_DATA) && (burst == 3'd7)
+                         && (beat_valid ? !beat_last && burst_word == 6'(BURST_BEATS - 2)
+                                        : burst_word == 6'(BURST_BEATS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+      beat_data <= '0;
+    end else begin
+      beat_valid <= accept;
+      if (accept) begin
+        beat_last <= s_axis_tlast;
+        beat_data <= s_axis_tdata;
+      end
+    end
+  end
 
   // BEAT FIELDS
-  assign header_ok = (s_axis_tdata[63:48] == HEADER_SYNC) && (crc8_56(s_axis_tdata[63:8]) == s_axis_tdata[7:0]);
-  assign header_type = s_axis_tdata[47:44];
-  assign header_count = s_axis_tdata[43:32];
-  assign header_ends = s_axis_tlast | (header_count <= 12'd1);
-  assign descriptor_ok = crc8_56(s_axis_tdata[55:0]) == s_axis_tdata[63:56];
+  assign header_ok = (beat_data[63:48] == HEADER_SYNC) && (crc8_56(beat_data[63:8]) == beat_data[7:0]);
+  assign header_type = beat_data[47:44];
+  assign header_count = beat_data[43:32];
+  assign header_ends = beat_last | (header_count <= 12'd1);
+  assign descriptor_ok = crc8_56(beat_data[55:0]) == beat_data[63:56];
 
-  assign config_iterations = s_axis_tdata[2:0];
-  assign config_scpir_db = s_axis_tdata[12:8];
-  assign config_metric_shift = s_axis_tdata[19:16];
+  assign config_iterations = beat_data[2:0];
+  assign config_scpir_db = beat_data[12:8];
+  assign config_metric_shift = beat_data[19:16];
   assign config_ok = (config_iterations >= 3'd1) && (config_iterations <= 3'd4)
                      && (config_scpir_db >= -5'sd10) && (config_scpir_db <= 5'sd10)
                      && (config_metric_shift <= 4'd12);
@@ -109,24 +135,24 @@ module tjd_job_input
 
     if (state == S_RESET) begin
       state_next = S_HEADER;
-    end else if (accept) begin
+    end else if (beat_valid) begin
       case (state)
         S_HEADER: begin
           if (!header_ok) begin
             raised[FLAG_HEADER_CHECK] = 1'b1;
-            state_next = s_axis_tlast ? S_HEADER : S_DROP;
+            state_next = beat_last ? S_HEADER : S_DROP;
           end else begin
             take_job = header_type == TYPE_JOB;
-            if (header_type == TYPE_JOB && header_count == 12'(JOB_BEATS) && !s_axis_tlast) begin
+            if (header_type == TYPE_JOB && header_count == 12'(JOB_BEATS) && !beat_last) begin
               state_next = S_DESCRIPTOR;
-            end else if (header_type == TYPE_CONFIG && header_count == 12'(CONFIG_BEATS) && !s_axis_tlast) begin
+            end else if (header_type == TYPE_CONFIG && header_count == 12'(CONFIG_BEATS) && !beat_last) begin
               state_next = S_CONFIG;
             end else begin
               if (header_type == TYPE_JOB || header_type == TYPE_CONFIG) begin
                 raised[FLAG_LENGTH] = 1'b1;
               end else begin
                 raised[FLAG_UNKNOWN_TYPE] = 1'b1;
-                raised[FLAG_LENGTH] = !s_axis_tlast && header_count <= 12'd1;
+                raised[FLAG_LENGTH] = !beat_last && header_count <= 12'd1;
               end
               raised[FLAG_JOB_DISCARDED] = header_type == TYPE_JOB;
               state_next = header_ends ? S_HEADER : S_SKIP;
@@ -135,15 +161,15 @@ module tjd_job_input
         end
 
         S_DROP: begin
-          if (s_axis_tlast) begin
+          if (beat_last) begin
             state_next = S_HEADER;
           end
         end
 
         // The packet is already dropped, so only a count reached without tlast adds a flag
         S_SKIP: begin
-          if (s_axis_tlast || last_by_count) begin
-            raised[FLAG_LENGTH] = !s_axis_tlast;
+          if (beat_last || last_by_count) begin
+            raised[FLAG_LENGTH] = !beat_last;
             state_next = S_HEADER;
           end
         end
@@ -151,7 +177,7 @@ module tjd_job_input
         S_CONFIG: begin
           apply_config = config_ok;
           raised[FLAG_CONFIG_REJECTED] = !config_ok;
-          raised[FLAG_LENGTH] = !s_axis_tlast;
+          raised[FLAG_LENGTH] = !beat_last;
           state_next = S_HEADER;
         end
 
@@ -159,8 +185,8 @@ module tjd_job_input
           if (!descriptor_ok) begin
             raised[FLAG_DESCRIPTOR_CHECK] = 1'b1;
             job_dropped = 1'b1;
-            state_next = s_axis_tlast ? S_HEADER : S_SKIP;
-          end else if (s_axis_tlast) begin
+            state_next = beat_last ? S_HEADER : S_SKIP;
+          end else if (beat_last) begin
             raised[FLAG_LENGTH] = 1'b1;
             job_dropped = 1'b1;
             state_next = S_HEADER;
@@ -174,9 +200,9 @@ module tjd_job_input
           take_data = 1'b1;
           if (last_data_beat) begin
             job_complete = 1'b1;
-            raised[FLAG_LENGTH] = !s_axis_tlast;
+            raised[FLAG_LENGTH] = !beat_last;
             state_next = S_HEADER;
-          end else if (s_axis_tlast) begin
+          end else if (beat_last) begin
             raised[FLAG_LENGTH] = 1'b1;
             job_dropped = 1'b1;
             state_next = S_HEADER;
@@ -192,7 +218,7 @@ module tjd_job_input
       beats_left <= '0;
     end else begin
       state <= state_next;
-      if (accept) begin
+      if (beat_valid) begin
         if (state == S_HEADER) begin
           beats_left <= header_count - 12'd1;
         end else begin
@@ -242,14 +268,14 @@ module tjd_job_input
     end else begin
       if (take_job) begin
         job_buffer <= load_buffer;
-        job_tag <= s_axis_tdata[31:16];
+        job_tag <= beat_data[31:16];
         job_iterations <= iterations;
         job_scpir_db <= scpir_db;
         job_metric_shift <= metric_shift;
       end
       if (take_descriptor) begin
-        job_training0 <= s_axis_tdata[25:0];
-        job_training1 <= s_axis_tdata[51:26];
+        job_training0 <= beat_data[25:0];
+        job_training1 <= beat_data[51:26];
       end
     end
   end
@@ -259,21 +285,15 @@ module tjd_job_input
     if (!rst_n) begin
       burst <= '0;
       burst_word <= '0;
-      bb_write_en <= 1'b0;
-      bb_write_addr <= '0;
-      bb_write_data <= '0;
       closing <= 1'b0;
       job_loaded <= 1'b0;
     end else begin
-      bb_write_en <= take_data;
-      closing <= job_complete;
-      job_loaded <= closing;
+      closing <= accept_closes;
+      job_loaded <= job_complete;
       if (take_descriptor) begin
         burst <= '0;
         burst_word <= '0;
       end else if (take_data) begin
-        bb_write_addr <= {burst, burst_word};
-        bb_write_data <= s_axis_tdata;
         if (burst_word == 6'(BURST_BEATS - 1)) begin
           burst <= burst + 3'd1;
           burst_word <= '0;
@@ -284,6 +304,9 @@ module tjd_job_input
     end
   end
 
+  assign bb_write_en = take_data;
   assign bb_write_buffer = job_buffer;
+  assign bb_write_addr = {burst, burst_word};
+  assign bb_write_data = beat_data;
 
 endmodule
