@@ -2,7 +2,7 @@
 """Writes the job input's test stream and the jobs that the reference model loads from it.
 
 Generated into a build folder at test time, never committed:
-  input_beats.hex  one taken beat a line, {reset before it, tlast, data}
+  input_beats.hex  one taken beat a line, {ends a packet, checked as a header, reset before it, tlast, data}
   input_count.hex  number of beats
   input_jobs.hex   one loaded job a line, {tag, flags, iterations, ratio, shift, training0, training1}
   input_data.hex   the 344 burst beats of each loaded job, in order
@@ -187,15 +187,19 @@ def random_packets(stream, count):
 
 
 def model_jobs(stream):
+    """Jobs that the model loads, and for each beat whether it is checked as a header and whether it ends a packet."""
     parser = tm.InputParser()
     jobs = []
+    marks = []
     for reset_before, last, data in stream.beats:
         if reset_before:
             parser.reset()
+        header = parser.state == "header"
         job = parser.take(data, last)
+        marks.append((header, parser.state == "header"))
         if job is not None:
             jobs.append(job)
-    return jobs
+    return jobs, marks
 
 
 def main():
@@ -208,12 +212,13 @@ def main():
     stream = Stream(random.Random(args.seed))
     directed(stream)
     random_packets(stream, args.random)
-    jobs = model_jobs(stream)
+    jobs, marks = model_jobs(stream)
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "input_beats.hex"), "w") as f:
-        for reset_before, last, data in stream.beats:
-            f.write(f"{(int(reset_before) << 65) | (int(last) << 64) | data:017x}\n")
+        for (reset_before, last, data), (header, ends) in zip(stream.beats, marks):
+            flags = (int(ends) << 3) | (int(header) << 2) | (int(reset_before) << 1) | int(last)
+            f.write(f"{(flags << 64) | data:017x}\n")
     with open(os.path.join(args.out, "input_count.hex"), "w") as f:
         f.write(f"{len(stream.beats):08x}\n{len(jobs):08x}\n")
     with open(os.path.join(args.out, "input_jobs.hex"), "w") as f:

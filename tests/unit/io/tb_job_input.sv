@@ -34,7 +34,7 @@ module tb_job_input;
   always #5 clk = ~clk;
 
   // VECTORS
-  logic [65:0]  beats [MAX_BEATS];
+  logic [67:0]  beats [MAX_BEATS];   // {ends a packet, checked as a header, reset before, tlast, data}
   logic [111:0] jobs [MAX_JOBS];
   logic [63:0]  job_data [MAX_JOBS * DATA_BEATS];
   logic [31:0]  counts [2];
@@ -75,11 +75,26 @@ module tb_job_input;
   end
 
   // Handshake rules, sampled before each rising edge
+  bit header_offered = 1'b0;   // the beat offered is checked as a header
+  bit in_packet = 1'b0;        // a packet has begun and not ended
+  bit just_taken = 1'b0;       // a beat was taken at the last rising edge
+  bit ends_offered = 1'b0;     // the beat offered ends its packet
+
+  always @(posedge clk) begin
+    just_taken <= s_axis_tvalid && s_axis_tready;
+    if (in_reset) begin
+      in_packet <= 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      in_packet <= !ends_offered;
+    end
+  end
+
   always @(negedge clk) begin
     #1;
     if (in_reset && s_axis_tready) fail("tready high in reset");
     if (!load_free && s_axis_tready) fail("tready high with no free buffer");
-    if (hold && idle && s_axis_tready) fail("tready high between packets while hold is high");
+    if (hold && s_axis_tvalid && header_offered && s_axis_tready) fail("header taken while hold is high");
+    if (idle && (in_packet || just_taken || job_loaded)) fail("idle inside a packet or with a beat in flight");
   end
 
   always_ff @(posedge clk) begin
@@ -126,7 +141,7 @@ module tb_job_input;
         repeat ($urandom_range(0, 3)) step();
         load_buffer = ~load_buffer;
         load_free = 1'b1;
-      end else if (idle && $urandom_range(0, 199) == 0) begin
+      end else if ($urandom_range(0, 199) == 0) begin
         hold = 1'b1;
         repeat ($urandom_range(1, 20)) step();
         hold = 1'b0;
@@ -178,6 +193,8 @@ module tb_job_input;
       s_axis_tvalid = 1'b1;
       s_axis_tdata = beats[n][63:0];
       s_axis_tlast = beats[n][64];
+      header_offered = beats[n][66];
+      ends_offered = beats[n][67];
       while (!s_axis_tready) @(negedge clk);
       if (s_axis_tdata[63:44] == {16'h5AC3, 4'h1} && crc8_bytes(s_axis_tdata[63:8]) == s_axis_tdata[7:0]) begin
         header_buffer = load_buffer;
