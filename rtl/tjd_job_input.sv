@@ -46,7 +46,7 @@ module tjd_job_input
   logic              beat_valid;       // a taken beat waits to be checked
   logic              beat_last;
   logic [63:0]       beat_data;
-  logic [11:0]       beats_left;       // beats of the packet after the one being taken
+  logic [11:0]       beats_left;       // beats of the packet after the one being checked
   logic [2:0]        burst;
   logic [5:0]        burst_word;
   logic              closing;

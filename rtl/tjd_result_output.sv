@@ -29,11 +29,11 @@ module tjd_result_output
 );
 
   // PARITY CONTRIBUTIONS
-  // Bit e of D^k mod (D^3 + D + 1), for k mod 7 = 0 .. 6
+  // D^k mod (D^3 + D + 1) for k mod 7 = 0 .. 6, bit 2 the coefficient of D^2
   localparam logic [2:0] POWER_REMAINDER [7] = '{3'b001, 3'b010, 3'b100, 3'b011, 3'b110, 3'b111, 3'b101};
   localparam logic [2:0] PARITY_TARGET = 3'b111;
 
-  // Which bits of result word `word` (0 to 2) add D^k to the remainder with bit `coefficient` set
+  // Bits of result word `word` (0 to 2) that flip remainder bit `coefficient`
   function automatic logic [63:0] parity_mask(input int word, input logic [1:0] coefficient);
     logic [63:0] mask;
     int position;
