@@ -1,0 +1,120 @@
+set clock_repeaters {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
+
+proc is_clock_repeater {inst} {
+  global clock_repeaters
+  set master [[$inst getMaster] getName]
+  foreach pattern $clock_repeaters {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets of each clock network from its port, walked through buffers, inverters and gates
+proc clock_network_nets {block} {
+  set found {}
+  foreach port {clk fe_clk} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $found [$net getName]]} {
+        continue
+      }
+      dict set found [$net getName] $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_clock_repeater $inst]} {
+          continue
+        }
+        # A gate passes the clock from its clock pin alone
+        if {[[$iterm getMTerm] getName] ni {A CLK}} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Root and trunk nets: clock nets whose every load is a clock buffer, inverter or gate
+proc trunk_nets {block} {
+  set trunks {}
+  foreach net [clock_network_nets $block] {
+    set loads 0
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      if {![is_clock_repeater [$iterm getInst]]} {
+        incr other
+      }
+    }
+    if {$loads && !$other} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Latency of every clock sink at one scene: register clock pins, and every clock pin of the SRAMs that
+# the clock reaches, since the timer counts only one of each SRAM's two as a register pin.
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set gate 0
+    foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "is_memory == 1"] -filter "is_clock == 1"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] && [get_name [lindex $clocks 0]] eq $clock} {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $sinks]
+}
+
+# Insertion is the latest arrival of the rising edge, skew the spread of late arrivals over one clock's sinks
+proc clock_sink_latencies {clock scene} {
+  set latencies {}
+  set head "([get_name [get_clocks $clock]] ^) r "
+  foreach pin [clock_sinks $clock] {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      error "clocks: no rising arrival of $clock at [get_full_name $pin] in $scene"
+    }
+    lappend latencies [list [get_full_name $pin] $late]
+  }
+  return $latencies
+}
+
+proc report_clock_latencies {file} {
+  set channel [open $file w]
+  puts $channel [format "%-8s %-10s %6s %10s %10s %8s  %s" clock scene sinks insertion_ns minimum_ns skew_ns "latest sink"]
+  foreach scene {func_slow func_fast} {
+    foreach clock {clk fe_clk} {
+      set latencies [lsort -real -index 1 [clock_sink_latencies $clock $scene]]
+      lassign [lindex $latencies 0] - earliest
+      lassign [lindex $latencies end] latest_pin latest
+      puts $channel [format "%-8s %-10s %6d %10.3f %10.3f %8.3f  %s" $clock $scene [llength $latencies] \
+        $latest $earliest [expr {$latest - $earliest}] $latest_pin]
+    }
+  }
+  close $channel
+}

@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] session.tcl]
+
+open_design $::env(OUT_DIR)/cts.odb 1
+
+# REPAIR SETTINGS
+set repair(setup_margin) 0.05
+set repair(hold_margin) 0.02
+set repair(sram_hold_margin) 0.10   ;# on top of the hold margin, at SRAM inputs alone
+set repair(max_utilization) 70
+set repair(hold_buffers) 30         ;# percent of the cells, before the repair gives up
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+
+estimate_parasitics -placement
+
+# SRAM HOLD MARGIN
+# The SRAMs need 0.85 to 1.05 ns of hold at the slow corner, so a small error in the wire estimate
+# leaves a miss there. Their clock pins get more hold uncertainty for the repair alone, which the
+# committed constraints do not carry.
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "is_memory == 1"] -filter "is_clock == 1"]
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {0.05 + $repair(sram_hold_margin)}] $sram_clocks
+}
+set_scene func_slow
+puts "repair: [llength $sram_clocks] SRAM clock pins with [expr {0.05 + $repair(sram_hold_margin)}] ns of hold uncertainty"
+
+# LIMITS
+repair_design -max_utilization $repair(max_utilization)
+
+# SETUP, THEN HOLD
+repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers) \
+  -max_utilization $repair(max_utilization)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+# The extra SRAM uncertainty goes before the figures are taken, so they are those of the constraints
+foreach mode {func shift} {
+  set_mode $mode
+  unset_clock_uncertainty -hold $sram_clocks
+}
+set_scene func_slow
+estimate_parasitics -placement
+set reports $::env(OUT_DIR)/reports
+file mkdir $reports
+report_scenes $reports/repair_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/repair_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/repair_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_electrical.txt
+
+write_stage repaired
