@@ -491,12 +491,13 @@ module tjd_bmu
   logic [2:0] credits_used;
   logic       advance;
   logic       pop;
-  logic       output_valid;
+  logic       product_valid;
+  logic       sum_valid;
   logic       release_step;
   step_t      head;
 
   assign head = queue[queue_read];
-  assign advance = !output_valid || (step_valid && step_ready);
+  assign advance = !sum_valid || (step_valid && step_ready);
   assign pop = advance && (queue_count != 3'd0);
   assign credits_used = queue_count + 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(flight_valid[2]);
   assign issue = (sequence_state == SEQUENCE_ISSUE) && ((credits_used - 3'(pop)) < 3'(QUEUE_DEPTH));
@@ -524,15 +525,13 @@ module tjd_bmu
   end
 
   // METRIC PIPELINE
-  // Every stage moves together when the output register is free or its step is taken
-  logic               product_valid;
+  // Every stage moves together when the last one is free or its step is taken. The metrics leave the lanes without
+  // a register of their own, since the detector captures every step that it takes.
   step_t              product_step;
   logic signed [16:0] product [6];         // p[u][l] at 3u + l
-  logic               sum_valid;
   step_t              sum_step;
   logic signed [21:0] hypothesis_sum [PAIRS];
   logic signed [8:0]  bias [4];            // a-priori halves by (A_n, B_n)
-  step_t              output_step;
   logic signed [24:0] energy [PAIRS];      // (E << (3 - shift mod 4)) - 1
   logic signed [24:0] next_energy [PAIRS];
 
@@ -540,11 +539,9 @@ module tjd_bmu
     if (!rst_n) begin
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
-      output_valid <= 1'b0;
     end else if (advance) begin
       product_valid <= pop;
       sum_valid <= product_valid;
-      output_valid <= sum_valid;
     end
   end
 
@@ -642,13 +639,10 @@ module tjd_bmu
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int i = 0; i < PAIRS; i++) begin
-        step_gamma[10 * i +: 10] <= 10'(scaled_positive[i]) + 10'(bias[{1'b0, i[2]}]);
-        step_gamma[10 * (63 - i) +: 10] <= 10'(scaled_negative[i]) + 10'(bias[{1'b1, ~i[2]}]);
-      end
-      output_step <= sum_step;
+  always_comb begin
+    for (int i = 0; i < PAIRS; i++) begin
+      step_gamma[10 * i +: 10] = 10'(scaled_positive[i]) + 10'(bias[{1'b0, i[2]}]);
+      step_gamma[10 * (63 - i) +: 10] = 10'(scaled_negative[i]) + 10'(bias[{1'b1, ~i[2]}]);
     end
   end
 
@@ -658,44 +652,44 @@ module tjd_bmu
     if (!rst_n) begin
       starts_pending <= 2'd0;
     end else begin
-      starts_pending <= starts_pending + 2'(burst_start) - 2'(step_valid && step_ready && output_step.opens);
+      starts_pending <= starts_pending + 2'(burst_start) - 2'(step_valid && step_ready && sum_step.opens);
     end
   end
 
-  assign release_step = !output_step.opens || ((starts_pending != 2'd0) && !(output_step.collect && collect_pending));
-  assign step_valid = output_valid && release_step;
-  assign step_position = output_step.position;
-  assign step_apriori0 = output_step.apriori0;
-  assign step_apriori1 = output_step.apriori1;
-  assign step_frame = output_step.frame;
-  assign step_code_index = output_step.code;
-  assign step_cipher0 = output_step.cipher0;
-  assign step_cipher1 = output_step.cipher1;
+  assign release_step = !sum_step.opens || ((starts_pending != 2'd0) && !(sum_step.collect && collect_pending));
+  assign step_valid = sum_valid && release_step;
+  assign step_position = sum_step.position;
+  assign step_apriori0 = sum_step.apriori0;
+  assign step_apriori1 = sum_step.apriori1;
+  assign step_frame = sum_step.frame;
+  assign step_code_index = sum_step.code;
+  assign step_cipher0 = sum_step.cipher0;
+  assign step_cipher1 = sum_step.cipher1;
 
   // TAP SET-UP
-  // Reads a burst's tap words, scales supplied taps by the power ratio gain and builds the 32 energies
+  // Reads a burst's tap words, scales supplied taps by the power ratio gain and builds the 32 energies, with one
+  // multiplier for the twelve scaled parts and then the two squares of every energy
   logic               build_first;
   logic               build_second;
-  logic [5:0]         build_count;
+  logic [6:0]         build_count;
   logic [7:0]         gain [2];
   logic signed [7:0]  part [16];           // tap parts, I and Q of taps 0 to 2 of user 0, then user 1
-  logic signed [10:0] multiplier_a;
-  logic signed [10:0] multiplier_b;
-  logic signed [10:0] multiplicand_a;
-  logic signed [10:0] multiplicand_b;
-  logic signed [21:0] build_product_a;
-  logic signed [21:0] build_product_b;
+  logic signed [10:0] multiplier;
+  logic signed [10:0] multiplicand;
+  logic signed [21:0] product_now;
+  logic signed [21:0] build_product;
   logic               scale_issue;
   logic               scale_valid;
-  logic [2:0]         scale_pair;
-  logic [1:0]         scale_tap;
-  logic               energy_issue;
-  logic               energy_sum_valid;
-  logic [4:0]         energy_sum_index;
+  logic [3:0]         scale_part;
+  logic               square_issue;
+  logic               square_valid;
+  logic               square_second;       // the Q part's square, which completes an energy
+  logic [4:0]         square_index;
+  logic               sum_second;
+  logic [4:0]         sum_index;
   logic signed [10:0] energy_sum_i;
   logic signed [10:0] energy_sum_q;
-  logic               energy_square_valid;
-  logic [4:0]         energy_square_index;
+  logic signed [21:0] square_first;
   logic signed [10:0] hypothesis_i;
   logic signed [10:0] hypothesis_q;
   logic signed [24:0] energy_value;
@@ -733,8 +727,8 @@ module tjd_bmu
   assign build_kind = build_second ? READ_TAPS1 : READ_TAPS0;
   assign build_word = build_first ? (build_second ? 6'(WORD_TAPS1) : 6'(WORD_TAPS0))
                                   : (build_second ? 6'(WORD_REFIT_TAPS1) : 6'(WORD_REFIT_TAPS0));
-  assign scale_issue = (build_state == BUILD_SCALE) && (build_count < 6'd6);
-  assign energy_issue = (build_state == BUILD_TABLE) && (build_count < 6'(PAIRS));
+  assign scale_issue = (build_state == BUILD_SCALE) && (build_count < 7'(TAP_PARTS));
+  assign square_issue = (build_state == BUILD_TABLE) && (build_count < 7'(2 * PAIRS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -742,7 +736,7 @@ module tjd_bmu
       build_burst <= 3'd0;
       build_first <= 1'b0;
       build_second <= 1'b0;
-      build_count <= 6'd0;
+      build_count <= 7'd0;
       next_ready <= 1'b0;
       next_burst <= 3'd0;
       next_first <= 1'b0;
@@ -770,23 +764,23 @@ module tjd_bmu
         BUILD_LAND: begin
           if (read_kind3 == READ_TAPS1) begin
             build_state <= build_first ? BUILD_SCALE : BUILD_TABLE;
-            build_count <= 6'd0;
+            build_count <= 7'd0;
           end
         end
         BUILD_SCALE: begin
           if (scale_issue) begin
-            build_count <= build_count + 6'd1;
+            build_count <= build_count + 7'd1;
           end
-          if (scale_valid && scale_pair == 3'd5) begin
+          if (scale_valid && scale_part == 4'(TAP_PARTS - 1)) begin
             build_state <= BUILD_TABLE;
-            build_count <= 6'd0;
+            build_count <= 7'd0;
           end
         end
         default: begin
-          if (energy_issue) begin
-            build_count <= build_count + 6'd1;
+          if (square_issue) begin
+            build_count <= build_count + 7'd1;
           end
-          if (energy_square_valid && energy_square_index == 5'(PAIRS - 1)) begin
+          if (square_valid && square_second && square_index == 5'(PAIRS - 1)) begin
             build_state <= BUILD_IDLE;
             next_ready <= 1'b1;
           end
@@ -795,69 +789,73 @@ module tjd_bmu
     end
   end
 
+  // Each energy is the squared norm of one hypothesis' noiseless sample
+  always_comb begin
+    hypothesis_i = 11'(part[0]) + (build_count[5] ? -11'(part[2]) : 11'(part[2]))
+                   + (build_count[4] ? -11'(part[4]) : 11'(part[4]))
+                   + (build_count[3] ? -11'(part[6]) : 11'(part[6]))
+                   + (build_count[2] ? -11'(part[8]) : 11'(part[8]))
+                   + (build_count[1] ? -11'(part[10]) : 11'(part[10]));
+    hypothesis_q = 11'(part[1]) + (build_count[5] ? -11'(part[3]) : 11'(part[3]))
+                   + (build_count[4] ? -11'(part[5]) : 11'(part[5]))
+                   + (build_count[3] ? -11'(part[7]) : 11'(part[7]))
+                   + (build_count[2] ? -11'(part[9]) : 11'(part[9]))
+                   + (build_count[1] ? -11'(part[11]) : 11'(part[11]));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_valid <= 1'b0;
-      scale_pair <= 3'd0;
-      energy_sum_valid <= 1'b0;
-      energy_sum_index <= 5'd0;
-      energy_square_valid <= 1'b0;
-      energy_square_index <= 5'd0;
+      scale_part <= 4'd0;
+      square_valid <= 1'b0;
+      square_second <= 1'b0;
+      square_index <= 5'd0;
+      sum_second <= 1'b0;
+      sum_index <= 5'd0;
     end else begin
       scale_valid <= scale_issue;
-      scale_pair <= build_count[2:0];
-      energy_sum_valid <= energy_issue;
-      energy_sum_index <= build_count[4:0];
-      energy_square_valid <= energy_sum_valid;
-      energy_square_index <= energy_sum_index;
+      scale_part <= build_count[3:0];
+      square_valid <= square_issue;
+      square_second <= build_count[0];
+      square_index <= build_count[5:1];
+      sum_second <= square_second;
+      sum_index <= square_index;
     end
   end
 
-  // Each energy entry is the squared norm of one hypothesis' noiseless sample
-  always_comb begin
-    hypothesis_i = 11'(part[0]) + (build_count[4] ? -11'(part[2]) : 11'(part[2]))
-                   + (build_count[3] ? -11'(part[4]) : 11'(part[4]))
-                   + (build_count[2] ? -11'(part[6]) : 11'(part[6]))
-                   + (build_count[1] ? -11'(part[8]) : 11'(part[8]))
-                   + (build_count[0] ? -11'(part[10]) : 11'(part[10]));
-    hypothesis_q = 11'(part[1]) + (build_count[4] ? -11'(part[3]) : 11'(part[3]))
-                   + (build_count[3] ? -11'(part[5]) : 11'(part[5]))
-                   + (build_count[2] ? -11'(part[7]) : 11'(part[7]))
-                   + (build_count[1] ? -11'(part[9]) : 11'(part[9]))
-                   + (build_count[0] ? -11'(part[11]) : 11'(part[11]));
-  end
-
   always_ff @(posedge clk) begin
-    if (energy_issue) begin
+    if (square_issue) begin
       energy_sum_i <= hypothesis_i;
       energy_sum_q <= hypothesis_q;
     end
   end
 
-  // Two multipliers serve the gain scaling and then the squares
   always_comb begin
     if (build_state == BUILD_SCALE) begin
-      multiplier_a = 11'(part[{build_count[2:0], 1'b0}]);
-      multiplier_b = 11'(part[{build_count[2:0], 1'b1}]);
-      multiplicand_a = $signed({3'b000, gain[build_count >= 6'd3]});
-      multiplicand_b = $signed({3'b000, gain[build_count >= 6'd3]});
+      multiplier = 11'(part[build_count[3:0]]);
+      multiplicand = $signed({3'b000, gain[build_count >= 7'd6]});
+    end else if (square_second) begin
+      multiplier = energy_sum_q;
+      multiplicand = energy_sum_q;
     end else begin
-      multiplier_a = energy_sum_i;
-      multiplier_b = energy_sum_q;
-      multiplicand_a = energy_sum_i;
-      multiplicand_b = energy_sum_q;
+      multiplier = energy_sum_i;
+      multiplicand = energy_sum_i;
     end
   end
+
+  // The squares run one cycle behind the sums, so square_second tells which part of the held sums to square
+  assign product_now = multiplier * multiplicand;
 
   always_ff @(posedge clk) begin
-    if (scale_issue || energy_sum_valid) begin
-      build_product_a <= multiplier_a * multiplicand_a;
-      build_product_b <= multiplier_b * multiplicand_b;
+    if (scale_issue || square_valid) begin
+      build_product <= product_now;
+    end
+    if (square_valid && !square_second) begin
+      square_first <= product_now;
     end
   end
 
-  assign scale_tap = (scale_pair >= 3'd3) ? 2'(scale_pair - 3'd3) : scale_pair[1:0];
-  assign energy_value = ((25'(build_product_a) + 25'(build_product_b)) <<< fine_shift) - 25'sd1;
+  assign energy_value = ((25'(square_first) + 25'(build_product)) <<< fine_shift) - 25'sd1;
 
   always_ff @(posedge clk) begin
     if (read_kind3 == READ_TAPS0) begin
@@ -865,14 +863,14 @@ module tjd_bmu
     end else if (read_kind3 == READ_TAPS1) begin
       next_taps[1] <= bb_rdata[47:0];
     end else if (scale_valid) begin
-      next_taps[scale_pair >= 3'd3][16 * scale_tap +: 8] <= round_gain(build_product_a);
-      next_taps[scale_pair >= 3'd3][16 * scale_tap + 8 +: 8] <= round_gain(build_product_b);
+      next_taps[scale_part >= 4'd6][8 * (scale_part >= 4'd6 ? scale_part - 4'd6 : scale_part) +: 8]
+        <= round_gain(build_product);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (energy_square_valid) begin
-      next_energy[energy_square_index] <= energy_value;
+    if (sum_second) begin
+      next_energy[sum_index] <= energy_value;
     end
   end
 
@@ -884,11 +882,11 @@ module tjd_bmu
     .burst          (sequence_burst),
     .start_taps0    (tap_sets[collect_set][0]),
     .start_taps1    (tap_sets[collect_set][1]),
-    .sample_valid   (step_valid && step_ready && output_step.collect),
-    .sample         (output_step.sample),
-    .sample_known   (output_step.known),
-    .sample_bit0    (output_step.bit0),
-    .sample_bit1    (output_step.bit1),
+    .sample_valid   (step_valid && step_ready && sum_step.collect),
+    .sample         (sum_step.sample),
+    .sample_known   (sum_step.known),
+    .sample_bit0    (sum_step.bit0),
+    .sample_bit1    (sum_step.bit1),
     .apost_valid    (apost_valid),
     .apost_position (apost_position),
     .apost0         (apost0),

@@ -22,7 +22,7 @@ module tjd_reestimator (
   input  logic               write_grant
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 8;
   localparam int TAPS = 6;
   localparam int UPDATE_TERMS = 5;
   localparam int SWEEPS = 4;
@@ -96,7 +96,7 @@ module tjd_reestimator (
   logic        queue_known [QUEUE_DEPTH];
   logic        queue_bit0 [QUEUE_DEPTH];
   logic        queue_bit1 [QUEUE_DEPTH];
-  logic [3:0]  queue_write;
+  logic [3:0]  queue_write;           // one bit more than the index, so a full queue differs from an empty one
   logic [3:0]  queue_read;
   logic        queue_push;
 
@@ -119,12 +119,16 @@ module tjd_reestimator (
     end
   end
 
+  // The detector's a-posteriori values must follow their steps by fewer than eight steps
+  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && 4'(queue_write - queue_read) == 4'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(collect && queue_write == queue_read));
+
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue[queue_write] <= sample;
-      queue_known[queue_write] <= sample_known;
-      queue_bit0[queue_write] <= sample_bit0;
-      queue_bit1[queue_write] <= sample_bit1;
+      queue[queue_write[2:0]] <= sample;
+      queue_known[queue_write[2:0]] <= sample_known;
+      queue_bit0[queue_write[2:0]] <= sample_bit0;
+      queue_bit1[queue_write[2:0]] <= sample_bit1;
     end
   end
 
@@ -174,13 +178,13 @@ module tjd_reestimator (
       window_sample[1] <= 16'd0;
       window_sample[2] <= 16'd0;
     end else if (collect) begin
-      symbol0 <= soft_symbol(apost0[10:4], queue_known[queue_read], queue_bit0[queue_read]);
-      symbol1 <= soft_symbol(apost1[10:4], queue_known[queue_read], queue_bit1[queue_read]);
+      symbol0 <= soft_symbol(apost0[10:4], queue_known[queue_read[2:0]], queue_bit0[queue_read[2:0]]);
+      symbol1 <= soft_symbol(apost1[10:4], queue_known[queue_read[2:0]], queue_bit1[queue_read[2:0]]);
       symbol0_next1 <= symbol0;
       symbol0_next2 <= symbol0_next1;
       symbol1_next1 <= symbol1;
       symbol1_next2 <= symbol1_next1;
-      window_sample[0] <= queue[queue_read];
+      window_sample[0] <= queue[queue_read[2:0]];
       window_sample[1] <= window_sample[0];
       window_sample[2] <= window_sample[1];
     end

@@ -29,7 +29,7 @@ traces:
 
 verilator: traces
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module tjd_bmu_tb -Mdir $(BUILD)/verilator \
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH --top-module tjd_bmu_tb -Mdir $(BUILD)/verilator \
 	  -o tjd_bmu_tb $(SOURCES)
 	set -e; for run in $(RUNS); do \
 	  name=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); \
