@@ -294,7 +294,7 @@ The front-end bus flops have no reset, and ``fe_bus_out`` keeps following ``fe_b
 Memory test
 -----------
 
-A rising edge on ``mbist_start`` (synchronized to ``clk``) requests the test. From then the input takes no new header, and ``s_axis_tready`` stays low once the packet in progress has ended. The test starts when no job is held and the last result has been sent. It writes and reads every word of all 12 SRAMs through their BIST ports with a March C- sequence, at speed. When it ends, ``mbist_done`` rises and ``mbist_fail`` shows whether any read differed. Both hold until the next request, and the input then accepts packets again. Memory contents are undefined after the test, which is harmless because every job overwrites what it reads.
+A rising edge on ``mbist_start`` (synchronized to ``clk``) requests the test. From then the input takes no new header, and ``s_axis_tready`` stays low once the packet in progress has ended. The test starts when no job is held and the last result has been sent. It writes and reads every word of all 12 SRAMs through their BIST ports with a March C- sequence, at speed. When it ends, ``mbist_done`` rises and ``mbist_fail`` shows whether any read differed. Both hold until the next request, and the input then accepts packets again. Memory contents are undefined after the test, which is harmless because every job overwrites what it reads. A core reset during the test ends it at once. The SRAMs' rule of quiet cycles around ``A_BIST_EN`` is then not kept, which leaves their contents undefined, as after any test.
 
 Test modes
 ----------
