@@ -121,9 +121,8 @@ module marengo_tjd_tb;
   end
 
   always @(negedge rst_n) begin
-    reset_seen = 1'b1;
     #1;
-    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+    if (reset_seen && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
       fail("tready or tvalid high after the asynchronous reset assertion");
     end
   end
@@ -197,6 +196,49 @@ module marengo_tjd_tb;
   int progress_cycle = 0;
   int beats_taken = 0;
 
+  // MEMORY TEST CHECKS
+  logic mbist_requested = 1'b0;   // a request was made since the last reset
+  logic mbist_pending = 1'b0;     // requested and mbist_done not yet risen
+  logic mbist_done_seen = 1'b0;
+  logic mbist_armed = 1'b0;       // mbist_done was low after the request, so its rise ends this test
+  int mbist_request_cycle = 0;
+  int mbist_results_before = 0;
+  int mbist_runs = 0;
+
+  function automatic logic mbist_blocking();
+    return mbist_pending && cycle - mbist_request_cycle > MBIST_GRACE;
+  endfunction
+
+  // Called by the monitor before the input checks, so a header taken at the edge where mbist_done rises is allowed
+  task automatic check_memory_test();
+    begin
+      if (mbist_fail !== 1'b0) fail("mbist_fail not low");
+      if (mbist_pending && !mbist_armed) begin
+        if (mbist_done === 1'b0) begin
+          mbist_armed = 1'b1;
+        end else if (cycle - mbist_request_cycle > 2 * MBIST_GRACE) begin
+          fail("mbist_done did not fall after a new request");
+          mbist_armed = 1'b1;
+        end
+      end else if (mbist_done === 1'b1) begin
+        if (!mbist_requested) fail("mbist_done high without a request");
+        if (mbist_pending) begin
+          mbist_pending = 1'b0;
+          mbist_done_seen = 1'b1;
+          mbist_runs++;
+          progress_cycle = cycle;
+          $display("memory test %0d done at cycle %0d", mbist_runs, cycle);
+          if (expected_index < mbist_results_before) fail("memory test ended before the earlier results were sent");
+          if (held != 0) fail("memory test ended while a job was held");
+        end
+      end else if (mbist_done !== 1'b0) begin
+        fail("mbist_done unknown");
+      end else if (mbist_done_seen) begin
+        fail("mbist_done fell before the next request");
+      end
+    end
+  endtask
+
   always @(posedge clk) begin
     if (core_in_reset()) begin
       if (s_axis_tready !== 1'b0) fail("s_axis_tready high in reset");
@@ -206,6 +248,8 @@ module marengo_tjd_tb;
       waiting = 1'b0;
       in_packet = 1'b0;
     end else if (reset_seen) begin
+      check_memory_test();
+
       // Input side
       if (s_axis_tready === 1'bx || m_axis_tvalid === 1'bx) begin
         fail("s_axis_tready or m_axis_tvalid unknown");
@@ -273,48 +317,6 @@ module marengo_tjd_tb;
       $display("result %0d taken at cycle %0d", results_done, cycle);
     end
   endtask
-
-  // MEMORY TEST CHECKS
-  logic mbist_requested = 1'b0;   // a request was made since the last reset
-  logic mbist_pending = 1'b0;     // requested and mbist_done not yet risen
-  logic mbist_done_seen = 1'b0;
-  logic mbist_armed = 1'b0;       // mbist_done was low after the request, so its rise ends this test
-  int mbist_request_cycle = 0;
-  int mbist_results_before = 0;
-  int mbist_runs = 0;
-
-  function automatic logic mbist_blocking();
-    return mbist_pending && cycle - mbist_request_cycle > MBIST_GRACE;
-  endfunction
-
-  always @(posedge clk) begin
-    if (!core_in_reset() && reset_seen) begin
-      if (mbist_fail !== 1'b0) fail("mbist_fail not low");
-      if (mbist_pending && !mbist_armed) begin
-        if (mbist_done === 1'b0) begin
-          mbist_armed = 1'b1;
-        end else if (cycle - mbist_request_cycle > 2 * MBIST_GRACE) begin
-          fail("mbist_done did not fall after a new request");
-          mbist_armed = 1'b1;
-        end
-      end else if (mbist_done === 1'b1) begin
-        if (!mbist_requested) fail("mbist_done high without a request");
-        if (mbist_pending) begin
-          mbist_pending = 1'b0;
-          mbist_done_seen = 1'b1;
-          mbist_runs++;
-          progress_cycle = cycle;
-          $display("memory test %0d done at cycle %0d", mbist_runs, cycle);
-          if (expected_index < mbist_results_before) fail("memory test ended before the earlier results were sent");
-          if (held != 0) fail("memory test ended while a job was held");
-        end
-      end else if (mbist_done !== 1'b0) begin
-        fail("mbist_done unknown");
-      end else if (mbist_done_seen) begin
-        fail("mbist_done fell before the next request");
-      end
-    end
-  end
 
   // RESET BETWEEN EPOCHS
   task automatic apply_reset(input int low_cycles);
@@ -453,10 +455,12 @@ module marengo_tjd_tb;
       fail({"no input words read from ", in_file});
     end
 
-    // Power-on reset
+    // Power-on reset, asserted before the first clock edge; outputs are judged from the second edge on
     idle_input();
-    #(clk_period_ns * 0.7);
+    #1;
     rst_n = 1'b0;
+    @(negedge clk);
+    reset_seen = 1'b1;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
