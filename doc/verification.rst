@@ -58,7 +58,7 @@ The source holds each beat until it is taken, drives random data while ``s_axis_
      - iteration counts 3, 1, 4 and 2 with metric shifts 3, 5, 9 and 0. The one-iteration job follows another job, so a-priori values left over from it would change its result.
      - 
    * - ``malformed``
-     - header check failed, early ``tlast``, count reached without ``tlast``, wrong job count, unknown type, iteration counts 0 and 5, descriptor check failed, a packet one beat longer than its count, a bad sync with ratio and shift out of range. Each is followed by a good job whose flags and iteration count are compared.
+     - header check failed, early ``tlast``, count reached without ``tlast``, wrong job count, unknown type with a configuration of wrong count, iteration counts 0 and 5, descriptor check failed, a packet one beat longer than its count, a bad sync with ratios of +11 and -11 dB and a shift of 13. Each is followed by a good job whose flags and iteration count are compared.
      - R8
    * - ``backpressure``
      - result sink low for 9,000 cycles (longer than three one-iteration jobs) while four jobs are offered with random gaps, then random

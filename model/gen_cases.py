@@ -176,8 +176,9 @@ def malformed():
     case.beats(packet)
     good(0x404)
 
-    # Unknown type
+    # Unknown type, and a configuration with a wrong count
     case.beats([(tm.header_beat(7, 3, 0x4A4), False), (0x0123456789ABCDEF, False), (0xFEDCBA9876543210, True)])
+    case.beats([(tm.header_beat(tm.TYPE_CONFIG, 3, 0x4A5), False), (tm.config_beat(3, 0, 5), False), (0, True)])
     good(0x405)
 
     # Iteration counts 0 and 5, settings kept
@@ -200,6 +201,7 @@ def malformed():
     # Bad sync on a one-beat packet, ratio and shift out of range
     case.beats([(tm.header_beat(tm.TYPE_CONFIG, 2, sync=0x5AC2), True)])
     case.beats(case.config(1, 11, 5))
+    case.beats(case.config(1, -11, 5))
     case.beats(case.config(1, 0, 13))
     good(0x409)
     return case
