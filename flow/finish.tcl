@@ -14,20 +14,5 @@ write_stage final
 write_verilog $::env(OUT_DIR)/final.v
 
 # GDS
-# KLayout puts each cell's own layout in place of its LEF view, SRAMs included
-set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
-foreach master $sram_masters {
-  foreach folder [list $platform_dir/gds $sram_dir/gds] {
-    if {[file exists $folder/$master.gds]} {
-      lappend gds_files $folder/$master.gds
-      break
-    }
-  }
-}
-if {[llength $gds_files] != [llength $sram_masters] + 1} {
-  error "finish: an SRAM has no GDS"
-}
-set merge [list klayout -zz -r $flow_dir/merge_gds.py \
-  -rd def_path=$::env(OUT_DIR)/final.def -rd gds=$::env(OUT_DIR)/final.gds \
-  -rd lefs=[join [all_lefs] ,] -rd cells=[join $gds_files ,] -rd map=$platform_dir/sg13g2.map]
-exec {*}$merge >@ stdout 2>@ stderr
+source [file join $flow_dir gds.tcl]
+write_gds_file $::env(OUT_DIR)/final.def $::env(OUT_DIR)/final.gds

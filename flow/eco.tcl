@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] session.tcl]
+
+open_design $::env(OUT_DIR)/final.odb 1
+set block [ord::get_db_block]
+set reports $::env(OUT_DIR)/reports
+file mkdir $reports
+
+# ECO SETTINGS
+set eco(setup_margin) 0.0
+set eco(hold_margin) 0.0
+set eco(rules) $platform_dir/rcx_patterns.rules
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $eco(rules)
+write_spef $::env(OUT_DIR)/eco_before.spef
+read_spef $::env(OUT_DIR)/eco_before.spef
+report_scenes $reports/eco_before_slack.txt
+
+# EDITS
+# Each edit script of eco/ runs on the routed design in name order, then timing is repaired on
+# the extracted parasitics. Nets whose pins change or move lose their wires and are routed again.
+remove_fillers
+set before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+global_route -start_incremental
+foreach script [split [string trim [expr {[info exists ::env(ECO_SCRIPTS)] ? $::env(ECO_SCRIPTS) : ""}]]] {
+  if {$script ne ""} {
+    puts "eco: edit $script"
+    source $script
+  }
+}
+repair_timing -setup -setup_margin $eco(setup_margin)
+repair_timing -hold -hold_margin $eco(hold_margin)
+detailed_placement
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets changed and routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# FILL AND OUTPUTS
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_stage eco
+write_verilog $::env(OUT_DIR)/eco.v
+
+extract_parasitics -ext_model_file $eco(rules)
+write_spef $::env(OUT_DIR)/eco.spef
+read_spef $::env(OUT_DIR)/eco.spef
+report_scenes $reports/eco_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_hold.txt
+set channel [open $reports/eco_slack.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  puts "eco: $line"
+}
+close $channel
+
+source [file join $flow_dir gds.tcl]
+write_gds_file $::env(OUT_DIR)/eco.def $::env(OUT_DIR)/eco.gds

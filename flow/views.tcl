@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] session.tcl]
+
+# Hand-off views of the routed block. A timing model holds one corner's figures, so each corner
+# is written in a session of its own with that corner's libraries alone, and the driving cell of
+# the constraints then resolves in that corner's library too.
+set views $::env(OUT_DIR)/views
+file mkdir $views
+set design marengo_tjd
+
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  set_thread_count $flow(threads)
+  foreach lef [all_lefs] {
+    read_lef $lef
+  }
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  read_db $::env(OUT_DIR)/eco.odb
+  read_spef $::env(OUT_DIR)/eco.spef
+  set ::clock_tree_built 1
+  read_sdc $project_dir/constraints/func.sdc
+  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+  puts "views: timing model at the $corner corner"
+} else {
+  foreach lef [all_lefs] {
+    read_lef $lef
+  }
+  foreach lib [corner_libs slow] {
+    read_liberty $lib
+  }
+  read_db $::env(OUT_DIR)/eco.odb
+
+  # LAYOUT
+  file copy -force $::env(OUT_DIR)/eco.gds $views/$design.gds
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # NETLIST AND PARASITICS
+  write_verilog $views/$design.v
+  file copy -force $::env(OUT_DIR)/eco.spef $views/$design.spef
+
+  # CONSTRAINTS
+  # The port budgets are written as they stand against the tree's mean arrival in each mode, which
+  # needs each mode timed with parasitics before its constraints are read the second time
+  foreach mode {func shift} {
+    read_sdc -mode $mode $project_dir/constraints/$mode.sdc
+    define_scene ${mode}_slow -mode $mode -liberty [corner_libs slow]
+  }
+  read_spef $::env(OUT_DIR)/eco.spef
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    read_sdc -mode $mode $project_dir/constraints/$mode.sdc
+    write_sdc -mode $mode $views/${design}_$mode.sdc
+  }
+  puts "views: GDS, LEF abstract, netlist, SPEF and the func and shift constraints"
+}
