@@ -1,7 +1,9 @@
 // Branch-metric unit: tap set-up of each burst, a-priori values and the 64 joint metrics of every trellis step.
 module tjd_bmu
   import tjd_pkg::*;
-(
+#(
+  parameter bit HALF_RATE = (ACS_UNITS < 16)   // the detector takes a step every second cycle
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               burst_start,
@@ -45,6 +47,8 @@ module tjd_bmu
   localparam int QUEUE_DEPTH = 4;
   localparam int PAIRS = 32;
   localparam int TAP_PARTS = 12;
+  localparam int LANE_PAIRS = HALF_RATE ? PAIRS / 2 : PAIRS;
+  localparam int UPPER_PAIR = PAIRS - LANE_PAIRS;
 
   typedef enum logic [2:0] {
     READ_NONE,
@@ -498,7 +502,6 @@ module tjd_bmu
 
   assign head = queue[queue_read];
   assign advance = !sum_valid || (step_valid && step_ready);
-  assign pop = advance && (queue_count != 3'd0);
   assign credits_used = queue_count + 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(flight_valid[2]);
   assign issue = (sequence_state == SEQUENCE_ISSUE) && ((credits_used - 3'(pop)) < 3'(QUEUE_DEPTH));
 
@@ -525,8 +528,8 @@ module tjd_bmu
   end
 
   // METRIC PIPELINE
-  // Every stage moves together when the last one is free or its step is taken. The metrics leave the lanes without
-  // a register of their own, since the detector captures every step that it takes.
+  // The sums move on when the last stage is free or its step is taken. The metrics leave the lanes without a
+  // register of their own, since the detector captures every step that it takes.
   step_t              product_step;
   logic signed [16:0] product [6];         // p[u][l] at 3u + l
   step_t              sum_step;
@@ -537,10 +540,8 @@ module tjd_bmu
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else if (advance) begin
-      product_valid <= pop;
       sum_valid <= product_valid;
     end
   end
@@ -564,15 +565,73 @@ module tjd_bmu
   assign head_taps[0] = tap_sets[head.tap_set][0];
   assign head_taps[1] = tap_sets[head.tap_set][1];
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int u = 0; u < 2; u++) begin
-        for (int l = 0; l < 3; l++) begin
-          product[3 * u + l] <= 17'(head_i * $signed(head_taps[u][16 * l +: 8]))
-                                + 17'(head_q * $signed(head_taps[u][16 * l + 8 +: 8]));
+  if (HALF_RATE) begin : g_half_products
+    // Six multipliers serve one user a cycle, which a step every second cycle allows
+    logic [1:0]         filled;             // users whose products are in
+    logic               fill_first;
+    logic               fill_second;
+    logic               user;
+    logic signed [16:0] user_product [3];
+
+    assign fill_first = (queue_count != 3'd0) && ((filled == 2'd0) || (filled == 2'd2 && advance));
+    assign fill_second = (queue_count != 3'd0) && (filled == 2'd1);
+    assign user = fill_second;
+    assign pop = fill_second;
+    assign product_valid = (filled == 2'd2);
+
+    always_comb begin
+      for (int l = 0; l < 3; l++) begin
+        user_product[l] = 17'(head_i * $signed(head_taps[user][16 * l +: 8]))
+                          + 17'(head_q * $signed(head_taps[user][16 * l + 8 +: 8]));
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        filled <= 2'd0;
+      end else if (fill_first) begin
+        filled <= 2'd1;
+      end else if (fill_second) begin
+        filled <= 2'd2;
+      end else if (filled == 2'd2 && advance) begin
+        filled <= 2'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < 3; l++) begin
+        if (fill_first) begin
+          product[l] <= user_product[l];
+        end
+        if (fill_second) begin
+          product[3 + l] <= user_product[l];
         end
       end
-      product_step <= head;
+      if (fill_second) begin
+        product_step <= head;
+      end
+    end
+  end else begin : g_full_products
+    assign pop = advance && (queue_count != 3'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_valid <= 1'b0;
+      end else if (advance) begin
+        product_valid <= pop;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        for (int u = 0; u < 2; u++) begin
+          for (int l = 0; l < 3; l++) begin
+            product[3 * u + l] <= 17'(head_i * $signed(head_taps[u][16 * l +: 8]))
+                                  + 17'(head_q * $signed(head_taps[u][16 * l + 8 +: 8]));
+          end
+        end
+        product_step <= head;
+      end
     end
   end
 
@@ -620,29 +679,70 @@ module tjd_bmu
 
   // METRIC LANES
   // Lane i serves hypothesis i (A_n = 0) and its negation 63 - i, which share the sum and the energy
-  logic signed [24:0] twice_sum [PAIRS];
-  logic signed [24:0] lane_positive [PAIRS];
-  logic signed [24:0] lane_negative [PAIRS];
-  logic signed [8:0]  scaled_positive [PAIRS];
-  logic signed [8:0]  scaled_negative [PAIRS];
+  logic signed [21:0] lane_sum [LANE_PAIRS];
+  logic signed [24:0] lane_energy [LANE_PAIRS];
+  logic [9:0]         lane_positive [LANE_PAIRS];
+  logic [9:0]         lane_negative [LANE_PAIRS];
+  logic               lane_half;           // in half rate, the upper 16 pairs are in the lanes
   logic [1:0]         coarse_shift;
 
   assign coarse_shift = metric_shift[3:2];
 
   always_comb begin
-    for (int i = 0; i < PAIRS; i++) begin
-      twice_sum[i] = 25'(hypothesis_sum[i]) <<< 1;
-      lane_positive[i] = twice_sum[i] + ~energy[i];
-      lane_negative[i] = twice_sum[i] + energy[i];
-      scaled_positive[i] = shift_clamp(lane_positive[i], coarse_shift);
-      scaled_negative[i] = ~shift_clamp(lane_negative[i], coarse_shift);
+    for (int i = 0; i < LANE_PAIRS; i++) begin
+      logic signed [24:0] twice;
+      logic signed [8:0]  scaled_positive;
+      logic signed [8:0]  scaled_negative;
+      lane_sum[i] = lane_half ? hypothesis_sum[i + UPPER_PAIR] : hypothesis_sum[i];
+      lane_energy[i] = lane_half ? energy[i + UPPER_PAIR] : energy[i];
+      twice = 25'(lane_sum[i]) <<< 1;
+      scaled_positive = shift_clamp(twice + ~lane_energy[i], coarse_shift);
+      scaled_negative = ~shift_clamp(twice + lane_energy[i], coarse_shift);
+      lane_positive[i] = 10'(scaled_positive) + 10'(bias[{1'b0, i[2]}]);
+      lane_negative[i] = 10'(scaled_negative) + 10'(bias[{1'b1, ~i[2]}]);
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < PAIRS; i++) begin
-      step_gamma[10 * i +: 10] = 10'(scaled_positive[i]) + 10'(bias[{1'b0, i[2]}]);
-      step_gamma[10 * (63 - i) +: 10] = 10'(scaled_negative[i]) + 10'(bias[{1'b1, ~i[2]}]);
+  if (HALF_RATE) begin : g_half_lanes
+    // The lower pairs' metrics wait in a register while the lanes take the upper pairs
+    logic [9:0] held_positive [LANE_PAIRS];
+    logic [9:0] held_negative [LANE_PAIRS];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_half <= 1'b0;
+      end else if (sum_valid && !lane_half) begin
+        lane_half <= 1'b1;
+      end else if (advance) begin
+        lane_half <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (sum_valid && !lane_half) begin
+        for (int i = 0; i < LANE_PAIRS; i++) begin
+          held_positive[i] <= lane_positive[i];
+          held_negative[i] <= lane_negative[i];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < LANE_PAIRS; i++) begin
+        step_gamma[10 * i +: 10] = held_positive[i];
+        step_gamma[10 * (63 - i) +: 10] = held_negative[i];
+        step_gamma[10 * (LANE_PAIRS + i) +: 10] = lane_positive[i];
+        step_gamma[10 * (63 - LANE_PAIRS - i) +: 10] = lane_negative[i];
+      end
+    end
+  end else begin : g_full_lanes
+    assign lane_half = 1'b1;
+
+    always_comb begin
+      for (int i = 0; i < LANE_PAIRS; i++) begin
+        step_gamma[10 * i +: 10] = lane_positive[i];
+        step_gamma[10 * (63 - i) +: 10] = lane_negative[i];
+      end
     end
   end
 
@@ -657,7 +757,7 @@ module tjd_bmu
   end
 
   assign release_step = !sum_step.opens || ((starts_pending != 2'd0) && !(sum_step.collect && collect_pending));
-  assign step_valid = sum_valid && release_step;
+  assign step_valid = sum_valid && lane_half && release_step;
   assign step_position = sum_step.position;
   assign step_apriori0 = sum_step.apriori0;
   assign step_apriori1 = sum_step.apriori1;

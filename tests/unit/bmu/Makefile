@@ -13,6 +13,10 @@ RUNS := default:+lag=6 \
         strong:+ratio=-10,+shift=0,+lag=3,+stall=30 \
         coarse:+ratio=7,+shift=12,+iterations=3,+lag=7,+pace=2 \
         middle:+ratio=3,+shift=8,+iterations=2,+lag=5,+stall=10
+# The half-rate build, as at eight detector units, with the detector's pace of a step every second cycle
+HALF_RUNS := default:+lag=4,+pace=2 \
+             strong:+ratio=-10,+shift=0,+lag=3,+pace=2,+stall=20 \
+             coarse:+ratio=7,+shift=12,+iterations=3,+lag=5
 
 .PHONY: all lint traces verilator poppy clean
 
@@ -30,11 +34,18 @@ traces:
 verilator: traces
 	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH --top-module tjd_bmu_tb -Mdir $(BUILD)/verilator \
-	  -o tjd_bmu_tb $(SOURCES)
+	  -GHALF_RATE=0 -o tjd_bmu_tb $(SOURCES)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH --top-module tjd_bmu_tb -Mdir $(BUILD)/verilator_half \
+	  -GHALF_RATE=1 -o tjd_bmu_tb $(SOURCES)
 	set -e; for run in $(RUNS); do \
 	  name=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); \
 	  $(BUILD)/verilator/tjd_bmu_tb +trace=$(TRACES)/$$name $$plusargs | tee $(BUILD)/verilator_$$name.log; \
 	  grep -q "^BMU PASS" $(BUILD)/verilator_$$name.log; \
+	done
+	set -e; for run in $(HALF_RUNS); do \
+	  name=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); \
+	  $(BUILD)/verilator_half/tjd_bmu_tb +trace=$(TRACES)/$$name $$plusargs | tee $(BUILD)/verilator_half_$$name.log; \
+	  grep -q "^BMU PASS" $(BUILD)/verilator_half_$$name.log; \
 	done
 
 poppy: traces

@@ -1,5 +1,7 @@
 // Unit testbench of the branch-metric unit and the re-estimator against the reference model's traces of one job.
-module tjd_bmu_tb;
+module tjd_bmu_tb #(
+  parameter bit HALF_RATE = (tjd_pkg::ACS_UNITS < 16)
+);
   import tjd_pkg::*;
 
   timeunit 1ns;
@@ -68,7 +70,7 @@ module tjd_bmu_tb;
   logic [8:0]         llr_apr1_addr;
   logic [15:0]        llr_apr1_rdata;
 
-  tjd_bmu dut (.*);
+  tjd_bmu #(.HALF_RATE(HALF_RATE)) dut (.*);
 
   // MEMORIES
   // Read data comes from the macro's output register and then the wrapper's, so it shows two cycles after the request
@@ -247,7 +249,7 @@ module tjd_bmu_tb;
       quiet = turn;
     end
     step_ready = pass_running && !burst_start && quiet == 0 && ($urandom % 100) >= stall_percent
-                 && (pace < 2 || cycle % pace == 0);
+                 && cycle - last_step_cycle >= pace;
     if (quiet > 0 && !burst_start) begin
       quiet--;
     end
