@@ -1,0 +1,17 @@
+// Behavioural latch clock gate standing in for the library cell in RTL runs.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) enable <= GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
