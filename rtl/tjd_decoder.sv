@@ -49,12 +49,12 @@ module tjd_decoder
     DRAIN
   } phase_t;
 
-  // Modular maximum: the second value wins when the 13-bit difference lies in 0 to 4095.
+  // The second value wins when the 13-bit difference is below 4096, which includes equal values.
   function automatic logic [12:0] metric_max(input logic [12:0] first, input logic [12:0] second);
     return 1'((second - first) >> 12) ? first : second;
   endfunction
 
-  // Metrics relative to the step's best state, limited to 8 bits.
+  // distance below the best metric
   function automatic logic [7:0] metric_relative(input logic [12:0] best, input logic [12:0] metric);
     logic [12:0] difference;
     difference = best - metric;
@@ -80,14 +80,14 @@ module tjd_decoder
     return value[7:0];
   endfunction
 
-  // Beta registers are kept in butterfly order: state s sits at position 2 (s mod 8) + s div 8,
-  // so forward and backward share one input multiplexer.
+  // Beta is kept in butterfly order, with state s at position 2 (s mod 8) + s div 8, so forward
+  // and backward steps share one input multiplexer.
   function automatic int position(input int state);
     return 2 * (state % 8) + state / 8;
   endfunction
 
-  // Group g = 4 v + 2 c0 + c1 holds the four transitions of input v and code bits (c0, c1):
-  // butterfly j with j[2] = c0 ^ c1, from state 2 j + (v ^ j[0] ^ c0) to state j + 8 v.
+  // Group g = 4 v + 2 c0 + c1 holds the four transitions of input v and code bits (c0, c1), one
+  // from each butterfly j with j[2] = c0 ^ c1, from state 2 j + (v ^ j[0] ^ c0) to state j + 8 v.
   function automatic int group_butterfly(input int group, input int member);
     return 4 * (((group / 2) % 2) ^ (group % 2)) + member;
   endfunction
@@ -541,5 +541,9 @@ module tjd_decoder
       end
     end
   end
+
+  // ASSERTIONS
+  window_port_shared: assert property (@(posedge clk) !(s2_valid && s2_emit && s4_valid && s4_forward));
+  start_when_idle: assert property (@(posedge clk) start |-> phase == IDLE);
 
 endmodule

@@ -34,8 +34,8 @@ module tjd_decoder_acs #(
   assign bottom_second = SWAP ? in1_minus : in1_plus;
 
   // MODULAR COMPARE AND SELECT
-  // The second candidate wins when the 13-bit difference is 0 to 4095, which equals the
-  // first candidate's value at 0, so only the sign bit is needed.
+  // The second candidate wins when the 13-bit difference is below 4096. At a difference of 0
+  // both are equal, so the sign bit alone decides.
   assign top_keep = 1'((top_second - top_first) >> 12);
   assign bottom_keep = 1'((bottom_second - bottom_first) >> 12);
   assign top = top_keep ? top_first : top_second;
