@@ -17,7 +17,7 @@ TAPS_TCL ?= $(wildcard flow/taps.tcl)
 
 FLOW_SCRIPTS := flow/settings.tcl flow/kit.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/checks.tcl $(PDN_TCL) $(TAPS_TCL)
-PLACE_SCRIPTS := flow/place.tcl flow/checks.tcl $(wildcard $(PLACE_HOOK))
+PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/checks.tcl $(wildcard $(PLACE_HOOK))
 
 export FLOW_HOME PDK_ROOT
 
@@ -65,9 +65,8 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.sha
 	@! grep -E '$(SDC_MISS)' $(FLOW_DIR)/logs/place.log || { echo "place: a constraint names nothing"; false; }
 	@overflow=$$($(call route_overflow,$(FLOW_DIR)/logs/place.log)); \
 	  test -n "$$overflow" || { echo "place: no congestion table in the log"; false; }; \
-	  echo "route_overflow $$overflow" >> $(FLOW_DIR)/reports/place_summary.txt; \
-	  cat $(FLOW_DIR)/reports/place_summary.txt; \
-	  test "$$overflow" -eq 0 || { echo "place: global route overflows by $$overflow"; false; }
+	  echo "route_overflow $$overflow" >> $(FLOW_DIR)/reports/place_summary.txt
+	cat $(FLOW_DIR)/reports/place_summary.txt
 
 # PICTURE
 picture: $(FLOW_DIR)/placed.odb
@@ -79,7 +78,8 @@ picture: $(FLOW_DIR)/placed.odb
 ci-flow: $(FLOW_DIR)/placed.odb
 
 check-floorplan: $(FLOW_DIR)/placed.odb
-	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/placed.def --lef $(LEFS)
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/placed.def \
+	  --summary $(FLOW_DIR)/reports/place_summary.txt --lef $(LEFS)
 
 # The bad floorplan must fail the check, with each of its planted faults named
 check-floorplan-bad:

@@ -41,7 +41,7 @@ pin_row [port_names {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[
   mbist_start mbist_done mbist_fail}] south $street_center
 
 # FRONT-END BUS
-# Bit i of both buses at one height, bit 0 northmost, one Metal3 track apart
+# Bit i of both buses at one height, bit 0 northmost
 set bus_y [expr {$pins(bus_pitch) * floor(($core_y1 - $pins(bus_top)) / $pins(bus_pitch))}]
 for {set bit 0} {$bit < 128} {incr bit} {
   set y [expr {$bus_y - $bit * $pins(bus_pitch)}]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 set_thread_count $flow(threads)
@@ -25,8 +26,13 @@ if {[info exists ::env(PLACE_HOOK)]} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place(density)
+repair_design {*}$place(repair_args)
 detailed_placement
 check_placement -verbose
+
+# SCAN CHAINS
+scan_stitch [ord::get_db_block]
+
 write_db $::env(OUT_DIR)/placed.odb
 write_def $::env(OUT_DIR)/placed.def
 write_verilog $::env(OUT_DIR)/placed.v

@@ -13,8 +13,8 @@ set floorplan(stage_width) 240.0
 set floorplan(band_u_share) 0.6      ;# of the height left to bands U and L
 set floorplan(job_share) 0.6         ;# of the height beside the LLR stores, north of them
 
-# The corridor holds 128 Metal3 tracks for the bus plus the burst buffers' halo
-set floorplan(corridor) 90.72
+# The corridor holds the bus pins at two Metal3 tracks each, 108 um, over the burst buffers' halo
+set floorplan(corridor) 128.52
 
 # Unit instance, column, slot and orientation of each SRAM; R0 has its pins on the south edge
 set floorplan(slots) {
@@ -36,7 +36,7 @@ set floorplan(slots) {
 set pins(edge_layer) Metal4          ;# north and south
 set pins(side_layer) Metal3          ;# west and east
 set pins(pitch) 1.92
-set pins(bus_pitch) 0.42
+set pins(bus_pitch) 0.84               ;# two Metal3 tracks, so global routing can enter every pin
 set pins(bus_top) 4.2                ;# below the core's north edge
 
 # ROUTING
@@ -44,8 +44,15 @@ set routing(signal_layers) Metal2-Metal5
 set routing(clock_layers) Metal2-Metal5
 
 # PLACEMENT
-set place(density) 0.65
+set place(density) 0.60
+set place(repair_args) {}
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 
 # GLOBAL ROUTE
-set route(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Lower than the 0.65 and 0.5 that speed up detailed routing, which overflowed at the mouths of the street
+set route(adjustment) {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+
+# SCAN
+set scan(chains) {clk {0 1 2 3 4 5 6 7} fe_clk {8 9}}   ;# scan port bits of each clock's chains
+set scan(band) 30.0                  ;# height of the serpentine's bands in um
+set scan(synchronizers) {*_sync.stage*}

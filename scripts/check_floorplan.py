@@ -88,6 +88,8 @@ def read_def(path):
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     for item in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1) if section else "", re.M | re.S):
         name, rest = item.groups()
+        if re.search(r"\+ USE (POWER|GROUND)", rest):
+            continue
         layer = re.search(r"\+ LAYER (\S+)", rest)
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", rest)
         pins[name.replace("\\", "")] = {
@@ -110,8 +112,9 @@ def box_of(component, masters):
     return (x, y, x + width, y + height)
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlaps(a, b, slack=0.001):
+    """Boxes that share more than an edge; abutting macros do not overlap."""
+    return a[0] < b[2] - slack and b[0] < a[2] - slack and a[1] < b[3] - slack and b[1] < a[3] - slack
 
 
 class Report:
@@ -311,6 +314,17 @@ def check_layers(settings, report):
             report.fault(f"layers:{key}", f"routing({key}) reaches {top}, above {TOP_SIGNAL_LAYER}")
 
 
+def check_routability(summary_path, report):
+    """Global routing of the placed design must end without overflow."""
+    figures = dict(line.split()[:2] for line in Path(summary_path).read_text().splitlines() if len(line.split()) >= 2)
+    if "route_overflow" not in figures:
+        report.fault("route_overflow", f"{summary_path} has no route_overflow figure")
+        return
+    print(f"global route overflow {figures['route_overflow']}")
+    if int(figures["route_overflow"]) != 0:
+        report.fault("route_overflow", f"global routing of the placed design overflows by {figures['route_overflow']}")
+
+
 def check_expected(expect_path, output_path):
     output = Path(output_path).read_text()
     found = set(re.findall(r"^FAULT (\S+):", output, re.M))
@@ -325,6 +339,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", help="DEF after the floorplan stage")
     parser.add_argument("--placed", help="DEF after placement")
+    parser.add_argument("--summary", help="the placement's summary of figures")
     parser.add_argument("--lef", nargs="*", default=[], help="technology, cell and macro LEFs")
     parser.add_argument("--chains", action="store_true", help="fail where scan chains are not stitched")
     parser.add_argument("--expect", help="file of fault keys that an earlier run's output must name")
@@ -349,6 +364,8 @@ def main():
     check_pins(placed, settings, boxes, report)
     check_scan(placed, masters, report, args.chains)
     check_layers(settings, report)
+    if args.summary:
+        check_routability(args.summary, report)
 
     print(f"{len(report.faults)} faults")
     return 1 if report.faults else 0
