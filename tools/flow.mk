@@ -25,17 +25,19 @@ $(SYNTH) ref --top marengo_tjd $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove
 python3 tools/equiv_netlist.py $(1) $(EQUIV_DIR)/in/netlist.v scan_out
 cp -r $(FLOW_DIR)/synth_stages $(EQUIV_DIR)/in/stages
 printf '%s\n' \
-  "input_paths: [[in/ref.v, in/ref.v.boxes], [in/netlist.v, in/ref.v.boxes]]" \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
   "verilog_design1_top: marengo_tjd" \
   "verilog_design2_top: marengo_tjd" \
-  "liberty_files: [$(subst $(space),$(comma) ,$(SLOW_LIBS))]" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
   "mode: replace" \
   "golden_x: free" \
   "coarse_cells: true" \
   "clock: [clk, fe_clk]" \
   "control_rule: off" \
   "constants: {scan_en: 0}" \
-  "hints: [in/stages]" \
+  "hints: ['in/stages']" \
   "budget_wall_s: $(EQUIV_BUDGET_S)" \
   "threads: 4" \
   "report_json: report.json" \

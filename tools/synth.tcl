@@ -12,7 +12,8 @@ foreach lef [all_lefs] {
   read_lef $lef
 }
 
-# Scan flops come in at the swap after the floorplan, and clock gates must carry a test enable
+# Scan flops come in at the swap after the floorplan, and clock gates must carry a test enable.
+# Inferred gates stay off, since kept registers hold their enable multiplexers behind a gate too.
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
@@ -22,7 +23,6 @@ set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
-set_clock_gating -cells sg13g2_slgcp_1
 
 # DESIGN
 read_slang -top marengo_tjd {*}$rtl_files
