@@ -98,4 +98,45 @@ Known weaknesses
 Status
 ------
 
-The model tests pass. The testbench builds in Verilator and in the simulator against the skeleton top of the first commits, and fails there as expected, because the skeleton takes no input. Its checks have not yet been seen to fail on a faulty design, which needs the complete RTL.
+The model tests pass (29 tests). On the RTL of commit ``4f03ad2`` all ten runs pass in Verilator (2.3 s together) and in the simulator, with ``FIGURE job_cycles 11989`` and ``FIGURE acs_units 16`` from the workload run.
+
+Each bench check was seen to fail on a copy of that RTL with one fault put in by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First error
+   * - ``fe_bus_out`` taken from the first bus stage
+     - ``workload``, ``reset_job``
+     - ``fe_bus_out`` mismatch at the third edge
+   * - ``s_axis_tready`` without ``load_free``
+     - ``backpressure``
+     - ``s_axis_tready`` high while both burst buffers hold jobs
+   * - result ``tvalid`` cleared without ``m_axis_tready``
+     - ``backpressure``
+     - ``m_axis_tvalid`` fell before its beat was taken
+   * - ``m_axis_tvalid`` reset to 1
+     - ``reset_result``
+     - ``m_axis_tvalid`` high in reset
+   * - ``mbist_done`` never set
+     - ``mbist``
+     - watchdog, no progress for 60,000 cycles
+   * - ``mbist_fail`` reset to 1
+     - ``mbist``
+     - ``mbist_fail`` high in reset
+   * - ``hold`` ignored by the input
+     - ``mbist_during_job``
+     - header taken while a memory test was requested
+   * - a-priori values read in iteration 1
+     - ``iterations``, ``workload``
+     - error count of the one-iteration job
+   * - iteration count reset to 1 instead of 4
+     - ``reset_packet``
+     - iterations field of the job after reset
+   * - descriptor failure raising the unknown-type flag
+     - ``malformed``
+     - flags of the job after the bad descriptor
+
+Removing the job input's own reset state from ``s_axis_tready`` changed no output in ``reset_job`` or ``reset_packet``, because ``load_free`` is also low in the first cycle after release. Coverage, mutants and the gate-level runs have not been run by us.
