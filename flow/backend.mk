@@ -91,8 +91,11 @@ check-clocks: $(BACKEND_DIR)/eco.odb
 check-trunks: $(BACKEND_DIR)/eco.odb
 	python3 scripts/check_trunks.py --def $(BACKEND_DIR)/eco.def --lef $(LEFS)
 
+# Shift runs on the final netlist with zero delays and with each corner's delays
 scan-shift-sim: $(BACKEND_DIR)/eco.odb
 	scripts/scan_shift_sim --netlist $(BACKEND_DIR)/eco.v --out $(BACKEND_DIR)/scan_shift
+	scripts/scan_shift_sim --netlist $(BACKEND_DIR)/eco.v --sdf $(BACKEND_DIR)/eco_slow.sdf --out $(BACKEND_DIR)/scan_shift_slow
+	scripts/scan_shift_sim --netlist $(BACKEND_DIR)/eco.v --sdf $(BACKEND_DIR)/eco_fast.sdf --out $(BACKEND_DIR)/scan_shift_fast
 
 # Each check must fail on its planted bad input, and for the planted reason
 backend-checks-bad:
@@ -100,5 +103,5 @@ backend-checks-bad:
 	  test $$? -eq 1 && grep -q 'clknet_bad_layer' $(BACKEND_DIR)/check_trunks_bad.txt && grep -q 'clknet_bad_width' $(BACKEND_DIR)/check_trunks_bad.txt
 	OUT_DIR=$(BACKEND_DIR) DB=$(BACKEND_DIR)/eco.odb EDIT=tests/cases/clock_tree_bad.tcl $(call run_pnr,scripts/check_clocks.tcl) \
 	  > $(BACKEND_DIR)/check_clocks_bad.txt 2>&1; test $$? -eq 1 && grep -q 'fe_clk .* skew .* over' $(BACKEND_DIR)/check_clocks_bad.txt
-	scripts/scan_shift_sim --netlist tests/cases/scan_chain_bad.v --out $(BACKEND_DIR)/scan_shift_bad > $(BACKEND_DIR)/scan_shift_bad.txt 2>&1; \
-	  test $$? -ne 0 && grep -q 'chain 3' $(BACKEND_DIR)/scan_shift_bad.txt
+	scripts/scan_shift_sim --netlist $(BACKEND_DIR)/eco.v --plant tests/cases/scan_chain_bad.txt --out $(BACKEND_DIR)/scan_shift_bad \
+	  > $(BACKEND_DIR)/scan_shift_bad.txt 2>&1; test $$? -eq 1 && grep -q 'chain 3 cycle' $(BACKEND_DIR)/scan_shift_bad.txt

@@ -77,6 +77,9 @@ extract_parasitics -ext_model_file $eco(rules)
 write_spef $::env(OUT_DIR)/eco.spef
 read_spef $::env(OUT_DIR)/eco.spef
 report_scenes $reports/eco_slack.txt
+foreach corner {slow fast} {
+  write_sdf -scene shift_$corner $::env(OUT_DIR)/eco_$corner.sdf
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_hold.txt
 set channel [open $reports/eco_slack.txt]
