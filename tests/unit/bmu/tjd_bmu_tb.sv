@@ -24,6 +24,9 @@ module tjd_bmu_tb #(
   int    pace;
   int    seed;
   int    turn;
+  int    reset_iteration;
+  int    reset_cycle;
+  int    aborted_steps = 0;
   bit    verbose;
 
   // CLOCK AND RESET
@@ -316,6 +319,12 @@ module tjd_bmu_tb #(
     if (!$value$plusargs("pace=%d", pace)) begin
       pace = 1;
     end
+    if (!$value$plusargs("reset_iteration=%d", reset_iteration)) begin
+      reset_iteration = 0;
+    end
+    if (!$value$plusargs("reset_cycle=%d", reset_cycle)) begin
+      reset_cycle = 0;
+    end
     if (!$value$plusargs("turn=%d", turn)) begin
       turn = 1;
     end
@@ -389,6 +398,24 @@ module tjd_bmu_tb #(
       pass_running = 1'b1;
       while (pass_running || refit_busy || apost_due.size() != 0) begin
         @(negedge clk);
+        // A reset in mid-pass, after which the whole pass runs again from its first burst
+        if (iteration == reset_iteration && cycle - pass_cycles == reset_cycle) begin
+          rst_n = 1'b0;
+          pass_running = 1'b0;
+          start_request = 1'b0;
+          apost_due.delete();
+          apost_record.delete();
+          aborted_steps = checked_steps - (iteration - 1) * 8 * 2 * STEPS;
+          repeat (3) @(negedge clk);
+          rst_n = 1'b1;
+          repeat (2) @(negedge clk);
+          $display("iteration %0d: reset after %0d steps, pass restarted", iteration, aborted_steps);
+          recursion = 0;
+          steps_taken = 0;
+          expected_position = 0;
+          start_request = 1'b1;
+          pass_running = 1'b1;
+        end
       end
       pass_cycles = cycle - pass_cycles;
       if (pass_cycles > longest_pass) begin
@@ -413,7 +440,7 @@ module tjd_bmu_tb #(
 
     $display("steps checked %0d, longest turnaround %0d cycles, longest pass %0d cycles", checked_steps,
              longest_turn, longest_pass);
-    if (errors == 0 && checked_steps == iterations * 8 * 2 * STEPS) begin
+    if (errors == 0 && checked_steps == iterations * 8 * 2 * STEPS + aborted_steps) begin
       $display("BMU PASS");
     end else begin
       $display("BMU FAIL: %0d errors", errors);
