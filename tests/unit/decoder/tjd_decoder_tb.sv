@@ -241,6 +241,7 @@ module tjd_decoder_tb;
   int seed_value;
   int ready_percent;
   bit stalls;
+  bit start_now;
   int failures;
   int pass_count;
   int apr_written [STEPS];
@@ -306,6 +307,43 @@ module tjd_decoder_tb;
     model_pass();
     expect_model_decisions();
     run_pass(last);
+  endtask
+
+  function automatic void check_quiet(input string when);
+    if (llr_det_en !== 1'b0 || llr_apr_en !== 1'b0 || win0_en !== 1'b0 || win1_en !== 1'b0 || done !== 1'b0
+        || decision_valid !== 1'b0 || error_count !== 9'd0) begin
+      $error("requests, done, decision or error count not clear %s", when);
+      failures++;
+    end
+  endfunction
+
+  // A reset inside a pass must leave every request low, and the next pass starts in the first
+  // cycle after the reset ends.
+  task automatic reset_in_pass(input bit last);
+    make_frame(1);
+    load_frame();
+    model_pass();
+    expect_model_decisions();
+    clear_counts();
+    @(negedge clk);
+    last_iteration = last;
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    repeat (random_range(1, 460)) @(negedge clk);
+    rst_n = 1'b0;
+    #1;
+    check_quiet("in reset");
+    repeat (2) @(negedge clk);
+    check_quiet("in reset");
+    rst_n = 1'b1;
+    start_now = 1'b1;
+    run_pass(last);
+    repeat (20) @(negedge clk);
+    if (llr_det_en !== 1'b0 || llr_apr_en !== 1'b0 || win0_en !== 1'b0 || done !== 1'b0 || decision_valid !== 1'b0) begin
+      $error("requests while idle");
+      failures++;
+    end
   endtask
 
   // MODEL TRACES
@@ -527,19 +565,26 @@ module tjd_decoder_tb;
     end
   endfunction
 
-  task automatic run_pass(input bit last);
-    int cycles;
+  function automatic void clear_counts();
     for (int k = 0; k < STEPS; k++) begin
       apr_written[k] = 0;
     end
     forward_writes = 0;
     decisions_taken = 0;
+  endfunction
+
+  task automatic run_pass(input bit last);
+    int cycles;
+    clear_counts();
     for (int a = 0; a < 64; a++) begin
       win0_mem[a] = {$urandom, $urandom};
       win1_mem[a] = {$urandom, $urandom};
     end
 
-    @(negedge clk);
+    if (!start_now) begin
+      @(negedge clk);
+    end
+    start_now = 1'b0;
     last_iteration = last;
     start = 1'b1;
     @(negedge clk);
@@ -603,6 +648,7 @@ module tjd_decoder_tb;
     void'($urandom(seed_value));
     ready_percent = 100;
     stalls = 1'b0;
+    start_now = 1'b0;
     failures = 0;
     pass_count = 0;
     start = 1'b0;
@@ -626,6 +672,7 @@ module tjd_decoder_tb;
       random_pass(4, 1'b0);
       random_pass(1, 1'b1);
       random_pass(5, 1'b1);
+      reset_in_pass(1'b1);
       ready_percent = 30;
       stalls = 1'b1;
       for (int i = 5; i < passes; i++) begin
