@@ -59,9 +59,16 @@ $(BACKEND_DIR)/repaired.odb: $(BACKEND_DIR)/repair.sha
 	$(call backend_run,repair)
 	cat $(BACKEND_DIR)/reports/repair_slack.txt
 
+# The last congestion table of the global router, after the repairs, must show no overflow
+last_overflow = awk '/GRT-0096/ {table = 1} table && /^Total/ {total = $$NF; table = 0} END {print total}' $(1)
+
 $(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.sha
 	$(call backend_run,route)
 	grep '^route:' $(BACKEND_DIR)/logs/route.log
+	@overflow=$$($(call last_overflow,$(BACKEND_DIR)/logs/route.log)); \
+	  test -n "$$overflow" || { echo "route: no congestion table in the log"; rm -f $@; false; }; \
+	  echo "route: overflow $$overflow in the last congestion table"; \
+	  test "$$overflow" -eq 0 || { rm -f $@; false; }
 	cat $(BACKEND_DIR)/reports/route_slack.txt
 
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/finish.sha
