@@ -1,4 +1,9 @@
+# A failing simulator must fail its recipe even where its output goes through tee
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
 ROOT := $(abspath ../../..)
+include $(ROOT)/tools/flow.mk
+SIMULATE := $(ROOT)/tools/simulate
 BUILD := $(ROOT)/build/bmu/unit
 TRACES := $(ROOT)/build/bmu/trace
 RTL := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/rtl/tjd_burst_position.sv $(ROOT)/rtl/tjd_reestimator.sv $(ROOT)/rtl/tjd_bmu.sv
@@ -23,12 +28,17 @@ HALF_RUNS := default:+lag=4,+pace=2 \
              coarse:+ratio=7,+shift=12,+iterations=3,+lag=5 \
              odd:+ratio=10,+shift=11,+iterations=2,+lag=4,+pace=2,+reset_iteration=1,+reset_cycle=3000
 
-.PHONY: all lint traces verilator poppy clean
+.PHONY: all lint traces verilator simulator clean
 
-all: lint verilator poppy
+all: lint verilator simulator
 
+# Unused bits are the low sum bits that the metric shift and the soft symbols drop by definition, and the reset
+# that the assertions read beside the registers
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tjd_bmu $(RTL)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module tjd_bmu $(RTL)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module tjd_bmu \
+	  -GHALF_RATE=1 $(RTL)
+	$(SYNTH) lint --top tjd_bmu --rules chip $(RTL)
 
 traces:
 	set -e; for job in $(JOBS); do \
@@ -53,10 +63,14 @@ verilator: traces
 	  grep -q "^BMU PASS" $(BUILD)/verilator_half_$$name.log; \
 	done
 
-poppy: traces
+simulator: traces
 	mkdir -p $(BUILD)
-	cd $(BUILD) && poppy sim $(SOURCES) --top tjd_bmu_tb --seed 1 +trace=$(TRACES)/default +lag=6 | tee $(BUILD)/poppy.log
-	grep -q "^BMU PASS" $(BUILD)/poppy.log
+	cd $(BUILD) && $(SIMULATE) tjd_bmu_tb - $(SOURCES) -GHALF_RATE=0 +trace=$(TRACES)/default +lag=6 \
+	  | tee $(BUILD)/simulator.log
+	grep -q "^BMU PASS" $(BUILD)/simulator.log
+	cd $(BUILD) && $(SIMULATE) tjd_bmu_tb - $(SOURCES) -GHALF_RATE=1 +trace=$(TRACES)/strong +ratio=-10 +shift=0 \
+	  +lag=3 +pace=2 | tee $(BUILD)/simulator_half.log
+	grep -q "^BMU PASS" $(BUILD)/simulator_half.log
 
 clean:
 	rm -rf $(BUILD) $(TRACES)
