@@ -45,7 +45,7 @@ foreach script [split [string trim [expr {[info exists ::env(ECO_SCRIPTS)] ? $::
   }
 }
 repair_timing -setup -setup_margin $eco(setup_margin)
-repair_timing -hold -hold_margin $eco(hold_margin)
+repair_hold -hold_margin $eco(hold_margin)
 detailed_placement
 
 set touched 0

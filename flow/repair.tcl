@@ -31,7 +31,7 @@ repair_design -max_utilization $repair(max_utilization)
 
 # SETUP, THEN HOLD
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
-repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers) \
+repair_hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers) \
   -max_utilization $repair(max_utilization)
 detailed_placement
 check_placement -verbose

@@ -60,7 +60,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin)
+repair_hold -hold_margin $route(hold_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 check_overflow $reports/route_congestion_repaired.rpt

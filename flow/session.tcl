@@ -35,6 +35,18 @@ proc open_design {db {tree 0}} {
   set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 }
 
+# Hold repair may use the delay cells, which the placement keeps out with the latches. An SRAM
+# input needs up to 1.05 ns of hold at the slow corner: one sg13g2_dlygate4sd3_1 gives about
+# 0.65 ns in 16.3 um2, where sg13g2_buf_1 gives about 0.15 ns in 7.3 um2.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc repair_hold {args} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_cells
+}
+
 # Port budgets follow the tree, so both modes' constraints are read again once it stands
 proc read_constraints_again {} {
   global project_dir
