@@ -225,6 +225,21 @@ module tjd_bmu
     end
   end
 
+  // SETTINGS
+  // The metric shift is held for the whole job, and a copy here spares its wide fan-out the path from the sequencer
+  logic [1:0] fine_shift;
+  logic [1:0] coarse_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_shift <= 2'd0;
+      coarse_shift <= 2'd0;
+    end else begin
+      fine_shift <= 2'd3 - metric_shift[1:0];
+      coarse_shift <= metric_shift[3:2];
+    end
+  end
+
   // POSITION DECODE
   logic       issue_data;
   logic [6:0] issue_index;
@@ -642,9 +657,7 @@ module tjd_bmu
   logic signed [20:0] user1_sum [4];
   logic signed [6:0]  half0;
   logic signed [6:0]  half1;
-  logic [1:0]         fine_shift;
 
-  assign fine_shift = 2'd3 - metric_shift[1:0];
   assign half0 = 7'(product_step.apriori0 >>> 1);
   assign half1 = 7'(product_step.apriori1 >>> 1);
 
@@ -684,9 +697,6 @@ module tjd_bmu
   logic [9:0]         lane_positive [LANE_PAIRS];
   logic [9:0]         lane_negative [LANE_PAIRS];
   logic               lane_half;           // in half rate, the upper 16 pairs are in the lanes
-  logic [1:0]         coarse_shift;
-
-  assign coarse_shift = metric_shift[3:2];
 
   always_comb begin
     for (int i = 0; i < LANE_PAIRS; i++) begin
