@@ -23,7 +23,8 @@ verilator:
 
 poppy:
 	mkdir -p $(BUILD)
-	cd $(BUILD) && poppy sim $(SOURCES) --top tjd_decoder_tb --seed $(SEED) +seed=$(SEED) +passes=$(PASSES) | tee $(BUILD)/poppy.log
+	cd $(BUILD) && poppy sim $(SOURCES) --top tjd_decoder_tb --seed $(SEED) +seed=$(SEED) +passes=$(PASSES) > $(BUILD)/poppy.log; \
+	  status=$$?; tail -n 3 $(BUILD)/poppy.log; test $$status -eq 0
 	grep -q "^DECODER PASS" $(BUILD)/poppy.log
 
 trace: verilator
@@ -32,6 +33,8 @@ trace: verilator
 	  cd $(ROOT) && python3 -m model.trace $(TRACES)/$$name $$options; \
 	  $(BUILD)/verilator/tjd_decoder_tb +trace=$(TRACES)/$$name | tee $(BUILD)/trace_$$name.log; \
 	  grep -q "^DECODER PASS" $(BUILD)/trace_$$name.log; \
+	  cd $(BUILD) && poppy sim $(SOURCES) --top tjd_decoder_tb +trace=$(TRACES)/$$name > $(BUILD)/trace_poppy_$$name.log; \
+	  grep -q "^DECODER PASS" $(BUILD)/trace_poppy_$$name.log; \
 	done
 
 clean:

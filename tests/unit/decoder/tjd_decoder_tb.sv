@@ -8,7 +8,7 @@ module tjd_decoder_tb;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n;
 
   always #5 clk = ~clk;
 
@@ -654,6 +654,9 @@ module tjd_decoder_tb;
     start = 1'b0;
     last_iteration = 1'b0;
     decision_ready = 1'b1;
+    // reset before the first clock edge
+    rst_n = 1'b1;
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
