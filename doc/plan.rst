@@ -37,49 +37,57 @@ The refit costs no cycles, because it accumulates during the detector's backward
 Size
 ----
 
-``ACS_UNITS`` in ``tjd_pkg`` is the number of detector add-compare-select units, 8 or 16. The estimates below were made before the first synthesis, which counts each unit and sets the parameter.
+``ACS_UNITS`` in ``tjd_pkg`` is the number of detector add-compare-select units, 8 or 16. The first synthesis counted every unit at both sizes (*First synthesis and the choice of ACS_UNITS* in runs/), and we chose 8, the size nearer the planned 32,000 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - 16 units
-     - 8 units
-   * - Job input
-     - 1,500
-     - 1,500
-   * - Sequencer
-     - 2,000
-     - 2,000
-   * - Branch metrics
-     - 7,000
-     - 7,000
+     - Estimate, 16 units
+     - Synthesized, 16 units
+     - Synthesized, 8 units
    * - Detector
      - 12,200
-     - 8,500
-   * - Decoders (two)
-     - 10,000
-     - 10,000
+     - 28,244
+     - 20,795
+   * - Branch metrics
+     - 7,000
+     - 23,270
+     - 22,686
    * - Re-estimator
      - 4,000
-     - 3,000
-   * - Result output
-     - 800
-     - 800
+     - 9,103
+     - 9,074
+   * - Decoders (two)
+     - 10,000
+     - 20,226
+     - 20,203
+   * - Sequencer
+     - 2,000
+     - 1,621
+     - 1,613
+   * - Job input
+     - 1,500
+     - 1,111
+     - 1,105
    * - Memory BIST
      - 1,200
-     - 1,200
-   * - Front-end bus
-     - 256
-     - 256
-   * - Wrappers
-     - 450
-     - 450
+     - 934
+     - 935
+   * - Result output
+     - 800
+     - 786
+     - 777
+   * - Wrappers, bus, top
+     - 706
+     - 2,147
+     - 2,126
    * - Total
      - about 39,400
-     - about 34,700
+     - 87,452
+     - 79,338
 
-SG13G2 has no full-adder cell, so a fast 12-bit adder takes about 74 cells, and the estimate lies above the planned 32,000. If the first synthesis is still far from 32,000 at the chosen size, we correct the planned size from the per-unit counts and change no function. About 1,000 hold cells come on top in the layout, because every driven SRAM input needs about 1 ns of hold at the slow corner.
+The estimates counted arithmetic alone, and the design holds about 10,800 registers where about 4,000 were assumed, because each stage for 8.55 ns is registered and each of the 64 branch metrics has its own shift and clamp. We therefore correct the planned size to about 80,000 cells at 8 units. The limits' ceiling of 64,000 cells, with 1.5 times that allowed after synthesis, still holds. About 1,000 hold cells come on top in the layout, because every driven SRAM input needs about 1 ns of hold at the slow corner.
 
 Critical loop
 -------------
@@ -157,7 +165,7 @@ In ``shift`` every port has half the 40 ns period. Minimum input and output dela
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle, long side west to east, at 52% starting utilization, counted as standard-cell and macro area over core area after the scan swap and before the clock tree and repair. The macros take 0.870 mm2 (two 784.48 x 191.34 um, four 236.8 x 191.34, four 784.48 x 64.36 and two 784.48 x 118.78). With 0.55 mm2 of cells the core is 2.730 mm2, about 2,090 x 1,306 um, and every 0.1 mm2 of cells adds about 70 um of width. The floorplan stage computes the outline from the synthesized netlist.
+The outline is a 1.6:1 rectangle, long side west to east, at 52% starting utilization, counted as standard-cell and macro area over core area after the scan swap and before the clock tree and repair. The macros take 0.870 mm2 (two 784.48 x 191.34 um, four 236.8 x 191.34, four 784.48 x 64.36 and two 784.48 x 118.78). With 0.55 mm2 of cells the core would be 2.730 mm2, about 2,090 x 1,306 um, and every 0.1 mm2 of cells adds about 70 um of width. The floorplan stage computes the outline from the synthesized netlist, so the outline follows the corrected size.
 
 SRAM pins are all on the bottom edge, and the macros block Metal1 to Metal4. We place them as strips with their backs to the die edge or to each other and their pins facing the logic that uses them.
 

@@ -2,7 +2,7 @@
 package tjd_pkg;
 
   // SIZING
-  parameter int ACS_UNITS = 16;          // detector add-compare-select units, 8 or 16
+  parameter int ACS_UNITS = 8;           // detector add-compare-select units, 8 or 16
 
   // BURST AND FRAME
   parameter int BURST_SYMBOLS = 148;
