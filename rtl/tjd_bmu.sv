@@ -546,7 +546,7 @@ module tjd_bmu
   // The sums move on when the last stage is free or its step is taken. The metrics leave the lanes without a
   // register of their own, since the detector captures every step that it takes.
   step_t              product_step;
-  logic signed [16:0] product [6];         // p[u][l] at 3u + l
+  logic signed [19:0] product [6];         // p[u][l] at 3u + l, shifted left by 3 - (shift mod 4)
   step_t              sum_step;
   logic signed [21:0] hypothesis_sum [PAIRS];
   logic signed [8:0]  bias [4];            // a-priori halves by (A_n, B_n)
@@ -586,7 +586,7 @@ module tjd_bmu
     logic               fill_first;
     logic               fill_second;
     logic               user;
-    logic signed [16:0] user_product [3];
+    logic signed [19:0] user_product [3];
 
     assign fill_first = (queue_count != 3'd0) && ((filled == 2'd0) || (filled == 2'd2 && advance));
     assign fill_second = (queue_count != 3'd0) && (filled == 2'd1);
@@ -596,8 +596,8 @@ module tjd_bmu
 
     always_comb begin
       for (int l = 0; l < 3; l++) begin
-        user_product[l] = 17'(head_i * $signed(head_taps[user][16 * l +: 8]))
-                          + 17'(head_q * $signed(head_taps[user][16 * l + 8 +: 8]));
+        user_product[l] = 20'(17'(head_i * $signed(head_taps[user][16 * l +: 8]))
+                              + 17'(head_q * $signed(head_taps[user][16 * l + 8 +: 8]))) <<< fine_shift;
       end
     end
 
@@ -641,8 +641,8 @@ module tjd_bmu
       if (advance) begin
         for (int u = 0; u < 2; u++) begin
           for (int l = 0; l < 3; l++) begin
-            product[3 * u + l] <= 17'(head_i * $signed(head_taps[u][16 * l +: 8]))
-                                  + 17'(head_q * $signed(head_taps[u][16 * l + 8 +: 8]));
+            product[3 * u + l] <= 20'(17'(head_i * $signed(head_taps[u][16 * l +: 8]))
+                                      + 17'(head_q * $signed(head_taps[u][16 * l + 8 +: 8]))) <<< fine_shift;
           end
         end
         product_step <= head;
@@ -651,8 +651,8 @@ module tjd_bmu
   end
 
   // HYPOTHESIS SUMS
-  // The left shift by 3 - (shift mod 4) is exact and leaves the lanes a coarse shift of 3, 7, 11 or 15
-  logic signed [19:0] aligned [6];
+  // The left shift by 3 - (shift mod 4) on the products is exact and leaves the lanes a coarse shift of 3, 7, 11
+  // or 15
   logic signed [20:0] user0_sum [4];
   logic signed [20:0] user1_sum [4];
   logic signed [6:0]  half0;
@@ -662,14 +662,11 @@ module tjd_bmu
   assign half1 = 7'(product_step.apriori1 >>> 1);
 
   always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      aligned[k] = 20'(product[k]) <<< fine_shift;
-    end
     for (int a = 0; a < 4; a++) begin
-      user0_sum[a] = 21'(aligned[0]) + (a[1] ? -21'(aligned[1]) : 21'(aligned[1]))
-                     + (a[0] ? -21'(aligned[2]) : 21'(aligned[2]));
-      user1_sum[a] = 21'(aligned[3]) + (a[1] ? -21'(aligned[4]) : 21'(aligned[4]))
-                     + (a[0] ? -21'(aligned[5]) : 21'(aligned[5]));
+      user0_sum[a] = 21'(product[0]) + (a[1] ? -21'(product[1]) : 21'(product[1]))
+                     + (a[0] ? -21'(product[2]) : 21'(product[2]));
+      user1_sum[a] = 21'(product[3]) + (a[1] ? -21'(product[4]) : 21'(product[4]))
+                     + (a[0] ? -21'(product[5]) : 21'(product[5]));
     end
   end
 
