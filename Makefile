@@ -77,7 +77,7 @@ picture: $(FLOW_DIR)/placed.odb
 # CHECKS
 ci-flow: $(FLOW_DIR)/placed.odb
 
-check-floorplan: $(FLOW_DIR)/placed.odb
+check-floorplan: $(FLOW_DIR)/placed.odb check-floorplan-bad
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/placed.def \
 	  --summary $(FLOW_DIR)/reports/place_summary.txt --lef $(LEFS)
 

@@ -159,15 +159,24 @@ foreach inst $macros {
 # Logic placed in the spine, the LLR channels or the corridor over the columns pulls wires through the narrow
 # mouths between macros, so global placement keeps out of them and only buffers of later steps go there
 set spine_x0 [expr {$column_x(west) + $column_width}]
-set west_stage_x0 [expr {$core_x0 + 0.3333 * $core_width - $floorplan(stage_width) / 2}]
-set east_stage_x1 [expr {$core_x0 + 0.6667 * $core_width + $floorplan(stage_width) / 2}]
 set keep_out [list \
   [list $spine_x0 $core_y0 $column_x(middle) $corridor_y] \
   [list $column_x(east) [expr {$slot_y(apr0) - $floorplan(llr_channel)}] $core_x1 $slot_y(apr0)] \
-  [list $column_x(east) [expr {$slot_y(apr1) - $floorplan(llr_channel)}] $core_x1 $slot_y(apr1)] \
-  [list $core_x0 $corridor_y $west_stage_x0 $core_y1] \
-  [list [expr {$west_stage_x0 + $floorplan(stage_width)}] $corridor_y [expr {$east_stage_x1 - $floorplan(stage_width)}] $core_y1] \
-  [list $east_stage_x1 $corridor_y [expr {$column_x(middle) + $column_width}] $core_y1]]
+  [list $column_x(east) [expr {$slot_y(apr1) - $floorplan(llr_channel)}] $core_x1 $slot_y(apr1)]]
+
+# The corridor over the two columns, less the bus stage regions
+set x $core_x0
+foreach share {0.3333 0.6667} {
+  set stage_x0 [expr {$core_x0 + $share * $core_width - $floorplan(stage_width) / 2}]
+  set x1 [expr {min($stage_x0, $column_x(middle) + $column_width)}]
+  if {$x1 > $x} {
+    lappend keep_out [list $x $corridor_y $x1 $core_y1]
+  }
+  set x [expr {max($x, $stage_x0 + $floorplan(stage_width))}]
+}
+if {$x < $column_x(middle) + $column_width} {
+  lappend keep_out [list $x $corridor_y [expr {$column_x(middle) + $column_width}] $core_y1]
+}
 foreach box $keep_out {
   create_blockage -region $box -soft
 }

@@ -274,13 +274,14 @@ def check_scan(design, masters, report, chains_required):
         return
     # Follow each chain from its scan input port through SCD and Q to its scan output port
     by_net = {}
+    net_of = {}
     for net, terminals in design["nets"].items():
         for instance, pin in terminals:
             by_net.setdefault(net, []).append((instance, pin))
+            net_of[(instance, pin)] = net
     seen = set()
-    chains = 0
     for port in sorted(p for p in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", p)):
-        net = next((n for n, t in by_net.items() if ("PIN", port) in t), None)
+        net = net_of.get(("PIN", port))
         length = 0
         while net is not None:
             successor = next(((i, p) for i, p in by_net[net] if p == "SCD"), None)
@@ -292,11 +293,10 @@ def check_scan(design, masters, report, chains_required):
                 break
             seen.add(instance)
             length += 1
-            net = next((n for n, t in by_net.items() if (instance, "Q") in t), None)
+            net = net_of.get((instance, "Q"))
         end = [p for i, p in by_net.get(net, []) if i == "PIN" and p.startswith("scan_out")]
         if not end:
             report.fault(f"chain_end:{port}", f"the chain from {port} ends after {length} flops at no scan output")
-        chains += 1
         print(f"chain from {port}: {length} flops")
     missing = [name for name in flops if name not in seen]
     if missing:
