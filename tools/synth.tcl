@@ -42,14 +42,22 @@ write_netlist -flat -paths $out_dir/synth.v
 set netlist [open $out_dir/synth.v]
 array set unit_cells {}
 array set unit_area {}
+array set part_cells {}
+array set part_area {}
 while {[gets $netlist line] >= 0} {
   if {![regexp {^\s+(sg13g2_\w+|RM_IHPSG13_\w+)\s+\\?(\S+)\s+\(} $line -> master name]} {
     continue
   }
-  set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
+  set parts [split $name .]
+  set area [get_property [get_lib_cells $master] area]
+  set unit [expr {[llength $parts] > 1 ? [lindex $parts 0] : "(top)"}]
   incr unit_cells($unit)
-  set unit_area($unit) [expr {[info exists unit_area($unit)] ? $unit_area($unit) : 0.0}]
-  set unit_area($unit) [expr {$unit_area($unit) + [get_property [get_lib_cells $master] area]}]
+  set unit_area($unit) [expr {([info exists unit_area($unit)] ? $unit_area($unit) : 0.0) + $area}]
+  if {[llength $parts] > 2 && [string match u_* [lindex $parts 1]]} {
+    set part [join [lrange $parts 0 1] .]
+    incr part_cells($part)
+    set part_area($part) [expr {([info exists part_area($part)] ? $part_area($part) : 0.0) + $area}]
+  }
 }
 close $netlist
 
@@ -63,4 +71,12 @@ foreach unit [lsort [array names unit_cells]] {
   set total_area [expr {$total_area + $unit_area($unit)}]
 }
 puts $report [format "%-20s %8d %12.1f" total $total_cells $total_area]
+
+# Instances inside a unit, where they hold 1,000 cells or more
+puts $report ""
+foreach part [lsort [array names part_cells]] {
+  if {$part_cells($part) >= 1000} {
+    puts $report [format "%-20s %8d %12.1f" $part $part_cells($part) $part_area($part)]
+  }
+}
 close $report
