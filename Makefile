@@ -70,6 +70,7 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.sha
 
 # PICTURE
 picture: $(FLOW_DIR)/placed.odb
+	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/placed.def IMAGE=doc/images/layout.png \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/logs/picture.log; false; }

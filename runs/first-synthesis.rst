@@ -1,76 +1,104 @@
-First synthesis and the choice of ACS_UNITS
-===========================================
+First synthesis and placement of all units
+==========================================
 
-We synthesized the full RTL twice from the same sources (commit ``cda322f``), once with ``ACS_UNITS = 16`` and once with 8, with the flow's synthesis script at the slow corner and the func constraints. The 16-unit run is the flow's own (``make synth``), the 8-unit run used a copy of the sources with only the package parameter changed.
+The first runs with every unit written took synthesis at the slow corner with the func constraints, the floorplan from the scan-swapped cell area, and timing-driven placement with slew repair. The RTL moved between runs, first at 16 and then at 8 ACS units, so each row of ``runs.csv`` names the build it came from. Run full-4 is commit 95997cd, rebuilt from a clean export with the same figures, and the layout picture in the README comes from it. Synthesis keeps every register by name, which costs about 5% of cells.
 
-Cells per module
-----------------
+Cells per unit
+--------------
+
+Counts are cells per top-level instance in the synthesized netlist, each SRAM counted with its wrapper (one macro and about 80 to 380 cells).
 
 .. list-table::
    :header-rows: 1
 
-   * - Module
-     - Plan, 16 units
-     - 16 units
-     - 8 units
-   * - ``tjd_detector`` (own cells)
-     - 12,200
-     - 28,244
-     - 20,795
-   * - ``tjd_bmu``
+   * - Unit
+     - Plan at 16 units
+     - Run full-2, 16 units
+     - Run full-4, 8 units
+   * - ``u_detector`` (with ``u_bmu`` and the re-estimator)
+     - 23,200
+     - 61,003
+     - 52,404
+   * - of it ``u_detector.u_bmu``
      - 7,000
-     - 23,270
-     - 22,686
-   * - ``tjd_reestimator``
-     - 4,000
-     - 9,103
-     - 9,074
-   * - ``tjd_decoder`` (each of two)
-     - 5,000
-     - 10,119
-     - 10,102
-   * - ``tjd_sequencer``
+     - 32,717
+     - 31,620
+   * - ``u_decoder0`` and ``u_decoder1``
+     - 10,000
+     - 20,160
+     - 20,263
+   * - ``u_sequencer``
      - 2,000
-     - 1,621
-     - 1,613
-   * - ``tjd_job_input``
+     - 1,639
+     - 1,617
+   * - ``u_job_input``
      - 1,500
-     - 1,111
-     - 1,105
-   * - ``tjd_mbist``
+     - 1,100
+     - 1,096
+   * - ``u_mbist``
      - 1,200
-     - 934
-     - 935
-   * - ``tjd_result_output``
+     - 946
+     - 941
+   * - ``u_result_output``
      - 800
-     - 786
-     - 777
-   * - SRAM wrappers, pass-through, top
-     - 706
-     - 2,147
-     - 2,126
+     - 780
+     - 802
+   * - ``u_passthrough``
+     - 256
+     - 256
+     - 256
+   * - SRAM wrappers, reset synchronizer and top
+     - 450
+     - 1,922
+     - 1,893
    * - Total
-     - about 39,400
-     - 87,452
-     - 79,338
-   * - Registers
-     - 
-     - 10,370
-     - 10,789
+     - 39,400
+     - 87,818
+     - 79,284
 
-Both sizes pass all ten bench runs. The workload measured 11,989 cycles a job at 16 units and 21,465 at 8, against 12,500 and 21,500.
+Registers were 10,366 at 16 units and 10,807 at 8. At 8 units the design stands at 2.5 times the planned 32,000 cells, within the limits' ceiling of 64,000 plus half, but far from the plan. The branch-metric unit is 4.5 times its estimate and the decoders twice theirs, so the planned size must be corrected in the specification from these counts.
 
-Diagnosis
+Floorplan
 ---------
 
-The estimates counted arithmetic alone. The synthesized units carry far more registers than planned (10,400 against about 4,000), because every metric, branch metric and product is registered once per stage for 8.55 ns, and the 64 branch metrics each have their own shift and clamp. The 8-unit detector keeps the state metrics of both halves and the multiplexers between them, so halving the units saves 7,400 cells and not the 3,700 of the estimate, and the branch-metric unit changes little.
+The outline follows the cell area. At 8 units the scan-swapped cells take 1.33 mm2 and the core is 2,599 x 1,625 um, so the street between the columns and the LLR stores is 733 um wide instead of the plan's 220. The macro slots, halos and channels are as planned, and the floorplan check (utilization 52.0%, keep-outs, pin sides, orientations, pin edges, 10 chains, layers) passed on run full-3.
 
-Decision
---------
+Placement
+---------
 
-``ACS_UNITS`` is set to 8, the size nearest the planned 32,000 cells. The design is still far from 32,000 at that setting, so the planned size in the plan is corrected to these counts. No function was cut or added. The cell ceiling of the limits (64,000, with synthesis allowed 1.5 times that) still holds, with 79,338 cells against 96,000.
+.. list-table::
+   :header-rows: 1
 
-Not checked
------------
+   * - Run
+     - Worst setup (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+   * - full-1, adjustments 0.5 / 0.4
+     - -0.356
+     - -1.11
+     - -0.631
+     - 15
+   * - full-2, adjustments 0.4 / 0.3
+     - -0.350
+     - -7.60
+     - -0.611
+     - 0
+   * - full-3, later RTL
+     - -0.689
+     - -8.25
+     - -0.591
+     - 0
+   * - full-4, 8 units (95997cd)
+     - -1.062
+     - -100.14
+     - -0.547
+     - 1
 
-Placed timing at 8 units had not been run when this was decided. The 16-unit netlist had been placed at a setup slack of -0.350 ns at the slow corner.
+Timing is at the slow corner with scan flops, ideal clocks, 5% derates and 0.26 ns uncertainty. Hold is before any hold repair. At 16 units the worst paths ran from the branch-metric unit into the detector's capture register, about 40 cells deep (``u_detector.u_bmu.energy[24][8]`` to ``u_detector.capture_gamma[458]``, -0.350 ns in full-2; ``u_detector.u_bmu.hypothesis_sum[28][14]`` to ``u_detector.capture_gamma[269]``, -0.689 ns in full-3). At 8 units the worst path runs from ``u_detector.peak_partial[31]`` to ``u_detector.relative[80]`` at -1.062 ns, over the -0.43 ns target, and the detector's output path needs another register stage or a shorter compare.
+
+With run full-1's overflow at two macro corners beside the street, the global-route adjustments came down to 0.4 on Metal2 and 0.3 on Metal3. The placement of full-2 was the same, and its overflow fell to zero. Run full-4 still overflowed by one at the same kind of corner.
+
+The placed netlist of full-4 (89,644 cells, scan chains stitched) was proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs left out. Crossings and glitches are not judged by that proof.
+
+Not run: clock tree, hold repair, detailed routing and DRC.
