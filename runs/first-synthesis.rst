@@ -1,7 +1,7 @@
 First synthesis and placement of all units
 ==========================================
 
-The first runs with every unit written took synthesis at the slow corner with the func constraints, the floorplan from the scan-swapped cell area, and timing-driven placement with slew repair. The RTL moved between runs, first at 16 and then at 8 ACS units, so each row of ``runs.csv`` names the build it came from. Run full-4 is commit 95997cd, rebuilt from a clean export with the same figures, and the layout picture in the README comes from it. Synthesis keeps every register by name, which costs about 5% of cells.
+The first runs with every unit written took synthesis at the slow corner with the func constraints, the floorplan from the scan-swapped cell area, and timing-driven placement with slew repair. The RTL moved between runs, first at 16 and then at 8 ACS units, so each row of ``runs.csv`` names the build it came from. Run full-4 is commit 95997cd, rebuilt from a clean export with the same figures, and the layout picture comes from it. Synthesis keeps every register by name, which costs about 5% of cells.
 
 Cells per unit
 --------------
