@@ -26,6 +26,10 @@ foreach mode {func shift} {
 set_scene func_slow
 puts "repair: [llength $sram_clocks] SRAM clock pins with [expr {0.05 + $repair(sram_hold_margin)}] ns of hold uncertainty"
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first, so its load and drive do not depend on where the logic sits
+buffer_ports -inputs -outputs
+
 # LIMITS
 repair_design -max_utilization $repair(max_utilization)
 

@@ -6,10 +6,10 @@ set project_dir [file dirname $flow_dir]
 
 # A backend session: both corners, both modes, one database. The func mode comes first, so that
 # commands without a scene act on it, and every repair sees the shift mode's scan paths too.
-# With a clock tree in the database, port budgets count from its mean arrival
+# With a clock tree in the database, port budgets count from its mean arrival, which the
+# constraints can only measure once the scenes and wire estimates exist, so they are read twice.
 proc open_design {db {tree 0}} {
   global flow place routing platform_dir project_dir
-  set ::clock_tree_built $tree
   set_thread_count $flow(threads)
   foreach lef [all_lefs] {
     read_lef $lef
@@ -20,19 +20,51 @@ proc open_design {db {tree 0}} {
     }
   }
   read_db $db
+  source $platform_dir/setRC.tcl
+  set_dont_use $place(dont_use)
+  set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 
-  read_sdc -mode func $project_dir/constraints/func.sdc
-  read_sdc -mode shift $project_dir/constraints/shift.sdc
   foreach mode {func shift} {
+    set_mode $mode
     foreach corner {slow fast} {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
     }
   }
+  set ::clock_tree_built 0
+  read_sdc -mode func $project_dir/constraints/func.sdc
+  read_sdc -mode shift $project_dir/constraints/shift.sdc
+  if {$tree} {
+    estimate_parasitics -placement
+    read_constraints_again
+  }
   set_scene func_slow
+}
 
-  source $platform_dir/setRC.tcl
-  set_dont_use $place(dont_use)
-  set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+# Port budgets follow the tree, so both modes' constraints are read again once it stands
+proc read_constraints_again {} {
+  global project_dir
+  set ::clock_tree_built 1
+  read_sdc -mode func $project_dir/constraints/func.sdc
+  read_sdc -mode shift $project_dir/constraints/shift.sdc
+}
+
+proc write_stage {name} {
+  set out $::env(OUT_DIR)
+  write_db $out/$name.odb
+  write_def $out/$name.def
+}
+
+# Worst slack and total negative slack of each scene, one line each
+proc report_scenes {file} {
+  set channel [open $file w]
+  foreach scene [get_scenes] {
+    set name [$scene name]
+    set setup [sta::worst_slack -max -scene $scene]
+    set hold [sta::worst_slack -min -scene $scene]
+    set tns [sta::total_negative_slack -max -scene $scene]
+    puts $channel [format "%-12s setup %8.3f  tns %10.3f  hold %8.3f" $name $setup $tns $hold]
+  }
+  close $channel
 }
 
 # Hold repair may use the delay cells, which the placement keeps out with the latches. An SRAM
