@@ -335,37 +335,39 @@ module tjd_reestimator (
     end
   end
 
-  // PRODUCT STAGE
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic               product_final;
-  logic [2:0]         product_row;
-  logic signed [21:0] term_i;
-  logic signed [21:0] term_q;
+  // OPERAND STAGE
+  logic               operand_valid;
+  logic               operand_first;
+  logic               operand_last;
+  logic               operand_final;
+  logic [2:0]         operand_row;
+  logic signed [13:0] operand_gram;
+  logic signed [7:0]  operand_tap_i;
+  logic signed [7:0]  operand_tap_q;
   logic signed [21:0] seven_i;
   logic signed [21:0] seven_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
-      product_final <= 1'b0;
-      product_row <= 3'd0;
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
+      operand_final <= 1'b0;
+      operand_row <= 3'd0;
     end else begin
-      product_valid <= issue;
-      product_first <= issue_term == 3'd0;
-      product_last <= issue_term == 3'(UPDATE_TERMS - 1);
-      product_final <= issue_final;
-      product_row <= issue_row;
+      operand_valid <= issue;
+      operand_first <= issue_term == 3'd0;
+      operand_last <= issue_term == 3'(UPDATE_TERMS - 1);
+      operand_final <= issue_final;
+      operand_row <= issue_row;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      term_i <= issue_gram * column_tap_i;
-      term_q <= issue_gram * column_tap_q;
+      operand_gram <= issue_gram;
+      operand_tap_i <= column_tap_i;
+      operand_tap_q <= column_tap_q;
       seven_i <= (22'(row_cross_i) <<< 3) - 22'(row_cross_i);
       seven_q <= (22'(row_cross_q) <<< 3) - 22'(row_cross_q);
     end
@@ -384,16 +386,16 @@ module tjd_reestimator (
       update_final <= 1'b0;
       update_row <= 3'd0;
     end else begin
-      update_valid <= product_valid && product_last;
-      update_final <= product_valid && product_final;
-      update_row <= product_row;
+      update_valid <= operand_valid && operand_last;
+      update_final <= operand_valid && operand_final;
+      update_row <= operand_row;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      residual_i <= (product_first ? 25'(seven_i) : residual_i) - 25'(term_i);
-      residual_q <= (product_first ? 25'(seven_q) : residual_q) - 25'(term_q);
+    if (operand_valid) begin
+      residual_i <= (operand_first ? 25'(seven_i) : residual_i) - 25'(operand_gram * operand_tap_i);
+      residual_q <= (operand_first ? 25'(seven_q) : residual_q) - 25'(operand_gram * operand_tap_q);
     end
   end
 
