@@ -79,6 +79,11 @@ module tjd_detector
     return (12'(second - first) >= 12'd2048) ? first : second;
   endfunction
 
+  // True where modular_max(first, second) returns second
+  function automatic logic takes_second(input logic [11:0] first, input logic [11:0] second);
+    return 12'(second - first) < 12'd2048;
+  endfunction
+
   function automatic logic [8:0] lambda_min(input logic [8:0] first, input logic [8:0] second);
     return (second < first) ? second : first;
   endfunction
@@ -364,8 +369,11 @@ module tjd_detector
   logic [7:0]              alpha_position;
   logic [STATES-1:0][11:0] peak_metric;
   logic [3:0][11:0]        peak_partial;
-  logic [11:0]             peak;
-  logic [STATES-1:0][11:0] distance;
+  logic                    low_pick;
+  logic                    high_pick;
+  logic                    upper_pick;
+  logic [1:0]              peak_quarter;     // quarter that holds the step's best metric
+  logic [3:0][STATES-1:0][7:0] quarter_relative;
   logic [STATES-1:0][7:0]  relative;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -398,18 +406,27 @@ module tjd_detector
     relative_info <= peak_info;
   end
 
-  assign peak = modular_max(modular_max(peak_partial[0], peak_partial[1]),
-                            modular_max(peak_partial[2], peak_partial[3]));
+  // The distance to each quarter's best is formed while the quarters are compared, and the
+  // comparison only selects among them, so the peak never fans out to the subtractors.
+  assign low_pick = takes_second(peak_partial[0], peak_partial[1]);
+  assign high_pick = takes_second(peak_partial[2], peak_partial[3]);
+  assign upper_pick = takes_second(low_pick ? peak_partial[1] : peak_partial[0],
+                                   high_pick ? peak_partial[3] : peak_partial[2]);
+  assign peak_quarter = upper_pick ? {1'b1, high_pick} : {1'b0, low_pick};
 
   always_comb begin
-    for (int slot = 0; slot < STATES; slot++) begin
-      distance[slot] = peak - peak_metric[slot];
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int slot = 0; slot < STATES; slot++) begin
+        logic [11:0] distance;
+        distance = peak_partial[quarter] - peak_metric[slot];
+        quarter_relative[quarter][slot] = (distance[11:8] != 4'd0) ? 8'd255 : distance[7:0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < STATES; slot++) begin
-      relative[slot] <= (distance[slot][11:8] != 4'd0) ? 8'd255 : distance[slot][7:0];
+      relative[slot] <= quarter_relative[peak_quarter][slot];
     end
   end
 
