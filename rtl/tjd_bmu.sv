@@ -774,8 +774,8 @@ module tjd_bmu
   assign step_cipher1 = sum_step.cipher1;
 
   // TAP SET-UP
-  // Reads a burst's tap words, scales supplied taps by the power ratio gain and builds the 32 energies, with one
-  // multiplier for the twelve scaled parts and then the two squares of every energy
+  // Reads a burst's tap words, scales supplied taps by the power ratio gain and builds the 32 energies, one a cycle.
+  // The multiplier serves the twelve scaled parts and then the I squares, a squarer the Q squares.
   logic               build_first;
   logic               build_second;
   logic [6:0]         build_count;
@@ -790,13 +790,12 @@ module tjd_bmu
   logic [3:0]         scale_part;
   logic               square_issue;
   logic               square_valid;
-  logic               square_second;       // the Q part's square, which completes an energy
   logic [4:0]         square_index;
-  logic               sum_second;
-  logic [4:0]         sum_index;
+  logic               energy_valid;
+  logic [4:0]         energy_index;
   logic signed [10:0] energy_sum_i;
   logic signed [10:0] energy_sum_q;
-  logic signed [21:0] square_first;
+  logic [20:0]        square_q;
   logic signed [10:0] hypothesis_i;
   logic signed [10:0] hypothesis_q;
   logic signed [24:0] energy_value;
@@ -835,7 +834,7 @@ module tjd_bmu
   assign build_word = build_first ? (build_second ? 6'(WORD_TAPS1) : 6'(WORD_TAPS0))
                                   : (build_second ? 6'(WORD_REFIT_TAPS1) : 6'(WORD_REFIT_TAPS0));
   assign scale_issue = (build_state == BUILD_SCALE) && (build_count < 7'(TAP_PARTS));
-  assign square_issue = (build_state == BUILD_TABLE) && (build_count < 7'(2 * PAIRS));
+  assign square_issue = (build_state == BUILD_TABLE) && (build_count < 7'(PAIRS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -887,7 +886,7 @@ module tjd_bmu
           if (square_issue) begin
             build_count <= build_count + 7'd1;
           end
-          if (square_valid && square_second && square_index == 5'(PAIRS - 1)) begin
+          if (square_valid && square_index == 5'(PAIRS - 1)) begin
             build_state <= BUILD_IDLE;
             next_ready <= 1'b1;
           end
@@ -898,16 +897,16 @@ module tjd_bmu
 
   // Each energy is the squared norm of one hypothesis' noiseless sample
   always_comb begin
-    hypothesis_i = 11'(part[0]) + (build_count[5] ? -11'(part[2]) : 11'(part[2]))
-                   + (build_count[4] ? -11'(part[4]) : 11'(part[4]))
-                   + (build_count[3] ? -11'(part[6]) : 11'(part[6]))
-                   + (build_count[2] ? -11'(part[8]) : 11'(part[8]))
-                   + (build_count[1] ? -11'(part[10]) : 11'(part[10]));
-    hypothesis_q = 11'(part[1]) + (build_count[5] ? -11'(part[3]) : 11'(part[3]))
-                   + (build_count[4] ? -11'(part[5]) : 11'(part[5]))
-                   + (build_count[3] ? -11'(part[7]) : 11'(part[7]))
-                   + (build_count[2] ? -11'(part[9]) : 11'(part[9]))
-                   + (build_count[1] ? -11'(part[11]) : 11'(part[11]));
+    hypothesis_i = 11'(part[0]) + (build_count[4] ? -11'(part[2]) : 11'(part[2]))
+                   + (build_count[3] ? -11'(part[4]) : 11'(part[4]))
+                   + (build_count[2] ? -11'(part[6]) : 11'(part[6]))
+                   + (build_count[1] ? -11'(part[8]) : 11'(part[8]))
+                   + (build_count[0] ? -11'(part[10]) : 11'(part[10]));
+    hypothesis_q = 11'(part[1]) + (build_count[4] ? -11'(part[3]) : 11'(part[3]))
+                   + (build_count[3] ? -11'(part[5]) : 11'(part[5]))
+                   + (build_count[2] ? -11'(part[7]) : 11'(part[7]))
+                   + (build_count[1] ? -11'(part[9]) : 11'(part[9]))
+                   + (build_count[0] ? -11'(part[11]) : 11'(part[11]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -915,18 +914,16 @@ module tjd_bmu
       scale_valid <= 1'b0;
       scale_part <= 4'd0;
       square_valid <= 1'b0;
-      square_second <= 1'b0;
       square_index <= 5'd0;
-      sum_second <= 1'b0;
-      sum_index <= 5'd0;
+      energy_valid <= 1'b0;
+      energy_index <= 5'd0;
     end else begin
       scale_valid <= scale_issue;
       scale_part <= build_count[3:0];
       square_valid <= square_issue;
-      square_second <= build_count[0];
-      square_index <= build_count[5:1];
-      sum_second <= square_second;
-      sum_index <= square_index;
+      square_index <= build_count[4:0];
+      energy_valid <= square_valid;
+      energy_index <= square_index;
     end
   end
 
@@ -941,43 +938,44 @@ module tjd_bmu
     if (build_state == BUILD_SCALE) begin
       multiplier = 11'(part[build_count[3:0]]);
       multiplicand = $signed({3'b000, gain[build_count >= 7'd6]});
-    end else if (square_second) begin
-      multiplier = energy_sum_q;
-      multiplicand = energy_sum_q;
     end else begin
       multiplier = energy_sum_i;
       multiplicand = energy_sum_i;
     end
   end
 
-  // The squares run one cycle behind the sums, so square_second tells which part of the held sums to square
   assign product_now = multiplier * multiplicand;
 
   always_ff @(posedge clk) begin
     if (scale_issue || square_valid) begin
       build_product <= product_now;
     end
-    if (square_valid && !square_second) begin
-      square_first <= product_now;
+    if (square_valid) begin
+      square_q <= 21'(energy_sum_q * energy_sum_q);
     end
   end
 
-  assign energy_value = ((25'(square_first) + 25'(build_product)) <<< fine_shift) - 25'sd1;
+  assign energy_value = ((25'(build_product) + 25'(square_q)) <<< fine_shift) - 25'sd1;
 
+  // The scaled part is written through constant selects. A variable select on this side becomes a shift by a
+  // negative amount in synthesis, whose Verilog the simulator reads as no shift at all.
   always_ff @(posedge clk) begin
     if (read_kind3 == READ_TAPS0) begin
       next_taps[0] <= bb_rdata[47:0];
     end else if (read_kind3 == READ_TAPS1) begin
       next_taps[1] <= bb_rdata[47:0];
     end else if (scale_valid) begin
-      next_taps[scale_part >= 4'd6][8 * (scale_part >= 4'd6 ? scale_part - 4'd6 : scale_part) +: 8]
-        <= round_gain(build_product);
+      for (int p = 0; p < TAP_PARTS; p++) begin
+        if (scale_part == 4'(p)) begin
+          next_taps[p / 6][8 * (p % 6) +: 8] <= round_gain(build_product);
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_second) begin
-      next_energy[sum_index] <= energy_value;
+    if (energy_valid) begin
+      next_energy[energy_index] <= energy_value;
     end
   end
 
