@@ -54,11 +54,11 @@ module tjd_decoder
     return 1'((second - first) >> 12) ? first : second;
   endfunction
 
-  // distance below the best metric
+  // The spread of one step's metrics stays below 4096, so the distance below the best fits 12 bits.
   function automatic logic [7:0] metric_relative(input logic [12:0] best, input logic [12:0] metric);
-    logic [12:0] difference;
-    difference = best - metric;
-    return (difference[12:8] != 5'd0) ? 8'd255 : difference[7:0];
+    logic [11:0] difference;
+    difference = 12'(best - metric);
+    return (difference[11:8] != 4'd0) ? 8'd255 : difference[7:0];
   endfunction
 
   function automatic logic [8:0] least_sum(input logic [8:0] first, input logic [8:0] second);
@@ -182,10 +182,10 @@ module tjd_decoder
   logic signed [10:0] s7_code [4];       // M[c0][c1] at 2 c0 + c1
   logic signed [10:0] s7_input [2];      // U[v]
 
-  logic signed [11:0] code0_spread;
-  logic signed [11:0] code1_spread;
-  logic signed [10:0] posterior0;
-  logic signed [10:0] posterior1;
+  logic signed [10:0] code0_spread;
+  logic signed [10:0] code1_spread;
+  logic signed [9:0]  posterior0;
+  logic signed [9:0]  posterior1;
   logic signed [7:0]  extrinsic0;
   logic signed [7:0]  extrinsic1;
   logic        decision;
@@ -486,15 +486,15 @@ module tjd_decoder
   end
 
   // A-POSTERIORI AND EXTRINSIC VALUES
-  assign code0_spread = 12'(least_cost(s7_code[2], s7_code[3])) - 12'(least_cost(s7_code[0], s7_code[1]));
-  assign code1_spread = 12'(least_cost(s7_code[1], s7_code[3])) - 12'(least_cost(s7_code[0], s7_code[2]));
-  assign posterior0 = 11'(code0_spread >>> 1);
-  assign posterior1 = 11'(code1_spread >>> 1);
-  assign extrinsic0 = saturate(posterior0 - 11'($signed(s7_llr[7:0])));
-  assign extrinsic1 = saturate(posterior1 - 11'($signed(s7_llr[15:8])));
+  assign code0_spread = least_cost(s7_code[2], s7_code[3]) - least_cost(s7_code[0], s7_code[1]);
+  assign code1_spread = least_cost(s7_code[1], s7_code[3]) - least_cost(s7_code[0], s7_code[2]);
+  assign posterior0 = 10'(code0_spread >>> 1);
+  assign posterior1 = 10'(code1_spread >>> 1);
+  assign extrinsic0 = saturate(11'(posterior0) - 11'($signed(s7_llr[7:0])));
+  assign extrinsic1 = saturate(11'(posterior1) - 11'($signed(s7_llr[15:8])));
   assign decision = (s7_input[0] > s7_input[1]);
-  assign disagree[0] = posterior0[10] ^ s7_llr[7];
-  assign disagree[1] = posterior1[10] ^ s7_llr[15];
+  assign disagree[0] = posterior0[9] ^ s7_llr[7];
+  assign disagree[1] = posterior1[9] ^ s7_llr[15];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

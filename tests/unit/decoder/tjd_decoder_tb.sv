@@ -167,6 +167,10 @@ module tjd_decoder_tb;
       end
       for (int t = 0; t < 16; t++) begin
         arel[k][t] = (wrap(best - alpha[t]) > 255) ? 255 : wrap(best - alpha[t]);
+        if (wrap(best - alpha[t]) > 4095) begin
+          $error("forward metric spread of 4096 or more at step %0d", k);
+          failures++;
+        end
       end
       for (int t = 0; t < 16; t++) begin
         int q0;
@@ -195,6 +199,10 @@ module tjd_decoder_tb;
           end
           for (int t = 0; t < 16; t++) begin
             brel[t] = (wrap(best - beta[t]) > 255) ? 255 : wrap(best - beta[t]);
+            if (wrap(best - beta[t]) > 4095) begin
+              $error("backward metric spread of 4096 or more at step %0d", k);
+              failures++;
+            end
           end
           code_least = '{'{100000, 100000}, '{100000, 100000}};
           input_least = '{100000, 100000};
