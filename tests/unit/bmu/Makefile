@@ -16,14 +16,14 @@ JOBS := default:--seed=1 \
         middle:--seed=4,--ratio=3,--shift=8,--noise=40,--iterations=2 \
         fine:--seed=5,--ratio=-4,--shift=2,--iterations=2 \
         odd:--seed=6,--ratio=10,--shift=11,--noise=30,--iterations=2
-RUNS := default:+lag=6 \
+RUNS := default:+lag=6,+burst_budget=305 \
         strong:+ratio=-10,+shift=0,+lag=3,+stall=30 \
         coarse:+ratio=7,+shift=12,+iterations=3,+lag=7,+pace=2 \
         middle:+ratio=3,+shift=8,+iterations=2,+lag=5,+stall=10 \
         fine:+ratio=-4,+shift=2,+iterations=2,+lag=6,+reset_iteration=2,+reset_cycle=1500 \
         odd:+ratio=10,+shift=11,+iterations=2,+lag=6,+reset_iteration=1,+reset_cycle=2000
 # The half-rate build, as at eight detector units, with the detector's pace of a step every second cycle
-HALF_RUNS := default:+lag=4,+pace=2 \
+HALF_RUNS := default:+lag=4,+pace=2,+burst_budget=601 \
              strong:+ratio=-10,+shift=0,+lag=3,+pace=2,+stall=20 \
              coarse:+ratio=7,+shift=12,+iterations=3,+lag=5 \
              odd:+ratio=10,+shift=11,+iterations=2,+lag=4,+pace=2,+reset_iteration=1,+reset_cycle=3000

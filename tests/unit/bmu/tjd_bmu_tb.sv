@@ -27,6 +27,7 @@ module tjd_bmu_tb #(
   int    reset_iteration;
   int    reset_cycle;
   int    aborted_steps = 0;
+  int    burst_budget;
   bit    verbose;
 
   // CLOCK AND RESET
@@ -325,6 +326,9 @@ module tjd_bmu_tb #(
     if (!$value$plusargs("reset_cycle=%d", reset_cycle)) begin
       reset_cycle = 0;
     end
+    if (!$value$plusargs("burst_budget=%d", burst_budget)) begin
+      burst_budget = 0;
+    end
     if (!$value$plusargs("turn=%d", turn)) begin
       turn = 1;
     end
@@ -422,6 +426,11 @@ module tjd_bmu_tb #(
         longest_pass = pass_cycles;
       end
       $display("iteration %0d: %0d cycles", iteration, pass_cycles);
+      // A pass without set-up or refit must keep the burst budget of the unit plan
+      if (burst_budget > 0 && iteration > 1 && iteration == iterations && pass_cycles > 8 * burst_budget) begin
+        $error("iteration %0d took %0d cycles, over 8 bursts of %0d", iteration, pass_cycles, burst_budget);
+        errors++;
+      end
 
       if (iteration < iterations) begin
         for (int b = 0; b < 8; b++) begin
