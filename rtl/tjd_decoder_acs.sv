@@ -1,6 +1,6 @@
-// Radix-2 butterfly of the decoder trellis: two add-compare-select units on 13-bit modular metrics.
+// Radix-2 butterfly of the decoder trellis, with two add-compare-select units on 13-bit modular metrics.
 module tjd_decoder_acs #(
-  parameter bit SWAP = 1'b0             // the butterfly's branch metric is the negated gamma
+  parameter bit SWAP = 1'b0             // branch metric is minus gamma
 ) (
   input  logic [12:0]      in0,
   input  logic [12:0]      in1,
