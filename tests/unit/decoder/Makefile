@@ -17,13 +17,13 @@ lint:
 
 verilator:
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module tjd_decoder_tb -Mdir $(BUILD)/verilator -o tjd_decoder_tb $(SOURCES)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-WIDTH --top-module tjd_decoder_tb -Mdir $(BUILD)/verilator -o tjd_decoder_tb $(SOURCES)
 	$(BUILD)/verilator/tjd_decoder_tb +seed=$(SEED) +passes=$(PASSES) | tee $(BUILD)/verilator.log
 	grep -q "^DECODER PASS" $(BUILD)/verilator.log
 
 poppy:
 	mkdir -p $(BUILD)
-	cd $(BUILD) && poppy sim $(SOURCES) --top tjd_decoder_tb --seed $(SEED) +seed=$(SEED) +passes=$(PASSES) > $(BUILD)/poppy.log; \
+	cd $(BUILD) && poppy sim --timescale 1ns/1ps $(SOURCES) --top tjd_decoder_tb --seed $(SEED) +seed=$(SEED) +passes=$(PASSES) > $(BUILD)/poppy.log; \
 	  status=$$?; tail -n 3 $(BUILD)/poppy.log; test $$status -eq 0
 	grep -q "^DECODER PASS" $(BUILD)/poppy.log
 
@@ -33,7 +33,7 @@ trace: verilator
 	  cd $(ROOT) && python3 -m model.trace $(TRACES)/$$name $$options; \
 	  $(BUILD)/verilator/tjd_decoder_tb +trace=$(TRACES)/$$name | tee $(BUILD)/trace_$$name.log; \
 	  grep -q "^DECODER PASS" $(BUILD)/trace_$$name.log; \
-	  cd $(BUILD) && poppy sim $(SOURCES) --top tjd_decoder_tb +trace=$(TRACES)/$$name > $(BUILD)/trace_poppy_$$name.log; \
+	  cd $(BUILD) && poppy sim --timescale 1ns/1ps $(SOURCES) --top tjd_decoder_tb +trace=$(TRACES)/$$name > $(BUILD)/trace_poppy_$$name.log; \
 	  grep -q "^DECODER PASS" $(BUILD)/trace_poppy_$$name.log; \
 	done
 

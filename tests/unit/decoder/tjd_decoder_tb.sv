@@ -1,5 +1,4 @@
 // Unit testbench of the decoder against a direct model of the decoder arithmetic.
-`timescale 1ns / 1ps
 
 module tjd_decoder_tb;
 
@@ -113,6 +112,7 @@ module tjd_decoder_tb;
   end
 
   // REFERENCE MODEL
+  int failures;
   int llr0 [STEPS];
   int llr1 [STEPS];
   int arel [STEPS][16];                  // metric entering step k, stored at k mod 64
@@ -250,7 +250,6 @@ module tjd_decoder_tb;
   int ready_percent;
   bit stalls;
   bit start_now;
-  int failures;
   int pass_count;
   int apr_written [STEPS];
   int forward_writes;
