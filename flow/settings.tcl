@@ -5,7 +5,7 @@ set flow(threads) 4
 set floorplan(utilization) 0.52
 set floorplan(aspect) 1.6
 set floorplan(core_margin) 20.0
-set floorplan(halo) 20.0
+set floorplan(halo) 30.0
 set floorplan(spine) 60.0
 set floorplan(street_min) 150.0
 set floorplan(llr_channel) 60.0

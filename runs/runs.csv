@@ -8,3 +8,5 @@ full-1,first-synthesis,all units at 16 ACS units before 95997cd,place,-0.356,-1.
 full-2,first-synthesis,all units at 16 ACS units before 95997cd,place,-0.350,-7.597,-0.611,0,not routed,1451079,53.4
 full-3,first-synthesis,all units at 16 ACS units before 95997cd,place,-0.689,-8.246,-0.591,0,not routed,1444524,53.4
 full-4,first-synthesis,95997cd at 8 ACS units,place,-1.062,-100.138,-0.547,1,not routed,1393457,53.6
+full-5,first-synthesis,5bd29dc at 8 ACS units,place,-0.250,-3.497,-0.615,1,not routed,1416758,53.6
+full-6,macro-halo,3d7e1aa at 8 ACS units,place,-0.099,-0.172,-0.601,0,not routed,1414085,53.6
