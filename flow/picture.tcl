@@ -6,7 +6,7 @@ foreach lef [all_lefs] {
 read_def $::env(DEF)
 
 # The grid's straps would hide the cells, so the supply nets and the two top layers stay out of the picture
-save_image -width 1200 \
+save_image -width 700 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/TopMetal1 false} \
