@@ -118,3 +118,50 @@ proc report_clock_latencies {file} {
   }
   close $channel
 }
+
+proc macro_box {block unit} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$unit.*" [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "clocks: no macro in $unit"
+}
+
+# The clk trunk of the plan: a root buffer at the spine's south end, under the clk pin, and tap
+# buffers in the spine that drive the trees. Flops north of the row of forward-metric stores hang
+# from band U's tap and the others from band L's. The SRAMs' clock gates have a tap of their own at
+# the spine's middle, since a gate and its short tree put the SRAM pins 0.2 to 0.4 ns behind the
+# gate's clock pin, and a gate on a band's tree would leave the SRAMs that much late.
+proc build_spine_trunk {block buffer} {
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set spine_x [expr {([[macro_box $block u_bb0] xMax] + [[macro_box $block u_bb1] xMin]) / 2.0 / $dbu}]
+  set band_l_y [expr {([[macro_box $block u_dec0_win0] yMax] + [[macro_box $block u_dec1_win0] yMin]) / 2.0 / $dbu}]
+  set band_u_y [expr {([[macro_box $block u_fwd_lo] yMax] + [[macro_box $block u_bb0] yMin]) / 2.0 / $dbu}]
+  set split_y [expr {[[macro_box $block u_fwd_lo] yMin] / double($dbu)}]
+  set gate_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+  set root [insert_buffer -buffer_cell $buffer -net clk -location [list $spine_x [expr {[$core yMin] / double($dbu) + 5.0}]] \
+    -buffer_name clk_root -net_name clk_root]
+  set root_net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
+
+  set groups {band_l {} band_u {} gates {}}
+  foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    if {[string match {sg13g2_slgcp_*} [[$inst getMaster] getName]]} {
+      dict lappend groups gates $pin
+    } else {
+      dict lappend groups [expr {$y / double($dbu) < $split_y ? "band_l" : "band_u"}] $pin
+    }
+  }
+  set taps {}
+  foreach {group y} [list band_l $band_l_y band_u $band_u_y gates $gate_y] {
+    set tap [insert_buffer -buffer_cell $buffer -load_pins [dict get $groups $group] -location [list $spine_x $y] \
+      -buffer_name clk_$group -net_name clk_$group]
+    lappend taps [get_full_name [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == output"]]]
+    puts [format "cts: %s tap at %.1f, %.1f um with %d sinks" $group $spine_x $y [llength [dict get $groups $group]]]
+  }
+  return $taps
+}

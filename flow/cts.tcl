@@ -16,10 +16,24 @@ if {[info exists ::env(CTS_HOOK)]} {
 
 estimate_parasitics -placement
 
+# TRUNK
+# clk climbs the spine from its south pin to one tap per band, and the tree builder works from the
+# taps. fe_clk needs no trunk, since its tree starts at the west pin and runs along the corridor.
+set tree_nets [build_spine_trunk $block $cts(root)]
+lappend tree_nets fe_clk
+
+# With named nets the builder leaves a gate's output alone unless it is named too
+foreach inst [$block getInsts] {
+  if {[string match {sg13g2_slgcp_*} [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # TREES
-# The tree builder starts at each clock's port, so clk climbs the spine from its south pin and
-# fe_clk runs east along the corridor from its west pin. Rules are assigned below, by net role.
-clock_tree_synthesis -root_buf $cts(root) -buf_list $cts(buffers) \
+# Rules are assigned below, by net role
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root) -buf_list $cts(buffers) \
   -sink_clustering_size $cts(leaf_fanout) -sink_clustering_max_diameter $cts(leaf_diameter) \
   -apply_ndr none {*}$cts(args)
 repair_clock_nets
