@@ -9,7 +9,7 @@ ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
 export FLOW_HOME PDK_ROOT
 
 .PHONY: stitch cts repair route finish eco views backend backend-checks backend-checks-bad \
-  check-clocks check-trunks scan-shift-sim
+  check-clocks check-trunks scan-shift-sim eqcheck-final
 
 stitch: $(BACKEND_DIR)/stitched.odb
 cts: $(BACKEND_DIR)/cts.odb
@@ -112,3 +112,9 @@ backend-checks-bad:
 	  > $(BACKEND_DIR)/check_clocks_bad.txt 2>&1; test $$? -eq 1 && grep -q 'fe_clk .* skew .* over' $(BACKEND_DIR)/check_clocks_bad.txt
 	scripts/scan_shift_sim --netlist $(BACKEND_DIR)/eco.v --plant tests/cases/scan_chain_bad.txt --out $(BACKEND_DIR)/scan_shift_bad \
 	  > $(BACKEND_DIR)/scan_shift_bad.txt 2>&1; test $$? -eq 1 && grep -q 'chain 3 cycle' $(BACKEND_DIR)/scan_shift_bad.txt
+
+# EQUIVALENCE
+# The final netlist against the RTL, in a job folder of the back end's own
+eqcheck-final: EQUIV_DIR := $(BACKEND_DIR)/equiv
+eqcheck-final: $(BACKEND_DIR)/eco.odb
+	$(call run_equiv,$(BACKEND_DIR)/eco.v)

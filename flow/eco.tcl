@@ -67,11 +67,11 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
 
 # FILL AND OUTPUTS
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 write_stage eco
-write_verilog $::env(OUT_DIR)/eco.v
+write_verilog -remove_cells $fill_cells $::env(OUT_DIR)/eco.v
 
 extract_parasitics -ext_model_file $eco(rules)
 write_spef $::env(OUT_DIR)/eco.spef

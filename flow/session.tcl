@@ -67,6 +67,10 @@ proc report_scenes {file} {
   close $channel
 }
 
+# Decap cells break the Metal1 spacing rule next to some cells, so the rows take plain fill alone.
+# Fill has no logic, so netlists leave it out.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Hold repair may use the delay cells, which the placement keeps out with the latches. An SRAM
 # input needs up to 1.05 ns of hold at the slow corner: one sg13g2_dlygate4sd3_1 gives about
 # 0.65 ns in 16.3 um2, where sg13g2_buf_1 gives about 0.15 ns in 7.3 um2.

@@ -36,7 +36,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
   # NETLIST AND PARASITICS
-  write_verilog $views/$design.v
+  write_verilog -remove_cells $fill_cells $views/$design.v
   file copy -force $::env(OUT_DIR)/eco.spef $views/$design.spef
 
   # CONSTRAINTS
