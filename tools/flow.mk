@@ -4,6 +4,9 @@ PNR := laypnr
 EQUIV := eqcheck
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
 
+# FOUR-STATE SIMULATION
+XSIM := poppy sim --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 -nospecify
+
 # STAGE COMMANDS
 # synthesis: output folder, SDC, then the RTL files in order
 run_synth = $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
