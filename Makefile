@@ -1,5 +1,6 @@
 FLOW_DIR := build/flow
 include tools/flow.mk
+include scripts/checks.mk
 
 space := $(subst ,, )
 comma := ,
