@@ -29,6 +29,9 @@ SINK_RANDOM = 1
 SINK_LOW = 2
 SINK_SPARSE = 3
 
+# Reset argument: mbist_start is held high from the assertion up to the core's release
+RESET_WITH_MBIST = 1 << 32
+
 
 class Case:
     def __init__(self, name, seed):
@@ -43,8 +46,12 @@ class Case:
             gap = int(self.rng.integers(0, 4)) if self.random_gaps and self.rng.random() < 0.3 else 0
             self.items.append({"data": data, "last": last, "gap": gap, "header": header and index == 0})
 
-    def job(self, seed, tag, **kwargs):
+    def job(self, seed, tag, tap_parts=None, **kwargs):
         transmission = channel.make_job(seed, tag=tag, **kwargs)
+        # Supplied taps of user 0 set in every burst, as {(tap, part): value} with part 0 for I and 1 for Q
+        for burst in transmission.job.bursts:
+            for (tap, part), value in (tap_parts or {}).items():
+                burst.taps[0, tap, part] = value
         beats = tm.job_beats(transmission.job, spare=int(self.rng.integers(0, 256)),
                              garbage=int(self.rng.integers(0, 1 << 16)))
         return [(b, i == len(beats) - 1) for i, b in enumerate(beats)]
@@ -129,6 +136,10 @@ def config():
     case.beats(case.config(3, -10, 4))
     case.beats(case.config(1, 7, 7))
     case.beats(case.job(203, 0x203, ratio_db=7, noise=6.0))
+    # At +10 dB user 0's tap parts of 93 scale to 126, one below the top, and 100 and -96 saturate
+    case.beats(case.config(2, 10, 6))
+    case.beats(case.job(204, 0x204, ratio_db=10, noise=8.0,
+                        tap_parts={(0, 0): 93, (0, 1): 93, (1, 0): 100, (1, 1): -96}))
     return case
 
 
@@ -211,8 +222,14 @@ def backpressure():
     case = Case("backpressure", 500)
     case.random_gaps = True
     case.beats(case.config(1, 0, 5))
-    case.action(SINK, SINK_LOW | (9000 << 8) | (SINK_RANDOM << 40))
-    for index in range(4):
+    # Each buffer's result waits while the job in the other buffer ends: both first jobs end in the first stall,
+    # and the third ends in the second, which starts once the first result is taken
+    case.action(SINK, SINK_LOW | (18000 << 8) | (SINK_RANDOM << 40))
+    for index in range(2):
+        case.beats(case.job(501 + index, 0x501 + index, noise=8.0))
+    case.action(WAIT_RESULTS, tm.RESULT_BEATS)
+    case.action(SINK, SINK_LOW | (12000 << 8) | (SINK_RANDOM << 40))
+    for index in range(2, 4):
         case.beats(case.job(501 + index, 0x501 + index, noise=8.0))
     return case
 
@@ -266,6 +283,11 @@ def mbist():
     case.action(MBIST, 1 | (case.result_count() << 32))
     case.action(WAIT_MBIST)
     case.beats(case.job(902, 0x902, noise=8.0))
+    # A rise of mbist_start that ends as the core leaves reset requests nothing
+    case.action(WAIT_RESULTS, case.result_count())
+    case.action(RESET, 4 | RESET_WITH_MBIST)
+    case.beats(case.config(1, 0, 5))
+    case.beats(case.job(903, 0x903, noise=8.0))
     return case
 
 

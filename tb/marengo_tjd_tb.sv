@@ -372,7 +372,14 @@ module marengo_tjd_tb;
           ACT_RESET: begin
             // The next beat is already offered in reset, and must not be taken there
             if (!in_mem[index + 1][65]) offer(in_mem[index + 1]);
-            apply_reset(int'(argument));
+            mbist_start = argument[32];
+            apply_reset(int'(argument[31:0]));
+            // mbist_start falls after the core's release edge and before the first edge the core sees
+            if (argument[32]) begin
+              repeat (2) @(posedge clk);
+              @(negedge clk);
+              mbist_start = 1'b0;
+            end
           end
           ACT_MBIST: begin
             mbist_start = 1'b1;
