@@ -79,27 +79,23 @@ module tjd_detector
     return (12'(second - first) >= 12'd2048) ? first : second;
   endfunction
 
-  // True where modular_max(first, second) returns second
-  function automatic logic takes_second(input logic [11:0] first, input logic [11:0] second);
-    return 12'(second - first) < 12'd2048;
-  endfunction
-
   function automatic logic [8:0] lambda_min(input logic [8:0] first, input logic [8:0] second);
     return (second < first) ? second : first;
   endfunction
 
-  // Metric slot j holds state j in the forward pass and state {j[2], j[3], j[1], j[0]} in the
-  // backward pass. With that order the sources of a slot and its half do not depend on each other.
+  // Metric slot j holds state j in the forward pass and state {j[2], j[3], j[0], j[1]} in the
+  // backward pass. In that order both recursions read slots {j[2], x, j[0], y}, so the loop has no
+  // direction multiplexer, and a slot's sources do not depend on its half.
   function automatic logic [5:0] forward_hypothesis(input logic [3:0] slot, input logic [1:0] branch);
     return {slot[3], slot[2], branch[1], slot[1], slot[0], branch[0]};
   endfunction
 
   function automatic logic [5:0] backward_hypothesis(input logic [3:0] slot, input logic [1:0] branch);
-    return {branch[1], slot[2], slot[3], branch[0], slot[1], slot[0]};
+    return {branch[1], slot[2], slot[3], branch[0], slot[0], slot[1]};
   endfunction
 
-  function automatic logic [3:0] source_slot(input logic reverse, input logic [2:0] slot, input logic [1:0] branch);
-    return reverse ? {slot[2], branch[1], branch[0], slot[1]} : {slot[2], branch[1], slot[0], branch[0]};
+  function automatic logic [3:0] source_slot(input logic high, input logic low, input logic [1:0] branch);
+    return {high, branch[1], low, branch[0]};
   endfunction
 
   // BRANCH-METRIC UNIT
@@ -314,11 +310,7 @@ module tjd_detector
 
     always_comb begin
       for (int branch = 0; branch < 4; branch++) begin
-        if (capture_backward) begin
-          unit_metric[branch] = metric[source_slot(1'b1, 3'(unit), 2'(branch))];
-        end else begin
-          unit_metric[branch] = metric[source_slot(1'b0, 3'(unit), 2'(branch))];
-        end
+        unit_metric[branch] = metric[source_slot(unit[2], unit[0], 2'(branch))];
       end
     end
 
@@ -363,17 +355,15 @@ module tjd_detector
 
   // RELATIVE METRICS
   // A forward result is taken from the register after its update, and a backward one, beta(n),
-  // while step n is computed from it.
+  // while step n is computed from it. Three of the four compare levels of the step's best metric
+  // come before the register, so only one level stands before the subtractors.
   step_info_t              peak_info;
   step_info_t              relative_info;
   logic [7:0]              alpha_position;
   logic [STATES-1:0][11:0] peak_metric;
-  logic [3:0][11:0]        peak_partial;
-  logic                    low_pick;
-  logic                    high_pick;
-  logic                    upper_pick;
-  logic [1:0]              peak_quarter;     // quarter that holds the step's best metric
-  logic [3:0][STATES-1:0][7:0] quarter_relative;
+  logic [1:0][11:0]        peak_half;
+  logic [11:0]             peak;
+  logic [STATES-1:0][11:0] distance;
   logic [STATES-1:0][7:0]  relative;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -399,34 +389,26 @@ module tjd_detector
       peak_info.position <= alpha_position;
     end
     peak_metric <= metric;
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      peak_partial[quarter] <= modular_max(modular_max(metric[4 * quarter], metric[4 * quarter + 1]),
-                                           modular_max(metric[4 * quarter + 2], metric[4 * quarter + 3]));
+    for (int part = 0; part < 2; part++) begin
+      peak_half[part] <= modular_max(modular_max(modular_max(metric[8 * part], metric[8 * part + 1]),
+                                                 modular_max(metric[8 * part + 2], metric[8 * part + 3])),
+                                     modular_max(modular_max(metric[8 * part + 4], metric[8 * part + 5]),
+                                                 modular_max(metric[8 * part + 6], metric[8 * part + 7])));
     end
     relative_info <= peak_info;
   end
 
-  // The distance to each quarter's best is formed while the quarters are compared, and the
-  // comparison only selects among them, so the peak never fans out to the subtractors.
-  assign low_pick = takes_second(peak_partial[0], peak_partial[1]);
-  assign high_pick = takes_second(peak_partial[2], peak_partial[3]);
-  assign upper_pick = takes_second(low_pick ? peak_partial[1] : peak_partial[0],
-                                   high_pick ? peak_partial[3] : peak_partial[2]);
-  assign peak_quarter = upper_pick ? {1'b1, high_pick} : {1'b0, low_pick};
+  assign peak = modular_max(peak_half[0], peak_half[1]);
 
   always_comb begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      for (int slot = 0; slot < STATES; slot++) begin
-        logic [11:0] distance;
-        distance = peak_partial[quarter] - peak_metric[slot];
-        quarter_relative[quarter][slot] = (distance[11:8] != 4'd0) ? 8'd255 : distance[7:0];
-      end
+    for (int slot = 0; slot < STATES; slot++) begin
+      distance[slot] = peak - peak_metric[slot];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < STATES; slot++) begin
-      relative[slot] <= quarter_relative[peak_quarter][slot];
+      relative[slot] <= (distance[slot][11:8] != 4'd0) ? 8'd255 : distance[slot][7:0];
     end
   end
 
@@ -461,8 +443,8 @@ module tjd_detector
   assign fwd_hi_wmask = '1;
 
   // A-POSTERIORI VALUES
-  // Lambda of backward slot j pairs brel of state {j[2], j[3], j[1], j[0]} with its stored arel.
-  // Quadrant (a, b) holds the states with S[3] = a and S[1] = b.
+  // Lambda of backward slot j pairs brel of state {j[2], j[3], j[0], j[1]} with its stored arel.
+  // Quadrant (a, b) holds the states with S[3] = a and S[1] = b, which are the slots {j[3], a, j[1], b}.
   step_info_t             quadrant_info;
   step_info_t             apost_info;
   logic [1:0][1:0][8:0]   quadrant;
@@ -471,8 +453,8 @@ module tjd_detector
 
   always_comb begin
     for (int slot = 0; slot < STATES; slot++) begin
-      stored[slot] = slot[2] ? fwd_hi_rdata[8 * {slot[3], slot[1], slot[0]} +: 8]
-                             : fwd_lo_rdata[8 * {slot[3], slot[1], slot[0]} +: 8];
+      stored[slot] = slot[2] ? fwd_hi_rdata[8 * {slot[3], slot[0], slot[1]} +: 8]
+                             : fwd_lo_rdata[8 * {slot[3], slot[0], slot[1]} +: 8];
       lambda[slot] = {1'b0, relative[slot]} + {1'b0, stored[slot]};
     end
   end
@@ -490,8 +472,8 @@ module tjd_detector
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       for (int b = 0; b < 2; b++) begin
-        quadrant[a][b] <= lambda_min(lambda_min(lambda[4 * a + 2 * b], lambda[4 * a + 2 * b + 1]),
-                                     lambda_min(lambda[8 + 4 * a + 2 * b], lambda[8 + 4 * a + 2 * b + 1]));
+        quadrant[a][b] <= lambda_min(lambda_min(lambda[4 * a + b], lambda[4 * a + 2 + b]),
+                                     lambda_min(lambda[8 + 4 * a + b], lambda[8 + 4 * a + 2 + b]));
       end
     end
     quadrant_info <= relative_info;
