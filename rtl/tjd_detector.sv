@@ -245,6 +245,8 @@ module tjd_detector
   end
 
   // STEP CAPTURE
+  // At 8 units the second half's branch metrics move down once the first half is computed, so every
+  // unit reads the same registers in both halves.
   step_info_t                     capture_info;
   logic [STATES-1:0][3:0][9:0]    capture_gamma;   // by metric slot and branch
 
@@ -280,6 +282,10 @@ module tjd_detector
           end
         end
       end
+    end else if (HALVES == 2 && compute_first) begin
+      for (int slot = 0; slot < UNITS; slot++) begin
+        capture_gamma[slot] <= capture_gamma[(slot + UNITS) % STATES];
+      end
     end
   end
 
@@ -314,11 +320,7 @@ module tjd_detector
       end
     end
 
-    if (HALVES == 2) begin : g_shared
-      assign unit_gamma = half ? capture_gamma[unit + UNITS] : capture_gamma[unit];
-    end else begin : g_single
-      assign unit_gamma = capture_gamma[unit];
-    end
+    assign unit_gamma = capture_gamma[unit];
 
     tjd_acs u_acs (
       .metric (unit_metric),
