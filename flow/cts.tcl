@@ -17,8 +17,9 @@ if {[info exists ::env(CTS_HOOK)]} {
 estimate_parasitics -placement
 
 # TRUNK
-# clk climbs the spine from its south pin to one tap per band, and the tree builder works from the
-# taps. fe_clk needs no trunk, since its tree starts at the west pin and runs along the corridor.
+# clk climbs the spine from its south pin to a tap for each band and one for the SRAM clock gates,
+# and the tree builder works from the taps. fe_clk needs no trunk, since its tree starts at the
+# west pin and runs along the corridor.
 set tree_nets [build_spine_trunk $block $cts(root)]
 lappend tree_nets fe_clk
 
