@@ -415,32 +415,37 @@ module tjd_detector
   end
 
   // FORWARD-METRIC STORES
-  logic       store_en;
-  logic       store_write;
-  logic [7:0] store_addr;
+  // Each store gets its own request registers, since the two macros stand on either side of the spine.
+  logic [1:0]      store_en;      // u_fwd_lo, u_fwd_hi
+  logic [1:0]      store_write;
+  logic [1:0][7:0] store_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_en <= 1'b0;
-      store_write <= 1'b0;
+      store_en <= '0;
+      store_write <= '0;
     end else begin
-      store_en <= (peak_valid && !peak_backward) || (step_taken && backward);
-      store_write <= peak_valid && !peak_backward;
+      for (int side = 0; side < 2; side++) begin
+        store_en[side] <= (peak_valid && !peak_backward) || (step_taken && backward);
+        store_write[side] <= peak_valid && !peak_backward;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    store_addr <= (peak_valid && !peak_backward) ? peak_info.position : step_position;
+    for (int side = 0; side < 2; side++) begin
+      store_addr[side] <= (peak_valid && !peak_backward) ? peak_info.position : step_position;
+    end
   end
 
-  assign fwd_lo_en = store_en;
-  assign fwd_lo_write = store_write;
-  assign fwd_lo_addr = store_addr;
+  assign fwd_lo_en = store_en[0];
+  assign fwd_lo_write = store_write[0];
+  assign fwd_lo_addr = store_addr[0];
   assign fwd_lo_wdata = relative[7:0];
   assign fwd_lo_wmask = '1;
-  assign fwd_hi_en = store_en;
-  assign fwd_hi_write = store_write;
-  assign fwd_hi_addr = store_addr;
+  assign fwd_hi_en = store_en[1];
+  assign fwd_hi_write = store_write[1];
+  assign fwd_hi_addr = store_addr[1];
   assign fwd_hi_wdata = relative[15:8];
   assign fwd_hi_wmask = '1;
 
