@@ -68,6 +68,7 @@ module tjd_detector
     logic              cipher1;
   } step_info_t;
 
+  // The unused code counts as PASS_FINISH, which returns to idle
   typedef enum logic [1:0] {
     PASS_IDLE,
     PASS_RUN,
@@ -231,14 +232,11 @@ module tjd_detector
             end
           end
         end
-        PASS_FINISH: begin
+        default: begin
           if (pipeline_empty && !refit_busy) begin
             pass_state <= PASS_IDLE;
             done <= 1'b1;
           end
-        end
-        default: begin
-          pass_state <= PASS_IDLE;
         end
       endcase
     end
