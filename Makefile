@@ -1,6 +1,7 @@
 FLOW_DIR := build/flow
 include tools/flow.mk
 include scripts/checks.mk
+include flow/backend.mk
 
 space := $(subst ,, )
 comma := ,
@@ -22,7 +23,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/checks.tcl $(wildcard $(PLACE
 
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all synth floorplan place picture ci-flow check-floorplan check-floorplan-bad eqcheck ci FORCE
+.PHONY: all synth floorplan place picture ci-flow check-floorplan check-floorplan-bad eqcheck ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,9 +71,12 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.sha
 	cat $(FLOW_DIR)/reports/place_summary.txt
 
 # PICTURE
+# The routed design once it exists, else the placed one
+PICTURE_DEF ?= $(firstword $(wildcard $(BACKEND_DIR)/eco.def) $(FLOW_DIR)/placed.def)
+
 picture: $(FLOW_DIR)/placed.odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/placed.def IMAGE=doc/images/layout.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=doc/images/layout.png \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/logs/picture.log; false; }
 
@@ -94,3 +98,8 @@ eqcheck: $(FLOW_DIR)/placed.odb
 
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Every stage to GDS and the hand-off views, the sign-off command, then the project's own checks
+signoff: eco views
+	scripts/signoff.sh

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/backend/eco.def"
+gds = "build/backend/eco.gds"
 
 # MODES
 [[mode]]
