@@ -37,7 +37,7 @@ TopVia1     4 ohm a cut      1.4 mA a cut     0.588 mA a cut
 Straps
 ------
 
-**TopMetal1 straps** are 8 um wide at a 40 um pitch per rail, VSS and VDD 20 um apart. With the core's mean current density J (135.6 mA over 2.73 mm2) and straps fed from both edges, the drop to the middle of the core is J p R H^2 / (8 w) = 1.1 mV for p/w = 5 and H = 1,308 um. The pitch is set by the spine instead. Its rows are about 20 um wide between the macro halos, and they are removed unless a strap of each net crosses them with 2 um to spare, which needs p/2 - w at most 15.7 um. The script then picks the offset that reaches the most rows (all of them on the current floorplan). The straps cover 40% of TopMetal1, which meets its 25% minimum density without fill.
+**TopMetal1 straps** are 8 um wide at a 40 um pitch per rail, VSS and VDD 20 um apart. With the core's mean current density J (135.6 mA over 4.19 mm2) and straps fed from both edges, the drop to the middle of the core is J p R H^2 / (8 w) = 1.1 mV for p/w = 5 and H = 1,618 um. The pitch is set by the spine instead. Its rows are about 20 um wide between the macro halos, and they are removed unless a strap of each net crosses them with 2 um to spare, which needs p/2 - w at most 15.7 um. The script then picks the offset that reaches the most rows (all of them on the current floorplan). The straps cover 40% of TopMetal1, which meets its 25% minimum density without fill.
 
 **Followpin stacks** take two cuts on each level. A crossing feeds at most 0.04 mA (0.02 mA a cut, against 0.168), and the narrow stack blocks fewer Metal2 and Metal4 tracks.
 
@@ -50,30 +50,38 @@ Edge bars and taps
 
 At the north edge the ``VDD`` bar is on TopMetal1 and the ``VSS`` bar on Metal5 under it. At the south edge the roles swap. The other rail's TopMetal1 straps stop 2 um short of the bar, so no strap crosses a bar of the other net on its own layer.
 
-- A north tap feeds about a fifth of the rail current (27 mA), half of it each way over W/6 = 350 um. A 10 um TopMetal1 bar drops 0.0136 A x 175 um x 0.0021 ohm/um = 5.0 mV by hand, with 1.36 mA/um against 6.3 allowed. The same current over the south taps' span of W/4 gives 7.5 mV. The full solution below is lower, because the straps and the SRAM grids share the east-west current.
-- The Metal5 bar has the same resistance when it is 0.103 / 0.021 = 4.9 times wider, so the script draws 50 um of Metal5. It is cut into east-west strips of at most 9.9 um (the wide-metal spacing starts at 10 um) between the other rail's via stacks and macro straps, and 2 um jumpers join the strips under the TopMetal1 bar to those further in. On the current floorplan the bars are 53.0 um of Metal5 over 61.6 um (north) and 50.9 um over 73.0 um (south).
+- A north tap feeds about a fifth of the rail current (27 mA), half of it each way over W/6 = 438 um of the 2,631 um die. A 10 um TopMetal1 bar drops 0.0136 A x 219 um x 0.0021 ohm/um = 6.3 mV by hand, with 1.36 mA/um against 6.3 allowed. The same current over the south taps' span of W/4 gives 9.4 mV. The full solution below is lower, because the straps and the SRAM grids share the east-west current.
+- The Metal5 bar has the same resistance when it is 0.103 / 0.021 = 4.9 times wider, so the script draws 50 um of Metal5. It is cut into east-west strips of at most 9.9 um (the wide-metal spacing starts at 10 um) between the other rail's via stacks and macro straps, and 4 um jumpers join the strips under the TopMetal1 bar to those further in. The jumper beside a north pad carries the most, 2.0 mA against 3.36 mA allowed. At the first width of 2 um it carried 1.6 mA against 1.68. In the run recorded as *Power grid rule check* the bars are 55.0 um of Metal5 over 61.6 um (north) and 50.9 um over 73.0 um (south).
 - The rail whose bar is on TopMetal1 has its pins on the bar. The other rail has 24 x 24 um TopMetal1 pads between the straps just inside the bar, with TopVia1 arrays down to its Metal5 strips. Pads stay under the 35 um plate size that needs slits.
+
+Bar vias and rules
+------------------
+
+Each overlap of a Metal5 strip with a TopMetal1 strap or pad of the same net takes one TopVia1 array, at the LEF's 0.84 um cut pitch with 0.42 um of TopMetal1 and 0.1 um of Metal5 around the cuts. A pad covers the strap beneath it, so that stretch of the strap takes the pad's array alone. Strips, jumpers, pads and array centers are placed on the 5 nm manufacturing grid.
+
+pdngen has already put TopVia1 cuts into many of these overlaps, from the followpin stacks of the strips' own net and from the SRAM straps. They are off the array's pitch and would short or crowd its cuts, so the script removes every one that comes within 0.42 um of an array and keeps its Metal5 landing as a plain shape. Where a Metal5 shape of the strips' net ends less than 0.3 um from a strip without touching it, a bridge joins the two. On the south edge this is a followpin stack 0.01 um below the first strip beyond an SRAM strap.
+
+The floorplan stage then runs the router's checker on the grid and stops on any marker on a supply net. Its report is ``reports/grid_drc.rpt`` in the stage's folder.
 
 Results
 -------
 
-The run recorded as *Power grid, first estimate* read the flow's floorplan at 550,000 um2 of cells (core 2,089.92 x 1,307.88 um), built the grid, placed a uniform cell load of 60 mW on the rows and gave each SRAM its datasheet power times 4/3. The sources were the block pins at 1.2 V and 0 V.
+The run recorded as *Power grid rule check* built the grid on the floorplan of commit ``f8f267b`` (1,310,971 um2 of cells, core 2,590.56 x 1,617.84 um), placed a uniform cell load of 60 mW on the rows and gave each SRAM its datasheet power times 4/3. The sources were the block pins at 1.2 V and 0 V. The grid report read every supply wire and via of the solution.
 
-=================================  =========  =========  ==================
-Figure (162.7 mW, estimate)        VDD        VSS        Limit
-=================================  =========  =========  ==================
-Worst static drop                  5.71 mV    5.32 mV    19.2 mV
-Worst static drop                  0.48%      0.44%      1.6%
-Same, scaled to 1.25 times         0.60%      0.55%      2%
-Metal5, share of allowed current   0.50       0.40       1
-TopMetal1 bar, share               0.25       0.27       1
-Followpins, share                  0.19       0.23       1
-Stack cuts, share                  0.11       0.12       1
-=================================  =========  =========  ==================
+=====================================  ==================  ==================  ========
+Figure (162.7 mW, estimate)            VDD                 VSS                 Limit
+=====================================  ==================  ==================  ========
+Worst static drop                      7.03 mV             6.23 mV             19.2 mV
+Worst static drop                      0.59%               0.52%               1.6%
+Same, scaled to 1.25 times             0.73%               0.65%               2%
+Highest wire share of allowed current  0.26, north bar     0.59, jumper        1
+Highest via share of allowed current   0.11, stack cuts    0.13, TopVia1       1
+Wires or vias over the limit           0                   0                   0
+=====================================  ==================  ==================  ========
 
-These are estimates: the load is uniform, the SRAM currents are datasheet figures, and the current shares were read for the 40 highest-current pieces of Metal1, Metal5 and TopMetal1 and for the highest-current stack. TopVia1 and Via4 arrays were not checked cut by cut.
+These are estimates, since the load is uniform and the SRAM currents are datasheet figures. The run recorded as *Power grid, first estimate* read an earlier floorplan (core 2,089.92 x 1,307.88 um) and gave 5.71 and 5.32 mV.
 
-Global routing of the flow's placed design (49,864 nets, adjustment 0.3 on Metal2 to Metal5) with and without the grid:
+Global routing of the placed design of the first estimate (49,864 nets, adjustment 0.3 on Metal2 to Metal5) with and without the grid:
 
 =========  ===================  ================  ========
 Layer      Capacity, no grid    With the grid     Change
@@ -89,6 +97,6 @@ Overflow was zero in both, and usage rose from 21.8% to 24.4%. Most of the Metal
 Open points
 -----------
 
-- The figures rest on an assumed load. Sign-off's own drop and current files replace them once the workload's power exists.
+- The figures rest on an assumed load. The floorplan now holds 1.31 mm2 of cells, against the 550,000 um2 of the one that the first estimate read, so the true load is likely higher. Sign-off's own drop and current files replace these figures once the workload's power exists.
 - pdngen reports Metal5 straps that end at a macro halo without a TopVia1 (PDN-0110). These ends are joined by the rest of their strap and carry no current of their own.
-- Over the south SRAMs the Metal5 strips under the ``VSS`` bar are joined only east of the macros (2 jumpers), since the SRAM straps block the others.
+- Over the south SRAMs the Metal5 strips under the ``VSS`` bar are joined only east of the macros (3 jumpers), since the SRAM straps block the others.
