@@ -73,7 +73,7 @@ proc bounding_box {boxes} {
                [tcl::mathfunc::max {*}$xs1] [tcl::mathfunc::max {*}$ys1]]
 }
 
-# TopVia1 cuts of a net, as {sbox cut_box metal5_box}
+# TopVia1 vias of a net, as {sbox cut_box metal5_box bar_array}
 proc top_via_list {net} {
   global top_via metal5
   set vias {}
@@ -505,8 +505,8 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # GRID RULES
-# The router's checker runs on the grid alone here, since every marker on a
-# supply net that it finds now stays to the end of the routed design.
+# The router's checker runs on the grid alone, because a supply-net marker
+# found here stays in every later stage.
 set rule_report [file join [expr {[info exists ::env(OUT_DIR)] ? "$::env(OUT_DIR)/reports" : "."}] grid_drc.rpt]
 file mkdir [file dirname $rule_report]
 drt::check_drc -output_file $rule_report -marker_name GRID
@@ -517,7 +517,8 @@ set other_markers 0
 foreach kind [$category getMarkerCategories] {
   set count 0
   foreach marker [$kind getMarkers] {
-    set supply 0
+    # a marker that names no net is counted against the grid
+    set supply [expr {[llength [$marker getSources]] == 0}]
     foreach source [$marker getSources] {
       if {[$source getTypeName] eq "dbNet" && [$source getSigType] in {POWER GROUND}} { set supply 1 }
     }
@@ -525,6 +526,9 @@ foreach kind [$category getMarkerCategories] {
   }
   if {$count} { puts "taps: $count markers of [$kind getName] on the supply nets" }
   incr supply_markers $count
+}
+if {$supply_markers + $other_markers != [$category getMarkerCount]} {
+  error "taps: [$category getMarkerCount] router markers, of which [expr {$supply_markers + $other_markers}] were read"
 }
 odb::dbMarkerCategory_destroy $category
 puts "taps: $supply_markers router markers on the supply nets, $other_markers on others, in $rule_report"
