@@ -66,6 +66,8 @@ Sign-off ran on the spine-trunk layout with ``--only slack,electrical,clocks,rou
     PASS  routing      6 of 6 items passed, 739 s
     figures: die_area_um2=4.41e+06 core_area_um2=4.2247e+06 cell_area_um2=1.451e+06 wire_length_um=5.7959e+06 period_ns=8.55 setup_slack_ns=0.17298 hold_slack_ns=0.087042
 
+Sign-off's ``equiv`` check then proved the netlist of this layout equal to the synthesized netlist of the placement, with ``scan_en`` and ``test_mode`` at 0 (6 of 6 items). The back end's own equivalence job against the RTL ended inconclusive (exit 2, 1,070 points that differ), because the detector, branch-metric unit, decoder and re-estimator RTL had changed in the checkout after that synthesis. It compared unlike designs and says nothing of the layout, so it is listed here and must be run again on a checkout whose RTL and placement agree.
+
 Not checked
 -----------
 
