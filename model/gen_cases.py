@@ -215,6 +215,26 @@ def malformed():
     case.beats(case.config(1, -11, 5))
     case.beats(case.config(1, 0, 13))
     good(0x409)
+
+    # Ends of the ranges, taken
+    case.beats(case.config(1, -10, 12))
+    case.beats(case.job(next(seeds), 0x40A, ratio_db=-10, noise=8.0))
+    case.beats(case.config(1, 0, 5))
+
+    # A job header with tlast, then an unknown type of count 1 without tlast
+    case.beats([(tm.header_beat(tm.TYPE_JOB, tm.JOB_BEATS, 0x4A8), True)])
+    case.beats([(tm.header_beat(5, 1, 0x4A9), False)])
+    good(0x40B)
+
+    # tlast on a descriptor that fails its check, and on a good one
+    packet = case.job(next(seeds), 0x4AA)[:2]
+    packet[1] = (packet[1][0] ^ (1 << 57), True)
+    case.beats(packet)
+    good(0x40C)
+    packet = case.job(next(seeds), 0x4AB)[:2]
+    packet[1] = (packet[1][0], True)
+    case.beats(packet)
+    good(0x40D)
     return case
 
 
