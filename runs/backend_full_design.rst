@@ -51,6 +51,8 @@ The tree builder's own tree put its root buffer at (990, 314) um, east of the sp
      - 368 and 100,621 um
      - 388 and 112,058 um
 
+A try at advancing the SRAM clocks, as the plan allows, took the gates' tap ahead of the root buffer, straight off the ``clk`` pin. The port's driver then charged the 835 um wire to that tap as well, and the root buffer's slower input put every flop 0.35 ns later: insertion rose from 1.607 to 1.886 ns and skew from 0.240 to 0.440 ns after the tree. The try was dropped, and the SRAM clocks stay within the flops' spread (1.362 to 1.619 ns against 1.431 to 1.607 ns at the slow corner).
+
 The spine trunk costs 0.126 ns of extracted setup slack and 413 hold cells, and it gives the plan's clock structure with 0.3 ns less insertion. Both layouts route with zero overflow and no signal marker.
 
 Final figures
