@@ -1,7 +1,8 @@
 BACKEND_DIR := build/backend
 PLACED_DB ?= $(FLOW_DIR)/placed.odb
 
-SESSION_SCRIPTS := flow/session.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES)
+# The constraints are found here, since the Makefile may include this file ahead of its own lists
+SESSION_SCRIPTS := flow/session.tcl flow/settings.tcl flow/kit.tcl $(wildcard constraints/*.sdc)
 CTS_HOOK ?= $(wildcard tools/hooks/cts.tcl)
 ROUTE_HOOK ?= $(wildcard tools/hooks/route.tcl)
 ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
