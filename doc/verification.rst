@@ -52,16 +52,16 @@ The source holds each beat until it is taken, drives random data while ``s_axis_
      - four different four-iteration jobs back to back with the sink always ready. It prints ``FIGURE job_cycles`` (the longest interval between successive results' first beats) and ``FIGURE acs_units``.
      - R2, R9
    * - ``config``
-     - configuration before, between and while jobs are processed or loaded: +4 dB over four iterations, -3 dB over two, +7 dB over one
+     - configuration before, between and while jobs are processed or loaded: +4 dB over four iterations, -3 dB over two, +7 dB over one, and +10 dB over two with user 0's supplied tap parts set to 93, 93, 100 and -96 in every burst. These scale to 126, one below the top of the range, and saturate at both ends.
      - R10
    * - ``iterations``
      - iteration counts 3, 1, 4 and 2 with metric shifts 3, 5, 9 and 0. The one-iteration job follows another job, so a-priori values left over from it would change its result.
      - 
    * - ``malformed``
-     - header check failed, early ``tlast``, count reached without ``tlast``, wrong job count, unknown type with a configuration of wrong count, iteration counts 0 and 5, descriptor check failed, a packet one beat longer than its count, a bad sync with ratios of +11 and -11 dB and a shift of 13. Each is followed by a good job whose flags and iteration count are compared.
+     - header check failed, early ``tlast``, count reached without ``tlast``, wrong job count, unknown type with a configuration of wrong count, iteration counts 0 and 5, descriptor check failed, a packet one beat longer than its count, a bad sync with ratios of +11 and -11 dB and a shift of 13, the range ends -10 dB and 12 taken, a job header with ``tlast``, an unknown type of count 1, and ``tlast`` on a failing and on a good descriptor. Each is followed by a good job whose flags and iteration count are compared.
      - R8
    * - ``backpressure``
-     - result sink low for 9,000 cycles (longer than three one-iteration jobs) while four jobs are offered with random gaps, then random
+     - result sink low for 18,000 cycles (longer than three one-iteration jobs) while four jobs are offered with random gaps, random after that, and low again for 12,000 cycles once the first result is taken. The result of each buffer thus waits while the job in the other buffer ends.
      - 
    * - ``reset_job``
      - reset while one job is processed and another is held, and a configuration offered in the first cycle after release
@@ -73,7 +73,7 @@ The source holds each beat until it is taken, drives random data while ``s_axis_
      - reset after ten words of a result with a sparse sink, and a job header offered in the first cycle after release
      - R4
    * - ``mbist``
-     - memory test from idle, a two-iteration job right after it, a second test after that job, and another job
+     - memory test from idle, a two-iteration job right after it, a second test after that job and another job. Then a reset with ``mbist_start`` high from the assertion up to the core's release edge, after which no test may start and a job is taken.
      - R5, R9
    * - ``mbist_during_job``
      - ``mbist_start`` raised while a job is processed. The job completes, then the test runs, then the next job is taken.
@@ -87,6 +87,7 @@ The model takes these readings where the interface leaves room. No run depends o
 - Flags move into a job when its valid job header is taken, whatever its count. A job dropped later loses them. Every dropped job in ``malformed`` follows a good job, so no flag is pending at its header.
 - A configuration packet that reaches its count without ``tlast`` is applied, and flag 1 is raised.
 - A job that reaches its count without ``tlast`` is processed, and its flag 1 goes into the next job's result.
+- The core sees ``mbist_start`` from the first ``clk`` edge after its release on. A pulse that falls before that edge requests no test, and one still high at that edge is a rising edge.
 
 Known weaknesses
 ----------------
@@ -94,13 +95,14 @@ Known weaknesses
 - At the default metric shift of 8 and samples of about 40 LSB the a-posteriori values stay far below 112, so the soft symbols are small and the refit's fixed diagonal shrinks the taps by up to seven times. The model test ``test_refit_at_default_shift_moves_taps_away`` shows the squared tap error rising from 796 to 8,851 on one case, against 114 at a shift of 4. The testbench runs use shifts of 4 to 7 for the good jobs, and the defaults only in ``reset_packet`` and ``reset_result``.
 - The bench allows ``s_axis_tready`` to stay high for three edges after the beat that fills the second buffer. A beat taken in that window is caught only through the results.
 - ``scan_out`` is not checked, since its value in operation is not specified.
+- The job time is printed as ``FIGURE job_cycles`` but not judged against the bound of the interface's Performance section. Only the watchdog limits latency.
 
 Status
 ------
 
-The model tests pass (29 tests). On the RTL of commit ``4f03ad2`` all ten runs pass in Verilator (2.3 s together) and in the simulator, with ``FIGURE job_cycles 11989`` and ``FIGURE acs_units 16`` from the workload run.
+The model tests pass (29 tests). On the RTL of commit ``7a56419`` all ten runs pass in Verilator (3.6 s together) and in the simulator, with ``FIGURE job_cycles 21433`` and ``FIGURE acs_units 8`` from the workload run.
 
-Each bench check was seen to fail on a copy of that RTL with one fault put in by hand:
+Each bench check was seen to fail on a copy of the RTL of commit ``4f03ad2`` with one fault put in by hand:
 
 .. list-table::
    :header-rows: 1
@@ -139,4 +141,66 @@ Each bench check was seen to fail on a copy of that RTL with one fault put in by
      - ``malformed``
      - flags of the job after the bad descriptor
 
-Removing the job input's own reset state from ``s_axis_tready`` changed no output in ``reset_job`` or ``reset_packet``, because ``load_free`` is also low in the first cycle after release. Coverage, mutants and the gate-level runs have not been run by us.
+Removing the job input's own reset state from ``s_axis_tready`` changed no output in ``reset_job`` or ``reset_packet``, because ``load_free`` is also low in the first cycle after release.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and runs the ten runs on each. On the RTL of commit ``7a56419`` (``signoff run signoff/marengo_tjd.toml --only mutants -j 4``) the runs catch 28 of the first 30 and 17 of the 20 in control logic, against bars of 85% and 70%. Three of the draw were proved to change no output, and one, a lost reset of a decoder window address, was set aside by the tool as a change to idle RAM pins.
+
+The first run, on the RTL of commit ``5851af3`` with the runs as they stood then, caught 25 and 17 of nearly the same draw. Three runs were extended for the survivors that a port can reach, and each new stimulus was seen to fail on its mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the ports see
+     - Run
+   * - ``tjd_sync.sv:12``, first stage of the ``mbist_start`` synchronizer without reset
+     - A pulse that is high at the core's release edge stays in the first stage through the reset and requests a test, so ``mbist_done`` rises without a request.
+     - ``mbist``
+   * - ``tjd_sequencer.sv``, bit 2 of buffer 1's state lost when the job in buffer 0 ends
+     - A result waiting in buffer 1 (``BUFFER_SENDING``) turns to ``BUFFER_LOADING``, so ``s_axis_tready`` rises while both buffers hold jobs. This needs a stalled sink across the end of the third job.
+     - ``backpressure``
+   * - ``tjd_bmu.sv:809``, the tap scaling's upper clamp taken above 125
+     - A scaled tap part of 126 becomes 127 and changes the quality fields and decoded bits. Each tap part has its own copy of the clamp, so the ``config`` job puts 93 into two parts at +10 dB.
+     - ``config``
+
+Five mutants survive. From the RTL and the kit's SRAM model we found no port-level test for them, and the tool's proof decided none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - ``tjd_bmu.sv:762``, the handshake dropped from the decrement of ``starts_pending``
+     - The opening step of a recursion is released a few cycles later. In ``workload`` on the RTL of commit ``5851af3`` the first result is taken at cycle 21,872 against 21,868, and ``job_cycles`` is 21,437 against 21,433.
+     - Latency only. The detector takes no opening step before its own ``burst_start``, so no value changes, and the interface bounds the job time at 21,500 cycles.
+   * - ``tjd_mbist.sv:175``, the march branch of ``bist_wen`` taken in ``T_WAIT`` in place of ``T_MARCH``
+     - ``bist_wen`` is set before the march and held, so every access of the march writes and no compare is made.
+     - Each read becomes a write of the value that the element writes next, so the contents after the test are those of the real march. ``mbist_fail`` could differ only on a faulty memory, and the kit's models are fault-free.
+   * - ``tjd_mbist.sv:175``, ``bist_wen`` left high at the end of the march
+     - ``bist_wen`` stays high from ``T_LEAVE`` to the next march.
+     - ``tjd_sram`` passes it to the macro only with ``bist_men``, and the compare only with ``bist_men_full``, and all of these are low until the next march writes ``bist_wen`` again.
+   * - ``tjd_bmu.sv:178``, ``issue_position`` without reset
+     - The register keeps its value through a reset.
+     - It is loaded when a recursion is entered, before the first step is issued. Before that, no read is requested and the flight records it feeds are marked invalid by their own reset.
+   * - ``tjd_sram.sv:38``, ``men`` of ``u_dec0_win0`` stuck at 1
+     - ``A_MEN`` and the clock gate's enable are high while the window memory is idle.
+     - The kit's model reads or writes only with ``A_REN`` or ``A_WEN``, which stay gated by the request, and ``dout`` changes only on a read.
+
+Coverage
+--------
+
+On the RTL of commit ``7a56419`` (``signoff run signoff/marengo_tjd.toml --only coverage``) the ten runs reach 1,633 of 1,637 lines (99.8%) and 650 of 655 branches (99.2%). Before the four packets that end at their header or descriptor were added to ``malformed``, the figures were 99.3% and 98.6%. No exclusion is used. These branches are not reached:
+
+- ``tjd_mbist.sv:264``, ``mbist_fail`` set by a mismatch. This needs a faulty memory.
+- ``tjd_reestimator.sv:75`` and ``:80``, a refitted tap write that waits for its burst-buffer grant. No run makes the write wait. Whether any input can, through the branch-metric unit's read schedule, was not studied.
+- ``tjd_reestimator.sv:84``, the default of the refit state, for its unused codes.
+- ``tjd_reset_sync.sv:23``, the reset bypass of test mode. The bench holds ``test_mode`` at 0.
+
+Gate-level simulation
+---------------------
+
+Sign-off's gate-level check was run on a netlist synthesized from a clean export of commit ``d8e1c63``, whose RTL equals that of ``7a56419`` (78,176 cells). All ten runs pass from three random starts and from all ones. The same check of the final netlist did not run, because no final layout existed.
