@@ -165,3 +165,78 @@ proc build_spine_trunk {block buffer} {
   }
   return $taps
 }
+
+# Bands of the die where the supply bars cover Metal5 from edge to edge, as y spans in microns.
+# Full-width Metal5 shapes less than 2 um apart merge, and a merged span over 20 um is a bar.
+proc supply_bar_zones {block} {
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set spans {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box dx] > 0.8 * [$die dx]} {
+          lappend spans [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set zones {}
+  set gap [expr {2 * $dbu}]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $zones] && $low <= [lindex $zones end 1] + $gap} {
+      lset zones end 1 [expr {max([lindex $zones end 1], $high)}]
+    } else {
+      lappend zones [list $low $high]
+    }
+  }
+  set bars {}
+  foreach zone $zones {
+    lassign $zone low high
+    if {$high - $low > 20 * $dbu} {
+      lappend bars [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+    }
+  }
+  return $bars
+}
+
+# Clock buffers fed by a trunk net leave the bar zones, where a trunk could only run east and west
+# on Metal3. Their own nets, which reach the registers there, may use any layer.
+proc clear_bar_zones {block} {
+  set dbu [$block getDefUnits]
+  set zones [supply_bar_zones $block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  set trunks {}
+  foreach net [trunk_nets $block] {
+    dict set trunks [$net getName] 1
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_repeater $inst] || [string match {sg13g2_slgcp_*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || ![dict exists $trunks [[$input getNet] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    foreach zone $zones {
+      lassign $zone low high
+      set low [expr {round($low * $dbu)}]
+      set high [expr {round($high * $dbu)}]
+      if {$y + $height > $low && $y < $high} {
+        set y [expr {$low / double($dbu) > $middle ? $low - $height - 2 * $height : $high + 2 * $height}]
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  puts "cts: supply bars over Metal5 at [join [lmap zone $zones {format %.1f-%.1f {*}$zone}] {, }] um, $moved clock buffers moved out of them"
+  return $moved
+}

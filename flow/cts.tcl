@@ -39,6 +39,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root) -buf_list $cts(bu
   -apply_ndr none {*}$cts(args)
 repair_clock_nets
 set_propagated_clock [all_clocks]
+clear_bar_zones $block
 detailed_placement
 
 # TRUNK RULE
