@@ -26,6 +26,11 @@ if {[info exists ::env(PLACE_HOOK)]} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place(density)
+
+# TIE CELLS
+# Each tied pin keeps a tie cell of its own beside it. Merged ties were rebuffered into trees of small
+# buffers that broke the slew limit on the tied reset pins of the read registers.
+repair_tie_fanout -separation 1.0
 repair_design {*}$place(repair_args)
 detailed_placement
 check_placement -verbose
