@@ -50,3 +50,20 @@ endef
 
 # Overflow of the final global route, the last figure of its congestion table
 route_overflow = awk '/GRT-0096/ {table = 1} table && /^Total/ {print $$NF; exit}' $(1)
+
+# TESTBENCH IN THE FOUR-STATE SIMULATOR
+# Every run of the bench, from the project root, with the kit's SRAM models and the bench's clock-gate stand-in
+BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach size,512x64 512x16 64x64 256x64,$(BENCH_SRAM)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) tb/cells/sg13g2_slgcp_1.sv
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench-xsim
+bench-xsim:
+	mkdir -p build/bench-xsim
+	@status=0; for run in $(BENCH_RUNS); do \
+	  log=build/bench-xsim/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
+	  poppy sim --top marengo_tjd_tb --seed 1 --threads 4 +notimingchecks $(BENCH_MODELS) $(RTL_FILES) tb/marengo_tjd_tb.sv \
+	    $$run +period_ns=8.55 > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
+	done; exit $$status
