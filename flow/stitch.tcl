@@ -21,6 +21,31 @@ proc leading_stage {name} {
   return 0
 }
 
+# A flop whose reset pin a real reset drives, not a tie cell, followed back through buffers and inverters
+proc resettable {inst} {
+  set pin [$inst findITerm RESET_B]
+  while {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    set driver NULL
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [expr {[llength [[$pin getNet] getBTerms]] > 0}]
+    }
+    set master [[$driver getMaster] getName]
+    if {$master in {sg13g2_tiehi sg13g2_tielo}} {
+      return 0
+    }
+    if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} {
+      return 1
+    }
+    set pin [$driver findITerm A]
+  }
+  return 0
+}
+
 # UNSTITCH
 # Chains from an earlier stitch are taken apart, so the order below is the only one
 set unstitched 0
@@ -43,7 +68,8 @@ puts "stitch: $unstitched scan inputs taken off earlier chains"
 
 # ORDER AND CUTS
 # Each clock's flops follow the serpentine of the placement. Cuts fall at equal lengths, moved
-# on by a flop or two where one would leave a synchronizer's leading stage at a chain's end.
+# on by a flop or two where one would leave a synchronizer's leading stage, or a flop without
+# reset, at a chain's end.
 set chain_report {}
 set wire_total 0.0
 foreach {clock bits} $scan(chains) {
@@ -59,12 +85,31 @@ foreach {clock bits} $scan(chains) {
   }
   set order [scan_order $flops $scan(band)]
   set count [llength $bits]
+
+  # Where the clock has flops with a reset, every chain ends on one, so scan_out is known after reset
+  set end_on_reset 0
+  foreach inst $flops {
+    if {[resettable $inst]} {
+      set end_on_reset 1
+      break
+    }
+  }
+  if {$end_on_reset && ![resettable [lindex $order end]]} {
+    # The last chain cannot move its cut, so the resettable flop nearest the end of the order moves to it
+    for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
+      if {[resettable [lindex $order $i]]} {
+        set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+        break
+      }
+    }
+  }
   set start 0
   foreach bit $bits {
     set remaining [expr {[llength $order] - $start}]
     set chains_left [expr {$count - [lsearch $bits $bit]}]
     set end [expr {$start + int(ceil($remaining / double($chains_left))) - 1}]
-    while {$end < [llength $order] - 1 && [leading_stage [string map {\\ {}} [[lindex $order $end] getName]]]} {
+    while {$end < [llength $order] - 1 && ([leading_stage [string map {\\ {}} [[lindex $order $end] getName]]]
+                                            || ($end_on_reset && ![resettable [lindex $order $end]]))} {
       incr end
     }
     set chain [lrange $order $start $end]
