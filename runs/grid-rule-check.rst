@@ -61,10 +61,26 @@ The drop and current figures come from the same uniform load as *Power grid, fir
 
 Two earlier floorplans were checked the same way with the router's checker. The floorplan of commit ``5851af3`` (core 2,611.68 x 1,632.96 um) went from 6,370 markers to 0, and the kit's deck on it went from 2,638 TV1.a, 3,156 TV1.b and 24 M5.b markers to none. That deck run had the bar fix with 2 um jumpers. The netlist that the back end routed went from 11,994 markers with the taps script of ``5851af3`` to 0 with that of ``f8f267b``.
 
+Routed design
+-------------
+
+From a clean export of commit ``2182524``, which holds the fixed grid, the flow ran from synthesis through placement, stitching, clock trees, repair and routing in 5.2 minutes with 4 threads, and the finish stage streamed its GDS. The router's final report on that design was empty, and its checker run afresh on the routed database found no marker on any net, where the first routed design had 5,536 on the supply nets. The kit's deck ran on the finish stage's GDS with its metal, via and top-metal tables (Metal1 to TopMetal2, 8.6 minutes) and found only the 2,918 M2.b markers at the SRAM abutments described below.
+
+====================================  ==============
+Figure (route stage, ``2182524``)     Value
+====================================  ==============
+Setup slack, slow corner              0.549 ns
+Hold slack, fast corner               0.075 ns
+Global-route overflow                 0
+Router markers, all nets              0
+Cell area in the route stage          1,440,200 um2
+Utilization                           55.6%
+====================================  ==============
+
 Not checked
 -----------
 
-- The kit's deck read the grid and the SRAMs alone, with no cells, signal wires or fill. Its density rules and its extra rules were not run. No routed database was checked, and neither the route stage nor sign-off's drc ran on the fixed grid.
+- On the floorplans the kit's deck read the grid and the SRAMs alone. On the routed design it ran only its metal and via tables, since a full run did not finish in the time given (twelve front-end tables had completed with no marker when it was stopped). Its density rules and its extra rules were not run, and sign-off's drc did not run on the fixed grid.
 - In every deck run, with either grid, 2,918 M2.b markers lie where SRAMs abut (``u_dec1_win0`` and ``u_fwd_lo`` among three pairs). The SRAM layouts reach 0.225 um past their LEF outlines, so the Metal2 of two abutting macros stands 0.05 um apart. This is a floorplan matter, not the grid's. The router's checker only warns about it.
 - In each of the three full deck runs, 7,168 metal1_pin_Offgrid markers lie on pin shapes inside the kit's SRAM layouts. Whether sign-off's drc counts them was not checked.
 - The load is the plan's estimate, not the workload's power.
