@@ -112,16 +112,18 @@ set street [expr {$column_x(east) - $column_x(middle) - $column_width}]
 set corridor_y [expr {$core_y1 - $floorplan(corridor)}]
 set slot_y(north) [snap [expr {$corridor_y - $bb_height}] $row_height $core_y0]
 set slot_y(south) $core_y0
-set bands [expr {$slot_y(north) - $core_y0 - $win_height - $fwd_height - $win_height}]
+set bands [expr {$slot_y(north) - $core_y0 - $win_height - $fwd_height - $row_height - $win_height}]
 set slot_y(fwd) [snap [expr {$slot_y(north) - $floorplan(band_u_share) * $bands - $fwd_height}] $row_height $core_y0]
-set slot_y(win1) [expr {$slot_y(fwd) - $win_height}]
+# Back-to-back SRAMs keep one row between them: their layouts reach 0.225 um past the LEF outline, so
+# abutted macros put Metal2 0.05 um apart (M2.b of the kit's deck)
+set slot_y(win1) [expr {$slot_y(fwd) - $row_height - $win_height}]
 
 # LLR stores from north: apr above det per user, each pair facing across its channel
-set stack [expr {4 * $llr_height + 2 * $floorplan(llr_channel)}]
+set stack [expr {4 * $llr_height + 2 * $floorplan(llr_channel) + $row_height}]
 set stack_top [snap [expr {$corridor_y - $floorplan(job_share) * ($corridor_y - $core_y0 - $stack)}] $row_height $core_y0]
 set slot_y(apr0) [expr {$stack_top - $llr_height}]
 set slot_y(det0) [expr {$slot_y(apr0) - $floorplan(llr_channel) - $llr_height}]
-set slot_y(apr1) [expr {$slot_y(det0) - $llr_height}]
+set slot_y(apr1) [expr {$slot_y(det0) - $row_height - $llr_height}]
 set slot_y(det1) [expr {$slot_y(apr1) - $floorplan(llr_channel) - $llr_height}]
 
 puts [format "floorplan: street %.1f um, band U %.1f um, band L %.1f um, job input %.1f um, results %.1f um" \
