@@ -28,8 +28,8 @@ read_spef $::env(OUT_DIR)/eco_before.spef
 report_scenes $reports/eco_before_slack.txt
 
 # EDITS
-# Each edit script of eco/ runs on the routed design in name order, then timing is repaired on
-# the extracted parasitics. Nets whose pins change or move lose their wires and are routed again.
+# Each edit script of eco/ runs on the routed design in name order, then limits and timing are
+# repaired on the extracted parasitics. Nets whose pins change or move lose their wires and are routed again.
 remove_fillers
 set before {}
 foreach net [$block getNets] {
@@ -44,6 +44,7 @@ foreach script [split [string trim [expr {[info exists ::env(ECO_SCRIPTS)] ? $::
     source $script
   }
 }
+repair_design
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_hold -hold_margin $eco(hold_margin)
 detailed_placement

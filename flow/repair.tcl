@@ -7,6 +7,7 @@ set repair(setup_margin) 0.05
 set repair(hold_margin) 0.02
 set repair(sram_hold_margin) 0.10   ;# on top of the hold margin, at SRAM inputs alone
 set repair(max_utilization) 70
+set repair(slew_margin) 10          ;# percent, since extraction gave 2% more slew than the estimate on the reset tree
 set repair(hold_buffers) 30         ;# percent of the cells, before the repair gives up
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
@@ -31,7 +32,7 @@ puts "repair: [llength $sram_clocks] SRAM clock pins with [expr {0.05 + $repair(
 buffer_ports -inputs -outputs
 
 # LIMITS
-repair_design -max_utilization $repair(max_utilization)
+repair_design -max_utilization $repair(max_utilization) -slew_margin $repair(slew_margin) -cap_margin $repair(slew_margin)
 
 # SETUP, THEN HOLD
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
