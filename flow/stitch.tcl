@@ -67,9 +67,9 @@ foreach bterm [$block getBTerms] {
 puts "stitch: $unstitched scan inputs taken off earlier chains"
 
 # ORDER AND CUTS
-# Each clock's flops follow the serpentine of the placement. Cuts fall at equal lengths, moved
-# on by a flop or two where one would leave a synchronizer's leading stage, or a flop without
-# reset, at a chain's end.
+# Each clock's flops follow the serpentine of the placement, and cuts fall at equal lengths. Where a
+# cut would leave a synchronizer's leading stage, or a flop without reset, at a chain's end, the
+# nearest flop that may end a chain takes that place in the order.
 set chain_report {}
 set wire_total 0.0
 foreach {clock bits} $scan(chains) {
@@ -108,9 +108,27 @@ foreach {clock bits} $scan(chains) {
     set remaining [expr {[llength $order] - $start}]
     set chains_left [expr {$count - [lsearch $bits $bit]}]
     set end [expr {$start + int(ceil($remaining / double($chains_left))) - 1}]
-    while {$end < [llength $order] - 1 && ([leading_stage [string map {\\ {}} [[lindex $order $end] getName]]]
-                                            || ($end_on_reset && ![resettable [lindex $order $end]]))} {
-      incr end
+    # The flop nearest the cut that may end a chain moves to the cut, so the chains keep equal lengths
+    if {$end < [llength $order] - 1} {
+      set target $end
+      for {set step 0} {$step < [llength $order]} {incr step} {
+        set found -1
+        foreach candidate [list [expr {$target - $step}] [expr {$target + $step}]] {
+          if {$candidate <= $start || $candidate >= [llength $order] - 1} {
+            continue
+          }
+          set flop [lindex $order $candidate]
+          if {![leading_stage [string map {\\ {}} [$flop getName]]] && (!$end_on_reset || [resettable $flop])} {
+            set found $candidate
+            break
+          }
+        }
+        if {$found >= 0} {
+          set flop [lindex $order $found]
+          set order [linsert [lreplace $order $found $found] $target $flop]
+          break
+        }
+      }
     }
     set chain [lrange $order $start $end]
     set start [expr {$end + 1}]
