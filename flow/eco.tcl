@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 
 open_design $::env(OUT_DIR)/final.odb 1
 set block [ord::get_db_block]
@@ -9,6 +10,7 @@ file mkdir $reports
 set eco(setup_margin) 0.0
 set eco(hold_margin) 0.0
 set eco(rules) $platform_dir/rcx_patterns.rules
+set eco(limit_margin) 12            ;# percent: sign-off's slow corner takes maximum RC, about 11% over these nominal rules
 
 proc net_pins {net} {
   set pins {}
@@ -44,10 +46,26 @@ foreach script [split [string trim [expr {[info exists ::env(ECO_SCRIPTS)] ? $::
     source $script
   }
 }
-repair_design
+# The clock trees stay as the tree stage built and routed them, since a resized clock buffer
+# reroutes its trunk outside the tree stage's rules
+set clock_cells {}
+foreach net [clock_network_nets $block] {
+  foreach iterm [$net getITerms] {
+    if {[is_clock_repeater [$iterm getInst]]} {
+      lappend clock_cells [$iterm getInst]
+    }
+  }
+}
+foreach inst [lsort -unique $clock_cells] {
+  $inst setDoNotTouch 1
+}
+repair_design -slew_margin $eco(limit_margin) -cap_margin $eco(limit_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_hold -hold_margin $eco(hold_margin)
 detailed_placement
+foreach inst [lsort -unique $clock_cells] {
+  $inst setDoNotTouch 0
+}
 
 set touched 0
 foreach net [$block getNets] {
