@@ -7,6 +7,11 @@ synth = "build/flow/synth.v"
 def = "build/backend/eco.def"
 gds = "build/backend/eco.gds"
 
+# DECKS
+# The block is far over 10,000 cells, so the kit's extra rules stay out, as in a release run
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
