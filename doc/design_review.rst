@@ -1,7 +1,7 @@
 Marengo-TJD design review
 =========================
 
-The plan was reviewed against the requirements before design work began, and again later from a reading of the plan alone. Each finding below is a case that failed on the plan as it stood, the fix taken into the plan, and the test or run that covers it. Where a run has not been made yet, the last column says so.
+The plan was reviewed against the requirements before design work began, and again later from a reading of the plan alone. Each finding below is a case that failed on the plan as it stood, the fix taken into the plan, and the test or run that covers it. The last column gives each test's result, from the bench, the model tests or the first whole sign-off run (*First whole run to GDS and sign-off* in runs/).
 
 First review
 ------------
@@ -18,42 +18,42 @@ First review
      - Two 784 um strips beside an LLR pair need 2,043 um of a 2,090 um core, the LLR pair does not fit the east column, and the ``clk`` pin sat behind a macro.
      - high
      - The LLR stores stand one macro wide on the east edge in facing pairs, opening into a 220 um street. A spine channel between the columns carries the ``clk`` trunk.
-     - floorplan run with legal macros and zero global-route overflow; the CI floorplan check
+     - floorplan run with legal macros and zero global-route overflow, and the CI floorplan check: run ``full-6`` placed with no overflow, and sign-off's ``placement``, ``macros`` and ``routing`` passed in the first whole run
    * - R2
      - A least-squares refit over 146 samples did not fit 100 cycles, so a job overran its budget.
      - high
      - The refit accumulates in the backward pass from the detector's own a-posteriori values and solves during the next forward pass, at no cycle cost.
-     - workload run (``FIGURE job_cycles``); model test that refitted taps beat the supplied ones
+     - workload run (``FIGURE job_cycles``): 21,433 cycles against 21,500 at 8 units; model test ``test_refit_brings_taps_closer_to_the_channel``: passes
    * - R3
      - IR drop and electromigration would be judged at a workload that keeps SRAMs busy a third of the time.
      - high
      - Every SRAM counts at its datasheet power, added to its simulated power.
-     - full sign-off power and ir, grid report at 1x and 1.25x (not run yet)
+     - sign-off ``power`` and ``ir``: passed in the first whole run, 184 mW and 0.51% drop; grid report at 1x and 1.25x: ``scripts/grid_report.py``
    * - R4
      - A core reset in mid-traffic let the parser read samples as a header, and a cut result had no ``tlast``.
      - high
      - Headers carry sync, type, count and check, results open with sync and tag, and a reset discards held jobs and results.
-     - bench runs ``reset_job``, ``reset_packet``, ``reset_result``
+     - bench runs ``reset_job``, ``reset_packet``, ``reset_result``: pass
    * - R5
      - Memory BIST could start in the middle of a job and break the SRAMs' enable rule.
      - high
      - A request is taken only when idle, the input holds off, and ``A_BIST_EN`` changes with both enables low around it.
-     - bench runs ``mbist``, ``mbist_during_job``
+     - bench runs ``mbist``, ``mbist_during_job``: pass
    * - R6
      - Both rails' edge bars on TopMetal1 short against the straps.
      - medium
      - One rail's bar on TopMetal1 and the other's on Metal5 beneath it, wider.
-     - grid run with check_power_grid; sign-off grid and routing checks (not run yet)
+     - grid run with check_power_grid, and sign-off ``grid`` and ``routing``: passed in the first whole run
    * - R7
      - 16 ACS units, 12 multipliers and two decoders come to 39,000 to 41,000 cells, not 32,000.
      - medium
      - Unit estimates at 16 and 8 units, first synthesis counts each unit and sets ``ACS_UNITS``.
-     - first synthesis record in runs/
+     - *First synthesis and the choice of ACS_UNITS* in runs/
    * - R8
      - A missing ``tlast`` swallowed the next job, and iteration counts of 0 or 5 broke the budget. medium
      - 
      - Packets end at count or ``tlast``, out-of-range configuration is dropped whole, unknown types are dropped, and every drop sets a flag.
-     - bench run ``malformed``
+     - bench run ``malformed``: passes
    * - R9
      - Iteration 1 read the previous job's decoder values, and class II words were never written.
      - medium
@@ -63,17 +63,17 @@ First review
      - Refitted taps were scaled by the power ratio a second time.
      - medium
      - The ratio scales the supplied taps once, in iteration 1.
-     - bench run ``config`` (4 dB over four iterations)
+     - bench run ``config`` (4 dB over four iterations): passes
    * - R11
      - ``scan_en`` was said to keep one value in every mode.
      - none
      - No change, the plan was right: it is 0 in func and 1 in shift.
-     - sign-off constrained and crossings checks (not run yet)
+     - sign-off ``constrained`` and ``crossings`` in both modes: passed in the first whole run
    * - R12
      - The cell ceiling of 64,000 lets three times the planned size pass.
      - none
      - No change. It is a ceiling against gross growth, and the per-unit counts track the plan.
-     - first synthesis record in runs/
+     - *First synthesis and the choice of ACS_UNITS* in runs/
 
 Second review
 -------------
@@ -90,24 +90,24 @@ Second review
      - The refit treats the training symbols as known, but nothing told the block which training sequence each user has, so a carrier on another code would refit from wrong symbols.
      - high
      - The job descriptor carries each user's 26 training bits, covered by its own check.
-     - bench runs use distinct random training bits per user; bench run ``malformed`` (descriptor check)
+     - bench runs use distinct random training bits per user; bench run ``malformed``: passes (descriptor check)
    * - S2
      - With the block numbering jobs itself, a dropped job shifted every later result onto the wrong users, and a cut job decoded from stale samples looked valid.
      - high
      - The header carries a tag that the result returns. A cut or dropped job is never decoded, and its flag goes into the next job's result.
-     - bench run ``malformed``
+     - bench run ``malformed``: passes
    * - S3
      - Dropping through the next ``tlast`` after reset lost the first good packet, and an overlong packet's extra beat lost the following packet.
      - medium
      - After reset the first beat is checked as a header. Dropping starts only after a failed header and ends at the failing beat if it carries ``tlast``.
-     - bench runs ``reset_packet`` (header right after release) and ``malformed`` (overlong packet then a good one)
+     - bench runs ``reset_packet`` (header right after release) and ``malformed`` (overlong packet then a good one): pass
    * - S4
      - A new job could be loaded over results that the consumer had not taken.
      - high
      - A buffer is freed only after its result's last beat is taken, and the input holds off while no buffer is free.
-     - bench run ``backpressure``
+     - bench run ``backpressure``: passes
    * - S5
      - The 78 class II bits of each user never reached the result.
      - high
      - After the last iteration the sequencer decides them from the detector LLR store, and the result carries all 263 bits of each user.
-     - every bench run compares the full result; model test that all 260 speech bits are recovered at high SNR
+     - every bench run compares the full result, and model test ``test_high_snr_decodes_every_bit``: pass
