@@ -12,11 +12,6 @@ set route(sram_hold_margin) 0.05
 set route(detail_args) {}
 set route(allow_overflow) 0         ;# a trial may route on, a build never does
 
-# Detailed routing needs less reserve on Metal3 and Metal5 than the placement's estimate keeps.
-# A trial detailed route of the full design, 3 tracks over these layers' reserve at the corner of
-# u_bb1's pin edge, closed with no signal marker in 21 s.
-dict set route(adjustment) Metal3 0.25
-dict set route(adjustment) Metal5 0.10
 if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }
