@@ -10,3 +10,9 @@ full-3,first-synthesis,all units at 16 ACS units before 95997cd,place,-0.689,-8.
 full-4,first-synthesis,95997cd at 8 ACS units,place,-1.062,-100.138,-0.547,1,not routed,1393457,53.6
 full-5,first-synthesis,5bd29dc at 8 ACS units,place,-0.250,-3.497,-0.615,1,not routed,1416758,53.6
 full-6,macro-halo,3d7e1aa at 8 ACS units,place,-0.099,-0.172,-0.601,0,not routed,1414085,53.6
+backend-1,backend_first_route,units before the full detector,gds,0.662,0.000,0.040,0,routing 0; router 5536 on supply nets; deck not run,857980,53.3
+backend-2,backend_first_route,units before the full detector,gds,0.586,0.000,0.057,0,deck not run,not taken,53.3
+backend-3,backend_full_design,full design before d8e1c63,gds,0.173,0.000,0.087,0,routing 0; router 12013 on supply nets,1451000,not taken
+grid-1,grid-rule-check,2182524 at 8 ACS units,route,0.549,0.000,0.075,0,router 0; deck metal and via tables 2918 M2.b at SRAM abutments,1440200,55.6
+backend-4,backend_committed_design,7085494 with back end of 1cf2ebf,gds,0.359,0.000,0.051,0,router 0; deck not run,1421370,54.7
+signoff-1,full-signoff-1,420eccd (RTL d8e1c63),signoff,0.312,0.000,0.070,0,deck back-end rules 2910 M2.b,not taken,53.7
