@@ -51,8 +51,10 @@ for {set bit 0} {$bit < 128} {incr bit} {
 
 # The bus clock and its two scan chains enter at the corridor, just south of the bus
 set y [expr {$bus_y - 128 * $pins(bus_pitch) - $pins(pitch)}]
+# fe_clk's pin is on the horizontal trunk layer, so its root net needs no climb from Metal3 at the edge
 foreach {west east} {fe_clk {} scan_in[8] scan_out[8] scan_in[9] scan_out[9]} {
-  place_pin -pin_name $west -layer $pins(side_layer) -location [list 0 $y] -force_to_die_boundary
+  set layer [expr {$west eq "fe_clk" ? $pins(clock_layer) : $pins(side_layer)}]
+  place_pin -pin_name $west -layer $layer -location [list 0 $y] -force_to_die_boundary
   if {$east ne ""} {
     place_pin -pin_name $east -layer $pins(side_layer) -location [list $die_x1 $y] -force_to_die_boundary
   }

@@ -35,6 +35,7 @@ set floorplan(slots) {
 # PINS
 set pins(edge_layer) Metal4          ;# north and south
 set pins(side_layer) Metal3          ;# west and east
+set pins(clock_layer) Metal5         ;# fe_clk: its root net leaves the west edge on its own trunk layer
 set pins(pitch) 1.92
 set pins(bus_pitch) 0.84               ;# two Metal3 tracks, so global routing can enter every pin
 set pins(bus_top) 4.2                ;# below the core's north edge
