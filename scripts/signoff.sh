@@ -23,7 +23,8 @@ step() {
 }
 
 # SIGN-OFF COMMAND
-step signoff signoff run signoff/marengo_tjd.toml -j 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+step signoff signoff run signoff/marengo_tjd.toml -j 8 ${SIGNOFF_ARGS:-}
 
 # OWN CHECKS ON THE FINAL LAYOUT
 step clocks make check-clocks
