@@ -46,6 +46,63 @@ proc resettable {inst} {
   return 0
 }
 
+# KNOWN AFTER RESET
+# A flop's value is known from reset on only if it has a real reset and nothing unknown can reach its
+# data: the set is what is left once unknown values are spread forward from their sources (flops
+# without a reset and the SRAMs' outputs) through the logic, with scan_en at 0. A chain that ends on
+# such a flop gives a known scan_out in functional mode; a flop with a reset that loads unreset data
+# every cycle, such as a write-data register, does not.
+proc is_flop {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL" && [$inst findITerm Q] ne "NULL"}
+}
+
+proc unknown_after_reset {block} {
+  array set tainted {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    set is_source 0
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set is_source 1
+    } elseif {[is_flop $inst] && ![resettable $inst]} {
+      set is_source 1
+    }
+    if {$is_source} {
+      set tainted([$inst getName]) 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[info exists tainted([$inst getName])]} {
+          continue
+        }
+        # scan_en is 0 in functional mode, so the scan data pin passes nothing
+        if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+          continue
+        }
+        set tainted([$inst getName]) 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  return [array get tainted]
+}
+
 # UNSTITCH
 # Chains from an earlier stitch are taken apart, so the order below is the only one
 set unstitched 0
@@ -66,9 +123,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "stitch: $unstitched scan inputs taken off earlier chains"
 
+array set unknown [unknown_after_reset $block]
+
 # ORDER AND CUTS
 # Each clock's flops follow the serpentine of the placement, and cuts fall at equal lengths. Where a
-# cut would leave a synchronizer's leading stage, or a flop without reset, at a chain's end, the
+# cut would leave a synchronizer's leading stage, or a flop not known after reset, at a chain's end, the
 # nearest flop that may end a chain takes that place in the order.
 set chain_report {}
 set wire_total 0.0
@@ -86,18 +145,20 @@ foreach {clock bits} $scan(chains) {
   set order [scan_order $flops $scan(band)]
   set count [llength $bits]
 
-  # Where the clock has flops with a reset, every chain ends on one, so scan_out is known after reset
-  set end_on_reset 0
+  # Where the clock has flops that are known from reset on, every chain ends on one, so scan_out is
+  # known after reset
+  set known {}
   foreach inst $flops {
-    if {[resettable $inst]} {
-      set end_on_reset 1
-      break
+    if {[resettable $inst] && ![info exists unknown([$inst getName])]} {
+      dict set known $inst 1
     }
   }
-  if {$end_on_reset && ![resettable [lindex $order end]]} {
-    # The last chain cannot move its cut, so the resettable flop nearest the end of the order moves to it
+  set end_on_reset [expr {[dict size $known] > 0}]
+  puts "stitch: [dict size $known] of [llength $flops] scan flops on $clock are known from reset on"
+  if {$end_on_reset && ![dict exists $known [lindex $order end]]} {
+    # The last chain cannot move its cut, so the known flop nearest the end of the order moves to it
     for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
-      if {[resettable [lindex $order $i]]} {
+      if {[dict exists $known [lindex $order $i]]} {
         set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
         break
       }
@@ -118,7 +179,7 @@ foreach {clock bits} $scan(chains) {
             continue
           }
           set flop [lindex $order $candidate]
-          if {![leading_stage [string map {\\ {}} [$flop getName]]] && (!$end_on_reset || [resettable $flop])} {
+          if {![leading_stage [string map {\\ {}} [$flop getName]]] && (!$end_on_reset || [dict exists $known $flop])} {
             set found $candidate
             break
           }
