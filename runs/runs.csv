@@ -16,3 +16,5 @@ backend-3,backend_full_design,full design before d8e1c63,gds,0.173,0.000,0.087,0
 grid-1,grid-rule-check,2182524 at 8 ACS units,route,0.549,0.000,0.075,0,router 0; deck metal and via tables 2918 M2.b at SRAM abutments,1440200,55.6
 backend-4,backend_committed_design,7085494 with back end of 1cf2ebf,gds,0.359,0.000,0.051,0,router 0; deck not run,1421370,54.7
 signoff-1,full-signoff-1,420eccd (RTL d8e1c63),signoff,0.312,0.000,0.070,0,deck back-end rules 2910 M2.b,not taken,53.7
+signoff-2,full-signoff-2,3c4c4e2 (RTL d8e1c63),signoff,0.434,0.000,0.059,0,deck main rules 0; router 0,1433372,55.0
+signoff-3,full-signoff-2,5f7f390 (RTL d8e1c63),signoff,0.197,0.000,0.055,0,deck main rules 0; router 0,1435493,55.0
