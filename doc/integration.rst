@@ -15,7 +15,7 @@ The block is a 1.6:1 rectangle with its long side west to east. Its pins are on 
 - ``fe_clk``, ``scan_in[9:8]`` and ``scan_out[9:8]`` at the corridor, west and east,
 - the other test ports on the south edge.
 
-Signals use Metal1 to Metal5 only. TopMetal2 is free for the chip over the whole block.
+Pins on the north and south edges are on Metal4, those on the west and east edges on Metal3, except ``fe_clk``, which is on Metal5 so that its root net leaves the edge on its trunk layer. Signals use Metal1 to Metal5 only. TopMetal2 is free for the chip over the whole block.
 
 Supply
 ------
@@ -38,4 +38,4 @@ Budgets count from the mean clock arrival at the block's registers, so the chip 
 Test
 ----
 
-Scan has 8 chains on ``clk`` and 2 on ``fe_clk``, with ``scan_en`` and ``test_mode`` held at 1 in shift at 25 MHz. In ``test_mode`` the reset synchronizer is bypassed and the SRAMs are disabled. Memory BIST is started by a rising edge of ``mbist_start`` in functional mode, at speed, and reports on ``mbist_done`` and ``mbist_fail``.
+Scan has 8 chains on ``clk`` and 2 on ``fe_clk``, with ``scan_en`` and ``test_mode`` held at 1 in shift at 25 MHz. In ``test_mode`` the reset synchronizer is bypassed and the SRAMs are disabled. Each ``clk`` chain ends on a flop whose value is known from reset on, so ``scan_out[7:0]`` are known in functional mode once the core reset has been released; ``scan_out[9:8]`` follow the bus registers and are known two ``fe_clk`` cycles after ``fe_bus_in`` is. Memory BIST is started by a rising edge of ``mbist_start`` in functional mode, at speed, and reports on ``mbist_done`` and ``mbist_fail``.
