@@ -4,41 +4,56 @@ Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM time
 
 ![Layout](doc/images/layout.png)
 
-The picture shows the placed design of run `full-6` (commit `3d7e1aa`), with the supply straps left out: burst buffers in the north row, the forward-metric and decoder window stores in the middle and south rows, the four LLR stores against the east edge, and the spine channel between the two columns.
+The picture shows the routed design of run `signoff-3` (commit `5f7f390`), with its clock wiring and without the supply straps and signal wires: burst buffers in the north row, the forward-metric and decoder window stores in the middle and south rows, the four LLR stores against the east edge, and the spine channel between the two columns, where the `clk` trunk climbs from its south pin. The `fe_clk` pin is the mark on the west edge.
 
-**The design is not signed off.** No whole sign-off run has passed yet. The table says what each target reached and where the figure comes from.
+**The design is signed off.** The whole sign-off run `signoff-3`, made by `make signoff SIGNOFF_ARGS=--record` from a clean export of commit `5f7f390` into an empty build folder, ends in `SIGNOFF PASS marengo_tjd: 28 passed` (not applicable: lock, frozen, rebuilt, levels, faults, record), and the project's own checks after it report `10 passed, 0 failed`. The run and its report excerpts are in *Whole sign-off runs on the frozen RTL* (`runs/full-signoff-2.rst`), and its main figures in `runs/signoff.csv`. The RTL is frozen at commit `d8e1c63` (*RTL freeze* in `runs/`). `signoff/pending` does not exist: no item is open.
 
 ## Targets and results
 
+Every figure below is from run `signoff-3` (commit `5f7f390`) unless the row says otherwise.
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.55 ns, 0.26 ns uncertainty, 5% OCV | -0.099 ns worst slack after placement | run `full-6`, placement |
-| Front-end clock | 9.615 ns | met after placement | run `full-6`, placement |
-| Hold at the fast corner | 50 ps uncertainty | not repaired at placement | open |
-| Job cycles, four iterations, 8 units | at most 21,500 (24,000 allowed) | 21,433 | bench run `test=workload`, sign-off `bench` |
-| Cells | 64,000 ceiling; planned 32,000, corrected to about 80,000 | 79,338 after synthesis | *First synthesis and the choice of ACS_UNITS* |
-| Outline | 1.6:1 at 52% starting utilization | 1.6:1, 53.6% after placement | run `full-6` |
-| Global-route overflow | 0 | 0 | run `full-6` |
-| Clock insertion and skew | at most 3.0 ns and 0.6 ns per domain | not measured on this netlist | open |
-| Static IR drop | at most 1.6% at the workload's power | not measured on this netlist | open |
-| Electromigration | under 0.42 of the LEF DC limit | not measured on this netlist | open |
-| DRC and LVS | clean | not run | open |
-| Memory BIST and scan shift on the final netlist | pass | not run | open |
+| Core clock `clk`, setup at the slow corner | 8.55 ns, 0.26 ns uncertainty, 5% OCV, maximum RC | +0.197 ns worst slack, no failing endpoint | sign-off `slack` |
+| Front-end clock `fe_clk` | 9.615 ns, 0.29 ns uncertainty | met; the worst slack of all clocks is the `clk` figure above | sign-off `slack` |
+| Hold at the fast corner | 0.05 ns uncertainty, minimum RC | +0.055 ns in `func` and `shift` | sign-off `slack` |
+| Scan shift mode | 40 ns on both clocks | setup +11.930 ns, hold +0.055 ns | sign-off `slack` |
+| Port budgets from the mean clock arrival | as the limits give them | met; port registers within 0.118 ns of the mean arrival (0.5 ns allowed) | sign-off `slack`, `clocks`, `sdc` |
+| Job cycles, four iterations, 8 units | at most 21,500 by the plan (24,000 allowed) | 21,433 | bench run `test=workload`, sign-off `bench` and `goals` |
+| Cells | 32,000 in the statement of work, corrected to about 80,000 by the first synthesis; the limits plan 64,000 and allow 1.5 times | 78,164 after synthesis (74,804 without buffers and ties), 92,323 placed | sign-off `size`, `placement`; *First synthesis and the choice of ACS_UNITS* |
+| Outline | 1.6:1 at 52% starting utilization | core 2,589.60 x 1,617.84 um (1.601:1), die 2,629.92 x 1,663.20 um; 55.0% final utilization | *RTL freeze*; sign-off `placement` |
+| Global-route overflow, detailed-route violations | 0 | 0, 0 | route stage; sign-off `routing` |
+| Clock insertion and skew, every sink | at most 3.0 ns and 0.6 ns per domain | `clk` 1.631 ns and 0.368 ns, `fe_clk` 0.862 ns and 0.032 ns at the slow corner | `make check-clocks` |
+| Root and trunk clock nets | Metal4 or Metal5 at twice the minimum width | 445 nets, 108,190 um, pass | `make check-trunks` |
+| Static IR drop | at most 1.6% at the workload's power, 2.0% at 1.25 times | 0.506% on VDD, 0.501% on VSS; 0.632% and 0.627% at 1.25 times | sign-off `ir`; `make grid-report` |
+| Electromigration on every supply wire and via | under 0.42 of the LEF DC limit | 0 over; the most loaded at 0.645 of that bound | `make grid-report` |
+| Power at the workload, every SRAM active | reported | 182.9 mW at the typical corner (SRAMs 79.4 mW) | sign-off `power` |
+| DRC, LVS, antennas | clean | 0 markers in the kit's main rules, LVS clean, no antenna violation | sign-off `drc`, `lvs`, `antenna` |
+| Equivalence | routed netlist equal to the RTL | proved, with scan_en at 0 | sign-off `equiv`, `rtl`; `make eqcheck-final` |
+| Memory BIST and scan on the final netlist | pass | bench runs `mbist` and `mbist_during_job` pass on the routed netlist; all ten chains shift at zero delay and at both corners | sign-off `gatesim`; `make scan-shift-sim` |
+| Outputs known after reset | no control output unknown | 0 unknowns in 412 cycles on the routed netlist | `make reset-xcheck-netlist` |
+| Coverage | 90% of lines and branches | 99.8% and 99.2% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% | sign-off `mutants` |
 
 ## Closed and open
 
 Closed:
 
-- the specification (*Marengo-TJD plan*, *Marengo-TJD interface*, *Arithmetic of the detector, decoders and refit*, *Marengo-TJD units and their interfaces*), the design review table and the integration notes in `doc/`,
+- the specification (*Marengo-TJD plan*, *Marengo-TJD interface*, *Arithmetic of the detector, decoders and refit*, *Marengo-TJD units and their interfaces*), the design review table with every finding's test and result, and the integration notes in `doc/`,
 - the bit-exact reference model and its tests (`model/`, `tests/model/`),
-- the full RTL (`rtl/`) and the self-checking testbench (`tb/`), whose ten runs pass in sign-off's `bench` check,
-- the constraints for `func` and `shift` (`constraints/`), synthesis, floorplan, power grid, placement with scan, and the floorplan check.
+- the full RTL (`rtl/`), frozen at `d8e1c63`, and the self-checking testbench (`tb/`), whose ten runs pass on the RTL and on the synthesized and routed netlists,
+- the constraints for `func` and `shift` (`constraints/`), and the flow from synthesis to GDS and the hand-off views (`flow/`, `make views`: GDS, LEF, Liberty at three corners, netlist, SPEF, and SDC for each mode),
+- the whole sign-off run and the project's own checks above.
 
-Open:
+Open, unchecked or weak, as the run records say:
 
-- mutants: 25 of 30 caught over all modules against the bar of 26,
-- the back end on the final netlist (clock trees, repair, routing, GDS) and the whole sign-off run,
-- the power grid's via arrays, which the router's checker flags on the supply nets.
+- the kit's extra DRC rules and its density rules were not run (`[decks] extra_rules = false` for a block of this size), and no metal fill is inserted,
+- the SRAMs are the kit's and are black boxes to DRC and LVS,
+- 193 of 35,018 compare points of sign-off's `rtl` check rest on 20,000 random cycles, not a proof,
+- five mutants survive; each is explained in *Marengo-TJD verification*,
+- no scan pattern generation or fault simulation has been run,
+- the worst setup path carries two hold delay cells (1.43 ns) that repair put on a branch shared with a short path, and hold at the fast corner has 55 ps of slack,
+- minimum and maximum RC come from the nominal extraction's capacitance times 0.88 and 1.12, and the static drop takes ideal supplies at the five taps of each rail.
 
 ## Building
 
@@ -48,7 +63,7 @@ The project needs the sign-off command `signoff` and the synthesis, layout, simu
 |---|---|
 | `make ci` | the CI checks: model tests, `signoff run --only lock,design,bench,mutants`, the four-state reset check, the flow through global placement, the floorplan check, early sign-off and equivalence |
 | `make place` | synthesis, floorplan with the power grid, scan swap and global placement |
-| `make signoff` | every stage to GDS and the hand-off views, the sign-off command, then the project's own checks |
+| `make signoff` | every stage to GDS and the hand-off views, the sign-off command, then the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make -C tb` | the testbench's runs in the simulator |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make ci`.
