@@ -31,6 +31,29 @@ puts "repair: [llength $sram_clocks] SRAM clock pins with [expr {0.05 + $repair(
 # Every port that switches meets a buffer first, so its load and drive do not depend on where the logic sits
 buffer_ports -inputs -outputs
 
+# SRAM INPUTS
+# Each SRAM input whose net also feeds logic gets a buffer of its own, so that the hold delay the
+# SRAM needs lands on its own branch: shared, it had put 1.43 ns on the worst setup path.
+set isolated 0
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input"]] {
+  set sram_pins {}
+  set other_loads 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+      if {![get_property $pin is_clock]} {
+        lappend sram_pins $pin
+      }
+    } else {
+      incr other_loads
+    }
+  }
+  if {[llength $sram_pins] && $other_loads} {
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $sram_pins -buffer_name sram_in -net_name sram_in
+    incr isolated
+  }
+}
+puts "repair: $isolated SRAM input nets that also feed logic given a buffer of their own"
+
 # LIMITS
 repair_design -max_utilization $repair(max_utilization) -slew_margin $repair(slew_margin) -cap_margin $repair(slew_margin)
 
