@@ -1,12 +1,12 @@
 # Marengo-TJD
 
-Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM timeslot, for a base-station transceiver that shares one instance among its 12 carriers. A job is the eight bursts over which one TCH/FS speech frame of each user is interleaved. The block runs up to four iterations of a 16-state joint max-log-MAP detector, two max-log-MAP decoders and a channel refit, and returns each user's 260 speech bits with a quality figure. It is one flat block in IHP SG13G2 at 117 MHz, with 12 SRAMs, and a 128-bit front-end bus that crosses it on its own clock.
+Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM timeslot, for a base-station transceiver that shares one instance among its 12 carriers. A job is the eight bursts over which one TCH/FS speech frame of each user is interleaved. The block runs up to four iterations of a 16-state joint max-log-MAP detector, two max-log-MAP decoders and a channel refit, and returns for each user the 185 decoded class I bits and the 78 class II bits, from which the host rebuilds the 260 speech bits, with a quality figure. It is one flat block in IHP SG13G2 at 117 MHz, with 12 SRAMs, and a 128-bit front-end bus that crosses it on its own clock.
 
 ![Layout](doc/images/layout.png)
 
 The picture shows the routed design of run `signoff-3` (commit `5f7f390`), with its clock wiring and without the supply straps and signal wires: burst buffers in the north row, the forward-metric and decoder window stores in the middle and south rows, the four LLR stores against the east edge, and the spine channel between the two columns, where the `clk` trunk climbs from its south pin. The `fe_clk` pin is the mark on the west edge.
 
-**The design is signed off.** The whole sign-off run `signoff-3`, made by `make signoff SIGNOFF_ARGS=--record` from a clean export of commit `5f7f390` into an empty build folder, ends in `SIGNOFF PASS marengo_tjd: 28 passed` (not applicable: lock, frozen, rebuilt, levels, faults, record), and the project's own checks after it report `10 passed, 0 failed`. The run and its report excerpts are in *Whole sign-off runs on the frozen RTL* (`runs/full-signoff-2.rst`), and its main figures in `runs/signoff.csv`. The RTL is frozen at commit `d8e1c63` (*RTL freeze* in `runs/`). `signoff/pending` does not exist: no item is open.
+**The design is signed off.** The whole sign-off run `signoff-3`, made by `make signoff SIGNOFF_ARGS=--record` from a clean export of commit `5f7f390` into an empty build folder, ends in `SIGNOFF PASS marengo_tjd: 28 passed` (not applicable: lock, frozen, rebuilt, levels, faults, record), and the project's own checks after it report `10 passed, 0 failed`. The run and its report excerpts are in *Whole sign-off runs on the frozen RTL* in `runs/`, and its main figures in `runs/signoff.csv`. The RTL is frozen at commit `d8e1c63` (*RTL freeze* in `runs/`). No sign-off item stands on a pending list, so `signoff/pending` does not exist.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ Open, unchecked or weak, as the run records say:
 
 ## Building
 
-The project needs the sign-off command `signoff` and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with the IHP SG13G2 kit under `$PDK_ROOT`.
+The project needs the sign-off command `signoff` and the synthesis, layout, simulation and equivalence tools that *Tools* in `tools/` names with their versions, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
