@@ -25,13 +25,7 @@ if {[info exists ::env(PLACE_HOOK)]} {
 }
 
 # GLOBAL PLACEMENT
-# Timing sees no edge on a tied net, so the placer's buffering would hide a slow tree behind the tie
-# cell that only sign-off measures: a chain of 20 small inverters from one tie cell reached the
-# SRAMs' BIST mask pins at 0.604 ns against 0.595. Tied nets are held until each pin has its own tie.
-set tie_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*"] -filter "direction == output"]]
-set_dont_touch $tie_nets
 global_placement -timing_driven -density $place(density)
-unset_dont_touch $tie_nets
 
 # TIE CELLS
 # Each tied pin keeps a tie cell of its own beside it. Merged ties were rebuffered into trees of small
