@@ -18,3 +18,5 @@ backend-4,backend_committed_design,7085494 with back end of 1cf2ebf,gds,0.359,0.
 signoff-1,full-signoff-1,420eccd (RTL d8e1c63),signoff,0.312,0.000,0.070,0,deck back-end rules 2910 M2.b,not taken,53.7
 signoff-2,full-signoff-2,3c4c4e2 (RTL d8e1c63),signoff,0.434,0.000,0.059,0,deck main rules 0; router 0,1433372,55.0
 signoff-3,full-signoff-2,5f7f390 (RTL d8e1c63),signoff,0.197,0.000,0.055,0,deck main rules 0; router 0,1435493,55.0
+signoff-4,full-signoff-2,6ff206c (RTL d8e1c63),signoff,0.394,0.000,0.051,0,deck main rules 0; router 0,1431988,54.9
+signoff-5,full-signoff-2,2ac3797 (RTL d8e1c63),signoff,0.584,0.000,0.054,0,deck main rules 0; router 0,1444634,55.2
