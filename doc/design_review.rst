@@ -1,7 +1,7 @@
 Marengo-TJD design review
 =========================
 
-The plan was reviewed against the requirements before design work began, and again later from a reading of the plan alone. Each finding below is a case that failed on the plan as it stood, the fix taken into the plan, and the test or run that covers it. The last column gives each test's result, from the bench, the model tests or the whole sign-off runs (*First whole run to GDS and sign-off* and *Whole sign-off runs on the frozen RTL* in runs/; run ``signoff-3`` is commit ``5f7f390``).
+The plan was reviewed against the requirements before design work began, and again later from a reading of the plan alone. Each finding below is a case that failed on the plan as it stood, the fix taken into the plan, and the test or run that covers it. The last column gives each test's result, from the bench, the model tests or the whole sign-off runs (*First whole run to GDS and sign-off* and *Whole sign-off runs on the frozen RTL* in runs/; run ``signoff-5`` is commit ``2ac3797``).
 
 First review
 ------------
@@ -18,7 +18,7 @@ First review
      - Two 784 um strips beside an LLR pair need 2,043 um of a 2,090 um core, the LLR pair does not fit the east column, and the ``clk`` pin sat behind a macro.
      - high
      - The LLR stores stand one macro wide on the east edge in facing pairs, opening into a 220 um street. A spine channel between the columns carries the ``clk`` trunk.
-     - floorplan run with legal macros and zero global-route overflow, and the CI floorplan check: run ``full-6`` placed with no overflow, and sign-off's ``placement``, ``macros`` and ``routing`` passed in runs ``signoff-1`` to ``signoff-3``
+     - floorplan run with legal macros and zero global-route overflow, and the CI floorplan check: run ``full-6`` placed with no overflow, and sign-off's ``placement``, ``macros`` and ``routing`` passed in runs ``signoff-1`` to ``signoff-5``
    * - R2
      - A least-squares refit over 146 samples did not fit 100 cycles, so a job overran its budget.
      - high
@@ -28,7 +28,7 @@ First review
      - IR drop and electromigration would be judged at a workload that keeps SRAMs busy a third of the time.
      - high
      - Every SRAM counts at its datasheet power, added to its simulated power.
-     - sign-off ``power`` and ``ir``: passed in run ``signoff-3``, 182.9 mW and 0.51% drop; grid report (``scripts/grid_report.py``) in the same run: 0.51% on VDD and 0.50% on VSS at 1x, 0.63% on each at 1.25x, and the most loaded supply wire at 0.645 of 0.42 times the LEF DC limit
+     - sign-off ``power`` and ``ir``: passed in run ``signoff-5``, 182.7 mW and 0.52% drop; grid report (``scripts/grid_report.py``) in the same run: 0.51% on VDD and 0.52% on VSS at 1x, 0.63% and 0.65% at 1.25x, and the most loaded supply wire at 0.643 of 0.42 times the LEF DC limit
    * - R4
      - A core reset in mid-traffic let the parser read samples as a header, and a cut result had no ``tlast``.
      - high
@@ -43,7 +43,7 @@ First review
      - Both rails' edge bars on TopMetal1 short against the straps.
      - medium
      - One rail's bar on TopMetal1 and the other's on Metal5 beneath it, wider.
-     - grid run with check_power_grid, and sign-off ``grid`` and ``routing``: passed in runs ``signoff-1`` to ``signoff-3``
+     - grid run with check_power_grid, and sign-off ``grid`` and ``routing``: passed in runs ``signoff-1`` to ``signoff-5``
    * - R7
      - 16 ACS units, 12 multipliers and two decoders come to 39,000 to 41,000 cells, not 32,000.
      - medium
@@ -68,7 +68,7 @@ First review
      - ``scan_en`` was said to keep one value in every mode.
      - none
      - No change, the plan was right: it is 0 in func and 1 in shift.
-     - sign-off ``constrained`` and ``crossings`` in both modes: passed in runs ``signoff-1`` to ``signoff-3``
+     - sign-off ``constrained`` and ``crossings`` in both modes: passed in runs ``signoff-1`` to ``signoff-5``
    * - R12
      - The cell ceiling of 64,000 lets three times the planned size pass.
      - none

@@ -166,7 +166,7 @@ The first run, on the RTL of commit ``5851af3`` with the runs as they stood then
      - A scaled tap part of 126 becomes 127 and changes the quality fields and decoded bits. Each tap part has its own copy of the clamp, so the ``config`` job puts 93 into two parts at +10 dB.
      - ``config``
 
-The whole sign-off runs ``signoff-2`` and ``signoff-3`` (commits ``3c4c4e2`` and ``5f7f390``, same RTL) drew the same mutants and caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%), with the five survivors below.
+The whole sign-off runs ``signoff-2`` to ``signoff-5`` (commits ``3c4c4e2`` to ``2ac3797``, same RTL) drew the same mutants and caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%), with the five survivors below.
 
 Five mutants survive. From the RTL and the kit's SRAM model we found no port-level test for them, and the tool's proof decided none of them.
 
@@ -205,4 +205,4 @@ On the RTL of commit ``7a56419`` (``signoff run signoff/marengo_tjd.toml --only 
 Gate-level simulation
 ---------------------
 
-Sign-off's gate-level check was run on a netlist synthesized from a clean export of commit ``d8e1c63``, whose RTL equals that of ``7a56419`` (78,176 cells). All ten runs pass from three random starts and from all ones. In the whole sign-off run ``signoff-3`` (commit ``5f7f390``, *Whole sign-off runs on the frozen RTL* in runs/) the same check passed all 20 items, the ten runs on the synthesized netlist and on the routed one, including ``mbist`` and ``mbist_during_job``, which check ``mbist_done`` and ``mbist_fail``.
+Sign-off's gate-level check was run on a netlist synthesized from a clean export of commit ``d8e1c63``, whose RTL equals that of ``7a56419`` (78,176 cells). All ten runs pass from three random starts and from all ones. In the whole sign-off runs ``signoff-3`` and ``signoff-5`` (commits ``5f7f390`` and ``2ac3797``, *Whole sign-off runs on the frozen RTL* in runs/) the same check passed all 20 items each time, the ten runs on the synthesized netlist and on the routed one, including ``mbist`` and ``mbist_during_job``, which check ``mbist_done`` and ``mbist_fail``.
