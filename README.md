@@ -4,30 +4,31 @@ Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM time
 
 ![Layout](doc/images/layout.png)
 
-The picture shows the routed design of run `signoff-3` (commit `5f7f390`), with its clock wiring and without the supply straps and signal wires: burst buffers in the north row, the forward-metric and decoder window stores in the middle and south rows, the four LLR stores against the east edge, and the spine channel between the two columns, where the `clk` trunk climbs from its south pin. The `fe_clk` pin is the mark on the west edge.
+The picture shows the routed design of run `signoff-5` (commit `2ac3797`), with its clock wiring and without the supply straps and signal wires: burst buffers in the north row, the forward-metric and decoder window stores in the middle and south rows, the four LLR stores against the east edge, and the spine channel between the two columns, where the `clk` trunk climbs from its south pin. The `fe_clk` pin is the mark on the west edge.
 
-**The design is signed off.** The whole sign-off run `signoff-3`, made by `make signoff SIGNOFF_ARGS=--record` from a clean export of commit `5f7f390` into an empty build folder, ends in `SIGNOFF PASS marengo_tjd: 28 passed` (not applicable: lock, frozen, rebuilt, levels, faults, record), and the project's own checks after it report `10 passed, 0 failed`. The run and its report excerpts are in *Whole sign-off runs on the frozen RTL* in `runs/`, and its main figures in `runs/signoff.csv`. The RTL is frozen at commit `d8e1c63` (*RTL freeze* in `runs/`). No sign-off item stands on a pending list, so `signoff/pending` does not exist.
+**The design is signed off.** The whole sign-off run `signoff-5`, made by `make signoff SIGNOFF_ARGS=--record` from a clean export of commit `2ac3797` into an empty build folder, ends in `SIGNOFF PASS marengo_tjd: 28 passed` (not applicable: lock, frozen, rebuilt, levels, faults, record), and the project's own checks after it report `10 passed, 0 failed`. The run and its report excerpts are in *Whole sign-off runs on the frozen RTL* in `runs/`, and its main figures in `runs/signoff.csv`. The RTL is frozen at commit `d8e1c63` (*RTL freeze* in `runs/`). No sign-off item stands on a pending list, so `signoff/pending` does not exist.
 
 ## Targets and results
 
-Every figure below is from run `signoff-3` (commit `5f7f390`) unless the row says otherwise.
+Every figure below is from run `signoff-5` (commit `2ac3797`) unless the row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock `clk`, setup at the slow corner | 8.55 ns, 0.26 ns uncertainty, 5% OCV, maximum RC | +0.197 ns worst slack, no failing endpoint | sign-off `slack` |
+| Core clock `clk`, setup at the slow corner | 8.55 ns, 0.26 ns uncertainty, 5% OCV, maximum RC | +0.584 ns worst slack, no failing endpoint | sign-off `slack` |
 | Front-end clock `fe_clk` | 9.615 ns, 0.29 ns uncertainty | met; the worst slack of all clocks is the `clk` figure above | sign-off `slack` |
-| Hold at the fast corner | 0.05 ns uncertainty, minimum RC | +0.055 ns in `func` and `shift` | sign-off `slack` |
-| Scan shift mode | 40 ns on both clocks | setup +11.930 ns, hold +0.055 ns | sign-off `slack` |
-| Port budgets from the mean clock arrival | as the limits give them | met; port registers within 0.118 ns of the mean arrival (0.5 ns allowed) | sign-off `slack`, `clocks`, `sdc` |
+| Hold at the fast corner | 0.05 ns uncertainty, minimum RC | +0.054 ns in `func` and `shift` | sign-off `slack` |
+| Scan shift mode | 40 ns on both clocks | setup +12.091 ns, hold +0.054 ns | sign-off `slack` |
+| Port budgets from the mean clock arrival | as the limits give them | met; port registers within 0.114 ns of the mean arrival (0.5 ns allowed) | sign-off `slack`, `clocks`, `sdc` |
 | Job cycles, four iterations, 8 units | at most 21,500 by the plan (24,000 allowed) | 21,433 | bench run `test=workload`, sign-off `bench` and `goals` |
-| Cells | 32,000 in the statement of work, corrected to about 80,000 by the first synthesis; the limits plan 64,000 and allow 1.5 times | 78,164 after synthesis (74,804 without buffers and ties), 92,323 placed | sign-off `size`, `placement`; *First synthesis and the choice of ACS_UNITS* |
-| Outline | 1.6:1 at 52% starting utilization | core 2,589.60 x 1,617.84 um (1.601:1), die 2,629.92 x 1,663.20 um; 55.0% final utilization | *RTL freeze*; sign-off `placement` |
+| Cells | 32,000 in the statement of work, corrected to about 80,000 by the first synthesis; the limits plan 64,000 and allow 1.5 times | 78,164 after synthesis (74,804 without buffers and ties), 91,892 placed | sign-off `size`, `placement`; *First synthesis and the choice of ACS_UNITS* |
+| Outline | 1.6:1 at 52% starting utilization | core 2,589.60 x 1,617.84 um (1.601:1), die 2,629.92 x 1,663.20 um; 55.2% final utilization | *RTL freeze*; sign-off `placement` |
+| Setup after placement at the slow corner | within about 5% of the period (-0.43 ns) | -0.322 ns | `make place` |
 | Global-route overflow, detailed-route violations | 0 | 0, 0 | route stage; sign-off `routing` |
-| Clock insertion and skew, every sink | at most 3.0 ns and 0.6 ns per domain | `clk` 1.631 ns and 0.368 ns, `fe_clk` 0.862 ns and 0.032 ns at the slow corner | `make check-clocks` |
-| Root and trunk clock nets | Metal4 or Metal5 at twice the minimum width | 445 nets, 108,190 um, pass | `make check-trunks` |
-| Static IR drop | at most 1.6% at the workload's power, 2.0% at 1.25 times | 0.506% on VDD, 0.501% on VSS; 0.632% and 0.627% at 1.25 times | sign-off `ir`; `make grid-report` |
-| Electromigration on every supply wire and via | under 0.42 of the LEF DC limit | 0 over; the most loaded at 0.645 of that bound | `make grid-report` |
-| Power at the workload, every SRAM active | reported | 182.9 mW at the typical corner (SRAMs 79.4 mW) | sign-off `power` |
+| Clock insertion and skew, every sink | at most 3.0 ns and 0.6 ns per domain | `clk` 1.630 ns and 0.370 ns, `fe_clk` 0.857 ns and 0.034 ns at the slow corner | `make check-clocks` |
+| Root and trunk clock nets | Metal4 or Metal5 at twice the minimum width | 445 nets, 108,226 um, pass | `make check-trunks` |
+| Static IR drop | at most 1.6% at the workload's power, 2.0% at 1.25 times | 0.506% on VDD, 0.518% on VSS; 0.632% and 0.647% at 1.25 times | sign-off `ir`; `make grid-report` |
+| Electromigration on every supply wire and via | under 0.42 of the LEF DC limit | 0 over; the most loaded at 0.643 of that bound | `make grid-report` |
+| Power at the workload, every SRAM active | reported | 182.7 mW at the typical corner (SRAMs 79.4 mW) | sign-off `power` |
 | DRC, LVS, antennas | clean | 0 markers in the kit's main rules, LVS clean, no antenna violation | sign-off `drc`, `lvs`, `antenna` |
 | Equivalence | routed netlist equal to the RTL | proved, with scan_en at 0 | sign-off `equiv`, `rtl`; `make eqcheck-final` |
 | Memory BIST and scan on the final netlist | pass | bench runs `mbist` and `mbist_during_job` pass on the routed netlist; all ten chains shift at zero delay and at both corners | sign-off `gatesim`; `make scan-shift-sim` |
@@ -49,10 +50,11 @@ Open, unchecked or weak, as the run records say:
 
 - the kit's extra DRC rules and its density rules were not run (`[decks] extra_rules = false` for a block of this size), and no metal fill is inserted,
 - the SRAMs are the kit's and are black boxes to DRC and LVS,
-- 193 of 35,018 compare points of sign-off's `rtl` check rest on 20,000 random cycles, not a proof,
+- 617 of 35,018 compare points of sign-off's `rtl` check rest on 20,000 random cycles, not a proof,
 - five mutants survive; each is explained in *Marengo-TJD verification*,
 - no scan pattern generation or fault simulation has been run,
-- the worst setup path carries two hold delay cells (1.43 ns) that repair put on a branch shared with a short path, and hold at the fast corner has 55 ps of slack,
+- hold at the fast corner has 54 ps of slack against 50 ps of uncertainty,
+- the layout tool's timing sees no edge on tied nets, whose slew sign-off measures: the repair stage upsizes the buffers behind tie cells, and nothing else in the flow checks them,
 - minimum and maximum RC come from the nominal extraction's capacitance times 0.88 and 1.12, and the static drop takes ideal supplies at the five taps of each rail.
 
 ## Building
