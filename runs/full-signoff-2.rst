@@ -75,7 +75,11 @@ Sign-off command::
     figures: bench_job_cycles=21433 bench_acs_units=8 synth_cells=78164 die_area_um2=4.3741e+06 core_area_um2=4.1896e+06 cell_area_um2=1.4446e+06 wire_length_um=5.7264e+06 power_mw=182.67 period_ns=8.55 setup_slack_ns=0.58439 hold_slack_ns=0.05441 timed_endpoints=46551 exceptions=4 excepted_endpoints=2242 max_delays_ns=48.55 job_cycles_over_plan=-67
     SIGNOFF PASS marengo_tjd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-``lock`` was not applicable because the export has no copy of the locked limits beside it. In the repository the same command compares them.
+``lock`` was not applicable because the export has no copy of the locked limits beside it. ``signoff run signoff/marengo_tjd.toml --release -j 8`` on the same build, from the repository with the committed ``runs/signoff.csv``, compared them and the figures as well::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS marengo_tjd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Project's own checks, ``10 passed, 0 failed``::
 

@@ -6,7 +6,7 @@ Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM time
 
 The picture shows the routed design of run `signoff-5` (commit `2ac3797`), with its clock wiring and without the supply straps and signal wires: burst buffers in the north row, the forward-metric and decoder window stores in the middle and south rows, the four LLR stores against the east edge, and the spine channel between the two columns, where the `clk` trunk climbs from its south pin. The `fe_clk` pin is the mark on the west edge.
 
-**The design is signed off.** The whole sign-off run `signoff-5`, made by `make signoff SIGNOFF_ARGS=--record` from a clean export of commit `2ac3797` into an empty build folder, ends in `SIGNOFF PASS marengo_tjd: 28 passed` (not applicable: lock, frozen, rebuilt, levels, faults, record), and the project's own checks after it report `10 passed, 0 failed`. The run and its report excerpts are in *Whole sign-off runs on the frozen RTL* in `runs/`, and its main figures in `runs/signoff.csv`. The RTL is frozen at commit `d8e1c63` (*RTL freeze* in `runs/`). No sign-off item stands on a pending list, so `signoff/pending` does not exist.
+**The design is signed off.** The whole sign-off run `signoff-5`, made by `make signoff SIGNOFF_ARGS=--record` from a clean export of commit `2ac3797` into an empty build folder, ends in `SIGNOFF PASS marengo_tjd: 28 passed` (not applicable: lock, frozen, rebuilt, levels, faults, record), and the project's own checks after it report `10 passed, 0 failed`. The release bars (`signoff run --release`) on the same build, with the locked limits and the recorded figures compared, end in `SIGNOFF PASS marengo_tjd: 30 passed`. The run and its report excerpts are in *Whole sign-off runs on the frozen RTL* in `runs/`, and its main figures in `runs/signoff.csv`. The RTL is frozen at commit `d8e1c63` (*RTL freeze* in `runs/`). No sign-off item stands on a pending list, so `signoff/pending` does not exist.
 
 ## Targets and results
 
