@@ -84,3 +84,10 @@ max = 24000
 figure = "job_cycles_over_plan"
 value = "bench_job_cycles - (12500 + (16 - bench_acs_units) * 1125)"
 max = 0
+
+# OUTLINE
+# The frozen netlist at 52% starting utilization needs a core of 4.190 mm2; inside a 1.6:1 outline with
+# edge margins of about 20 um for the supply bars, that is a die of about 4.375 mm2, with one row of rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 4390000
