@@ -21,17 +21,33 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 # REGISTERS AND HIERARCHY
 set_design_rules -same_polarity -keep_macros
 set_register_policy keep
-set_keep_registers
 set_keep_hierarchy -all -across
 
 # DESIGN
 read_slang -top marengo_tjd {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/synth_stages
+file mkdir $out_dir/reports
+synthesize -stages $out_dir/synth_stages -removed $out_dir/reports/synth_removed.txt
+
+# REMOVED REGISTERS
+# Each register bit of the RTL without a flop, counted by class and reason for the log
+array set removed {}
+set removed_file [open $out_dir/reports/synth_removed.txt]
+while {[gets $removed_file line] >= 0} {
+  lassign [split $line \t] name class why
+  if {[string match #* $line] || $class eq "kept"} {
+    continue
+  }
+  incr removed($class,$why)
+}
+close $removed_file
+foreach key [lsort [array names removed]] {
+  lassign [split $key ,] class why
+  puts "synth: $removed($key) register bits removed as $class ($why)"
+}
 
 # RESULTS
-file mkdir $out_dir/reports
 report_results > $out_dir/reports/synth_results.txt
 report_estimate > $out_dir/reports/synth_estimate.txt
 report_cell_usage > $out_dir/reports/synth_cells.txt
