@@ -81,6 +81,8 @@ Wires or vias over the limit           0                   0                   0
 
 These are estimates, since the load is uniform and the SRAM currents are datasheet figures. The run recorded as *Power grid, first estimate* read an earlier floorplan (core 2,089.92 x 1,307.88 um) and gave 5.71 and 5.32 mV.
 
+The routed design's drop and current density at the workload's own power are recorded in *Marengo-TJD supply electromigration and static drop*.
+
 Global routing of the placed design of the first estimate (49,864 nets, adjustment 0.3 on Metal2 to Metal5) with and without the grid:
 
 =========  ===================  ================  ========

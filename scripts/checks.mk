@@ -1,6 +1,6 @@
 CHECKS_DIR := build/checks
 
-.PHONY: reset-xcheck reset-xcheck-bad reset-xcheck-netlist grid-report grid-report-bad
+.PHONY: reset-xcheck reset-xcheck-bad reset-xcheck-netlist grid-report grid-report-bad grid-em-record
 
 # RESET IN FOUR STATES
 # XSIM, the four-state simulator command, is set in the tools make include
@@ -25,13 +25,30 @@ GRID_IR ?= build/signoff/marengo_tjd/ir
 GRID_DEF ?= build/flow/final.def
 GRID_LEFS ?= $(shell echo 'source flow/kit.tcl; puts [all_lefs]' | tclsh)
 GRID_CASES := tests/cases/grid
+# north and south taps of each rail
+GRID_TAPS := 3,2
 
 grid-report:
-	python3 scripts/grid_report.py --ir $(GRID_IR) --def $(GRID_DEF) --lef $(GRID_LEFS) \
+	python3 scripts/grid_report.py --ir $(GRID_IR) --def $(GRID_DEF) --lef $(GRID_LEFS) --taps $(GRID_TAPS) \
 	  --report $(CHECKS_DIR)/grid_report.txt
 
-# The clean case must pass, the doctored one must miss exactly its four limits, and a bad number or a
-# missing file must stop the report
+# ELECTROMIGRATION RECORD
+# The tables and pictures of doc/em_signoff.rst, from one run's IR files; a missed limit is recorded, not fatal
+GRID_RUN ?=
+GRID_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GRID_RECORD := $(CHECKS_DIR)/grid_record
+
+grid-em-record:
+	@test -n "$(GRID_RUN)" || { echo "grid-em-record: give GRID_RUN=NAME, the run that made GRID_IR"; false; }
+	mkdir -p $(GRID_RECORD)
+	python3 scripts/grid_report.py --ir $(GRID_IR) --def $(GRID_DEF) --lef $(GRID_LEFS) --taps $(GRID_TAPS) \
+	  --report $(GRID_RECORD)/grid_report.txt --json $(GRID_RECORD)/grid_report.json --map $(GRID_RECORD)/map.csv \
+	  > /dev/null; test $$? -le 1
+	QT_QPA_PLATFORM=offscreen $(GRID_PYTHON) scripts/grid_record.py --report $(GRID_RECORD)/grid_report.json \
+	  --map $(GRID_RECORD)/map.csv --run $(GRID_RUN) --tables doc/generated/em_tables.rst \
+	  --drop-image doc/images/grid_drop.png --em-image doc/images/grid_em.png
+	tail -n 12 $(GRID_RECORD)/grid_report.txt
+
 grid-report-bad:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/grid_report.py --ir $(GRID_CASES)/good --def $(GRID_CASES)/grid.def --lef $(GRID_LEFS) \
@@ -49,3 +66,24 @@ grid-report-bad:
 	python3 scripts/grid_report.py --ir $(GRID_CASES)/missing --def $(GRID_CASES)/grid.def --lef $(GRID_LEFS) \
 	  > $(CHECKS_DIR)/grid-missing.txt; test $$? -eq 2
 	grep -q 'GRID ERROR missing' $(CHECKS_DIR)/grid-missing.txt
+	python3 scripts/grid_report.py --ir $(GRID_CASES)/taps/ir --def $(GRID_CASES)/taps.def --lef $(GRID_LEFS) \
+	  --taps 3,2 > $(CHECKS_DIR)/grid-taps.txt
+	grep -q 'VDD: taps carry 47.000 mA, the workload' $(CHECKS_DIR)/grid-taps.txt
+	python3 scripts/grid_report.py --ir $(GRID_CASES)/taps/ir --def $(GRID_CASES)/taps_missing.def --lef $(GRID_LEFS) \
+	  --taps 3,2 > $(CHECKS_DIR)/grid-taps-missing.txt; test $$? -eq 1
+	grep -q 'GRID FAIL VDD: 4 taps, 2 north, 2 south and 0 inside' $(CHECKS_DIR)/grid-taps-missing.txt
+	grep -q 'GRID FAIL VDD: taps carry 32.000 mA of the 47.000 mA' $(CHECKS_DIR)/grid-taps-missing.txt
+	test $$(grep -c 'GRID FAIL' $(CHECKS_DIR)/grid-taps-missing.txt) -eq 2
+	python3 scripts/grid_report.py --ir $(GRID_CASES)/taps/ir --def $(GRID_CASES)/taps_extra.def --lef $(GRID_LEFS) \
+	  --taps 3,2 > $(CHECKS_DIR)/grid-taps-extra.txt; test $$? -eq 1
+	grep -q 'GRID FAIL VDD tap at (100.0, 193.0) carries no current' $(CHECKS_DIR)/grid-taps-extra.txt
+	grep -q 'GRID FAIL VDD: 6 taps, 4 north' $(CHECKS_DIR)/grid-taps-extra.txt
+	test $$(grep -c 'GRID FAIL' $(CHECKS_DIR)/grid-taps-extra.txt) -eq 2
+	python3 scripts/grid_report.py --ir $(GRID_CASES)/taps/ir --def $(GRID_CASES)/taps_narrow.def --lef $(GRID_LEFS) \
+	  --taps 3,2 > $(CHECKS_DIR)/grid-taps-narrow.txt; test $$? -eq 1
+	grep -q 'GRID FAIL VDD: 2 wire segments over' $(CHECKS_DIR)/grid-taps-narrow.txt
+	grep -q 'GRID FAIL VDD: 1 via segments over' $(CHECKS_DIR)/grid-taps-narrow.txt
+	grep -q 'GRID FAIL VDD tap at (250.0, 193.0): pin metal at 1.161' $(CHECKS_DIR)/grid-taps-narrow.txt
+	grep -q 'GRID FAIL VDD tap at (75.0, 26.0): pin metal at 1.161' $(CHECKS_DIR)/grid-taps-narrow.txt
+	grep -q 'GRID FAIL VDD tap at (225.0, 26.0): via array at 1.701' $(CHECKS_DIR)/grid-taps-narrow.txt
+	test $$(grep -c 'GRID FAIL' $(CHECKS_DIR)/grid-taps-narrow.txt) -eq 5

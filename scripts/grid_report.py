@@ -11,11 +11,14 @@ DROP_PCT = 1.6
 SCALE = 1.25
 SCALED_DROP_PCT = 2.0
 EM_SHARE = 0.42
+HIGH_SHARE = 0.8
 WORST = 10
 BUCKET_UM = 20.0
 TOLERANCE_UM = 0.002
 CELL_PIN_UM = 3.78             # one row
 VIA_SEARCH_UM = 10.0
+EDGE_UM = 50.0                 # a tap this close to the north or south die edge belongs to that edge
+TAP_BALANCE = 0.02             # taps' total against the workload's current
 
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -111,6 +114,7 @@ def read_lefs(paths):
 def def_sections(path, wanted):
     sections = {name: [] for name in wanted}
     units = None
+    die = None
     current = None
     try:
         handle = open(path)
@@ -124,6 +128,8 @@ def def_sections(path, wanted):
             if current is None:
                 if words[0] == "UNITS" and len(words) >= 4:
                     units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    die = words
                 elif words[0] in wanted:
                     current = words[0]
                 continue
@@ -135,7 +141,10 @@ def def_sections(path, wanted):
         raise InputError(f"{path}: no UNITS DISTANCE MICRONS")
     if not sections["SPECIALNETS"]:
         raise InputError(f"{path}: no SPECIALNETS section")
-    return units, sections
+    if die is None or len(die) != 10:
+        raise InputError(f"{path}: no DIEAREA rectangle")
+    die_area, _ = two_points(die, 1, units)
+    return units, die_area, sections
 
 
 def def_statements(lines):
@@ -293,7 +302,7 @@ def read_special_nets(lines, units, vias, lef_vias, layers):
         if words[0] != "-":
             raise InputError("unexpected SPECIALNETS text: " + " ".join(words[:8]))
         name = words[1]
-        net = {"use": None, "wires": [], "vias": [], "pins": set(), "star_pins": set()}
+        net = {"use": None, "wires": [], "vias": [], "pins": set(), "star_pins": set(), "taps": []}
         nets[name] = net
         index = 2
         while index < len(words) and words[index] == "(":
@@ -335,14 +344,23 @@ def read_special_nets(lines, units, vias, lef_vias, layers):
                 x = point[0] if words[index + 1] == "*" else float(words[index + 1]) / units
                 y = point[1] if words[index + 2] == "*" else float(words[index + 2]) / units
                 index += 3
+                extension = 0.0
                 if words[index] != ")":
-                    index += 1       # extension value
+                    extension = float(words[index]) / units
+                    index += 1
                 index += 1
+                # A special wire ends at its points unless they carry an extension, as the database writes them
                 if point is not None:
                     half = width / 2
-                    net["wires"].append((layer, (min(point[0], x) - half, min(point[1], y) - half,
-                                                 max(point[0], x) + half, max(point[1], y) + half)))
-                point = (x, y)
+                    (low, low_extension), (high, high_extension) = sorted([(point[:2], point[2]), ((x, y), extension)])
+                    if low[1] == high[1]:
+                        rect = (low[0] - low_extension, y - half, high[0] + high_extension, y + half)
+                    elif low[0] == high[0]:
+                        rect = (x - half, low[1] - low_extension, x + half, high[1] + high_extension)
+                    else:
+                        raise InputError(f"net {name}: diagonal wire on {layer} at ({x}, {y})")
+                    net["wires"].append((layer, rect))
+                point = (x, y, extension)
             else:
                 via = vias.get(word) or lef_vias.get(word)
                 if via is None:
@@ -402,14 +420,20 @@ def read_supply_pins(lines, units, nets):
                 index += 7
             else:
                 index += 1
+        # Each port is one tap
         for rects, place in ports:
-            if rects and place is None:
+            if not rects:
+                continue
+            if place is None:
                 raise InputError(f"pin {words[1]} is not placed")
+            tap = []
             for layer, (x0, y0, x1, y1) in rects:
                 ax, ay = placed(x0, y0, place[2])
                 bx, by = placed(x1, y1, place[2])
-                nets[net_name]["wires"].append((layer, (min(ax, bx) + place[0], min(ay, by) + place[1],
-                                                        max(ax, bx) + place[0], max(ay, by) + place[1])))
+                rect = (min(ax, bx) + place[0], min(ay, by) + place[1], max(ax, bx) + place[0], max(ay, by) + place[1])
+                nets[net_name]["wires"].append((layer, rect))
+                tap.append((layer, rect))
+            nets[net_name]["taps"].append(tap)
 
 
 def build_shapes(nets, macros, places):
@@ -485,6 +509,20 @@ def judge_currents(path, net, shapes, via_sites, layers):
     cell_pins = []
     via_ends = defaultdict(int)
     cell_layer = cell_layer_name(layers)
+    taps = net["taps"]
+    tap_layers = {layer for tap in taps for layer, _ in tap}
+    tap_amps = [0.0] * len(taps)
+    tap_edges = [[] for _ in taps]
+
+    # The simulator holds every node inside a pin at the supply, so a tap's current is what crosses its outline
+    def tap_at(layer, x, y):
+        if layer in tap_layers:
+            for index, tap in enumerate(taps):
+                for tap_layer, rect in tap:
+                    if tap_layer == layer and inside(rect, x, y):
+                        return index
+        return None
+
     for line, row in enumerate(rows, 2):
         if len(row) != len(CURRENT_HEADER):
             raise InputError(f"{path}:{line}: {len(row)} fields")
@@ -494,6 +532,10 @@ def judge_currents(path, net, shapes, via_sites, layers):
         for layer in (layer0, layer1):
             if layers.get(layer, {}).get("type") != "ROUTING":
                 raise InputError(f"{path}:{line}: {layer} is not a routing layer of the LEF")
+        ends = {tap_at(layer0, x0, y0), tap_at(layer1, x1, y1)}
+        crossed = [tap for tap in ends if tap is not None] if len(ends) == 2 else []
+        for tap in crossed:
+            tap_amps[tap] += amps
         if layer0 == layer1:
             start = list(shapes.holding(layer0, x0, y0))
             finish = list(shapes.holding(layer0, x1, y1))
@@ -510,9 +552,17 @@ def judge_currents(path, net, shapes, via_sites, layers):
             def across(rect):
                 return (rect[3] - rect[1]) if horizontal else (rect[2] - rect[0])
 
-            common = [(across(rect), item) for rect, item in start if (rect, item) in finish]
-            if common:
-                width, kind = max(common)
+            def along(rect):
+                return (rect[2] - rect[0]) if horizontal else (rect[3] - rect[1])
+
+            # The simulator lays its resistors along each shape, so a shape that runs the segment's way is taken
+            # first. A segment across a shape, such as a hop from a via to a strip's middle, takes the shape's width.
+            common = [(rect, item) for rect, item in start if (rect, item) in finish]
+            running = [(across(rect), item) for rect, item in common if along(rect) >= across(rect)]
+            if running:
+                width, kind = max(running)
+            elif common:
+                width, kind = max((min(rect[2] - rect[0], rect[3] - rect[1]), item) for rect, item in common)
             else:
                 # Two shapes that overlap or abut: the narrower one carries the current across the joint
                 width = min(max(across(rect) for rect, _ in start), max(across(rect) for rect, _ in finish))
@@ -521,7 +571,10 @@ def judge_currents(path, net, shapes, via_sites, layers):
             if limit is None:
                 raise InputError(f"{path}:{line}: {layer0} has no DCCURRENTDENSITY in the LEF")
             allowed = EM_SHARE * limit * width * 1e-3
-            wires.append((amps / allowed, amps, allowed, f"{layer0} {kind} {width:.2f} um", (x0, y0, x1, y1)))
+            item = (amps / allowed, amps, allowed, f"{layer0} {kind} {width:.2f} um", (x0, y0, x1, y1), layer0, width)
+            wires.append(item)
+            for tap in crossed:
+                tap_edges[tap].append(item)
         else:
             # The simulator joins a via to the nearest node of each metal, which may lie outside the via's own
             # enclosure, so a via that holds either end is taken when none holds both
@@ -555,9 +608,22 @@ def judge_currents(path, net, shapes, via_sites, layers):
             raise InputError(f"{via['cut']} has no DCCURRENTDENSITY in the LEF")
         # The kit gives cut limits per cut, not per square micron, so the LEF value is read that way
         allowed = EM_SHARE * limit * via["cuts"] * 1e-3
-        vias.append((amps / allowed, amps, allowed, f"{via['cut']} {via['cuts']} cuts", (x, y, x, y)))
+        vias.append((amps / allowed, amps, allowed, f"{via['cut']} {via['cuts']} cuts", (x, y, x, y), via["cut"],
+                     via["cuts"], via["metals"]))
     cell_pins.sort(reverse=True)
-    return wires, vias, cell_pins, dict(via_ends)
+
+    # TAPS
+    tap_results = []
+    for index, tap in enumerate(taps):
+        arrays = [item for item in vias
+                  if any(layer in item[7] and inside(rect, item[4][0], item[4][1]) for layer, rect in tap)]
+        tap_results.append({"rects": tap, "amps": tap_amps[index], "edges": tap_edges[index], "arrays": arrays})
+    return wires, vias, cell_pins, dict(via_ends), tap_results
+
+
+def inside(rect, x, y):
+    return (rect[0] - TOLERANCE_UM <= x <= rect[2] + TOLERANCE_UM
+            and rect[1] - TOLERANCE_UM <= y <= rect[3] + TOLERANCE_UM)
 
 
 def cell_layer_name(layers):
@@ -572,14 +638,25 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the layout that the IR check read")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then macro LEFs")
     parser.add_argument("--supply", type=float, default=1.2, help="typical supply in V")
+    parser.add_argument("--taps", help="taps each rail must have on the north and south edges, as NORTH,SOUTH")
     parser.add_argument("--report", help="also write the report here")
+    parser.add_argument("--json", help="also write the figures here, for the record")
+    parser.add_argument("--map", help="write every segment of the most loaded wire layer here, for its picture")
     args = parser.parse_args()
 
     out = []
     try:
+        wanted_taps = None
+        if args.taps:
+            try:
+                wanted_taps = tuple(int(count) for count in args.taps.split(","))
+            except ValueError:
+                wanted_taps = ()
+            if len(wanted_taps) != 2:
+                raise InputError(f"--taps {args.taps}: expected NORTH,SOUTH")
         layers, lef_vias_raw, macros = read_lefs(args.lef)
         lef_vias = {name: via_record(name, via["rects"], layers) for name, via in lef_vias_raw.items()}
-        units, sections = def_sections(args.def_file, {"VIAS", "COMPONENTS", "PINS", "SPECIALNETS"})
+        units, die, sections = def_sections(args.def_file, {"VIAS", "COMPONENTS", "PINS", "SPECIALNETS"})
         def_vias = read_def_vias(sections["VIAS"], units, layers)
         places = read_macro_places(sections["COMPONENTS"], units, macros)
         nets = read_special_nets(sections["SPECIALNETS"], units, def_vias, lef_vias, layers)
@@ -603,6 +680,8 @@ def main():
         segment_rows = []
         cell_pin_rows = []
         via_match_rows = []
+        tap_rows = []
+        tap_totals = []
         for name in sorted(nets):
             net = nets[name]
             ground = net["use"] == "GROUND"
@@ -615,7 +694,8 @@ def main():
             if scaled > SCALED_DROP_PCT:
                 failed.append(f"{name} drop at {SCALE} times {scaled:.3f}% over {SCALED_DROP_PCT}%")
 
-            wires, vias, cell_pins, via_ends = judge_currents(ir / f"{name}.current.csv", net, shapes[name], via_sites[name], layers)
+            wires, vias, cell_pins, via_ends, taps = judge_currents(ir / f"{name}.current.csv", net, shapes[name],
+                                                                    via_sites[name], layers)
             for label, items in (("wire", wires), ("via", vias)):
                 items.sort(key=lambda item: item[0], reverse=True)
                 over = sum(1 for item in items if item[0] > 1.0)
@@ -624,6 +704,32 @@ def main():
                     failed.append(f"{name}: {over} {label} segments over {EM_SHARE} of the DC limit")
             cell_pin_rows.append((name, cell_pins))
             via_match_rows.append((name, via_ends))
+
+            # TAPS
+            total = sum(tap["amps"] for tap in taps)
+            tap_totals.append((name, total))
+            edges = defaultdict(int)
+            for tap in taps:
+                box = bounding(rect for _, rect in tap["rects"])
+                tap["box"] = box
+                tap["edge"] = ("north" if box[3] >= die[3] - EDGE_UM else "south" if box[1] <= die[1] + EDGE_UM
+                               else "inside")
+                edges[tap["edge"]] += 1
+                place = f"({(box[0] + box[2]) / 2:.1f}, {(box[1] + box[3]) / 2:.1f})"
+                if tap["amps"] == 0.0:
+                    failed.append(f"{name} tap at {place} carries no current")
+                for label, items in (("pin metal", tap["edges"]), ("via array", tap["arrays"])):
+                    worst = max((item[0] for item in items), default=0.0)
+                    if worst > 1.0:
+                        failed.append(f"{name} tap at {place}: {label} at {worst:.3f} of the bound")
+            order = {"north": 0, "south": 1, "inside": 2}
+            taps.sort(key=lambda tap: (order[tap["edge"]], tap["box"][0]))
+            tap_rows.append((name, taps, total))
+            if wanted_taps is not None:
+                found = (edges["north"], edges["south"], edges["inside"])
+                if found != wanted_taps + (0,):
+                    failed.append(f"{name}: {len(taps)} taps, {found[0]} north, {found[1]} south and {found[2]} inside,"
+                                  f" against {wanted_taps[0]} north and {wanted_taps[1]} south")
 
         # STATIC DROP
         out.append(f"Static drop against {DROP_PCT}% of {args.supply} V, and {SCALED_DROP_PCT}% at {SCALE} times the power")
@@ -637,11 +743,60 @@ def main():
         for name, label, items, over in segment_rows:
             out.append(f"{name} {label} segments: {len(items)}, over the limit: {over}")
             out.append(f"  {'share':>6} {'current mA':>11} {'allowed mA':>11}  shape, place in um")
-            for share, amps, allowed, what, box in items[:WORST]:
+            for share, amps, allowed, what, box, *_ in items[:WORST]:
                 place = "({:.3f}, {:.3f})".format(*box[:2])
                 if box[:2] != box[2:]:
                     place += " to ({:.3f}, {:.3f})".format(*box[2:])
                 out.append(f"  {share:6.3f} {amps * 1e3:11.4f} {allowed * 1e3:11.4f}  {what}, {place}")
+        out.append("")
+
+        # BY LAYER
+        layer_rows = []
+        for name, label, items, over in segment_rows:
+            groups = defaultdict(list)
+            for item in items:
+                groups[item[5]].append(item)
+            for layer in sorted(groups, key=lambda layer: list(layers).index(layer)):
+                group = groups[layer]
+                worst = group[0]
+                middle = ((worst[4][0] + worst[4][2]) / 2, (worst[4][1] + worst[4][3]) / 2)
+                layer_rows.append({
+                    "net": name, "kind": label, "layer": layer, "checked": len(group),
+                    "share": worst[0], "current_ma": worst[1] * 1e3, "allowed_ma": worst[2] * 1e3,
+                    "shape": worst[3], "x": middle[0], "y": middle[1],
+                    "high": sum(1 for item in group if item[0] > HIGH_SHARE),
+                    "over": sum(1 for item in group if item[0] > 1.0)})
+        out.append(f"By layer: segments or vias checked, the most loaded, and how many lie above {HIGH_SHARE} and 1.0"
+                   f" of the bound")
+        out.append(f"{'net':6} {'layer':10} {'kind':5} {'checked':>8} {'worst':>6} {'mA':>8}  {'place in um':24}"
+                   f" {'>' + str(HIGH_SHARE):>5} {'>1':>4}")
+        for row in layer_rows:
+            place = f"({row['x']:.1f}, {row['y']:.1f})"
+            out.append(f"{row['net']:6} {row['layer']:10} {row['kind']:5} {row['checked']:8d} {row['share']:6.3f}"
+                       f" {row['current_ma']:8.4f}  {place:24} {row['high']:5d} {row['over']:4d}")
+        out.append("")
+
+        # TAP TABLE
+        out.append("Taps: current, and the most loaded pin metal segment and via array at the tap")
+        out.append(f"{'net':6} {'edge':6} {'place in um':20} {'mA':>8} {'rail':>6}  {'pin metal':28}  via arrays")
+        for name, taps, total in tap_rows:
+            for tap in taps:
+                box = tap["box"]
+                place = f"({(box[0] + box[2]) / 2:.1f}, {(box[1] + box[3]) / 2:.1f})"
+                rail = tap["amps"] / total if total else 0.0
+                out.append(f"{name:6} {tap['edge']:6} {place:20} {tap['amps'] * 1e3:8.3f} {rail:6.3f}"
+                           f"  {pin_text(tap['edges']):28}  {array_text(tap['arrays'])}")
+        for name, total in tap_totals:
+            line = f"{name}: taps carry {total * 1e3:.3f} mA"
+            if power is None:
+                line += ", not compared with the workload, whose power is not in report.json"
+            else:
+                expected = power * 1e-3 / args.supply
+                line += f", the workload's power at {args.supply} V draws {expected * 1e3:.3f} mA"
+                if abs(total / expected - 1.0) > TAP_BALANCE:
+                    failed.append(f"{name}: taps carry {total * 1e3:.3f} mA of the {expected * 1e3:.3f} mA that the"
+                                  f" workload draws, so current enters the grid where the layout has no tap")
+            out.append(line)
         out.append("")
 
         # VIA MATCHING
@@ -656,6 +811,22 @@ def main():
             worst = f", worst {cell_pins[0][0] * 1e3:.4f} mA" if cell_pins else ""
             out.append(f"{name}: {len(cell_pins)} links{worst}")
         out.append("")
+
+        # MOST LOADED WIRE LAYER
+        wire_rows = [row for row in layer_rows if row["kind"] == "wire"]
+        map_layer = max(wire_rows, key=lambda row: row["share"])["layer"] if wire_rows else None
+        if args.map:
+            if map_layer is None:
+                raise InputError("no wire segments to map")
+            Path(args.map).parent.mkdir(parents=True, exist_ok=True)
+            with open(args.map, "w", newline="") as handle:
+                writer = csv.writer(handle)
+                writer.writerow(["net", "x0", "y0", "x1", "y1", "width", "share"])
+                for name, label, items, _ in segment_rows:
+                    for item in items:
+                        if label == "wire" and item[5] == map_layer:
+                            writer.writerow([name, *(f"{value:.3f}" for value in item[4]), f"{item[6]:.3f}",
+                                             f"{item[0]:.4f}"])
     except InputError as error:
         out.append(f"GRID ERROR {error}")
         emit(out, args.report)
@@ -666,7 +837,83 @@ def main():
     else:
         out.append("GRID PASS")
     emit(out, args.report)
+
+    if args.json:
+        used = {row["layer"] for row in layer_rows}
+        record = {
+            "def": args.def_file, "ir": str(ir), "power_mw": power, "supply_v": args.supply,
+            "drop_pct": DROP_PCT, "scale": SCALE, "scaled_drop_pct": SCALED_DROP_PCT,
+            "em_share": EM_SHARE, "high_share": HIGH_SHARE, "die": die,
+            "macros": [{"name": instance, "box": macro_box(macros[master], x, y, orientation)}
+                       for instance, master, x, y, orientation in places],
+            "limits": [{"layer": layer, "type": layers[layer]["type"], "dc": layers[layer]["dc"],
+                        "bound": EM_SHARE * layers[layer]["dc"]} for layer in layers if layer in used],
+            "drop": [{"net": name, "ground": nets[name]["use"] == "GROUND", "pins": pins, "mv": millivolts,
+                      "pct": percent, "scaled_pct": scaled, "worst": where}
+                     for name, pins, millivolts, percent, scaled, where in drop_rows],
+            "layers": layer_rows,
+            "taps": [tap_record(name, tap, total) for name, taps, total in tap_rows for tap in taps],
+            "tap_totals": [{"net": name, "ma": total * 1e3} for name, total in tap_totals],
+            "cell_pins": [{"net": name, "links": len(cell_pins),
+                           "worst_ma": cell_pins[0][0] * 1e3 if cell_pins else 0.0}
+                          for name, cell_pins in cell_pin_rows],
+            "map_layer": map_layer,
+            "failed": failed,
+            "verdict": "FAIL" if failed else "PASS",
+        }
+        Path(args.json).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
     return 1 if failed else 0
+
+
+def bounding(rects):
+    rects = list(rects)
+    return (min(rect[0] for rect in rects), min(rect[1] for rect in rects),
+            max(rect[2] for rect in rects), max(rect[3] for rect in rects))
+
+
+def macro_box(macro, x, y, orientation):
+    size = macro.get("size", (0.0, 0.0))
+    local = orient((0.0, 0.0, size[0], size[1]), size, orientation)
+    return (local[0] + x, local[1] + y, local[2] + x, local[3] + y)
+
+
+def worst_pin(items):
+    if not items:
+        return None
+    share, amps, allowed, what, box, layer, width = max(items)
+    return {"share": share, "ma": amps * 1e3, "width_um": width, "ma_per_um": amps * 1e3 / width, "layer": layer}
+
+
+def worst_array(items):
+    if not items:
+        return None
+    share, amps, allowed, what, box, cut, cuts, metals = max(items)
+    return {"share": share, "ma": amps * 1e3, "cuts": cuts, "ma_per_cut": amps * 1e3 / cuts, "layer": cut,
+            "count": len(items), "total_ma": sum(item[1] for item in items) * 1e3,
+            "total_cuts": sum(item[6] for item in items)}
+
+
+def pin_text(items):
+    pin = worst_pin(items)
+    if pin is None:
+        return "none"
+    return f"{pin['ma_per_um']:.3f} mA/um on {pin['width_um']:.2f} um, {pin['share']:.3f}"
+
+
+def array_text(items):
+    array = worst_array(items)
+    if array is None:
+        return "none"
+    return (f"{array['count']} {array['layer']} of {array['total_cuts']} cuts, {array['total_ma']:.3f} mA;"
+            f" worst {array['ma_per_cut']:.4f} mA a cut, {array['share']:.3f}")
+
+
+def tap_record(name, tap, total):
+    box = tap["box"]
+    return {"net": name, "edge": tap["edge"], "x": (box[0] + box[2]) / 2, "y": (box[1] + box[3]) / 2, "box": box,
+            "layer": tap["rects"][0][0], "ma": tap["amps"] * 1e3, "rail": tap["amps"] / total if total else 0.0,
+            "pin": worst_pin(tap["edges"]), "array": worst_array(tap["arrays"])}
 
 
 def emit(lines, report):
