@@ -2,6 +2,7 @@ FLOW_DIR := build/flow
 include tools/flow.mk
 include scripts/checks.mk
 include flow/backend.mk
+include scripts/reset_shift.mk
 
 space := $(subst ,, )
 comma := ,

@@ -30,12 +30,14 @@ step signoff signoff run signoff/marengo_tjd.toml -j 8 ${SIGNOFF_ARGS:-}
 step clocks make check-clocks
 step trunks make check-trunks
 step scan-shift make scan-shift-sim
+step reset-shift make reset-shift-sim
 step reset-xcheck make reset-xcheck-netlist NETLIST=build/backend/eco.v
 step grid-report make grid-report GRID_DEF=build/backend/eco.def GRID_IR=build/signoff/marengo_tjd/ir
 step equivalence make eqcheck-final
 
 # EACH CHECK ON ITS PLANTED BAD INPUT
 step checks-bad make backend-checks-bad
+step reset-shift-bad make reset-shift-sim-bad
 step reset-xcheck-bad make reset-xcheck-bad
 step grid-report-bad make grid-report-bad
 
