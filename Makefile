@@ -3,6 +3,7 @@ include tools/flow.mk
 include scripts/checks.mk
 include flow/backend.mk
 include scripts/reset_shift.mk
+include scripts/notes.mk
 
 space := $(subst ,, )
 comma := ,
