@@ -4,6 +4,7 @@ include scripts/checks.mk
 include flow/backend.mk
 include scripts/reset_shift.mk
 include scripts/notes.mk
+include scripts/views.mk
 
 space := $(subst ,, )
 comma := ,

@@ -1,11 +1,32 @@
 source [file join [file dirname [info script]] session.tcl]
 
 # Hand-off views of the routed block. A timing model holds one corner's figures, so each corner
-# is written in a session of its own with that corner's libraries alone, and the driving cell of
-# the constraints then resolves in that corner's library too.
+# is written in a session of its own with that corner's libraries alone. With several corners
+# loaded, the fast model would take the slow clock-to-output and hide hold misses at the chip.
 set views $::env(OUT_DIR)/views
 file mkdir $views
 set design marengo_tjd
+
+# The writer puts its name and version on the first line of each file. That line gives way to one
+# of ours, so that a version stamp alone does not make a committed view differ from the built one.
+proc restamp {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  if {[regexp {^(#|/\*)} $text]} {
+    set text [string range $text [expr {[string first "\n" $text] + 1}] end]
+  }
+  set note "Hand-off view of marengo_tjd, written by make views and copied to views/ by make views-commit"
+  if {[file extension $path] eq ".lib"} {
+    set note "/* $note */"
+  } else {
+    set note "# $note"
+  }
+  set channel [open $path w]
+  puts $channel $note
+  puts -nonewline $channel $text
+  close $channel
+}
 
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
@@ -19,8 +40,12 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_db $::env(OUT_DIR)/eco.odb
   read_spef $::env(OUT_DIR)/eco.spef
   set ::clock_tree_built 1
-  read_sdc $project_dir/constraints/func.sdc
+
+  # TIMING MODEL
+  # The func constraints without the ports' driving cell, which the chip supplies
+  read_sdc $project_dir/constraints/views.sdc
   write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+  restamp $views/${design}_$corner.lib
   puts "views: timing model at the $corner corner"
 } else {
   foreach lef [all_lefs] {
@@ -34,6 +59,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # LAYOUT
   file copy -force $::env(OUT_DIR)/eco.gds $views/$design.gds
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  restamp $views/$design.lef
 
   # NETLIST AND PARASITICS
   write_verilog -remove_cells $fill_cells $views/$design.v
@@ -51,6 +77,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   foreach mode {func shift} {
     read_sdc -mode $mode $project_dir/constraints/$mode.sdc
     write_sdc -mode $mode $views/${design}_$mode.sdc
+    restamp $views/${design}_$mode.sdc
   }
   puts "views: GDS, LEF abstract, netlist, SPEF and the func and shift constraints"
 }

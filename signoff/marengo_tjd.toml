@@ -53,3 +53,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# FAULTS OF THIS BLOCK
+# The built files are damaged in the copy, and each own check runs on them alone. make -o keeps
+# make from remaking the databases, which the copy does not hold.
+[[fault]]
+patch = "tests/faults/passthrough_third_stage.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+name = "trunk_at_minimum_width"
+build = "python3 tests/faults/narrow_trunk.py build/backend/eco.def"
+command = "make -o build/backend/eco.odb check-trunks"
+says = "rule None is not 2 times the minimum width"
+needs = ["build/backend/eco.def"]
+
+# The sign-off IR files are not copied with the build, so the tap goes from the grid report's own case
+[[fault]]
+name = "tap_removed"
+build = "python3 tests/faults/remove_tap.py tests/cases/grid/taps.def"
+command = "make grid-report GRID_DEF=tests/cases/grid/taps.def GRID_IR=tests/cases/grid/taps/ir"
+says = "GRID FAIL VDD: 4 taps"
+
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/faults/cut_scan_enable.py build/backend/eco.v 'u_passthrough.stage1[0]'"
+command = "scripts/scan_shift_sim --netlist build/backend/eco.v --out build/faults/scan_shift"
+says = "scan_shift: FAIL"
+needs = ["build/backend/eco.v"]
+
+[[fault]]
+name = "outline_not_1_6"
+build = "python3 tests/faults/stretch_outline.py build/flow/floorplan.def build/flow/placed.def"
+command = "make -o build/flow/placed.odb check-floorplan"
+says = "FAULT aspect"
+needs = ["build/flow/floorplan.def", "build/flow/placed.def"]
