@@ -52,18 +52,27 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_width [expr {$site_width * round(sqrt($floorplan(aspect) * $core_area) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $floorplan(aspect) / $row_height)}]
-# Margins are whole sites and rows, so the core starts on the placement grid
+
+# The aspect ratio is the die's, as the chip sees the block: solve (aspect H - 2 mx) (H - 2 my) = core area
+# for the die height H, then round the core to whole rows and sites. Margins are whole sites and rows, so
+# the core starts on the placement grid.
 set margin_x [expr {$site_width * ceil($floorplan(core_margin) / $site_width)}]
 set margin_y [expr {$row_height * ceil($floorplan(core_margin) / $row_height)}]
+set a $floorplan(aspect)
+set b [expr {-(2 * $margin_x + 2 * $a * $margin_y)}]
+set c [expr {4 * $margin_x * $margin_y - $core_area}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set core_height [expr {$row_height * round(($die_height - 2 * $margin_y) / $row_height)}]
+set core_width [expr {$site_width * round(($a * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width)}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
 set die_x1 [expr {$core_x1 + $margin_x}]
 set die_y1 [expr {$core_y1 + $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f:1), die %.2f x %.2f um (%.4f:1, %.0f um2)" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] $die_x1 $die_y1 \
+  [expr {$die_x1 / $die_y1}] [expr {$die_x1 * $die_y1}]]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 

@@ -160,6 +160,23 @@ def check_utilization(design, masters, settings, report):
         report.fault("utilization", f"{100 * utilization:.1f}% at the floorplan, not {100 * target:.0f}%")
 
 
+def check_outline(design, masters, settings, report):
+    """The block's outline is the die, which the chip sees in the LEF and the DEF; the core's aspect gives way."""
+    core = core_of(design, masters)
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    aspect = float(settings["floorplan"]["aspect"])
+    site_width, row_height = masters["sites"]["CoreSite"]
+    # One site of rounding in the width and one row in the height
+    tolerance = site_width + aspect * row_height
+    core_text = "no rows"
+    if core is not None:
+        core_text = f"{(core[2] - core[0]) / (core[3] - core[1]):.4f}:1"
+    print(f"outline die {width:.2f} x {height:.2f} um, {width * height:.0f} um2, aspect {width / height:.4f}:1; core aspect {core_text}")
+    if abs(width - aspect * height) > tolerance:
+        report.fault("aspect", f"the die is {width / height:.4f}:1, off {aspect}:1 by {abs(width - aspect * height):.2f} um of width, over the {tolerance:.2f} um of rounding")
+
+
 def check_macros(design, masters, settings, report):
     slots = settings["floorplan"]["slots"]
     expected = {slots[i]: slots[i + 3] for i in range(0, len(slots), 4)}
@@ -357,6 +374,7 @@ def main():
 
     floorplan = read_def(args.floorplan)
     check_utilization(floorplan, masters, settings, report)
+    check_outline(floorplan, masters, settings, report)
 
     placed = read_def(args.placed)
     boxes = check_macros(placed, masters, settings, report)
