@@ -5,6 +5,7 @@ include flow/backend.mk
 include scripts/reset_shift.mk
 include scripts/notes.mk
 include scripts/views.mk
+include scripts/size.mk
 
 space := $(subst ,, )
 comma := ,

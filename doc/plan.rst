@@ -1,7 +1,7 @@
 Marengo-TJD plan
 ================
 
-Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM timeslot. The base-station transceiver has one instance, shared by its 12 carriers, which bring 96 paired timeslots every 20 ms. A job is the eight bursts over which one TCH/FS speech frame of each user is interleaved. The block runs up to four iterations of a 16-state joint detector, two max-log-MAP decoders and a channel refit, and returns each user's 260 speech bits with a quality figure. It is one flat block in IHP SG13G2, clocked at 117 MHz (8.55 ns), with 12 SRAMs and a planned 32,000 cells. A 128-bit front-end bus crosses the block on its own clock and touches nothing else.
+Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM timeslot. The base-station transceiver has one instance, shared by its 12 carriers, which bring 96 paired timeslots every 20 ms. A job is the eight bursts over which one TCH/FS speech frame of each user is interleaved. The block runs up to four iterations of a 16-state joint detector, two max-log-MAP decoders and a channel refit, and returns each user's 260 speech bits with a quality figure. It is one flat block in IHP SG13G2, clocked at 117 MHz (8.55 ns), with 12 SRAMs and a planned size of about 77,700 cells (32,000 in the statement of work, corrected from the first synthesis as section Size gives). A 128-bit front-end bus crosses the block on its own clock and touches nothing else.
 
 The values computed are fixed in *Arithmetic of the detector, decoders and refit*, the ports and packets in *Marengo-TJD interface*, and the units in *Marengo-TJD units and their interfaces*. This note gives the sizes, the floorplan, the clocking and the budgets, and how each was derived.
 
@@ -37,57 +37,48 @@ The refit costs no cycles, because it accumulates during the detector's backward
 Size
 ----
 
-``ACS_UNITS`` in ``tjd_pkg`` is the number of detector add-compare-select units, 8 or 16. The first synthesis counted every unit at both sizes (*First synthesis and the choice of ACS_UNITS* in runs/), and we chose 8, the size nearer the planned 32,000 cells.
+``ACS_UNITS`` in ``tjd_pkg`` is the number of detector add-compare-select units, 8 or 16. The first synthesis counted every unit at both sizes (*First synthesis and placement of all units* in runs/), and we chose 8, the size nearer the planned 32,000 cells.
+
+The plan per unit was a gate-count estimate, and at 8 units its total of about 34,700 cells already lay above the 32,000 of the statement of work. Synthesis gives more than twice that, so the planned size of every unit is corrected to its synthesized count, rounded to 100 cells. The counts are standard cells by instance name, without the 12 SRAM macros, from the synthesis of the frozen RTL in run ``signoff-6``, which every later run repeats byte for byte. *Cells by function in the branch-metric unit and decoders* in doc/generated/ is made from the same netlist and gives each unit's count and its cells by function.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Estimate, 16 units
-     - Synthesized, 16 units
-     - Synthesized, 8 units
+     - Planned, 8 units
+     - Corrected, from synthesis
    * - Detector
-     - 12,200
-     - 28,244
-     - 20,795
+     - 8,500
+     - 20,300
    * - Branch metrics
      - 7,000
-     - 23,270
-     - 22,686
+     - 22,000
    * - Re-estimator
-     - 4,000
-     - 9,103
-     - 9,074
+     - 3,000
+     - 9,000
    * - Decoders (two)
      - 10,000
-     - 20,226
-     - 20,203
+     - 20,000
    * - Sequencer
      - 2,000
-     - 1,621
-     - 1,613
+     - 1,600
    * - Job input
      - 1,500
-     - 1,111
-     - 1,105
+     - 1,100
    * - Memory BIST
      - 1,200
-     - 934
-     - 935
+     - 900
    * - Result output
      - 800
-     - 786
-     - 777
+     - 800
    * - Wrappers, bus, top
      - 706
-     - 2,147
-     - 2,126
+     - 1,900
    * - Total
-     - about 39,400
-     - 87,452
-     - 79,338
+     - about 34,700
+     - 77,700
 
-The estimates counted arithmetic alone, and the design holds about 10,800 registers where about 4,000 were assumed, because each stage for 8.55 ns is registered and each of the 64 branch metrics has its own shift and clamp. We therefore correct the planned size to about 80,000 cells at 8 units. The limits' ceiling of 64,000 cells, with 1.5 times that allowed after synthesis, still holds. About 1,000 hold cells come on top in the layout, because every driven SRAM input needs about 1 ns of hold at the slow corner.
+The estimates counted arithmetic alone, and the design holds 10,513 registers where about 4,000 were assumed, because each stage for 8.55 ns is registered and each of the 64 branch metrics has its own shift and clamp. The branch-metric unit and the decoders make up most of the difference. Synthesis names about 9,100 cells of the branch-metric unit's metric lanes after the detector, which takes the metrics without a register in between. Counted by the registers that their logic reads, the detector holds about 11,300 cells and the branch-metric unit about 31,100. The limits' ceiling of 64,000 cells, with 1.5 times that allowed after synthesis, still holds. About 1,000 hold cells come on top in the layout, because every driven SRAM input needs about 1 ns of hold at the slow corner.
 
 Critical loop
 -------------
@@ -165,7 +156,7 @@ In ``shift`` every port has half the 40 ns period. Minimum input and output dela
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle, long side west to east, at 52% starting utilization, counted as standard-cell and macro area over core area after the scan swap and before the clock tree and repair. The macros take 0.870 mm2 (two 784.48 x 191.34 um, four 236.8 x 191.34, four 784.48 x 64.36 and two 784.48 x 118.78). With 0.55 mm2 of cells the core would be 2.730 mm2, about 2,090 x 1,306 um, and every 0.1 mm2 of cells adds about 70 um of width. The floorplan stage computes the outline from the synthesized netlist, so the outline follows the corrected size.
+The outline is the die, a 1.6:1 rectangle with its long side west to east, since the chip sees the block's boundary in its LEF and DEF. The core inside it starts at 52% utilization, counted as standard-cell and macro area over core area after the scan swap and before the clock tree and repair, and keeps margins of 20.16 um west and east and 22.68 um north and south for the supply bars, so the core's own aspect is about 1.62:1. The die is rounded to one site in width and one row in height. The macros take 0.870 mm2 (two 784.48 x 191.34 um, four 236.8 x 191.34, four 784.48 x 64.36 and two 784.48 x 118.78). With 0.55 mm2 of cells the core would be 2.730 mm2, about 2,090 x 1,306 um, and every 0.1 mm2 of cells adds about 70 um of width. The floorplan stage computes the outline from the synthesized netlist, so the outline follows the corrected size.
 
 SRAM pins are all on the bottom edge, and the macros block Metal1 to Metal4. We place them as strips with their backs to the die edge or to each other and their pins facing the logic that uses them.
 
