@@ -23,7 +23,7 @@ TAPS_TCL ?= $(wildcard flow/taps.tcl)
 
 FLOW_SCRIPTS := flow/settings.tcl flow/kit.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/checks.tcl $(PDN_TCL) $(TAPS_TCL)
-PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/checks.tcl $(wildcard $(PLACE_HOOK))
+PLACE_SCRIPTS := flow/place.tcl flow/ties.tcl flow/scan.tcl flow/checks.tcl $(wildcard $(PLACE_HOOK))
 
 export FLOW_HOME PDK_ROOT
 

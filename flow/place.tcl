@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 set_thread_count $flow(threads)
 
@@ -25,13 +26,17 @@ if {[info exists ::env(PLACE_HOOK)]} {
 }
 
 # GLOBAL PLACEMENT
+ties_hold [ord::get_db_block]
 global_placement -timing_driven -density $place(density)
 
-# TIE CELLS
-# Each tied pin keeps a tie cell of its own beside it. Merged ties were rebuffered into trees of small
-# buffers that broke the slew limit on the tied reset pins of the read registers.
-repair_tie_fanout -separation 1.0
+# TIE-OFF
+set tied [ties_collect [ord::get_db_block]]
 repair_design {*}$place(repair_args)
+detailed_placement
+
+# TIE CELLS
+# Placed once the pins they serve are legal, then legalized beside them
+ties_place [ord::get_db_block] $tied
 detailed_placement
 check_placement -verbose
 

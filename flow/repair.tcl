@@ -61,50 +61,6 @@ repair_design -max_utilization $repair(max_utilization) -slew_margin $repair(sle
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
 repair_hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers) \
   -max_utilization $repair(max_utilization)
-# TIED TREES
-# Timing sees no edge on a tied net, so repair leaves the buffers and inverters that the placer put
-# behind tie cells as small as it found them, and sign-off measures their slew: an sg13g2_inv_1 in such a
-# tree drove u_llr_apr0's BIST mask pins at 0.604 ns against 0.595. Each is raised to four times the drive.
-set block [ord::get_db_block]
-set db [ord::get_db]
-set queue {}
-foreach inst [$block getInsts] {
-  if {[string match {sg13g2_tie*} [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
-      }
-    }
-  }
-}
-set tied_repeaters 0
-set tied_resized 0
-while {[llength $queue]} {
-  set next {}
-  foreach net $queue {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} {
-        continue
-      }
-      incr tied_repeaters
-      if {$drive < 4} {
-        $inst swapMaster [$db findMaster sg13g2_${kind}_4]
-        incr tied_resized
-      }
-      set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-      if {$output ne "NULL"} {
-        lappend next $output
-      }
-    }
-  }
-  set queue $next
-}
-puts "repair: $tied_resized of $tied_repeaters buffers and inverters behind tie cells raised to four times the drive"
-
 detailed_placement
 check_placement -verbose
 

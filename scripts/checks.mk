@@ -87,3 +87,30 @@ grid-report-bad:
 	grep -q 'GRID FAIL VDD tap at (75.0, 26.0): pin metal at 1.161' $(CHECKS_DIR)/grid-taps-narrow.txt
 	grep -q 'GRID FAIL VDD tap at (225.0, 26.0): via array at 1.701' $(CHECKS_DIR)/grid-taps-narrow.txt
 	test $$(grep -c 'GRID FAIL' $(CHECKS_DIR)/grid-taps-narrow.txt) -eq 5
+
+# TIE-OFF
+# No repeater may carry a constant, and no tie cell may hold more pins than Liberty's fanout limit
+TIE_NETLIST ?= build/backend/eco.v
+TIE_DEF ?= build/backend/eco.def
+
+.PHONY: tie-report tie-report-bad
+tie-report:
+	python3 scripts/tie_report.py --netlist $(TIE_NETLIST) --def $(TIE_DEF) --lef $(GRID_LEFS) \
+	  --max-repeaters 0 --max-pins 8 --report $(CHECKS_DIR)/tie_report.txt
+
+tie-report-bad:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/tie_report.py --netlist tests/cases/ties/tie_faults.v --lef $(GRID_LEFS) --max-repeaters 0 --max-pins 8 \
+	  > $(CHECKS_DIR)/tie-faults.txt; test $$? -eq 1
+	grep -q 'TIE FAIL 1 repeaters on constant nets, over 0' $(CHECKS_DIR)/tie-faults.txt
+	grep -q 'TIE FAIL tie cell tie_a holds 9 pins, over 8' $(CHECKS_DIR)/tie-faults.txt
+
+# Worst slew on a tied pin, read on the sign-off run's own database and parasitics; a figure for the record
+TIE_SIGNOFF_RUN ?= build/signoff/marengo_tjd
+
+.PHONY: tie-slew
+tie-slew:
+	@mkdir -p $(CHECKS_DIR)
+	SIGNOFF_RUN=$(TIE_SIGNOFF_RUN) openroad -no_splash -no_init -exit scripts/tie_slew.tcl > $(CHECKS_DIR)/tie_slew.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/tie_slew.log; false; }
+	grep '^tie_slew:' $(CHECKS_DIR)/tie_slew.log

@@ -33,6 +33,8 @@ step scan-shift make scan-shift-sim
 step reset-shift make reset-shift-sim
 step reset-xcheck make reset-xcheck-netlist NETLIST=build/backend/eco.v
 step grid-report make grid-report GRID_DEF=build/backend/eco.def GRID_IR=build/signoff/marengo_tjd/ir
+step tie-report make tie-report
+step tie-slew make tie-slew
 step equivalence make eqcheck-final
 
 # EACH CHECK ON ITS PLANTED BAD INPUT
@@ -40,6 +42,7 @@ step checks-bad make backend-checks-bad
 step reset-shift-bad make reset-shift-sim-bad
 step reset-xcheck-bad make reset-xcheck-bad
 step grid-report-bad make grid-report-bad
+step tie-report-bad make tie-report-bad
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps:$failures"
