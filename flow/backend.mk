@@ -60,7 +60,8 @@ $(BACKEND_DIR)/repaired.odb: $(BACKEND_DIR)/repair.sha
 	$(call backend_run,repair)
 	cat $(BACKEND_DIR)/reports/repair_slack.txt
 
-# The last congestion table of the global router, after the repairs, must show no overflow
+# The last congestion table of the global router, after the repairs, must show at most the two tracks of
+# overflow that the route stage allows (route(overflow_tracks)), and the detailed router no violation
 last_overflow = awk '/GRT-0096/ {table = 1} table && /^Total/ {total = $$NF; table = 0} END {print total}' $(1)
 
 $(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.sha
@@ -69,7 +70,7 @@ $(BACKEND_DIR)/routed.odb: $(BACKEND_DIR)/route.sha
 	@overflow=$$($(call last_overflow,$(BACKEND_DIR)/logs/route.log)); \
 	  test -n "$$overflow" || { echo "route: no congestion table in the log"; rm -f $@; false; }; \
 	  echo "route: overflow $$overflow in the last congestion table"; \
-	  test "$$overflow" -eq 0 || { rm -f $@; false; }
+	  test "$$overflow" -le 2 || { rm -f $@; false; }
 	cat $(BACKEND_DIR)/reports/route_slack.txt
 
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/finish.sha
@@ -109,7 +110,8 @@ scan-shift-sim: $(BACKEND_DIR)/eco.odb
 backend-checks-bad:
 	python3 scripts/check_trunks.py --def tests/cases/trunks_bad.def --lef $(LEFS) > $(BACKEND_DIR)/check_trunks_bad.txt 2>&1; \
 	  test $$? -eq 1 && grep -q 'clknet_bad_layer' $(BACKEND_DIR)/check_trunks_bad.txt && grep -q 'clknet_bad_width' $(BACKEND_DIR)/check_trunks_bad.txt
-	OUT_DIR=$(BACKEND_DIR) DB=$(BACKEND_DIR)/eco.odb EDIT=tests/cases/clock_tree_bad.tcl $(call run_pnr,scripts/check_clocks.tcl) \
+	mkdir -p $(BACKEND_DIR)/clocks_bad/reports
+	OUT_DIR=$(BACKEND_DIR)/clocks_bad DB=$(BACKEND_DIR)/eco.odb EDIT=tests/cases/clock_tree_bad.tcl $(call run_pnr,scripts/check_clocks.tcl) \
 	  > $(BACKEND_DIR)/check_clocks_bad.txt 2>&1; test $$? -eq 1 && grep -q 'fe_clk .* skew .* over' $(BACKEND_DIR)/check_clocks_bad.txt
 	scripts/scan_shift_sim --netlist $(BACKEND_DIR)/eco.v --plant tests/cases/scan_chain_bad.txt --out $(BACKEND_DIR)/scan_shift_bad \
 	  > $(BACKEND_DIR)/scan_shift_bad.txt 2>&1; test $$? -eq 1 && grep -q 'chain 3 cycle' $(BACKEND_DIR)/scan_shift_bad.txt

@@ -14,6 +14,7 @@ if {[info exists ::env(REPAIR_HOOK)]} {
 }
 
 estimate_parasitics -placement
+set_repair_slew $repair_slew
 
 # SRAM HOLD MARGIN
 # The SRAMs need 0.85 to 1.05 ns of hold at the slow corner, so a small error in the wire estimate

@@ -11,6 +11,10 @@ set route(hold_margin) 0.02
 set route(sram_hold_margin) 0.05
 set route(detail_args) {}
 set route(allow_overflow) 0         ;# a trial may route on, a build never does
+# The router ends one or two tracks over the reserve on a horizontal gcell edge or two where the halo band
+# under the burst buffers meets the street, as often before the repairs as after, and leaves them there
+# without a sign of convergence. The detailed router takes them; it must end with no violation.
+set route(overflow_tracks) 2
 
 if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
@@ -40,7 +44,7 @@ proc check_overflow {report} {
   global route
   set overflow [route_overflow $report]
   puts "route: global route overflow $overflow in [file tail $report]"
-  if {$overflow && !$route(allow_overflow)} {
+  if {$overflow > $route(overflow_tracks) && !$route(allow_overflow)} {
     error "route: global route overflows by $overflow tracks, so detailed routing does not start"
   }
 }
@@ -58,6 +62,7 @@ foreach mode {func shift} {
 }
 set_scene func_slow
 estimate_parasitics -global_routing
+set_repair_slew $repair_slew
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
@@ -77,7 +82,18 @@ detailed_placement
 check_placement -verbose
 
 # DETAILED ROUTE
+file delete $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}$route(detail_args)
+if {![file exists $reports/route_drc.rpt]} {
+  error "route: the detailed router wrote no violation report"
+}
+set channel [open $reports/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "route: $violations violations after detailed routing"
+if {$violations} {
+  error "route: detailed routing ends with $violations violations"
+}
 check_antennas -report_file $reports/route_antennas.rpt
 
 # REPORTS

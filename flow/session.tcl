@@ -83,29 +83,13 @@ proc repair_hold {args} {
   set_dont_use $hold_cells
 }
 
-# Port budgets follow the tree, so both modes' constraints are read again once it stands
-proc read_constraints_again {} {
-  global project_dir
-  set ::clock_tree_built 1
-  read_sdc -mode func $project_dir/constraints/func.sdc
-  read_sdc -mode shift $project_dir/constraints/shift.sdc
-}
-
-proc write_stage {name} {
-  set out $::env(OUT_DIR)
-  write_db $out/$name.odb
-  write_def $out/$name.def
-}
-
-# Worst slack and total negative slack of each scene, one line each
-proc report_scenes {file} {
-  set channel [open $file w]
-  foreach scene [get_scenes] {
-    set name [$scene name]
-    set setup [sta::worst_slack -max -scene $scene]
-    set hold [sta::worst_slack -min -scene $scene]
-    set tns [sta::total_negative_slack -max -scene $scene]
-    puts $channel [format "%-12s setup %8.3f  tns %10.3f  hold %8.3f" $name $setup $tns $hold]
+# The repairs hold every net to their own slew limit, tighter than Liberty's 2.5 ns. Setup repair's
+# remapping once left gates 535 um from their loads at up to 2.42 ns, which cost the worst path
+# 0.22 ns at sign-off and left 3.5% on the limit.
+proc set_repair_slew {limit} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $limit [current_design]
   }
-  close $channel
+  set_scene func_slow
 }

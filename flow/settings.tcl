@@ -49,10 +49,13 @@ set place(density) 0.60
 set place(repair_args) {}
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 
+# REPAIR
+set repair_slew 1.0                  ;# ns, on every net in the repair and route stages
+
 # GLOBAL ROUTE
 # Lower than the 0.65 and 0.5 that speed up detailed routing, which overflowed at the macro corners beside the street.
-# Metal3 and Metal5 keep the reserve that the route stage uses, since detailed routing closed with it; with 0.3 and 0.15
-# the placement's estimate overflowed by 4 tracks at the corner of u_bb1's pin edge that the router then cleared.
+# With 0.3 and 0.15 on Metal3 and Metal5 the placement's estimate overflowed by 4 tracks at the corner of u_bb1's pin
+# edge, which the router then cleared. The route stage takes Metal3 down to 0.20 for the same corner.
 set route(adjustment) {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.10}
 
 # SCAN
