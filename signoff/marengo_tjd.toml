@@ -54,6 +54,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# HAND-OFF VIEWS
+# The copies in views/ must equal what the views stage writes from this build
+[[rebuilt]]
+committed = "views/marengo_tjd.lef"
+built = "build/backend/views/marengo_tjd.lef"
+
+[[rebuilt]]
+committed = "views/marengo_tjd_slow.lib"
+built = "build/backend/views/marengo_tjd_slow.lib"
+
+[[rebuilt]]
+committed = "views/marengo_tjd_typical.lib"
+built = "build/backend/views/marengo_tjd_typical.lib"
+
+[[rebuilt]]
+committed = "views/marengo_tjd_fast.lib"
+built = "build/backend/views/marengo_tjd_fast.lib"
+
+[[rebuilt]]
+committed = "views/marengo_tjd_func.sdc"
+built = "build/backend/views/marengo_tjd_func.sdc"
+
+[[rebuilt]]
+committed = "views/marengo_tjd_shift.sdc"
+built = "build/backend/views/marengo_tjd_shift.sdc"
+
 # FAULTS OF THIS BLOCK
 # The built files are damaged in the copy, and each own check runs on them alone. make -o keeps
 # make from remaking the databases, which the copy does not hold.
