@@ -21,88 +21,6 @@ proc leading_stage {name} {
   return 0
 }
 
-# A flop whose reset pin a real reset drives, not a tie cell, followed back through buffers and inverters
-proc resettable {inst} {
-  set pin [$inst findITerm RESET_B]
-  while {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-    set driver NULL
-    foreach iterm [[$pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return [expr {[llength [[$pin getNet] getBTerms]] > 0}]
-    }
-    set master [[$driver getMaster] getName]
-    if {$master in {sg13g2_tiehi sg13g2_tielo}} {
-      return 0
-    }
-    if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} {
-      return 1
-    }
-    set pin [$driver findITerm A]
-  }
-  return 0
-}
-
-# KNOWN AFTER RESET
-# A flop's value is known from reset on only if it has a real reset and nothing unknown can reach its
-# data: the set is what is left once unknown values are spread forward from their sources (flops
-# without a reset and the SRAMs' outputs) through the logic, with scan_en at 0. A chain that ends on
-# such a flop gives a known scan_out in functional mode; a flop with a reset that loads unreset data
-# every cycle, such as a write-data register, does not.
-proc is_flop {inst} {
-  expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL" && [$inst findITerm Q] ne "NULL"}
-}
-
-proc unknown_after_reset {block} {
-  array set tainted {}
-  set queue {}
-  foreach inst [$block getInsts] {
-    set is_source 0
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set is_source 1
-    } elseif {[is_flop $inst] && ![resettable $inst]} {
-      set is_source 1
-    }
-    if {$is_source} {
-      set tainted([$inst getName]) 1
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend queue [$iterm getNet]
-        }
-      }
-    }
-  }
-  while {[llength $queue]} {
-    set next {}
-    foreach net $queue {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[info exists tainted([$inst getName])]} {
-          continue
-        }
-        # scan_en is 0 in functional mode, so the scan data pin passes nothing
-        if {[[$iterm getMTerm] getName] in {SCD SCE}} {
-          continue
-        }
-        set tainted([$inst getName]) 1
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend next [$out getNet]
-          }
-        }
-      }
-    }
-    set queue $next
-  }
-  return [array get tainted]
-}
-
 # UNSTITCH
 # Chains from an earlier stitch are taken apart, so the order below is the only one
 set unstitched 0
@@ -123,14 +41,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "stitch: $unstitched scan inputs taken off earlier chains"
 
-array set unknown [unknown_after_reset $block]
-
 # ORDER AND CUTS
 # Each clock's flops follow the serpentine of the placement, and cuts fall at equal lengths. Where a
-# cut would leave a synchronizer's leading stage, or a flop not known after reset, at a chain's end, the
-# nearest flop that may end a chain takes that place in the order.
+# cut would leave a synchronizer's leading stage at a chain's end, the nearest flop that may end a chain
+# takes that place in the order.
 set chain_report {}
 set wire_total 0.0
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode [[$block findBTerm test_mode] getNet]
 foreach {clock bits} $scan(chains) {
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
@@ -145,25 +63,6 @@ foreach {clock bits} $scan(chains) {
   set order [scan_order $flops $scan(band)]
   set count [llength $bits]
 
-  # Where the clock has flops that are known from reset on, every chain ends on one, so scan_out is
-  # known after reset
-  set known {}
-  foreach inst $flops {
-    if {[resettable $inst] && ![info exists unknown([$inst getName])]} {
-      dict set known $inst 1
-    }
-  }
-  set end_on_reset [expr {[dict size $known] > 0}]
-  puts "stitch: [dict size $known] of [llength $flops] scan flops on $clock are known from reset on"
-  if {$end_on_reset && ![dict exists $known [lindex $order end]]} {
-    # The last chain cannot move its cut, so the known flop nearest the end of the order moves to it
-    for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
-      if {[dict exists $known [lindex $order $i]]} {
-        set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
-        break
-      }
-    }
-  }
   set start 0
   foreach bit $bits {
     set remaining [expr {[llength $order] - $start}]
@@ -179,7 +78,7 @@ foreach {clock bits} $scan(chains) {
             continue
           }
           set flop [lindex $order $candidate]
-          if {![leading_stage [string map {\\ {}} [$flop getName]]] && (!$end_on_reset || [dict exists $known $flop])} {
+          if {![leading_stage [string map {\\ {}} [$flop getName]]]} {
             set found $candidate
             break
           }
@@ -219,7 +118,19 @@ foreach {clock bits} $scan(chains) {
       set wire [expr {$wire + (abs($x - [lindex $last_xy 0]) + abs($y - [lindex $last_xy 1])) / double($dbu)}]
       set last_xy [list $x $y]
     }
-    $scan_out connect $net
+
+    # SCAN OUTPUT GATE
+    # The chain's last flop reaches scan_out through an AND with test_mode, so scan_out is 0 in
+    # operation whatever the flop holds. Ending each chain on a flop known from reset on gave too few
+    # such flops once synthesis dropped the constant registers that the chains had ended on.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$bit]
+    set gated [odb::dbNet_create $block scan_out_gated_$bit]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm X] connect $gated
+    $scan_out connect $gated
+    $gate setLocation {*}[[lindex $chain end] getLocation]
+    $gate setPlacementStatus PLACED
     set wire_total [expr {$wire_total + $wire}]
     lappend chain_report [format "chain %d on %s: %d flops, %.0f um from scan_in to the last flop, ends on %s" \
       $bit $clock [llength $chain] $wire [string map {\\ {}} [[lindex $chain end] getName]]]
@@ -298,4 +209,5 @@ if {$reached != $scan_enables || $inverted || $widest > 8} {
   error "stitch: scan_en has no full buffer tree within the fanout limit"
 }
 
+global_connect
 write_stage stitched

@@ -52,7 +52,7 @@ reason = "in test mode the synchronizer is bypassed so that the tester drives th
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; each scan_out leaves its chain through an AND with test_mode"
 
 # HAND-OFF VIEWS
 # The copies in views/ must equal what the views stage writes from this build
