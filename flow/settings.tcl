@@ -8,7 +8,7 @@ set floorplan(core_margin) 20.0
 set floorplan(halo) 30.0
 set floorplan(spine) 60.0
 set floorplan(street_min) 150.0
-set floorplan(llr_channel) 60.0
+set floorplan(llr_channel) 100.0   ;# 40 um of rows between the two 30 um halos, under the pins of both stores
 set floorplan(stage_width) 240.0
 set floorplan(band_u_share) 0.6      ;# of the height left to bands U and L
 set floorplan(job_share) 0.6         ;# of the height beside the LLR stores, north of them
