@@ -18,7 +18,7 @@ First review
      - Two 784 um strips beside an LLR pair need 2,043 um of a 2,090 um core, the LLR pair does not fit the east column, and the ``clk`` pin sat behind a macro.
      - high
      - The LLR stores stand one macro wide on the east edge in facing pairs, opening into a 220 um street. A spine channel between the columns carries the ``clk`` trunk.
-     - floorplan run with legal macros and zero global-route overflow, and the CI floorplan check: run ``full-6`` placed with no overflow, and sign-off's ``placement``, ``macros`` and ``routing`` passed in runs ``signoff-1`` to ``signoff-5``
+     - floorplan run with legal macros and zero global-route overflow, and the CI floorplan check: run ``full-6`` placed with no overflow, and sign-off's ``placement``, ``macros`` and ``routing`` passed in runs ``signoff-1`` to ``signoff-6`` and ``signoff-8``
    * - R2
      - A least-squares refit over 146 samples did not fit 100 cycles, so a job overran its budget.
      - high
@@ -28,7 +28,7 @@ First review
      - IR drop and electromigration would be judged at a workload that keeps SRAMs busy a third of the time.
      - high
      - Every SRAM counts at its datasheet power, added to its simulated power.
-     - sign-off ``power`` and ``ir``: passed in run ``signoff-5``, 182.7 mW and 0.52% drop; grid report (``scripts/grid_report.py``) in the same run: 0.51% on VDD and 0.52% on VSS at 1x, 0.63% and 0.65% at 1.25x, and the most loaded supply wire at 0.643 of 0.42 times the LEF DC limit
+     - sign-off ``power`` and ``ir``: passed in run ``signoff-8``, 181.4 mW and 0.49% drop; grid report (``scripts/grid_report.py``) in the same run: 0.49% on VDD and 0.49% on VSS at 1x, 0.62% and 0.61% at 1.25x, and the most loaded supply wire at 0.754 of 0.42 times the LEF DC limit (*Marengo-TJD supply electromigration and static drop*)
    * - R4
      - A core reset in mid-traffic let the parser read samples as a header, and a cut result had no ``tlast``.
      - high
@@ -43,12 +43,12 @@ First review
      - Both rails' edge bars on TopMetal1 short against the straps.
      - medium
      - One rail's bar on TopMetal1 and the other's on Metal5 beneath it, wider.
-     - grid run with check_power_grid, and sign-off ``grid`` and ``routing``: passed in runs ``signoff-1`` to ``signoff-5``
+     - grid run with check_power_grid, and sign-off ``grid`` and ``routing``: passed in runs ``signoff-1`` to ``signoff-6`` and ``signoff-8``
    * - R7
      - 16 ACS units, 12 multipliers and two decoders come to 39,000 to 41,000 cells, not 32,000.
      - medium
      - Unit estimates at 16 and 8 units, first synthesis counts each unit and sets ``ACS_UNITS``.
-     - *First synthesis and the choice of ACS_UNITS* in runs/
+     - *First synthesis and placement of all units* in runs/, and the per-unit sizes in *Marengo-TJD plan*, section Size
    * - R8
      - A missing ``tlast`` swallowed the next job, and iteration counts of 0 or 5 broke the budget.
      - medium
@@ -68,12 +68,12 @@ First review
      - ``scan_en`` was said to keep one value in every mode.
      - none
      - No change, the plan was right: it is 0 in func and 1 in shift.
-     - sign-off ``constrained`` and ``crossings`` in both modes: passed in runs ``signoff-1`` to ``signoff-5``
+     - sign-off ``constrained`` and ``crossings`` in both modes: passed in runs ``signoff-1`` to ``signoff-6`` and ``signoff-8``
    * - R12
      - The cell ceiling of 64,000 lets three times the planned size pass.
      - none
      - No change. It is a ceiling against gross growth, and the per-unit counts track the plan.
-     - *First synthesis and the choice of ACS_UNITS* in runs/
+     - *First synthesis and placement of all units* in runs/, and the per-unit sizes in *Marengo-TJD plan*, section Size
 
 Second review
 -------------

@@ -13,9 +13,9 @@ Load
 
 The currents come from the sign-off command's ``power`` and ``ir`` checks. We read their scripts and logs in the run folder, and the command's help.
 
-- The ``power`` check simulates the testbench's ``workload`` run on the final netlist, with ``clk`` at 8.55 ns and ``fe_clk`` at 9.616 ns. That run feeds four different four-iteration jobs back to back with the result sink always ready, and the testbench drives ``fe_bus_in`` with new random data at every ``fe_clk`` edge, so each bus bit toggles at 50%. The activity of every annotated pin (100% of 323,661 in run ``signoff-5``) is averaged over the whole 740 us run, in which the four jobs take 85,732 of the 86,567 ``clk`` cycles. The simulation has no cell delays, so glitch power is not counted.
+- The ``power`` check simulates the testbench's ``workload`` run on the final netlist, with ``clk`` at 8.55 ns and ``fe_clk`` at 9.616 ns. That run feeds four different four-iteration jobs back to back with the result sink always ready, and the testbench drives ``fe_bus_in`` with new random data at every ``fe_clk`` edge, so each bus bit toggles at 50%. The activity of every pin (none left unannotated in run ``signoff-8``) is averaged over the whole 740 us run, in which the four jobs take 85,732 of the 86,567 ``clk`` cycles. The simulation has no cell delays, so glitch power is not counted.
 - Power is computed with the typical corner's Liberty (``typ_1p20V_25C``) and the parasitics extracted at that corner. The project's sign-off configuration names no corner, and the typical one is the command's default.
-- Each SRAM instance gets its datasheet power at one access per cycle at 117 MHz on top of its simulated power: 10.70, 3.01, 6.65 and 8.49 mW for the 512x64, 512x16, 64x64 and 256x64 macros, 77.0 mW for the 12. These are the ``power.macro_mw`` figures of the locked limits. In run ``signoff-5`` the simulated power of the 12 SRAMs is only 2.4 mW, so the double count that the plan keeps as margin is about 2.4 mW, not the third that it expected.
+- Each SRAM instance gets its datasheet power at one access per cycle at 117 MHz on top of its simulated power: 10.70, 3.01, 6.65 and 8.49 mW for the 512x64, 512x16, 64x64 and 256x64 macros, 77.0 mW for the 12. These are the ``power.macro_mw`` figures of the locked limits. In run ``signoff-8`` the simulated power of the 12 SRAMs is only 2.4 mW, so the double count that the plan keeps as margin is about 2.4 mW, not the third that it expected.
 - The ``ir`` check turns each instance's power into a current at 1.2 V, sets each layer's resistance to the kit's sheet and via values, and solves each rail on its own with OpenROAD's static analysis (``analyze_power_grid``). The rail is held at an ideal 1.2 V or 0 V over the five tap shapes. The solver writes the current of every resistor of its grid (``ir/NET.current.csv``) and the voltage at every cell and SRAM supply pin (``ir/NET.voltage.csv``). The command judges only the drop from the voltages.
 
 The grid report reads those two files with the routed DEF that the check solved and the LEFs of the kit and the SRAMs. It gives every resistor the width of the layout shape that it lies on and sums the via resistors of each via or via array of the layout.
@@ -25,7 +25,7 @@ Corner
 
 Electromigration wears a wire by the mean current that it carries over its service life. A block spends that life at the nominal supply, and a die of typical process is the expected case, so we judge the current of the typical corner. Temperature enters through the bound. The kit's limits hold for fewer than 0.01% failures after 11 years at 105 C (*SG13G2 Process Specification*, Rev. 1.2, section 2.15 and appendix A.v), and the specification's factor of 0.6 carries them to 125 C and 15 years.
 
-The other corners change the current little. Switching current scales with the supply, so the slow corner's 1.08 V draws about 10% less and the fast corner's 1.32 V about 10% more. The fast corner stands for a fast die at the top of the supply tolerance and at -40 C, which is not the mean of a life. Leakage rises with temperature, but at 125 C the slow corner's Liberty gives 0.083 mW for all standard cells of the block and 0.012 mW for the 12 SRAMs, against 182.7 mW of workload power.
+The other corners change the current little. Switching current scales with the supply, so the slow corner's 1.08 V draws about 10% less and the fast corner's 1.32 V about 10% more. The fast corner stands for a fast die at the top of the supply tolerance and at -40 C, which is not the mean of a life. Leakage rises with temperature, but at 125 C the slow corner's Liberty gives 0.083 mW for all standard cells of the block and 0.012 mW for the 12 SRAMs, against 181.4 mW of workload power in run ``signoff-8``.
 
 Taps
 ----
@@ -54,22 +54,22 @@ Results
 
 .. include:: generated/em_tables.rst
 
-In run ``signoff-5`` nothing lies above 0.8 of the bound. The most loaded places are at the two taps near W/4:
+In run ``signoff-8`` nothing lies above 0.8 of the bound. The most loaded places are at the taps near W/4 and at one followpin:
 
-- The ``VDD`` pad on the south edge carries a quarter of the rail. Its TopVia1 arrays feed the ``VDD`` Metal5 strips under the ``VSS`` bar, and the strips beside the arrays reach 0.763. The same strips cross the Metal4 supply pins of ``u_dec0_win0`` beneath them, so grid current also runs through the Via4 arrays (0.614) and the Metal4 pin metal (0.557) of that SRAM.
-- The TopMetal1 bar leaving the ``VSS`` pin on the south edge near W/4 reaches 0.330, and the 4 um Metal5 jumper beside the north ``VSS`` pad near W/2 reaches 0.643.
+- The ``VDD`` pad on the south edge carries a quarter of the rail. Its TopVia1 arrays feed the ``VDD`` Metal5 strips under the ``VSS`` bar, and the strips beside the arrays reach 0.754. The same strips cross the Metal4 supply pins of ``u_dec0_win0`` beneath them, so grid current also runs through the Via4 arrays (0.607) and the Metal4 pin metal (0.550) of that SRAM. The TopMetal1 leaving that pad reaches 0.336.
+- The most loaded ``VSS`` followpin, on Metal1 in the north-east of the core, reaches 0.710, and the 4 um Metal5 jumper beside the north ``VSS`` pad near W/2 reaches 0.633.
 
-A fast die at 1.32 V would raise the most loaded segment by about 10%, to 0.84 of the bound. At 1.25 times the load, which the specification applies to the drop alone, it would reach 0.95.
+A fast die at 1.32 V would raise the most loaded segment by about 10%, to 0.83 of the bound. At 1.25 times the load, which the specification applies to the drop alone, it would reach 0.94.
 
 .. figure:: images/grid_drop.png
    :width: 100%
 
-   Worst drop in each 10 um square of the core in run ``signoff-5``, ``VDD`` above and ``VSS`` below. Boxes are the SRAMs, black marks the taps.
+   Worst drop in each 10 um square of the core in run ``signoff-8``, ``VDD`` above and ``VSS`` below. Boxes are the SRAMs, black marks the taps.
 
 .. figure:: images/grid_em.png
    :width: 100%
 
-   Current on Metal5, the most loaded wire layer, as a share of its bound in run ``signoff-5``, with each rail's most loaded place magnified below.
+   Current on Metal5, the most loaded wire layer, as a share of its bound in run ``signoff-8``, with each rail's most loaded place magnified below.
 
 Not covered
 -----------
@@ -95,4 +95,4 @@ The generated tables and both pictures come from one command on the run's own fi
 
    make grid-em-record GRID_RUN=NAME GRID_DEF=build/backend/eco.def GRID_IR=build/signoff/marengo_tjd/ir
 
-It writes ``doc/generated/em_tables.rst``, ``doc/images/grid_drop.png`` and ``doc/images/grid_em.png``, and keeps the full report in ``build/checks/grid_record``. The pictures need the KLayout Python module (``GRID_PYTHON``, by default ``$PYTHON_EXE``). The figures quoted in the text above are from run ``signoff-5`` and must be read again from the tables after a new run.
+It writes ``doc/generated/em_tables.rst``, ``doc/images/grid_drop.png`` and ``doc/images/grid_em.png``, and keeps the full report in ``build/checks/grid_record``. The pictures need the KLayout Python module (``GRID_PYTHON``, by default ``$PYTHON_EXE``). The figures quoted in the text above are from run ``signoff-8`` and must be read again from the tables after a new run.

@@ -166,7 +166,7 @@ The first run, on the RTL of commit ``5851af3`` with the runs as they stood then
      - A scaled tap part of 126 becomes 127 and changes the quality fields and decoded bits. Each tap part has its own copy of the clamp, so the ``config`` job puts 93 into two parts at +10 dB.
      - ``config``
 
-The whole sign-off runs ``signoff-2`` to ``signoff-5`` (commits ``3c4c4e2`` to ``2ac3797``, same RTL) drew the same mutants and caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%), with the five survivors below.
+The whole sign-off runs ``signoff-2`` to ``signoff-6`` and ``signoff-8`` (commits ``3c4c4e2`` to ``036c771``, same RTL) drew the same mutants and caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%), with the five survivors below.
 
 Five mutants survive. From the RTL and the kit's SRAM model we found no port-level test for them, and the tool's proof decided none of them.
 
@@ -200,9 +200,37 @@ On the RTL of commit ``7a56419`` (``signoff run signoff/marengo_tjd.toml --only 
 - ``tjd_mbist.sv:264``, ``mbist_fail`` set by a mismatch. This needs a faulty memory.
 - ``tjd_reestimator.sv:75`` and ``:80``, a refitted tap write that waits for its burst-buffer grant. No run makes the write wait. Whether any input can, through the branch-metric unit's read schedule, was not studied.
 - ``tjd_reestimator.sv:84``, the default of the refit state, for its unused codes.
-- ``tjd_reset_sync.sv:23``, the reset bypass of test mode. The bench holds ``test_mode`` at 0.
+- ``tjd_reset_sync.sv:23``, the reset bypass of test mode. The bench holds ``test_mode`` at 0. The gate-level test of section Reset in scan shift drives it on the routed netlist.
 
 Gate-level simulation
 ---------------------
 
-Sign-off's gate-level check was run on a netlist synthesized from a clean export of commit ``d8e1c63``, whose RTL equals that of ``7a56419`` (78,176 cells). All ten runs pass from three random starts and from all ones. In the whole sign-off runs ``signoff-3`` and ``signoff-5`` (commits ``5f7f390`` and ``2ac3797``, *Whole sign-off runs on the frozen RTL* in runs/) the same check passed all 20 items each time, the ten runs on the synthesized netlist and on the routed one, including ``mbist`` and ``mbist_during_job``, which check ``mbist_done`` and ``mbist_fail``.
+Sign-off's gate-level check was run on a netlist synthesized from a clean export of commit ``d8e1c63``, whose RTL equals that of ``7a56419`` (78,176 cells). All ten runs pass from three random starts and from all ones. In the whole sign-off runs ``signoff-3`` to ``signoff-6`` and ``signoff-8`` (commits ``5f7f390`` to ``036c771``, *Whole sign-off runs on the frozen RTL* in runs/) the same check passed all 20 items each time, on netlists of 78,176 cells and, from ``signoff-6`` on, 77,753, the ten runs on the synthesized netlist and on the routed one, including ``mbist`` and ``mbist_during_job``, which check ``mbist_done`` and ``mbist_fail``.
+
+Reset in scan shift
+-------------------
+
+In test mode the reset synchronizer is bypassed, so the tester drives the reset pins directly. ``make reset-shift-sim`` shows this on the routed netlist with zero delays and with the delays of each corner. The script finds the flops whose reset pin is driven from ``rst_n`` (1,008 in run ``signoff-8``, behind the bypass multiplexer and the two synchronizer flops) and those whose reset pin is tied inactive (9,505). With ``test_mode`` and ``scan_en`` at 1, every flop is shifted to 1, the clocks are stopped and ``rst_n`` is pulled low. Every reset flop must then be at 0 within 20 ns, which is the 40 ns maximum delay from ``rst_n`` in the shift constraints less the 20 ns input delay that they leave to the tester, and every flop with a tied reset pin must keep its 1. The reset flops must stay at 0 over 16 shift cycles with ``rst_n`` low. When ``rst_n`` rises with the clocks stopped, their reset pins must rise within the same 20 ns, which would not happen behind the synchronizer. All ten chains then shift with ``rst_n`` high. The first bits out must be the state that the reset left, the rest must match the bits shifted in, and the reset pins must stay high throughout. ``make reset-shift-sim-bad`` ties the select of the bypass multiplexer in a copy of the netlist, and the check fails there because the reset pins stay low after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delays (run ``signoff-8``)
+     - Cleared after ``rst_n`` fell
+     - Reset pins high after ``rst_n`` rose
+     - Result
+   * - zero
+     - 0.000 ns
+     - 0.000 ns
+     - pass
+   * - slow corner
+     - 4.537 ns
+     - 4.864 ns
+     - pass
+   * - fast corner
+     - 1.889 ns
+     - 2.024 ns
+     - pass
+
+The delay files give the clear arc from ``RESET_B`` to ``Q`` as zero, so these times are the arrival at the reset pins and leave out the kit's clear delay of up to about 1.3 ns at the slow corner. The 20 ns bound also leaves out the mean clock arrival that sign-off's timing adds to the input delay. Timing checks are off in these runs, so recovery and removal at the first clock edge after the release are left to static timing. A reset during capture, a change of ``test_mode`` while the reset is asserted, and a reset edge close to a clock edge are not simulated.
+

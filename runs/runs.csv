@@ -20,3 +20,9 @@ signoff-2,full-signoff-2,3c4c4e2 (RTL d8e1c63),signoff,0.434,0.000,0.059,0,deck 
 signoff-3,full-signoff-2,5f7f390 (RTL d8e1c63),signoff,0.197,0.000,0.055,0,deck main rules 0; router 0,1435493,55.0
 signoff-4,full-signoff-2,6ff206c (RTL d8e1c63),signoff,0.394,0.000,0.051,0,deck main rules 0; router 0,1431988,54.9
 signoff-5,full-signoff-2,2ac3797 (RTL d8e1c63),signoff,0.584,0.000,0.054,0,deck main rules 0; router 0,1444634,55.2
+trial-ties-1,closure,d8e1c63 with ties taken off before global placement,route,0.335,0.000,0.049,240,not routed,1354542,53.4
+trial-ties-2,closure,d8e1c63 with both decoders held in band L,place,-2.909,-6.511,-0.551,3381,not routed,1358430,53.5
+trial-ties-3,closure,d8e1c63 with tie nets unbuffered in global placement,eco,0.421,0.000,0.076,2,router 0,1421056,55.0
+signoff-6,full-signoff-2,aef0ac3 (RTL d8e1c63),signoff,0.319,0.000,0.078,2,deck main rules 0; router 0,1421056,55.0
+signoff-7,full-signoff-2,c82e035 (RTL d8e1c63),signoff stopped at electrical,0.449,0.000,0.072,2,not run,not taken,not taken
+signoff-8,full-signoff-2,036c771 (RTL d8e1c63),signoff,0.454,0.000,0.078,2,deck main rules 0; router 0,1419648,55.0
