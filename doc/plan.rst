@@ -39,7 +39,7 @@ Size
 
 ``ACS_UNITS`` in ``tjd_pkg`` is the number of detector add-compare-select units, 8 or 16. The first synthesis counted every unit at both sizes (*First synthesis and placement of all units* in runs/), and we chose 8, the size nearer the planned 32,000 cells.
 
-The plan per unit was a gate-count estimate, and at 8 units its total of about 34,700 cells already lay above the 32,000 of the statement of work. Synthesis gives more than twice that, so the planned size of every unit is corrected to its synthesized count, rounded to 100 cells. The counts are standard cells by instance name, without the 12 SRAM macros, from the synthesis of the frozen RTL in run ``signoff-6``, which every later run repeats byte for byte. *Cells by function in the branch-metric unit and decoders* in doc/generated/ is made from the same netlist and gives each unit's count and its cells by function.
+The plan per unit was a gate-count estimate, and at 8 units its total of about 34,700 cells already lay above the 32,000 of the statement of work. Synthesis gives more than twice that, so the planned size of every unit is corrected to its synthesized count, rounded to 100 cells. The counts are standard cells by instance name, without the 12 SRAM macros, from the synthesis of the frozen RTL in run ``signoff-8``, the same netlist byte for byte as from ``signoff-6`` on. *Cells by function in the branch-metric unit and decoders* in doc/generated/ is made from the same netlist and gives each unit's count and its cells by function.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Whole sign-off runs on the frozen RTL
 =====================================
 
-Four runs of ``make signoff``, each from a clean export of its commit into an empty build folder, with 4 threads in every layout stage and ``-j 8`` in the sign-off command. Each took the frozen RTL of ``d8e1c63`` through synthesis, floorplan, placement, scan stitching, clock trees, repair, routing, fill, the ECO stage and the hand-off views in about 8 minutes, then ran every check of the sign-off command in both modes at every corner (31 to 33 minutes), then the project's own checks (about 14 minutes). Each ran with ``SIGNOFF_ARGS=--record``, which wrote ``runs/signoff.csv``; the committed file is that of ``signoff-5``.
+Seven runs of ``make signoff``, each from a clean export of its commit into an empty build folder, with 4 threads in every layout stage and ``-j 8`` in the sign-off command. Each took the frozen RTL of ``d8e1c63`` through synthesis, floorplan, placement, scan stitching, clock trees, repair, routing, fill, the ECO stage and the hand-off views in 8 to 9 minutes, then ran every check of the sign-off command in both modes at every corner (31 to 41 minutes), then the project's own checks (12 to 14 minutes). ``signoff-7`` was stopped after its first failed check. Each ran with ``SIGNOFF_ARGS=--record``, which wrote ``runs/signoff.csv``; the committed file is that of ``signoff-8``.
 
 Before them, the root net of ``fe_clk`` climbed from the pin's Metal3 through three Metal4 jogs to Metal5 at the west edge. The pin is now on Metal5, and the net runs straight east on Metal5 and drops once, at the root buffer (commit ``80e5ecf``).
 
@@ -100,6 +100,95 @@ Project's own checks, ``10 passed, 0 failed``::
     eqcheck: Verdict: EQUIVALENT (exit 0)  (routed netlist against the RTL, scan_en = 0)
     checks-bad, reset-xcheck-bad, grid-report-bad: each check failed on its planted bad input
 
+signoff-6: commit ``aef0ac3``
+-----------------------------
+
+The first run on the 1.6:1 outline, with the tie-off, the register policy and the route stage of *Closure on the 1.6:1 outline*. The flow took 8.5 minutes, the sign-off command 38 and the project's own checks 12, 59 minutes in all. The sign-off command passed every check (``SIGNOFF PASS marengo_tjd: 29 passed``, not applicable: lock, frozen, rebuilt, levels, record), its ``faults`` check for the first time with the block's five planted faults (5 of 5 caught). Setup slack was +0.319 ns at the slow corner on a branch-metric path, hold +0.078 ns at the fast corner. Of the project's own checks, 14 passed and the four-state reset check of the routed netlist failed::
+
+    XCHECK UNKNOWN scan_out = 000000000000000000000000000000XX first at cycle 4 (42.75 ns)
+    XCHECK unknown scan_out in 412 cycles
+    reset_xcheck: FAIL: unknown or wrong outputs after reset
+
+Only 5 of 10,257 ``clk`` scan flops were known from reset on, where ``signoff-5`` had 23, because 18 of those had been constant registers that synthesis now removes. Chains 2 to 6 ended on flops that load unknown data. The scan outputs are now gated with ``test_mode`` (commit ``28d55aa``), and the views were written again from that flow (``c82e035``).
+
+signoff-7: commit ``c82e035``
+-----------------------------
+
+With the scan outputs gated, the flow's timing after the ECO stage read +0.608 ns of setup and +0.084 ns of hold, the committed views equalled the built ones (``rebuilt``, 6 of 6), and sign-off read +0.449 ns of setup and +0.072 ns of hold. Its ``electrical`` check failed::
+
+    FAIL  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_llr_apr1.g_macro.u_macro/A_DOUT[14] 64.17 fF (at most 64)
+
+The run was stopped there, so its later checks did not run. ``A_DOUT[14]`` sits 257 um from the west end of ``u_llr_apr1``'s pin edge, which faces the 60 um channel to ``u_llr_det1``. The two stores' 30 um halos filled that channel, so it had no rows, and repair could put the output's buffer no nearer than the channel's west mouth. The same net had passed in ``signoff-5`` and ``signoff-6`` by less than 1%. The channels are now 100 um wide, with 40 um of rows under the pins of both stores (commit ``20567cb``).
+
+signoff-8: commit ``036c771``, release 1.0
+------------------------------------------
+
+The release run: the 1.6:1 outline, the local tie-off, the register policy, the gated scan outputs, the 100 um LLR channels and the route stage of *Closure on the 1.6:1 outline*, with the hand-off views committed and the block's planted faults listed. The flow took 9 minutes, the sign-off command 34 and the project's own checks 10, 51 minutes in all.
+
+Sign-off command::
+
+    PASS  rebuilt      6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  crossings    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  macros       19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 190 of 34944 compare points rest on 20000 random cycles
+    PASS  goals        3 of 3 items passed
+    PASS  faults       5 of 5 items passed
+    SIGNOFF PASS marengo_tjd: 30 passed; not applicable: lock, frozen, levels, record
+
+``lock`` is not applicable in a clean export, which holds no copy of the locked limits' source, and ``record`` only writes ``runs/signoff.csv`` under ``--record``. Both are compared by the release bars below.
+
+Project's own checks, ``15 passed, 0 failed``::
+
+    check_clocks: clk     func_slow  10281 sinks, insertion 1.616 ns, skew 0.231 ns: pass
+    check_clocks: fe_clk  func_slow    256 sinks, insertion 0.869 ns, skew 0.038 ns: pass
+    check_trunks: 393 root and trunk nets (clk 383, fe_clk 10), 104482 um at 2 times the minimum width on Metal4 and Metal5, 934 um of pin access
+    scan_shift: pass
+    reset_shift: pass at zero delay and both corners (slow: cleared 4.537 ns, released 4.864 ns after rst_n)
+    reset_xcheck: PASS (XCHECK cycles 412 unknowns 0 low_in_reset_misses 0)
+    GRID PASS
+    tie_cells 2078
+    repeaters_on_constant_nets 0
+    TIE PASS
+    tie_slew: 10482 tied pins, worst slew 0.014 ns at u_passthrough.stage1[79]$_DFF_P_/RESET_B
+    Verdict: EQUIVALENT (exit 0)
+    checks-bad, reset-shift-bad, reset-xcheck-bad, grid-report-bad, tie-report-bad: each check failed on its planted bad input
+
+Release bars, ``signoff run signoff/marengo_tjd.toml --release -j 8`` from the repository on the same build::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      6 of 6 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS marengo_tjd: 32 passed; not applicable: frozen, levels
+
+The release bars took 36 minutes and ran every check again, with ``lock`` comparing the project's copies of the locked limits and ``record`` holding the main figures within 2% of ``runs/signoff.csv``.
+
 Figures
 -------
 
@@ -109,53 +198,75 @@ Figures
    * - Figure
      - ``signoff-3``
      - ``signoff-5``
+     - ``signoff-8``
+   * - Die
+     - 2,629.92 x 1,663.20 um
+     - 2,629.92 x 1,663.20 um
+     - 2,637.12 x 1,648.08 um (1.6:1)
    * - Setup slack, func, slow corner
      - +0.197 ns
      - +0.584 ns
+     - +0.454 ns
    * - Worst setup path
      - ``u_detector.relative[32]`` to ``quadrant[21]``
      - ``u_bb0`` read data to ``u_bb0.rdata[58]``
+     - ``u_bmu.hypothesis_sum[0][0]`` to ``u_detector.capture_gamma[218]``
    * - Hold slack, func and shift, fast corner
      - +0.055 ns
      - +0.054 ns
+     - +0.078 ns
    * - Setup slack, shift, slow corner
      - +11.930 ns
      - +12.091 ns
+     - +12.817 ns
    * - Worst slew against its limit, slow corner
      - 0.579 of 0.595 ns
      - 0.325 of 0.595 ns
+     - 0.303 of 0.595 ns
    * - ``clk`` insertion and skew at the slow corner, every sink
      - 1.631 ns, 0.368 ns
      - 1.630 ns, 0.370 ns
+     - 1.616 ns, 0.231 ns
+   * - Cells after synthesis
+     - 78,164
+     - 78,164
+     - 77,741
    * - Placed cells
      - 92,323
      - 91,892
+     - 92,111
    * - Cell area, utilization
      - 1,435,493 um2, 55.0%
      - 1,444,634 um2, 55.2%
+     - 1,419,648 um2, 55.0%
    * - Power at the workload, typical corner, every SRAM active
      - 182.86 mW
      - 182.67 mW (SRAMs 79.40 mW, clock 22.47 mW)
+     - 181.36 mW (SRAMs 79.40 mW, clock 21.93 mW)
    * - Static IR drop, VDD and VSS
      - 0.506%, 0.501%
      - 0.506%, 0.518%
+     - 0.493%, 0.485%
    * - Wire length, vias
      - 5,727,109 um, 711,451
      - 5,726,420 um, 715,088
+     - 5,494,460 um, 708,125
    * - DRC (main rules), router violations
      - 0, 0
      - 0, 0
+     - 0, 0
 
-The flow's own timing after the ECO stage of ``signoff-5`` read +0.637 ns of setup slack at the slow corner and +0.086 ns of hold at the fast one. Synthesis gave 78,164 cells in every run, and placement a setup slack of -0.322 ns.
+The flow's own timing after the ECO stage of ``signoff-5`` read +0.637 ns of setup slack at the slow corner and +0.086 ns of hold at the fast one, and that of ``signoff-8`` +0.594 ns and +0.077 ns. Synthesis gave 78,164 cells up to ``signoff-5`` and 77,741 from ``signoff-6`` on (standard cells, without the 12 SRAMs), and placement a setup slack of -0.322 and -0.718 ns, read before any repair.
 
 Weaknesses seen
 ---------------
 
-- Hold at the fast corner has 54 ps of slack against 50 ps of uncertainty.
-- Sign-off measures the slew of tied nets, which the layout tool's timing does not see. The repair stage's upsizing covers the trees behind tie cells that the placer built. Nothing else in the flow checks them.
-- The stitch stage's test for a known flop is structural: a flop counts as known only if no unreset flop or SRAM output reaches its data. It says nothing of a flop that the logic keeps known by gating, so only 23 flops qualify, and chain ends may move far from their cuts.
+- Hold at the fast corner has 54 ps of slack against 50 ps of uncertainty in ``signoff-5`` and 78 ps in ``signoff-8``.
+- Up to ``signoff-5`` the placer's buffer trees behind tie cells were upsized so that sign-off's slew check passed; from ``signoff-6`` on tied pins have local tie cells and no repeaters, and sign-off's database reads the slew given in *Closure on the 1.6:1 outline*.
+- Up to ``signoff-5`` six of the eight ``clk`` chains ended on constant registers to keep ``scan_out`` known in operation. From ``signoff-7`` on every scan output is gated with ``test_mode``.
+- The route stage starts detailed routing with up to two tracks of global overflow over the reserve, which the router leaves where the halo band under the burst buffers meets the street (two in ``signoff-8``). The detailed router ended with no violation in every run.
 
 Not checked
 -----------
 
-What the sign-off command's notes say it left out: the kit's extra DRC rules and density; the inside of the SRAMs in DRC and LVS; 617 of 35,018 compare points of the ``rtl`` check in ``signoff-5``, which rest on 20,000 random cycles, not a proof; the ``other`` scheme of ``rst_n`` in ``shift``, listed with a reason and not verified; glitch power; minimum and maximum RC, which are the nominal extraction's capacitance times 0.88 and 1.12; the spacing of the clock trunks' non-default rule; and the static drop with ideal supplies at the five taps of each rail. No fault simulation or pattern generation for the scan chains has been run.
+What the sign-off command's notes say it left out: the kit's extra DRC rules and density; the inside of the SRAMs in DRC and LVS; 617 of 35,018 compare points of the ``rtl`` check in ``signoff-5`` and 190 of 34,944 in ``signoff-8``, which rest on 20,000 random cycles, not a proof; the ``other`` scheme of ``rst_n`` in ``shift``, listed with a reason and not verified by sign-off (the project's gate-level test of *Marengo-TJD verification*, section Reset in scan shift, shows it); glitch power; minimum and maximum RC, which are the nominal extraction's capacitance times 0.88 and 1.12; the spacing of the clock trunks' non-default rule; and the static drop with ideal supplies at the five taps of each rail. No fault simulation or pattern generation for the scan chains has been run.
