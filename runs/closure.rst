@@ -103,7 +103,7 @@ The largest reach is now a reset pin of the front-end bus's first stage, whose r
 Registers
 ---------
 
-Synthesis paired registers with the RTL by name and kept every one (``set_register_policy keep`` and ``set_keep_registers``). The pairing by name is needed: sign-off's ``rtl`` check and the equivalence check match registers of the netlist with those of the RTL, and the scan swap and the reset check find registers by their RTL names. Keeping constant and equal registers is not. Without ``set_keep_registers`` synthesis removes 232 more register bits, and both checks still pass: sign-off's ``rtl`` check on the new synthesized netlist passed all 7 items, with 593 of 34,944 compare points on random cycles where the old netlist had 617 of 35,018.
+Synthesis paired registers with the RTL by name and kept every one, by two settings of the synthesis script (``tools/synth.tcl``): a register policy that pairs registers by name, and a second setting that also keeps constant and equal registers. The pairing by name is needed: sign-off's ``rtl`` check and the equivalence check match registers of the netlist with those of the RTL, and the scan swap and the reset check find registers by their RTL names. Keeping constant and equal registers is not. Without the second setting synthesis removes 232 more register bits, and both checks still pass: sign-off's ``rtl`` check on the new synthesized netlist passed all 7 items, with 593 of 34,944 compare points on random cycles where the old netlist had 617 of 35,018.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ Synthesis paired registers with the RTL by name and kept every one (``set_regist
      - 10,513
      - 2,010,754 um2
 
-The cost was 423 cells (0.5%), not the 5% that the first synthesis assumed. ``synthesize -removed`` lists every register bit of the RTL without a flop, with its class and reason, in ``build/flow/reports/synth_removed.txt``, and the synthesis log counts them::
+The cost was 423 cells (0.5%), not the 5% that the first synthesis assumed. The synthesis step now lists every register bit of the RTL without a flop, with its class and reason, in ``build/flow/reports/synth_removed.txt``, and the synthesis log counts them::
 
     synth: 7 register bits removed as fixed (constant from any state)
     synth: 28 register bits removed as plain (constant)
