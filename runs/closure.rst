@@ -66,7 +66,7 @@ No constant is left in the logic that synthesis should have propagated. With the
 
 Placement and repair had buffered the one net into trees: 1,937 buffers and inverters behind 910 tie cells in ``signoff-5``, which the repair stage then raised to four times the drive. Now the flow holds the synthesized tie nets out of buffering during global placement, takes every tied pin off them with their 156 repeaters afterwards, and once the cells are legal gives each cluster a tie cell of its own beside it (``flow/ties.tcl``). A cluster is a 40 um square, or the pins of one macro within such a square, split into groups of at most 8 pins, the fanout limit that Liberty gives the tie cell. The tie nets are ``dont_touch``, so no later buffering step reaches them, and the repair stage's upsizing behind tie cells is dropped. A tie cell has no timing arc, so its net carries no slew of its own. With 8 pins within about 40 um, a net holds about 30 fF against the tie cell's 300 fF limit.
 
-Two other ways were tried first. Taking the tied pins off before global placement left the placer free of the large net, and it put decoder 1 north of its window stores (mean y 963 um against 369), whose buses then ran round the west end of the window and forward-store stack, and global routing overflowed by 240 tracks. Holding both decoders in band L by a region then overflowed by 3,381 tracks and missed setup by 2.9 ns, because the decoders' other nets had to cross to them. Keeping the net whole but unbuffered during global placement put the decoders where the plan has them, with no overflow at placement.
+Two other ways were tried first. Taking the tied pins off before global placement left the placer free of the large net, and it put decoder 1 north of its window stores (mean y 963 um against 369), whose buses then ran round the west end of the window and forward-store stack, and global routing overflowed by 240 tracks. Holding both decoders in band L by a region then overflowed by 3,381 tracks and missed setup by 2.9 ns at placement, with the global router's use of the routing resource up from 25% to 35%. Keeping the net whole but unbuffered during global placement put the decoders where the plan has them, with no overflow at placement.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Two other ways were tried first. Taking the tied pins off before global placemen
      - -0.322 ns
      - -0.718 ns
 
-The largest reach is now a reset pin of the front-end bus's first stage, whose registers are held in their corridor region while the tie cell stood outside it. Before the LLR channels were widened (see below), it was a pin of ``u_llr_apr1`` at 270 um. The placement slack is that of the placement stage's report, which is taken after the first scan stitching. Both before and after, its worst paths start at flops whose scan-out wire the stitching has just added across the block, ahead of any repair. After the repair stage ``signoff-8`` read +0.479 ns.
+The largest reach is now a reset pin of the front-end bus's first stage, whose registers are held in their corridor region while the tie cell stood outside it. Before the LLR channels were widened (see below), it was a pin of ``u_llr_apr1`` at 270 um. The placement slack is that of the placement stage's report, which is taken after the first scan stitching. In the trial builds its worst paths started at flops whose outputs the stitching had just loaded with long scan wires, one of them the wire to a ``scan_out`` port across the block, ahead of any repair. After the repair stage ``signoff-8`` read +0.479 ns.
 
 ``make tie-report`` counts the tie cells, the tied pins by kind, the repeaters on constant nets and the reach of each tie cell in the routed layout, and fails on any repeater or on a tie cell with more than 8 pins. It failed on its planted netlist (one buffer behind a tie cell, one tie cell with 9 pins). ``make tie-slew`` reads the worst slew on a tied pin from the sign-off run's own database and parasitics.
 
