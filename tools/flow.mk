@@ -67,3 +67,38 @@ bench-xsim:
 	    $$run +period_ns=8.55 > $$log 2>&1; code=$$?; \
 	  if [ $$code -eq 0 ] && grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
+
+# UNIT AND TOP BENCHES
+# Lint and two-state builds in Verilator, four-state runs in the simulator, each with the bench's own options below.
+# Parameters are given as NAME=VALUE.
+
+# Lint: bench, top, files, parameters
+lint_rtl = verilator --lint-only -Wall $(LINT_OPTIONS_$(1)) --top-module $(2) $(addprefix -G,$(4)) $(3)
+lint_synthesis = $(SYNTH) lint --top $(1) --rules chip $(2)
+
+# Two-state build: bench, top, build folder, files, parameters; the binary is FOLDER/TOP
+build_two_state = verilator --binary --timing $(TWO_STATE_OPTIONS_$(1)) --top-module $(2) -Mdir $(3) $(addprefix -G,$(5)) \
+  -o $(2) $(4)
+two_state_seed = +verilator+seed+$(1)
+
+# Four-state run: bench, top, files, parameters, seed
+run_four_state = poppy sim $(FOUR_STATE_OPTIONS_$(1)) --top $(2) $(if $(5),--seed $(5)) $(addprefix -G,$(4)) $(3)
+
+# Unused bits of the branch-metric unit are the low sum bits that the metric shift and the soft symbols drop by
+# definition, and the reset that the assertions read beside the registers
+LINT_OPTIONS_bmu := -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET
+LINT_OPTIONS_decoder := -Wno-UNUSEDPARAM
+
+TWO_STATE_OPTIONS_bmu := --assert -j 4 -Wno-fatal -Wno-WIDTH
+TWO_STATE_OPTIONS_decoder := --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-WIDTH
+# Loops are not unrolled, because the detector bench's reference recursions would unroll into tens of megabytes of C++
+TWO_STATE_OPTIONS_detector := -j 4 --unroll-count 1 -Wno-fatal -Wno-lint -Wno-style
+TWO_STATE_OPTIONS_io := --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique -j 4
+TWO_STATE_OPTIONS_sequencer := --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
+TWO_STATE_OPTIONS_top := -j 4 -Wno-fatal -Wno-lint -Wno-style
+
+FOUR_STATE_OPTIONS_bmu := --threads 4 +notimingchecks -nospecify
+FOUR_STATE_OPTIONS_decoder := --threads 4 +notimingchecks -nospecify --timescale 1ns/1ps
+FOUR_STATE_OPTIONS_detector := --threads 4
+FOUR_STATE_OPTIONS_io := --timescale 1ns/1ps
+FOUR_STATE_OPTIONS_sequencer := -DFUNCTIONAL
