@@ -27,7 +27,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/ties.tcl flow/scan.tcl flow/checks.tcl $(wi
 
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all synth floorplan place picture ci-flow check-floorplan check-floorplan-bad eqcheck ci signoff FORCE
+.PHONY: all synth floorplan place picture ci-flow check-floorplan check-floorplan-bad equivalence ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -97,7 +97,7 @@ check-floorplan-bad:
 	  > $(FLOW_DIR)/check_floorplan_bad.txt 2>&1; test $$? -eq 1
 	python3 scripts/check_floorplan.py --expect tests/cases/floorplan_bad.expect $(FLOW_DIR)/check_floorplan_bad.txt
 
-eqcheck: $(FLOW_DIR)/placed.odb
+equivalence: $(FLOW_DIR)/placed.odb
 	$(call run_equiv,$(FLOW_DIR)/placed.v)
 
 ci:

@@ -10,7 +10,7 @@ ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
 export FLOW_HOME PDK_ROOT
 
 .PHONY: stitch cts repair route finish eco views backend backend-checks backend-checks-bad \
-  check-clocks check-trunks scan-shift-sim eqcheck-final
+  check-clocks check-trunks scan-shift-sim equivalence-final
 
 stitch: $(BACKEND_DIR)/stitched.odb
 cts: $(BACKEND_DIR)/cts.odb
@@ -118,6 +118,6 @@ backend-checks-bad:
 
 # EQUIVALENCE
 # The final netlist against the RTL, in a job folder of the back end's own
-eqcheck-final: EQUIV_DIR := $(BACKEND_DIR)/equiv
-eqcheck-final: $(BACKEND_DIR)/eco.odb
+equivalence-final: EQUIV_DIR := $(BACKEND_DIR)/equiv
+equivalence-final: $(BACKEND_DIR)/eco.odb
 	$(call run_equiv,$(BACKEND_DIR)/eco.v)

@@ -164,7 +164,7 @@ By register, from that list:
      - 1 to 4 each
      - equal to another bit
 
-The equivalence of the final netlist with the RTL is proved again in ``signoff-8`` (sign-off's ``equiv`` and ``rtl`` checks, with 190 of 34,944 compare points on random cycles, and ``make eqcheck-final``).
+The equivalence of the final netlist with the RTL is proved again in ``signoff-8`` (sign-off's ``equiv`` and ``rtl`` checks, with 190 of 34,944 compare points on random cycles, and the project's own equivalence check).
 
 Reset in scan shift
 -------------------

@@ -97,8 +97,9 @@ Project's own checks, ``10 passed, 0 failed``::
     VSS wire segments: 411245, over the limit: 0, largest share 0.643 (Metal5 jumper at the north bar)
     VSS via segments: 56520, over the limit: 0, largest share 0.259 (TopVia1, 9 cuts)
     GRID PASS
-    eqcheck: Verdict: EQUIVALENT (exit 0)  (routed netlist against the RTL, scan_en = 0)
     checks-bad, reset-xcheck-bad, grid-report-bad: each check failed on its planted bad input
+
+The equivalence check proved the routed netlist equal to the RTL with ``scan_en`` at 0 and ended with exit 0. Its verdict line is quoted in *Tools*, section Log excerpts.
 
 signoff-6: commit ``aef0ac3``
 -----------------------------

@@ -37,7 +37,7 @@ step reset-xcheck-bad make reset-xcheck-bad
 step flow make ci-flow
 step floorplan-check make check-floorplan
 step early signoff run signoff/marengo_tjd.toml --early build/flow/placed.def --out build/ci/signoff-early
-step equivalence make eqcheck
+step equivalence make equivalence
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps:$failures"

@@ -35,7 +35,7 @@ step reset-xcheck make reset-xcheck-netlist NETLIST=build/backend/eco.v
 step grid-report make grid-report GRID_DEF=build/backend/eco.def GRID_IR=build/signoff/marengo_tjd/ir
 step tie-report make tie-report
 step tie-slew make tie-slew
-step equivalence make eqcheck-final
+step equivalence make equivalence-final
 
 # EACH CHECK ON ITS PLANTED BAD INPUT
 step checks-bad make backend-checks-bad

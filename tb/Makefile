@@ -1,5 +1,7 @@
-# Top-level testbench on the RTL in Verilator: make -C tb [RUNS="+test=workload ..."] [SOURCE_ROOT=DIR]
+# Top-level testbench on the RTL in the two-state simulator: make -C tb [RUNS="+test=workload ..."] [SOURCE_ROOT=DIR]
 ROOT := $(abspath ..)
+include $(ROOT)/tools/flow.mk
+.DEFAULT_GOAL := all
 BUILD := $(ROOT)/build/verif
 # Another checkout's RTL, such as an export of a commit, can stand in for the working tree
 SOURCE_ROOT ?= $(ROOT)
@@ -11,20 +13,19 @@ SOURCES := $(MACROS) $(ROOT)/tb/cells/sg13g2_slgcp_1.sv $(wildcard $(addprefix $
 RUNS ?= $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') for a in json.load(open('$(ROOT)/design.json'))['bench']['plusargs']))")
 PERIOD := +period_ns=8.55
 
-.PHONY: all verilator cases
-all: verilator
+.PHONY: all two-state cases
+all: two-state
 
-$(BUILD)/obj/Vmarengo_tjd_tb: $(SOURCES)
+$(BUILD)/obj/marengo_tjd_tb: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module marengo_tjd_tb \
-	  -Mdir $(BUILD)/obj $(SOURCES) > $(BUILD)/verilator_build.log 2>&1 \
-	  || (tail -30 $(BUILD)/verilator_build.log; exit 1)
+	$(call build_two_state,top,marengo_tjd_tb,$(BUILD)/obj,$(SOURCES)) > $(BUILD)/two_state_build.log 2>&1 \
+	  || (tail -30 $(BUILD)/two_state_build.log; exit 1)
 
 # Runs from the project root, as the case files are read from tests/cases
-verilator: $(BUILD)/obj/Vmarengo_tjd_tb
+two-state: $(BUILD)/obj/marengo_tjd_tb
 	@cd $(ROOT); status=0; for run in $(RUNS); do \
 	  log=$(BUILD)/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
-	  /usr/bin/time -f "%e s" -o $$log.time $(BUILD)/obj/Vmarengo_tjd_tb $$run $(PERIOD) > $$log 2>&1 || true; \
+	  /usr/bin/time -f "%e s" -o $$log.time $(BUILD)/obj/marengo_tjd_tb $$run $(PERIOD) > $$log 2>&1 || true; \
 	  if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS'; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict $$run $$(cat $$log.time) $$(grep -h FIGURE $$log | tr '\n' ' ')"; \
 	done; exit $$status

@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 ROOT := $(abspath ../../..)
 include $(ROOT)/tools/flow.mk
-SIMULATE := $(ROOT)/tools/simulate
+.DEFAULT_GOAL := all
 BUILD := $(ROOT)/build/bmu/unit
 TRACES := $(ROOT)/build/bmu/trace
 RTL := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/rtl/tjd_burst_position.sv $(ROOT)/rtl/tjd_reestimator.sv $(ROOT)/rtl/tjd_bmu.sv
@@ -28,17 +28,14 @@ HALF_RUNS := default:+lag=4,+pace=2,+burst_budget=601 \
              coarse:+ratio=7,+shift=12,+iterations=3,+lag=5 \
              odd:+ratio=10,+shift=11,+iterations=2,+lag=4,+pace=2,+reset_iteration=1,+reset_cycle=3000
 
-.PHONY: all lint traces verilator simulator clean
+.PHONY: all lint traces two-state four-state clean
 
-all: lint verilator simulator
+all: lint two-state four-state
 
-# Unused bits are the low sum bits that the metric shift and the soft symbols drop by definition, and the reset
-# that the assertions read beside the registers
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module tjd_bmu $(RTL)
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module tjd_bmu \
-	  -GHALF_RATE=1 $(RTL)
-	$(SYNTH) lint --top tjd_bmu --rules chip $(RTL)
+	$(call lint_rtl,bmu,tjd_bmu,$(RTL))
+	$(call lint_rtl,bmu,tjd_bmu,$(RTL),HALF_RATE=1)
+	$(call lint_synthesis,tjd_bmu,$(RTL))
 
 traces:
 	set -e; for job in $(JOBS); do \
@@ -46,31 +43,29 @@ traces:
 	  cd $(ROOT) && python3 -m model.trace $(TRACES)/$$name $$options; \
 	done
 
-verilator: traces
+two-state: traces
 	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH --top-module tjd_bmu_tb -Mdir $(BUILD)/verilator \
-	  -GHALF_RATE=0 -o tjd_bmu_tb $(SOURCES)
-	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH --top-module tjd_bmu_tb -Mdir $(BUILD)/verilator_half \
-	  -GHALF_RATE=1 -o tjd_bmu_tb $(SOURCES)
+	$(call build_two_state,bmu,tjd_bmu_tb,$(BUILD)/two_state,$(SOURCES),HALF_RATE=0)
+	$(call build_two_state,bmu,tjd_bmu_tb,$(BUILD)/two_state_half,$(SOURCES),HALF_RATE=1)
 	set -e; for run in $(RUNS); do \
 	  name=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); \
-	  $(BUILD)/verilator/tjd_bmu_tb +trace=$(TRACES)/$$name $$plusargs | tee $(BUILD)/verilator_$$name.log; \
-	  grep -q "^BMU PASS" $(BUILD)/verilator_$$name.log; \
+	  $(BUILD)/two_state/tjd_bmu_tb +trace=$(TRACES)/$$name $$plusargs | tee $(BUILD)/two_state_$$name.log; \
+	  grep -q "^BMU PASS" $(BUILD)/two_state_$$name.log; \
 	done
 	set -e; for run in $(HALF_RUNS); do \
 	  name=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); \
-	  $(BUILD)/verilator_half/tjd_bmu_tb +trace=$(TRACES)/$$name $$plusargs | tee $(BUILD)/verilator_half_$$name.log; \
-	  grep -q "^BMU PASS" $(BUILD)/verilator_half_$$name.log; \
+	  $(BUILD)/two_state_half/tjd_bmu_tb +trace=$(TRACES)/$$name $$plusargs | tee $(BUILD)/two_state_half_$$name.log; \
+	  grep -q "^BMU PASS" $(BUILD)/two_state_half_$$name.log; \
 	done
 
-simulator: traces
+four-state: traces
 	mkdir -p $(BUILD)
-	cd $(BUILD) && $(SIMULATE) tjd_bmu_tb - $(SOURCES) -GHALF_RATE=0 +trace=$(TRACES)/default +lag=6 \
-	  | tee $(BUILD)/simulator.log
-	grep -q "^BMU PASS" $(BUILD)/simulator.log
-	cd $(BUILD) && $(SIMULATE) tjd_bmu_tb - $(SOURCES) -GHALF_RATE=1 +trace=$(TRACES)/strong +ratio=-10 +shift=0 \
-	  +lag=3 +pace=2 | tee $(BUILD)/simulator_half.log
-	grep -q "^BMU PASS" $(BUILD)/simulator_half.log
+	cd $(BUILD) && $(call run_four_state,bmu,tjd_bmu_tb,$(SOURCES),HALF_RATE=0,1) +trace=$(TRACES)/default +lag=6 \
+	  | tee $(BUILD)/four_state.log
+	grep -q "^BMU PASS" $(BUILD)/four_state.log
+	cd $(BUILD) && $(call run_four_state,bmu,tjd_bmu_tb,$(SOURCES),HALF_RATE=1,1) +trace=$(TRACES)/strong +ratio=-10 \
+	  +shift=0 +lag=3 +pace=2 | tee $(BUILD)/four_state_half.log
+	grep -q "^BMU PASS" $(BUILD)/four_state_half.log
 
 clean:
 	rm -rf $(BUILD) $(TRACES)

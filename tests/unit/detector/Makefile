@@ -1,9 +1,12 @@
 ROOT := $(abspath ../../..)
+include $(ROOT)/tools/flow.mk
+.DEFAULT_GOAL := all
 BUILD := $(ROOT)/build/detector/unit
 TRACES := $(ROOT)/build/detector/trace
 SOURCES := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/tests/unit/detector/detector_test_pkg.sv \
            $(ROOT)/tests/unit/detector/tjd_bmu_standin.sv $(ROOT)/rtl/tjd_acs.sv $(ROOT)/rtl/tjd_detector.sv \
            $(ROOT)/tests/unit/detector/detector_tb.sv
+LINT_FILES := $(ROOT)/tests/unit/detector/lint.vlt $(filter-out %/detector_tb.sv,$(SOURCES))
 
 # Model jobs as name:options of the trace command
 JOBS := default:--seed=1 \
@@ -12,15 +15,13 @@ JOBS := default:--seed=1 \
         quiet:--seed=4,--ratio=3,--shift=8,--noise=2,--iterations=2
 SIZES := 16 8
 
-.PHONY: all lint traces verilator poppy clean
+.PHONY: all lint traces two-state four-state clean
 
-all: lint verilator poppy
+all: lint two-state four-state
 
 lint:
 	set -e; for units in $(SIZES); do \
-	  verilator --lint-only -Wall -GUNITS=$$units --top-module tjd_detector $(ROOT)/tests/unit/detector/lint.vlt \
-	    $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/tests/unit/detector/detector_test_pkg.sv \
-	    $(ROOT)/tests/unit/detector/tjd_bmu_standin.sv $(ROOT)/rtl/tjd_acs.sv $(ROOT)/rtl/tjd_detector.sv; \
+	  $(call lint_rtl,detector,tjd_detector,$(LINT_FILES),UNITS=$$units); \
 	done
 
 traces:
@@ -29,28 +30,27 @@ traces:
 	  cd $(ROOT) && python3 -m model.trace $(TRACES)/$$name $$options; \
 	done
 
-# Loops are not unrolled, because the reference recursions would unroll into tens of megabytes of C++
-verilator: traces
+two-state: traces
 	set -e; for units in $(SIZES); do \
 	  mkdir -p $(BUILD); \
-	  verilator --binary --timing -j 4 --unroll-count 1 -Wno-fatal -Wno-lint -Wno-style -GUNITS=$$units --top-module detector_tb \
-	    -Mdir $(BUILD)/verilator$$units -o detector_tb $(SOURCES) > $(BUILD)/build$$units.log; \
-	  $(BUILD)/verilator$$units/detector_tb | tee $(BUILD)/random$$units.log; \
+	  $(call build_two_state,detector,detector_tb,$(BUILD)/two_state$$units,$(SOURCES),UNITS=$$units) \
+	    > $(BUILD)/build$$units.log; \
+	  $(BUILD)/two_state$$units/detector_tb | tee $(BUILD)/random$$units.log; \
 	  grep -q "^DETECTOR UNIT TEST PASS" $(BUILD)/random$$units.log; \
 	  for job in $(JOBS); do \
 	    name=$${job%%:*}; \
-	    $(BUILD)/verilator$$units/detector_tb +trace=$(TRACES)/$$name | tee $(BUILD)/$$name$$units.log; \
+	    $(BUILD)/two_state$$units/detector_tb +trace=$(TRACES)/$$name | tee $(BUILD)/$$name$$units.log; \
 	    grep -q "^DETECTOR UNIT TEST PASS" $(BUILD)/$$name$$units.log; \
 	  done; \
 	done
 
-poppy: traces
+four-state: traces
 	set -e; mkdir -p $(BUILD); cd $(BUILD); for units in $(SIZES); do \
-	  poppy sim $(SOURCES) --top detector_tb -G UNITS=$$units --threads 4 --seed 1 | tee $(BUILD)/poppy_random$$units.log; \
-	  grep -q "^DETECTOR UNIT TEST PASS" $(BUILD)/poppy_random$$units.log; \
-	  poppy sim $(SOURCES) --top detector_tb -G UNITS=$$units --threads 4 --seed 1 +trace=$(TRACES)/default \
-	    | tee $(BUILD)/poppy_default$$units.log; \
-	  grep -q "^DETECTOR UNIT TEST PASS" $(BUILD)/poppy_default$$units.log; \
+	  $(call run_four_state,detector,detector_tb,$(SOURCES),UNITS=$$units,1) | tee $(BUILD)/four_state_random$$units.log; \
+	  grep -q "^DETECTOR UNIT TEST PASS" $(BUILD)/four_state_random$$units.log; \
+	  $(call run_four_state,detector,detector_tb,$(SOURCES),UNITS=$$units,1) +trace=$(TRACES)/default \
+	    | tee $(BUILD)/four_state_default$$units.log; \
+	  grep -q "^DETECTOR UNIT TEST PASS" $(BUILD)/four_state_default$$units.log; \
 	done
 
 clean:

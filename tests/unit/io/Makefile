@@ -1,20 +1,18 @@
 # Unit tests of the job input, result output and memory BIST
 
 ROOT := $(abspath ../../..)
+include $(ROOT)/tools/flow.mk
+.DEFAULT_GOAL := all
 BUILD := $(ROOT)/build/io/unit
 RTL := $(ROOT)/rtl
 PYTHON ?= python3
 SEED ?= 1
-THREADS ?= 4
-
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
-  -j $(THREADS) --Mdir
 
 JOB_INPUT_FILES := $(RTL)/tjd_pkg.sv $(RTL)/tjd_job_input.sv tb_job_input.sv
 RESULT_OUTPUT_FILES := $(RTL)/tjd_pkg.sv $(RTL)/tjd_result_output.sv tb_result_output.sv
 MBIST_FILES := $(RTL)/tjd_sync.sv $(RTL)/tjd_mbist.sv tb_mbist.sv
 
-.PHONY: all job_input result_output mbist poppy clean
+.PHONY: all job_input result_output mbist four-state clean
 
 all: job_input result_output mbist
 
@@ -25,22 +23,22 @@ $(BUILD)/vectors-$(SEED)/result_count.hex: result_cases.py $(ROOT)/model/tjd_mod
 	$(PYTHON) result_cases.py $(BUILD)/vectors-$(SEED) --seed $(SEED)
 
 job_input: $(BUILD)/vectors-$(SEED)/input_count.hex
-	verilator $(VERILATOR_FLAGS) $(BUILD)/job_input --top-module tb_job_input $(JOB_INPUT_FILES)
-	$(BUILD)/job_input/Vtb_job_input +vectors=$(BUILD)/vectors-$(SEED) +verilator+seed+$(SEED)
+	$(call build_two_state,io,tb_job_input,$(BUILD)/job_input,$(JOB_INPUT_FILES))
+	$(BUILD)/job_input/tb_job_input +vectors=$(BUILD)/vectors-$(SEED) $(call two_state_seed,$(SEED))
 
 result_output: $(BUILD)/vectors-$(SEED)/result_count.hex
-	verilator $(VERILATOR_FLAGS) $(BUILD)/result_output --top-module tb_result_output $(RESULT_OUTPUT_FILES)
-	$(BUILD)/result_output/Vtb_result_output +vectors=$(BUILD)/vectors-$(SEED) +verilator+seed+$(SEED)
+	$(call build_two_state,io,tb_result_output,$(BUILD)/result_output,$(RESULT_OUTPUT_FILES))
+	$(BUILD)/result_output/tb_result_output +vectors=$(BUILD)/vectors-$(SEED) $(call two_state_seed,$(SEED))
 
 mbist:
-	verilator $(VERILATOR_FLAGS) $(BUILD)/mbist --top-module tb_mbist $(MBIST_FILES)
-	$(BUILD)/mbist/Vtb_mbist +verilator+seed+$(SEED)
+	$(call build_two_state,io,tb_mbist,$(BUILD)/mbist,$(MBIST_FILES))
+	$(BUILD)/mbist/tb_mbist $(call two_state_seed,$(SEED))
 
 # Four-state runs of the same benches
-poppy: $(BUILD)/vectors-$(SEED)/input_count.hex $(BUILD)/vectors-$(SEED)/result_count.hex
-	poppy sim --timescale 1ns/1ps --top tb_job_input --seed $(SEED) $(JOB_INPUT_FILES) +vectors=$(BUILD)/vectors-$(SEED)
-	poppy sim --timescale 1ns/1ps --top tb_result_output --seed $(SEED) $(RESULT_OUTPUT_FILES) +vectors=$(BUILD)/vectors-$(SEED)
-	poppy sim --timescale 1ns/1ps --top tb_mbist --seed $(SEED) $(MBIST_FILES)
+four-state: $(BUILD)/vectors-$(SEED)/input_count.hex $(BUILD)/vectors-$(SEED)/result_count.hex
+	$(call run_four_state,io,tb_job_input,$(JOB_INPUT_FILES),,$(SEED)) +vectors=$(BUILD)/vectors-$(SEED)
+	$(call run_four_state,io,tb_result_output,$(RESULT_OUTPUT_FILES),,$(SEED)) +vectors=$(BUILD)/vectors-$(SEED)
+	$(call run_four_state,io,tb_mbist,$(MBIST_FILES),,$(SEED))
 
 clean:
 	rm -rf $(BUILD)

@@ -34,7 +34,7 @@ Every figure below is from run `signoff-8` (commit `036c771`) unless the row say
 | Electromigration on every supply wire and via | under 0.42 of the LEF DC limit | 0 over; the most loaded at 0.754 of that bound | `make grid-report`; *Marengo-TJD supply electromigration and static drop* |
 | Power at the workload, every SRAM active | reported | 181.4 mW at the typical corner (SRAMs 79.40 mW) | sign-off `power` |
 | DRC, LVS, antennas | clean | 0 markers in the kit's main rules, LVS clean, no antenna violation | sign-off `drc`, `lvs`, `antenna` |
-| Equivalence | routed netlist equal to the RTL | proved, with scan_en at 0 | sign-off `equiv`, `rtl`; `make eqcheck-final` |
+| Equivalence | routed netlist equal to the RTL | proved, with scan_en at 0 | sign-off `equiv`, `rtl`; `make equivalence-final` |
 | Memory BIST and scan on the final netlist | pass | bench runs `mbist` and `mbist_during_job` pass on the routed netlist; all ten chains shift at zero delay and at both corners | sign-off `gatesim`; `make scan-shift-sim` |
 | Reset in scan shift | `rst_n` clears every reset flop in `test_mode` within the shift constraints' 20 ns, and leaves shift unchanged held high | 1,008 reset flops cleared within 4.537 ns (slow) and 1.889 ns (fast), released without the synchronizer; 25,820 shifted bits unchanged; fails on a copy with the bypass select tied | `make reset-shift-sim` |
 | Outputs known after reset | no control output unknown | 0 unknowns in 412 cycles on the routed netlist | `make reset-xcheck-netlist` |
