@@ -55,7 +55,8 @@ route_overflow = awk '/GRT-0096/ {table = 1} table && /^Total/ {print $$NF; exit
 # Every run of the bench, from the project root, with the kit's SRAM models and the bench's clock-gate stand-in
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach size,512x64 512x16 64x64 256x64,$(BENCH_SRAM)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) tb/cells/sg13g2_slgcp_1.sv
+  $(foreach size,512x64 512x16 64x64 256x64,$(firstword $(wildcard tb/models/RM_IHPSG13_1P_$(size)_c2_bm_bist.sv) \
+    $(BENCH_SRAM)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)) tb/cells/sg13g2_slgcp_1.sv
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: bench-xsim
