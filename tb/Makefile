@@ -6,8 +6,10 @@ BUILD := $(ROOT)/build/verif
 # Another checkout's RTL, such as an export of a commit, can stand in for the working tree
 SOURCE_ROOT ?= $(ROOT)
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# A macro model of the project's own in tb/models takes the place of the kit's
 MACROS := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach size,512x64 512x16 64x64 256x64,$(SRAM_MODELS)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+  $(foreach size,512x64 512x16 64x64 256x64,$(firstword $(wildcard $(ROOT)/tb/models/RM_IHPSG13_1P_$(size)_c2_bm_bist.sv) \
+    $(SRAM_MODELS)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v))
 DESIGN := $(shell python3 -c "import json; print(' '.join(json.load(open('$(SOURCE_ROOT)/design.json'))['files']))")
 SOURCES := $(MACROS) $(ROOT)/tb/cells/sg13g2_slgcp_1.sv $(wildcard $(addprefix $(SOURCE_ROOT)/,$(DESIGN))) $(ROOT)/tb/marengo_tjd_tb.sv
 RUNS ?= $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') for a in json.load(open('$(ROOT)/design.json'))['bench']['plusargs']))")
