@@ -1,8 +1,31 @@
 #!/usr/bin/env bash
-# Runs the sign-off command on the built layout, then each of the project's own checks, and ends with one summary line.
+# Runs the sign-off command on one level's built layout, then each of the project's own checks, and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff-own
+level=${1:-marengo_tjd}
+
+# LEVELS
+# Release 1.0 is built in build/flow and build/backend; the functional ECO in build/eco1 from 1.0's routed database
+case $level in
+  marengo_tjd)
+    backend=build/backend
+    overrides=()
+    ;;
+  marengo_tjd_eco1)
+    backend=build/eco1/backend
+    rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("build/eco1/design.json"))["files"]))') || exit 2
+    # make -o keeps the release stages from remaking the ECO's database under the release's rules
+    overrides=(-o "$backend/eco.odb" BACKEND_DIR="$backend" FLOW_DIR=build/eco1/flow CHECKS_DIR=build/eco1/checks
+               RTL_FILES="$rtl_files")
+    ;;
+  *)
+    echo "signoff.sh: unknown level $level" >&2
+    exit 2
+    ;;
+esac
+
+own=build/signoff-own/$level
+mkdir -p "$own"
 passed=0
 failed=0
 failures=""
@@ -10,42 +33,42 @@ failures=""
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
-  if "$@" > "build/signoff-own/$name.log" 2>&1; then
+  echo "=== $level $name: $*"
+  if "$@" > "$own/$name.log" 2>&1; then
     passed=$((passed + 1))
-    echo "=== $name: pass"
+    echo "=== $level $name: pass"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "=== $name: FAIL"
+    echo "=== $level $name: FAIL"
   fi
-  tail -n 25 "build/signoff-own/$name.log"
+  tail -n 25 "$own/$name.log"
 }
 
 # SIGN-OFF COMMAND
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
-step signoff signoff run signoff/marengo_tjd.toml -j 8 ${SIGNOFF_ARGS:-}
+# SIGNOFF_ARGS=--record renews the level's rows of runs/signoff.csv after a change that moves the main figures
+step signoff signoff run "signoff/$level.toml" -j 8 ${SIGNOFF_ARGS:-}
 
 # OWN CHECKS ON THE FINAL LAYOUT
-step clocks make check-clocks
-step trunks make check-trunks
-step scan-shift make scan-shift-sim
-step reset-shift make reset-shift-sim
-step reset-xcheck make reset-xcheck-netlist NETLIST=build/backend/eco.v
-step grid-report make grid-report GRID_DEF=build/backend/eco.def GRID_IR=build/signoff/marengo_tjd/ir
-step tie-report make tie-report
-step tie-slew make tie-slew
-step equivalence make equivalence-final
+step clocks make "${overrides[@]}" check-clocks
+step trunks make "${overrides[@]}" check-trunks
+step scan-shift make "${overrides[@]}" scan-shift-sim
+step reset-shift make "${overrides[@]}" reset-shift-sim
+step reset-xcheck make "${overrides[@]}" reset-xcheck-netlist NETLIST=$backend/eco.v
+step grid-report make "${overrides[@]}" grid-report GRID_DEF=$backend/eco.def GRID_IR=build/signoff/$level/ir
+step tie-report make "${overrides[@]}" tie-report TIE_NETLIST=$backend/eco.v TIE_DEF=$backend/eco.def
+step tie-slew make "${overrides[@]}" tie-slew TIE_SIGNOFF_RUN=build/signoff/$level
+step equivalence make "${overrides[@]}" equivalence-final
 
 # EACH CHECK ON ITS PLANTED BAD INPUT
-step checks-bad make backend-checks-bad
-step reset-shift-bad make reset-shift-sim-bad
-step reset-xcheck-bad make reset-xcheck-bad
-step grid-report-bad make grid-report-bad
-step tie-report-bad make tie-report-bad
+step checks-bad make "${overrides[@]}" backend-checks-bad
+step reset-shift-bad make "${overrides[@]}" reset-shift-sim-bad
+step reset-xcheck-bad make "${overrides[@]}" reset-xcheck-bad
+step grid-report-bad make "${overrides[@]}" grid-report-bad
+step tie-report-bad make "${overrides[@]}" tie-report-bad
 
 if [ "$failed" -ne 0 ]; then
-  echo "failed steps:$failures"
+  echo "$level failed steps:$failures"
 fi
-echo "$passed passed, $failed failed"
+echo "$level: $passed passed, $failed failed" | tee "$own/verdict"
 [ "$failed" -eq 0 ]
