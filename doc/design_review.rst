@@ -111,3 +111,47 @@ Second review
      - high
      - After the last iteration the sequencer decides them from the detector LLR store, and the result carries all 263 bits of each user.
      - every bench run compares the full result, and model test ``test_high_snr_decodes_every_bit``: pass
+
+Review of the refit change of release 1.1
+-----------------------------------------
+
+The change that holds a weak user's taps in the refit (*Arithmetic of the detector, decoders and refit*, section Held taps, in the patched copy that ``eco/marengo_tjd_eco1.patch`` makes) was reviewed before its RTL was written, from the requirements and the changed specification alone. The first draft counted soft symbols at ``|x| = 7``. Each row gives the case that failed on that draft.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With ``>>>`` rounding toward minus infinity, a soft symbol reaches -7 from ``LA = -97`` but +7 only from ``LA = 112``. A burst with ``LA = 100`` at every data position counted 0 and was held, and the same burst with ``LA = -100`` counted 114 and was refitted.
+     - high
+     - The count tests the raw a-posteriori value, at least 112 or at most -112, so that both signs count alike.
+     - model tests ``test_held_below_64_confident_positions`` and ``test_refitted_from_64_confident_positions`` (confident positions of both signs); the branch-metric unit bench compares the RTL's refitted taps with the model's in jobs with none, one and both users held
+   * - E2
+     - The count does not weigh how weak the other positions are. 64 confident positions and 50 at zero refit and shrink the taps, and 63 confident positions with 51 just below the threshold are held.
+     - medium
+     - Kept as a count, for the least logic. The specification states the limit, and the candidate table in the run record of the ECO gives a magnitude sum as the alternative, which met the same targets with more logic.
+     - shift table of the reference model (*Marengo-TJD integration notes*, section Metric shift): ratio at most 1.00 from the rule's shift to 12
+   * - E3
+     - The old text said the constant diagonal "slightly shrinks" the taps with weak soft symbols. With ``|x| = 5`` at every data position a tap of 30 came out as 22.
+     - medium
+     - The sentence now gives the shrink as about the mean of ``|x| / 7`` and points to the held taps.
+     - document change only
+   * - E4
+     - The threshold's reason named the rule's shift, which the document does not define, and counts that it did not give.
+     - medium
+     - The threshold is stated as a fixed value of the block, and its reason cites the shift table of the integration notes.
+     - document change only
+   * - E5
+     - The write-back cited a burst buffer map in the interface note, which has none, and the held flags are not visible at any port, so the top-level bench cannot see a hold.
+     - medium
+     - The citation names *Marengo-TJD microarchitecture*, section Burst buffer map. The model writes each refit's counts and held flags to a trace (``refit_held``), and the top-level bench measures the refitted taps at the burst buffer's write port.
+     - bench run ``refit_shift8`` (``FIGURE refit_error_ratio``, both users held); the branch-metric unit bench compares the refitted taps, not yet the trace's flags
+   * - E6
+     - The count was said to start in each iteration, including the last, which has no refit. The requirements ask for a refit of both users after each iteration, which a held user no longer gets.
+     - low
+     - The count runs only in iterations with a refit. Holding a user whose soft symbols would make its taps worse is the change asked for, and the integration notes state it.
+     - model test ``test_refit_at_default_shift_holds_taps``

@@ -918,7 +918,7 @@ def rule_shift(rms):
 
 
 def shift_tables(args):
-    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+    sys.path.insert(0, str(Path(args.source).resolve()))
     import numpy as np
     from model import channel
     from model import tjd_model as model
@@ -954,7 +954,8 @@ def shift_tables(args):
     amplitudes = " ".join(f"{amplitude:g}" for amplitude in args.amplitudes)
     command = "make integration-tables"
     body = [f"Squared tap error after the first refit over that before it, summed over the eight bursts of seeds {seeds},",
-            f"from ``python3 scripts/integration_tables.py shift --amplitudes {amplitudes} --seeds {seeds}``.",
+            f"from ``python3 scripts/integration_tables.py shift --source {args.source} --amplitudes {amplitudes} --seeds {seeds}``,",
+            f"which runs the reference model of the checkout in ``{args.source}``.",
             "Each job has noise of a ninth and tap estimate errors of a twelfth of the channel amplitude per sample part.",
             "The shift that the rule gives is in bold.", ""]
     body += table(["Sample RMS (LSB)", "Rule", "Best"] + [f"Shift {shift}" for shift in shifts], rows)
@@ -964,7 +965,7 @@ def shift_tables(args):
         ranges.append([shift, f"{low:.1f}", f"{2 ** ((shift + 7) / 2):.1f}"])
     body += ["The rule as sample RMS per shift. An 8-bit sample part reaches at most 128 LSB, so no level calls for a shift of 8 or more.", ""]
     body += table(["Shift", "RMS from (LSB)", "below (LSB)"], ranges)
-    write_generated(Path(args.out) / "integration_shift.rst", command, body)
+    write_generated(Path(args.out) / f"{args.name}.rst", command, body)
 
 
 def main():
@@ -979,8 +980,11 @@ def main():
     layout.add_argument("--out", default="doc/generated")
     shift = commands.add_parser("shift")
     shift.add_argument("--amplitudes", type=float, nargs="+", default=[12, 18, 24, 36, 50, 72])
-    shift.add_argument("--seeds", type=int, nargs="+", default=[21, 22])
-    shift.add_argument("--max-shift", type=int, default=10)
+    shift.add_argument("--seeds", type=int, nargs="+", default=[21, 22, 23, 24])
+    shift.add_argument("--max-shift", type=int, default=12)
+    shift.add_argument("--source", default=".",
+                       help="the checkout whose reference model is run")
+    shift.add_argument("--name", default="integration_shift")
     shift.add_argument("--out", default="doc/generated")
     args = parser.parse_args()
     try:
