@@ -8,6 +8,7 @@ include scripts/reset_shift.mk
 include scripts/notes.mk
 include scripts/views.mk
 include scripts/size.mk
+include scripts/drc_extra.mk
 
 space := $(subst ,, )
 comma := ,
