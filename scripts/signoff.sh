@@ -25,7 +25,7 @@ case $level in
 esac
 
 own=build/signoff-own/$level
-mkdir -p "$own"
+mkdir -p "$own" "$backend/logs"
 passed=0
 failed=0
 failures=""
@@ -46,8 +46,11 @@ step() {
 }
 
 # SIGN-OFF COMMAND
-# SIGNOFF_ARGS=--record renews the level's rows of runs/signoff.csv after a change that moves the main figures
-step signoff signoff run "signoff/$level.toml" -j 8 ${SIGNOFF_ARGS:-}
+# SIGNOFF_ARGS=--record renews the level's rows of runs/signoff.csv after a change that moves the main figures.
+# OWN_ONLY=1 runs the own checks alone, on a build that the command has judged already.
+if [ -z "${OWN_ONLY:-}" ]; then
+  step signoff signoff run "signoff/$level.toml" -j 8 ${SIGNOFF_ARGS:-}
+fi
 
 # OWN CHECKS ON THE FINAL LAYOUT
 step clocks make "${overrides[@]}" check-clocks
