@@ -15,3 +15,20 @@ marengo_tjd,setup_slack_ns,0.454298
 marengo_tjd,synth_cells,77741
 marengo_tjd,timed_endpoints,45443
 marengo_tjd,wire_length_um,5.49446e+06
+marengo_tjd_eco1,bench_acs_units,8
+marengo_tjd_eco1,bench_job_cycles,21433
+marengo_tjd_eco1,bench_refit_error_ratio,1
+marengo_tjd_eco1,cell_area_um2,1.42412e+06
+marengo_tjd_eco1,core_area_um2,4.16194e+06
+marengo_tjd_eco1,die_area_um2,4.34618e+06
+marengo_tjd_eco1,excepted_endpoints,2022
+marengo_tjd_eco1,exceptions,4
+marengo_tjd_eco1,hold_slack_ns,0.079469
+marengo_tjd_eco1,job_cycles_over_plan,-67
+marengo_tjd_eco1,max_delays_ns,48.55
+marengo_tjd_eco1,period_ns,8.55
+marengo_tjd_eco1,power_mw,181.728
+marengo_tjd_eco1,setup_slack_ns,0.454298
+marengo_tjd_eco1,synth_cells,77842
+marengo_tjd_eco1,timed_endpoints,45471
+marengo_tjd_eco1,wire_length_um,5.53859e+06
