@@ -89,9 +89,9 @@ to 10 ps under the release's worst slack, which took 7 endpoints of the changed 
 Checks
 ------
 
-``make eco1-check`` found all 34,404 endpoints of the new netlist in the layout's netlist with equal
-values, and ``make eco1-check-bad`` fails on release 1.0's netlist (90 endpoints missing or
-different), as it must.
+A comparison of the layout's netlist with the new netlist by the patch script, since dropped from
+the project because sign-off's ``equiv`` makes that check, found all 34,404 endpoints of the new
+netlist with equal values, and failed on release 1.0's netlist (90 endpoints missing or different).
 
 We ran sign-off's logic and layout checks with a scratch configuration: the new netlist as
 ``files.synth``, the ECO's DEF and GDS, the patched copy's ``design.json``, and ``[frozen]`` from
@@ -133,8 +133,8 @@ On its first layout, sign-off's equiv failed: the next states of ``u_detector.u_
 values only, had passed. One net of the new cones had been merged with a release net that agreed on
 all 2048 random values but not in general. The patch now proves every endpoint of other structure
 and every net merged by value with the combinational checker. It refused that merge and copied the
-net's gates, and on the corrected layout equiv and frozen passed. The check in its new form fails
-on the first layout's netlist, on exactly those three registers:
+net's gates, and on the corrected layout equiv and frozen passed. The comparison with the proof
+failed on the first layout's netlist, on exactly those three registers:
 
 .. code-block:: text
 
