@@ -26,3 +26,9 @@ trial-ties-3,closure,d8e1c63 with tie nets unbuffered in global placement,eco,0.
 signoff-6,full-signoff-2,aef0ac3 (RTL d8e1c63),signoff,0.319,0.000,0.078,2,deck main rules 0; router 0,1421056,55.0
 signoff-7,full-signoff-2,c82e035 (RTL d8e1c63),signoff stopped at electrical,0.449,0.000,0.072,2,not run,not taken,not taken
 signoff-8,full-signoff-2,036c771 (RTL d8e1c63),signoff,0.454,0.000,0.078,2,deck main rules 0; router 0,1419648,55.0
+eco1-standin-1,eco1-standin,stand-in patch on d8e1c63,eco1 with sign-off logic and layout checks,0.454,0.000,0.078,not run,router 0,not taken,not taken
+drc-extra-1,eco1,036c771 (release 1.0's GDS of signoff-8),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
+eco1-trial-1,eco1,cf9fa57 with the level's configuration (RTL d8e1c63 and the patch),signoff of marengo_tjd_eco1 failed goals,0.454,0.000,0.079,not run,deck main rules 0; router 0,1424121,55.1
+drc-extra-2,eco1,release 1.1's GDS of eco1-trial-1 (shapes equal to signoff-9's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
+signoff-9,eco1,fe01e02 (RTL d8e1c63),signoff of marengo_tjd,0.454,0.000,0.078,2,deck main rules 0; router 0,1419648,55.0
+signoff-9-eco1,eco1,b9875c4 (RTL d8e1c63 and the patch),signoff of marengo_tjd_eco1,0.454,0.000,0.079,incremental route,deck main rules 0; router 0,1424121,55.1
