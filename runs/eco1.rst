@@ -14,7 +14,7 @@ We tried the candidates on the reference model's first detector pass, six sample
 - Soft symbols scaled by the shift cannot know the sample level, so they were weak at one end of the table and clamped at the other. With the soft-energy diagonal as well they met the targets, at the cost of a shifter on each a-posteriori value, a divider and a multiplier, and they made shift 0 3.7 times worse.
 - Every hold met the targets. A hold of both users by the weaker one gained less at the rule's shift, and a magnitude sum needs two 10-bit accumulators against two 7-bit counters. The first draft counted saturated soft symbols, which count -97 as confident and +111 not (review item E1 in *Marengo-TJD design review*), so the count tests the raw value.
 
-The chosen count of ``|LA| >= 112`` holds at least one user at every shift above the rule's plus one, keeps the ratio at the rule's shift at 0.31 or better, and adds two 7-bit counters and two compares.
+With the chosen count of ``|LA| >= 112`` the refit returned the supplied taps (ratio 1.00) from two steps above the rule's shift at every level of the table, kept the ratio at the rule's shift at 0.31 or better, and adds two 7-bit counters and two compares.
 
 Model before and after
 ----------------------
