@@ -10,7 +10,7 @@ The picture shows the routed design of run `signoff-8` (commit `036c771`), with 
 
 ## Release 1.1
 
-**Release 1.1 is signed off at commit `ddc6482`.** The whole sign-off run `signoff-9`, made by `make signoff SIGNOFF_ARGS=--record` from a fresh clone into an empty build folder, rebuilt release 1.0 and judged it, then made the ECO on its routed database and judged that. It started at commit `fe01e02` and took `b9875c4`, which changed only the ECO level's configuration, before the ECO level's sign-off began. Release 1.0's level ends in `SIGNOFF PASS marengo_tjd: 30 passed` (not applicable: lock in the clone, frozen, levels, record) with its own checks at `15 passed, 0 failed`, and the ECO's level in `SIGNOFF PASS marengo_tjd_eco1: 31 passed` (not applicable: lock in the clone, levels, record). One of the ECO level's own checks could not write its log. After the fix in `ddc6482` they ran again on the same build: 14 own checks passed, 0 failed. The release bars (`signoff run --release`) on the same build, from the repository with the locked limits and the recorded figures compared, end in `SIGNOFF PASS marengo_tjd: 32 passed` (not applicable: frozen, levels) and `SIGNOFF PASS marengo_tjd_eco1: 33 passed` (not applicable: levels). CI (`bash .ci/run` in a fresh clone with an empty `HOME`) passed 12 of 12 steps at `b9875c4`. Commit `ddc6482` changed only the sign-off script, which CI does not run, and later commits change only records and documents.
+**Release 1.1 is signed off at commit `ddc6482`.** The whole sign-off run `signoff-9`, made by `make signoff SIGNOFF_ARGS=--record` from a fresh clone into an empty build folder, rebuilt release 1.0 and judged it, then made the ECO on its routed database and judged that. It started at commit `fe01e02` and took `b9875c4`, which changed only the ECO level's configuration, before the ECO level's sign-off began. Release 1.0's level ends in `SIGNOFF PASS marengo_tjd: 30 passed` (not applicable: lock in the clone, frozen, levels, record) with its own checks at `15 passed, 0 failed`, and the ECO's level in `SIGNOFF PASS marengo_tjd_eco1: 31 passed` (not applicable: lock in the clone, levels, record). One of the ECO level's own checks could not write its log. After the fix in `ddc6482` they ran again on the same build: 14 own checks passed, 0 failed. The release bars (`signoff run --release`) on the same build, from the repository with the locked limits and the recorded figures compared, end in `SIGNOFF PASS marengo_tjd: 32 passed` (not applicable: frozen, levels) and `SIGNOFF PASS marengo_tjd_eco1: 33 passed` (not applicable: levels). CI (`bash .ci/run` in a fresh clone with an empty `HOME`) passed 12 of 12 steps at `b9875c4` and again at `5fde1cb`, in 14 minutes. Commit `ddc6482` changed only the sign-off script, which CI does not run, and later commits change only records, documents and a GDS comparison script that the records cite.
 
 The change is `eco/marengo_tjd_eco1.patch`: the RTL of the re-estimator, the reference model, the bench cases and a new bench run, the model tests and the specification (*Arithmetic of the detector, decoders and refit*, section Held taps, in the patched copy). The RTL, synthesis script and layout stages of release 1.0 are untouched, so `make signoff` still rebuilds release 1.0's database, sign-off and views exactly, as run `signoff-9` did. The ECO stage (`flow/eco1.tcl`, described in *Functional ECO* in `doc/`) synthesizes the patched copy, copies the changed registers' fan-in cones into release 1.0's routed database, sweeps the dead gates, places the new cells with every other cell locked, repairs only inside the re-estimator, and routes the touched nets again. Its sign-off configuration, `signoff/marengo_tjd_eco1.toml`, includes the same locked limits and holds release 1.0's ports, pins, pin order, outline, clock tree and placement frozen but for the cells it lists with their reasons. Its goals are the refit's figure and the change's bounds on cells and nets. The run record is *Functional ECO of release 1.1* in `runs/`, and the figures are in `runs/signoff.csv` under `marengo_tjd_eco1`.
 
