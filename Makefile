@@ -3,7 +3,6 @@ FLOW_DIR := build/flow
 include tools/flow.mk
 include scripts/checks.mk
 include flow/backend.mk
-include flow/eco1.mk
 include scripts/reset_shift.mk
 include scripts/notes.mk
 include scripts/views.mk
@@ -107,25 +106,19 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Both levels: release 1.0 to GDS with its hand-off views, then the functional ECO on its routed database.
-# The ECO is built while release 1.0 is judged, and judged after it, so that one sign-off runs at a time.
-# Each level's script records its verdict, and this target fails if either level failed.
-SIGNOFF_LEVELS := marengo_tjd marengo_tjd_eco1
+# The layout to GDS with its hand-off views, then the sign-off command and the project's own checks.
+# The script records its verdict, and this target fails if the level failed.
+SIGNOFF_LEVELS := marengo_tjd
 
-.PHONY: signoff-levels signoff-marengo_tjd signoff-marengo_tjd_eco1
+.PHONY: signoff-marengo_tjd
 
 signoff:
 	rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff-own/$(level)/verdict)
-	$(MAKE) -j2 signoff-levels
+	$(MAKE) signoff-marengo_tjd
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  cat build/signoff-own/$$level/verdict 2>/dev/null || { echo "$$level: not judged"; status=1; }; \
 	  grep -q ' 0 failed$$' build/signoff-own/$$level/verdict 2>/dev/null || status=1; \
 	done; exit $$status
 
-signoff-levels: signoff-marengo_tjd signoff-marengo_tjd_eco1
-
 signoff-marengo_tjd: eco views
 	-scripts/signoff.sh marengo_tjd
-
-signoff-marengo_tjd_eco1: eco1-views $(ECO1_DIR)/design.json | signoff-marengo_tjd
-	-scripts/signoff.sh marengo_tjd_eco1

@@ -33,7 +33,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=config", "+test=iterations", "+test=malformed", "+test=backpressure",
-                 "+test=reset_job", "+test=reset_packet", "+test=reset_result", "+test=mbist", "+test=mbist_during_job"]
+                 "+test=reset_job", "+test=reset_packet", "+test=reset_result", "+test=mbist", "+test=mbist_during_job",
+                 "+test=refit_shift8"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tjd_model.py",

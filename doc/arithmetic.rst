@@ -207,14 +207,25 @@ The refit runs in iterations 1 to N-1 of an N-iteration job, once per burst, fro
 - autocorrelation, for ``d = 1, 2``: ``R[u][d] = sum over n = d .. 147 of xu(n) xu(n - d)``,
 - cross terms, for ``d = 0, 1, 2``: ``X[d] = sum over n = d .. 147 of x0(n) x1(n - d)``, and for ``d = -1, -2``: ``X[d] = sum over n = |d| .. 147 of x0(n - |d|) x1(n)``.
 
-The 6 x 6 real matrix ``G`` is indexed by ``i = 3u + l``. Its diagonal is the constant ``D = 7252`` (148 symbols of magnitude 7), ``G[3u+l][3u+l'] = R[u][|l - l'|]`` for ``l != l'``, and ``G[l][3+l'] = G[3+l'][l] = X[l' - l]``. The diagonal is a constant so that the solve needs no divider. It is exact for hard symbols and slightly shrinks the taps when the soft symbols are weak.
+The 6 x 6 real matrix ``G`` is indexed by ``i = 3u + l``. Its diagonal is the constant ``D = 7252`` (148 symbols of magnitude 7), ``G[3u+l][3u+l'] = R[u][|l - l'|]`` for ``l != l'``, and ``G[l][3+l'] = G[3+l'][l] = X[l' - l]``. The diagonal is a constant so that the solve needs no divider. It is exact for hard symbols. With weak soft symbols the taps shrink by about the mean of ``|x| / 7`` over the burst, which is why a weak user's taps are held (see Held taps below).
 
 The solve runs separately on the real and the imaginary parts, with four Gauss-Seidel sweeps over ``i = 0 .. 5`` in order, updating in place. The start is the set of taps that the detector used for this burst in this iteration. Each update is
 
 - ``t = 7 c[i] - sum over j != i of G[i][j] h[j]``
 - ``h[i] = clamp((2313 t + 2^23) >>> 24, -128, 127)``
 
-where 2313 is ``round(2^24 / 7252)`` and the factor 7 is the soft symbols' scale. The refitted taps are written to the burst buffer (``doc/interface.rst``, burst buffer map) and serve the next iteration.
+where 2313 is ``round(2^24 / 7252)`` and the factor 7 is the soft symbols' scale. The refitted taps are written to the burst buffer (*Marengo-TJD microarchitecture*, section Burst buffer map) and serve the next iteration.
+
+Held taps
+~~~~~~~~~
+
+The constant diagonal assumes soft symbols of full magnitude. When the metric shift is larger than the sample level calls for, most a-posteriori values are small, and a solve on such soft symbols shrinks the taps. The refit therefore holds the taps of a user whose a-posteriori values are mostly weak.
+
+While the backward pass delivers the burst's a-posteriori values, the refit counts for each user the confident data positions, ``strong[0]`` from ``LA(n)`` and ``strong[1]`` from ``LB(n)``. A position counts when it is one of the 114 data positions (neither tail, stealing flag nor training) and its raw a-posteriori value is at least 112 or at most -112. The test is on the raw value, not on the soft symbol, because ``>>>`` rounds toward minus infinity and the soft symbol reaches -7 from -97 but +7 only from +112. Known positions never count. The count is 0 to 114 and starts from 0 for each burst in each iteration that has a refit (1 to N-1), so a one-iteration job has neither refit nor count.
+
+When ``strong[u] < 64``, user ``u`` is held. The solve then skips the updates of rows ``i = 3u .. 3u + 2`` in every sweep, so those taps keep their start values, and the updates of the other user's rows read them as they are. When both users are held, the refitted taps equal the start taps. A held user's taps are still written back to the burst buffer as the refit's result, so the next iteration reads its start taps again.
+
+The count is a deliberately simple measure. It does not weigh how weak the other positions are, so a burst with 64 confident positions and 50 positions near zero is refitted, and one with 63 confident positions and 51 just below the threshold is held. The threshold of 64 is a fixed value of the block. We chose it with the reference model from the tap-error ratios that *Marengo-TJD integration notes*, section Metric shift, tabulates for every shift: at a shift one step above the one that the sample level calls for, most bursts count more than 64, and two steps above, almost none do.
 
 Decoders
 --------

@@ -78,6 +78,9 @@ The source holds each beat until it is taken, drives random data while ``s_axis_
    * - ``mbist_during_job``
      - ``mbist_start`` raised while a job is processed. The job completes, then the test runs, then the next job is taken.
      - R5
+   * - ``refit_shift8``
+     - one two-iteration job of small samples (RMS 12 LSB) at a metric shift of 8, set by a configuration packet. The burst buffers' model of ``tb/models`` records the first write of each refitted tap word, and the bench compares each with the model's and prints ``FIGURE refit_error_ratio``, the squared error of the refitted taps against the channel over that of the supplied taps (``tests/cases/refit_shift8.taps.hex``).
+     - E1, E5
 
 Interpretations
 ---------------
@@ -92,7 +95,9 @@ The model takes these readings where the interface leaves room. No run depends o
 Known weaknesses
 ----------------
 
-- At the default metric shift of 8 and samples of about 40 LSB the a-posteriori values stay far below 112, so the soft symbols are small and the refit's fixed diagonal shrinks the taps by up to seven times. The model test ``test_refit_at_default_shift_moves_taps_away`` shows the squared tap error rising from 796 to 8,851 on one case, against 114 at a shift of 4. The testbench runs use shifts of 4 to 7 for the good jobs, and the defaults only in ``reset_packet`` and ``reset_result``.
+- At the default metric shift of 8 and samples of about 40 LSB the a-posteriori values stay far below 112, so both users are held and the refit returns the supplied taps (``test_refit_at_default_shift_holds_taps``). Release 1.0's refit made the squared tap error of that case rise from 796 to 8,851.
+- The held flags are visible at no port. The top-level bench sees a hold only through the refitted tap words (``refit_shift8``, where both users are held), and the unit bench of the branch-metric unit compares the refitted taps of jobs with none, one and both users held, but not the flags of the model's ``refit_held`` trace.
+- The refitted taps are observed through the project's own model of the 512x64 burst buffer macro, which stands in for the kit's model in the sign-off of release 1.1 and in ``make -C tb``. It was written from the kit's pin list and passes every run, but it is not the kit's model.
 - The bench allows ``s_axis_tready`` to stay high for three edges after the beat that fills the second buffer. A beat taken in that window is caught only through the results.
 - ``scan_out`` is not checked, since its value in operation is not specified.
 - The job time is printed as ``FIGURE job_cycles`` but not judged against the bound of the interface's Performance section. Only the watchdog limits latency.
@@ -101,6 +106,8 @@ Status
 ------
 
 The model tests pass (29 tests). On the RTL of commit ``7a56419`` all ten runs pass in Verilator (3.6 s together) and in the simulator, with ``FIGURE job_cycles 21433`` and ``FIGURE acs_units 8`` from the workload run.
+
+With the held taps of release 1.1 the model tests pass (34 tests), and all eleven runs pass in Verilator with ``FIGURE refit_error_ratio 1.000`` from ``refit_shift8``. On release 1.0's RTL that run gives 10.262.
 
 Each bench check was seen to fail on a copy of the RTL of commit ``4f03ad2`` with one fault put in by hand:
 

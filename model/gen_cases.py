@@ -3,8 +3,8 @@
     python3 -m model.gen_cases [OUTDIR]
 
 Each run NAME gets NAME.in.hex (input beats and bench actions) and
-NAME.out.hex (expected result beats). tests/cases/README.rst gives the
-word layouts.
+NAME.out.hex (expected result beats). A run that measures the refit also
+gets NAME.taps.hex. tests/cases/README.rst gives the word layouts.
 """
 
 import os
@@ -32,6 +32,25 @@ SINK_SPARSE = 3
 # Reset argument: mbist_start is held high from the assertion up to the core's release
 RESET_WITH_MBIST = 1 << 32
 
+# True tap parts in the taps file, in LSB of the 8-bit taps times this scale
+TRUE_TAP_SCALE = 1 << 16
+
+# Small samples at the default metric shift, with noise and estimate error as in the shift table
+REFIT_SHIFT8_AMPLITUDE = 12.0
+REFIT_SHIFT8_JOB = dict(seed=1102, amplitude=REFIT_SHIFT8_AMPLITUDE, noise=REFIT_SHIFT8_AMPLITUDE / 9,
+                        estimate_error=REFIT_SHIFT8_AMPLITUDE / 12)
+
+
+class RefitTrace:
+    """First refit of each burst, as the words that the reestimator writes to the burst buffer."""
+
+    def __init__(self):
+        self.words = {}
+
+    def write(self, kind, *fields):
+        if kind == "refit_taps" and fields[0] == 1:
+            self.words[fields[1]] = (fields[2][0], fields[3][0])
+
 
 class Case:
     def __init__(self, name, seed):
@@ -39,6 +58,9 @@ class Case:
         self.rng = np.random.default_rng(seed)
         self.items = []
         self.random_gaps = False
+        self.transmissions = []
+        self.refit_job = None     # transmission whose true taps and first refit go into NAME.taps.hex
+        self.refit_words = None
 
     # STREAM BUILDING
     def beats(self, beats, header=True):
@@ -48,6 +70,7 @@ class Case:
 
     def job(self, seed, tag, tap_parts=None, **kwargs):
         transmission = channel.make_job(seed, tag=tag, **kwargs)
+        self.transmissions.append(transmission)
         # Supplied taps of user 0 set in every burst, as {(tap, part): value} with part 0 for I and 1 for Q
         for burst in transmission.job.bursts:
             for (tap, part), value in (tap_parts or {}).items():
@@ -78,7 +101,13 @@ class Case:
             job = parser.take(item["data"], item["last"])
             item["completes"] = job is not None
             if job is not None:
-                beats = tm.run_job(job)
+                trace = None
+                if self.refit_job is not None and job.tag == self.refit_job.job.tag:
+                    trace = RefitTrace()
+                    self.refit_words = trace.words
+                    # The bench takes the supplied taps as those of the first iteration
+                    assert all((tm.scale_taps(b.taps, job.ratio_db) == b.taps).all() for b in job.bursts)
+                beats = tm.run_job(job, trace)
                 for index, beat in enumerate(beats):
                     expected.append((beat, index == len(beats) - 1, epoch))
         return expected
@@ -113,7 +142,22 @@ class Case:
             handle.write(generator + "\n")
             for beat, last, epoch in expected:
                 handle.write(format((epoch << 36) | (int(last) << 32) | beat, "010x") + "\n")
+        if self.refit_job is not None:
+            self.write_taps(folder, generator)
         return len(expected) // tm.RESULT_BEATS
+
+    def write_taps(self, folder, generator):
+        mask = (1 << 64) - 1
+        with open(os.path.join(folder, self.name + ".taps.hex"), "w") as handle:
+            handle.write(generator + "\n")
+            for taps in self.refit_job.true_taps:
+                for user in range(2):
+                    for tap in range(3):
+                        for part in (taps[user, tap].real, taps[user, tap].imag):
+                            handle.write(format(int(round(part * TRUE_TAP_SCALE)) & mask, "016x") + "\n")
+            for burst in range(tm.BURSTS):
+                for word in self.refit_words[burst]:
+                    handle.write(format(word, "016x") + "\n")
 
 
 # RUNS
@@ -322,8 +366,18 @@ def mbist_during_job():
     return case
 
 
+def refit_shift8():
+    case = Case("refit_shift8", 1100)
+    # Two iterations can only be set by a configuration packet, so the packet also gives the default shift of 8
+    case.beats(case.config(2, 0, tm.DEFAULT_SHIFT))
+    job = dict(REFIT_SHIFT8_JOB)
+    case.beats(case.job(job.pop("seed"), 0x1102, **job))
+    case.refit_job = case.transmissions[-1]
+    return case
+
+
 RUNS = [workload, config, iterations, malformed, backpressure, reset_job, reset_packet, reset_result,
-        mbist, mbist_during_job]
+        mbist, mbist_during_job, refit_shift8]
 
 
 def main():

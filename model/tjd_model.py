@@ -52,6 +52,8 @@ DECODER_BITS = 13
 REFIT_DIAGONAL = 7252
 REFIT_RECIPROCAL = 2313
 REFIT_SWEEPS = 4
+REFIT_CONFIDENT = 112
+REFIT_STRONG_MIN = 64
 
 RATIO_GAINS = {
     -10: (55, 173), -9: (61, 171), -8: (67, 168), -7: (74, 165), -6: (81, 162),
@@ -541,11 +543,11 @@ class JobModel:
             self.trace.write("soft", iteration, burst_index, n, (int(soft[n, 0]), 4), (int(soft[n, 1]), 4))
 
         if refit:
-            self.taps[burst_index] = self.refit(iteration, burst_index, soft, taps)
+            self.taps[burst_index] = self.refit(iteration, burst_index, soft, apost, taps)
         return apost
 
     # CHANNEL REFIT
-    def refit(self, iteration, burst_index, soft, taps):
+    def refit(self, iteration, burst_index, soft, apost, taps):
         samples = self.job.bursts[burst_index].samples
         x = [[int(v) for v in soft[:, 0]], [int(v) for v in soft[:, 1]]]
 
@@ -587,12 +589,21 @@ class JobModel:
             *[(mixed[d], 16) for d in (-2, -1, 0, 1, 2)],
         )
 
+        # A user with few confident data positions keeps the taps that it started from
+        strong = [sum(1 for n in range(SYMBOLS)
+                      if position_kind(n)[0] == "data" and abs(int(apost[n, user])) >= REFIT_CONFIDENT)
+                  for user in range(2)]
+        held = [count < REFIT_STRONG_MIN for count in strong]
+        self.trace.write("refit_held", iteration, burst_index, (strong[0], 8), (strong[1], 8), int(held[0]), int(held[1]))
+
         fitted = np.zeros_like(taps)
         for part in range(2):
             h = [int(taps[i // 3, i % 3, part]) for i in range(6)]
             c = [int(cross[part, i // 3, i % 3]) for i in range(6)]
             for _ in range(REFIT_SWEEPS):
                 for i in range(6):
+                    if held[i // 3]:
+                        continue
                     t = 7 * c[i] - sum(gram[i][j] * h[j] for j in range(6) if j != i)
                     h[i] = min(max((REFIT_RECIPROCAL * t + (1 << 23)) >> 24, -128), 127)
             for i in range(6):

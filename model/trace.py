@@ -22,6 +22,7 @@ COLUMNS = {
     "det_llr": "iteration user k value[7:0]",
     "soft": "iteration burst n x0[3:0] x1[3:0]",
     "refit_sums": "iteration burst cI00 cI01 cI02 cI10 cI11 cI12 cQ00 cQ01 cQ02 cQ10 cQ11 cQ12 R01 R02 R11 R12 Xm2 Xm1 X0 X1 X2",
+    "refit_held": "iteration burst strong0[7:0] strong1[7:0] held0 held1",
     "refit_taps": "iteration burst taps0[47:0] taps1[47:0]",
     "dec_arel": "iteration user k arel[127:0]",
     "dec_brel": "iteration user k brel[127:0]",

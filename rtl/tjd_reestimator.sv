@@ -190,6 +190,33 @@ module tjd_reestimator (
     end
   end
 
+  // CONFIDENT POSITIONS
+  // A user with fewer than 64 confident data positions in the pass is held at its start taps.
+  // The test is on the raw value, since the soft symbol saturates at -97 but only at +112.
+  logic [6:0] strong_count0;
+  logic [6:0] strong_count1;
+  logic       confident0;
+  logic       confident1;
+  logic       held0;
+  logic       held1;
+
+  assign confident0 = (apost0 >= 11'sd112) || (apost0 <= -11'sd112);
+  assign confident1 = (apost1 >= 11'sd112) || (apost1 <= -11'sd112);
+
+  always_ff @(posedge clk) begin
+    if (start && ready) begin
+      strong_count0 <= 7'd0;
+      strong_count1 <= 7'd0;
+    end else if (collect && !queue_known[queue_read[2:0]]) begin
+      strong_count0 <= strong_count0 + 7'(confident0);
+      strong_count1 <= strong_count1 + 7'(confident1);
+    end
+  end
+
+  // At most 114 data positions count, so bit 6 alone tells 64 or more
+  assign held0 = !strong_count0[6];
+  assign held1 = !strong_count1[6];
+
   // CORRELATION SUMS
   logic signed [18:0] cross_i [TAPS];        // cI[u][l] at 3u + l
   logic signed [18:0] cross_q [TAPS];
@@ -423,7 +450,7 @@ module tjd_reestimator (
         tap_i[3 + l] <= $signed(start_taps1[16 * l +: 8]);
         tap_q[3 + l] <= $signed(start_taps1[16 * l + 8 +: 8]);
       end
-    end else if (update_valid) begin
+    end else if (update_valid && !((update_row >= 3'd3) ? held1 : held0)) begin
       tap_i[update_row] <= scale_tap(residual_i);
       tap_q[update_row] <= scale_tap(residual_q);
     end

@@ -39,13 +39,6 @@ step floorplan-check make check-floorplan
 step early signoff run signoff/marengo_tjd.toml --early build/flow/placed.def --out build/ci/signoff-early
 step equivalence make equivalence
 
-# FUNCTIONAL ECO OF RELEASE 1.1
-# The patched copy of the checkout, its synthesis and the level's front end; its layout comes from make signoff
-step eco1-source make eco1-synth build/eco1/design.json
-step eco1-model bash -c 'cd build/eco1/src && python3 -m pytest -q tests/model'
-step eco1-function signoff run signoff/marengo_tjd_eco1.toml --only lock,design,bench,mutants --out build/ci/eco1-function
-step eco1-early signoff run signoff/marengo_tjd_eco1.toml --early build/eco1/flow/synth.v --out build/ci/eco1-early
-
 if [ "$failed" -ne 0 ]; then
   echo "failed steps:$failures"
 fi

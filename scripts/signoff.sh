@@ -4,19 +4,12 @@ set -u
 cd "$(dirname "$0")/.."
 level=${1:-marengo_tjd}
 
-# LEVELS
-# Release 1.0 is built in build/flow and build/backend; the functional ECO in build/eco1 from 1.0's routed database
+# LEVEL
+# The release is built in build/flow and build/backend
 case $level in
   marengo_tjd)
     backend=build/backend
     overrides=()
-    ;;
-  marengo_tjd_eco1)
-    backend=build/eco1/backend
-    rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("build/eco1/design.json"))["files"]))') || exit 2
-    # make -o keeps the release stages from remaking the ECO's database under the release's rules
-    overrides=(-o "$backend/eco.odb" BACKEND_DIR="$backend" FLOW_DIR=build/eco1/flow CHECKS_DIR=build/eco1/checks
-               RTL_FILES="$rtl_files")
     ;;
   *)
     echo "signoff.sh: unknown level $level" >&2

@@ -22,8 +22,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The burst buffers' model is the project's own, which also records the refit's tap words for the bench
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"

@@ -1,15 +1,31 @@
 `timescale 1ns/1ps
 // Self-checking top-level testbench: replays a case from tests/cases and compares every output.
+
+// REFIT TAP RECORD
+// Filled by the burst buffer model in tb/models, read by the bench. Word 2 burst + user.
+package refit_record_pkg;
+  localparam int TAP_WORDS = 16;
+  logic armed = 1'b0;
+  logic [47:0] taps [TAP_WORDS];
+  logic [47:0] masks [TAP_WORDS];
+  int writes [TAP_WORDS];
+  string writers [TAP_WORDS];
+endpackage
+
 module marengo_tjd_tb;
 
   // CASE FILES
   localparam int IN_WORDS = 8192;
   localparam int OUT_WORDS = 1024;
   localparam int WATCHDOG_CYCLES = 60000;
+  localparam int BURST_BEATS = 43;
   localparam int MAX_CYCLES = 2000000;
   localparam int MAX_MESSAGES = 40;
   localparam int HELD_GRACE = 3;     // edges after a job is loaded before tready must be low
   localparam int MBIST_GRACE = 4;    // edges for mbist_start to pass its synchronizer
+  localparam int TAP_FILE_WORDS = 112;
+  localparam int REFIT_WORDS_BASE = 96;
+  localparam real TRUE_TAP_SCALE = 65536.0;
 
   localparam logic [3:0] ACT_WAIT_RESULTS = 4'd1;
   localparam logic [3:0] ACT_WAIT_CYCLES = 4'd2;
@@ -26,6 +42,7 @@ module marengo_tjd_tb;
 
   logic [79:0] in_mem [IN_WORDS];    // gap, action, flags, tlast, data
   logic [39:0] out_mem [OUT_WORDS];  // epoch, tlast, data
+  logic [63:0] taps_mem [TAP_FILE_WORDS];
   string test_name;
   int out_count;
 
@@ -431,6 +448,73 @@ module marengo_tjd_tb;
     end
   end
 
+  // REFIT TAP ERROR
+  function automatic logic refit_run();
+    return test_name == "refit_shift8";
+  endfunction
+
+  function automatic real tap_part(input logic [63:0] word, input int tap, input int part);
+    return real'($signed(word[16 * tap + 8 * part +: 8]));
+  endfunction
+
+  // Squared error of the first refit against the true channel, over that of the taps supplied in the job
+  task automatic report_refit_error();
+    int header = -1;
+    int burst;
+    int user;
+    real truth;
+    real supplied_error = 0.0;
+    real refit_error = 0.0;
+    logic [63:0] supplied;
+    for (int i = 0; i < IN_WORDS && header < 0; i++) begin
+      if (!in_mem[i][65] && in_mem[i][66] && in_mem[i][47:44] == 4'd1) header = i;
+    end
+    if (header < 0) begin
+      fail("no job header in the run");
+      return;
+    end
+    for (int word = REFIT_WORDS_BASE; word < TAP_FILE_WORDS; word++) begin
+      if (taps_mem[word][63:48] != 16'd0) begin
+        fail("taps file not read to its end");
+        return;
+      end
+    end
+
+    // The kit's own macro model records nothing
+    if (refit_record_pkg::writes.sum() == 0) begin
+      fail("no burst buffer write recorded, so the macro model of tb/models was not built in");
+      return;
+    end
+
+    for (int word = 0; word < refit_record_pkg::TAP_WORDS; word++) begin
+      burst = word / 2;
+      user = word % 2;
+      if (refit_record_pkg::writes[word] != 1) begin
+        fail($sformatf("refit taps of burst %0d user %0d written %0d times", burst, user, refit_record_pkg::writes[word]));
+        return;
+      end
+      if (refit_record_pkg::masks[word] != '1) fail($sformatf("refit taps of burst %0d user %0d written with mask %h",
+                                                             burst, user, refit_record_pkg::masks[word]));
+      if (refit_record_pkg::writers[word] != refit_record_pkg::writers[0]) fail("refit taps written to both burst buffers");
+      if (refit_record_pkg::taps[word] !== taps_mem[REFIT_WORDS_BASE + word][47:0]) begin
+        fail($sformatf("refit taps of burst %0d user %0d: got %h, expected %h", burst, user,
+                       refit_record_pkg::taps[word], taps_mem[REFIT_WORDS_BASE + word][47:0]));
+      end
+
+      supplied = in_mem[header + 2 + BURST_BEATS * burst + 41 + user][63:0];
+      for (int tap = 0; tap < 3; tap++) begin
+        for (int part = 0; part < 2; part++) begin
+          truth = real'($signed(taps_mem[12 * burst + 6 * user + 2 * tap + part])) / TRUE_TAP_SCALE;
+          supplied_error += (tap_part(supplied, tap, part) - truth) ** 2;
+          refit_error += (tap_part({16'd0, refit_record_pkg::taps[word]}, tap, part) - truth) ** 2;
+        end
+      end
+    end
+    $display("refit taps written through %s", refit_record_pkg::writers[0]);
+    $display("refit tap error %0.1f before, %0.1f after", supplied_error, refit_error);
+    $display("FIGURE refit_error_ratio %0.3f", refit_error / supplied_error);
+  endtask
+
   // END OF RUN
   function automatic void finish_run();
     $display("%0d result packets, %0d result words of %0d, %0d bus edges checked, %0d errors",
@@ -446,15 +530,25 @@ module marengo_tjd_tb;
   initial begin
     string in_file;
     string out_file;
+    string cases;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    in_file = {"tests/cases/", test_name, ".in.hex"};
-    out_file = {"tests/cases/", test_name, ".out.hex"};
+
+    // Another level's copy of the checkout passes its own case folder
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    in_file = {cases, "/", test_name, ".in.hex"};
+    out_file = {cases, "/", test_name, ".out.hex"};
     for (int i = 0; i < IN_WORDS; i++) in_mem[i] = (80'(ACT_END) << 68) | (80'h1 << 65);
     for (int i = 0; i < OUT_WORDS; i++) out_mem[i] = '1;
     $readmemh(in_file, in_mem);
     $readmemh(out_file, out_mem);
+    if (refit_run()) begin
+      for (int i = 0; i < TAP_FILE_WORDS; i++) taps_mem[i] = '1;
+      $readmemh({cases, "/", test_name, ".taps.hex"}, taps_mem);
+    end
     out_count = 0;
     while (out_count < OUT_WORDS && out_mem[out_count][39:36] != 4'hF) out_count++;
     $display("run %s: %0d expected result words", test_name, out_count);
@@ -472,6 +566,12 @@ module marengo_tjd_tb;
     rst_n = 1'b1;
     @(negedge clk);
 
+    // Burst buffer writes count from here, as the macros may see random accesses before the reset acts
+    if (refit_run()) begin
+      for (int i = 0; i < refit_record_pkg::TAP_WORDS; i++) refit_record_pkg::writes[i] = 0;
+      refit_record_pkg::armed = 1'b1;
+    end
+
     run_case();
 
     // Wait for every expected result, then make sure nothing else arrives
@@ -484,6 +584,7 @@ module marengo_tjd_tb;
       $display("FIGURE job_cycles %0d", job_cycles);
       $display("FIGURE acs_units %0d", tjd_pkg::ACS_UNITS);
     end
+    if (refit_run()) report_refit_error();
     finish_run();
   end
 

@@ -82,9 +82,35 @@ def test_refit_brings_taps_closer_to_the_channel():
     assert after < 0.5 * before
 
 
-def test_refit_at_default_shift_moves_taps_away():
-    # At the default metric shift of 8 and samples of about 40 LSB the a-posteriori values
-    # stay below 112, the soft symbols are far below 7 and the fixed diagonal shrinks the taps.
-    # This is a listed weakness, and it shows the check above failing on such an input.
+def test_refit_at_default_shift_holds_taps():
+    # At the default metric shift of 8 and samples of about 40 LSB the a-posteriori values stay
+    # below 112, so both users are held and the refit returns its start taps. This also shows the
+    # check above failing on such an input.
     before, after = refit_gain(21, 8)
-    assert not after < 0.5 * before
+    assert after == before
+
+
+# HELD TAPS
+def held_refit(confident):
+    """Refit of one burst whose user 0 has the given number of confident data positions."""
+    transmission = channel.make_job(5, shift=4, iterations=2)
+    model = tm.JobModel(transmission.job)
+    taps = model.taps[0].copy()
+    data = [n for n in range(tm.SYMBOLS) if tm.position_kind(n)[0] == "data"]
+    soft = np.full((tm.SYMBOLS, 2), 7, dtype=np.int64)
+    apost = np.zeros((tm.SYMBOLS, 2), dtype=np.int64)
+    apost[:, 1] = 112
+    for index, n in enumerate(data):
+        apost[n, 0] = (-112 if index % 2 else 112) if index < confident else 111
+    return taps, model.refit(1, 0, soft, apost, taps)
+
+
+def test_held_below_64_confident_positions():
+    taps, fitted = held_refit(63)
+    assert (fitted[0] == taps[0]).all()
+    assert not (fitted[1] == taps[1]).all()
+
+
+def test_refitted_from_64_confident_positions():
+    taps, fitted = held_refit(64)
+    assert not (fitted[0] == taps[0]).all()
