@@ -346,6 +346,7 @@ module marengo_tjd (
   tjd_job_input u_job_input (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tlast     (s_axis_tlast),
@@ -373,6 +374,7 @@ module marengo_tjd (
   tjd_sequencer u_sequencer (
     .clk                      (clk),
     .rst_n                    (rst_sync_n),
+    .scan_en                  (scan_en),
     .load_free                (load_free),
     .load_buffer              (load_buffer),
     .input_idle               (input_idle),
@@ -555,6 +557,7 @@ module marengo_tjd (
   tjd_detector u_detector (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .start            (detector_start),
     .first_iteration  (detector_first_iteration),
     .refit            (detector_refit),
@@ -601,6 +604,7 @@ module marengo_tjd (
   tjd_decoder u_decoder0 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .start          (decoder_start),
     .last_iteration (decoder_last_iteration),
     .done           (decoder0_done),
@@ -633,6 +637,7 @@ module marengo_tjd (
   tjd_decoder u_decoder1 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .start          (decoder_start),
     .last_iteration (decoder_last_iteration),
     .done           (decoder1_done),
@@ -666,6 +671,7 @@ module marengo_tjd (
   tjd_result_output u_result_output (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
     .start         (result_start),
     .buffer        (result_buffer),
     .tag           (result_tag),
@@ -688,6 +694,7 @@ module marengo_tjd (
   tjd_mbist u_mbist (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .mbist_start     (mbist_start),
     .idle            (mbist_idle),
     .request         (mbist_request),

@@ -6,6 +6,7 @@ module tjd_bmu
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               burst_start,
   input  logic [2:0]         burst_index,
   input  logic               backward,
@@ -983,6 +984,7 @@ module tjd_bmu
   tjd_reestimator u_reestimator (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (reestimator_start),
     .burst          (sequence_burst),
     .start_taps0    (tap_sets[collect_set][0]),

@@ -6,6 +6,7 @@ module tjd_detector
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,
   input  logic              first_iteration,
   input  logic              refit,
@@ -122,6 +123,7 @@ module tjd_detector
   tjd_bmu u_bmu (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .burst_start     (burst_start),
     .burst_index     (burst),
     .backward        (backward),

@@ -2,6 +2,7 @@
 module tjd_reestimator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,           // pulse: collect the backward pass of burst
   input  logic [2:0]         burst,
   input  logic [47:0]        start_taps0,     // taps used in this pass, laid out as a tap word

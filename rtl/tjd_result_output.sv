@@ -4,6 +4,7 @@ module tjd_result_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   // The sequencer routes this buffer's read port to bb_read_* and bb_rdata, so the number itself is not used here

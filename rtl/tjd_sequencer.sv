@@ -4,6 +4,7 @@ module tjd_sequencer
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // JOB INPUT
   output logic               load_free,

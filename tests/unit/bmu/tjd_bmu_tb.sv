@@ -33,6 +33,7 @@ module tjd_bmu_tb #(
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #5 clk = ~clk;
 

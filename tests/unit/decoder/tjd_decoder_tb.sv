@@ -8,6 +8,7 @@ module tjd_decoder_tb;
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n;
+  logic scan_en = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -43,6 +44,7 @@ module tjd_decoder_tb;
   tjd_decoder dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (start),
     .last_iteration (last_iteration),
     .done           (done),

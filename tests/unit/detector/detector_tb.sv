@@ -6,6 +6,7 @@ module detector_tb;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              scan_en = 1'b0;
   logic              start = 1'b0;
   logic              first_iteration = 1'b1;
   logic              refit = 1'b0;
@@ -45,6 +46,7 @@ module detector_tb;
   tjd_detector #(.UNITS(UNITS)) dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (start),
     .first_iteration (first_iteration),
     .refit           (refit),

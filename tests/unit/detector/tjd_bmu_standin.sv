@@ -2,6 +2,7 @@
 module tjd_bmu (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              burst_start,
   input  logic [2:0]        burst_index,
   input  logic              backward,

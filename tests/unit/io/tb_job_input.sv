@@ -7,6 +7,7 @@ module tb_job_input;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b1;
+  logic              scan_en = 1'b0;
   logic [63:0]       s_axis_tdata = '0;
   logic              s_axis_tvalid = 1'b0;
   logic              s_axis_tlast = 1'b0;

@@ -3,6 +3,7 @@ module tb_mbist;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
+  logic        scan_en = 1'b0;
   logic        mbist_start = 1'b0;
   logic        idle = 1'b1;
   logic        request;
@@ -21,6 +22,7 @@ module tb_mbist;
   tjd_mbist dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mbist_start     (mbist_start),
     .idle            (idle),
     .request         (request),

@@ -3,6 +3,7 @@ module tb_result_output;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
+  logic        scan_en = 1'b0;
   logic        start = 1'b0;
   logic        buffer = 1'b0;
   logic [15:0] tag = '0;
