@@ -8,6 +8,7 @@ include scripts/notes.mk
 include scripts/views.mk
 include scripts/size.mk
 include scripts/drc_extra.mk
+include scripts/gating/survey.mk
 
 space := $(subst ,, )
 comma := ,

@@ -180,6 +180,63 @@ Memory test
 
 Memory BIST runs at speed in ``func`` mode through the macros' BIST ports. A request is taken only when the block is idle, so the test never meets a job. ``A_BIST_EN`` changes only with both memory enables low in the cycle before and after, as the datasheet requires.
 
+Clock gating
+------------
+
+Release 1.2 recovers register and clock power by gating the clock of register banks that hold their value most of the time. Its function is release 1.1's, and it keeps release 1.1's die, core, pins, taps and power grid, so the chip sees the same block.
+
+At the workload, release 1.1 draws 181.73 mW in run ``signoff-9``: 79.41 mW in the SRAMs, 55.85 mW in the registers, 21.95 mW in the clock tree and 24.52 mW in the other logic. Only the 12 SRAM clocks are gated, so every other register is clocked in every cycle and holds its value through an enable multiplexer. The target is at most 160 mW at the same workload, SRAM figures and corner.
+
+Survey
+~~~~~~
+
+We find each register's load condition and measure how often it is true, before choosing any gate. ``make gating-survey`` reads the RTL into Yosys, extracts every flop's enable (``opt_dff``) and puts one counting gate on each set of flops that share a clock and an enable (``clockgate``). The workload run of the top testbench then runs on that netlist, with a gate model that counts the edges it passes, and for every register the run also counts the cycles in which any of its flops loads. The netlist passes the workload run, so the enables are the registers' real load conditions. The power of each register comes from sign-off's ``power/instances.tsv`` of run ``signoff-9``, as the mean of its flops.
+
+The run found 1,946 enable groups among 10,799 register bits. 4,145 bits have no enable: 2,150 in the decoders' pipelines, 1,060 in the detector and branch-metric unit, 768 in the SRAMs' read registers and 256 in the bus stages.
+
+Saving model
+~~~~~~~~~~~~
+
+From the same power table, a flop draws 4.50 uW plus 1.58 uW times its load share, and a leaf clock buffer draws 1.49 uW for each sink it drives (15.79 mW for 10,563 sinks, against 5.97 mW in the rest of the tree). A gated bit keeps its data power and loses the clocked part of both for the cycles in which its gate is closed, so it saves 5.99 uW times one minus the bank's load share. A gate costs 5.03 uW: 3.54 uW, the mean of the 12 SRAM gates in the same run, and one leaf sink. The model leaves out the enable multiplexers that the gates remove and the enable logic's new loads.
+
+Banks
+~~~~~
+
+A bank is one register, or registers of one unit with the same enable. An array whose elements load one at a time is one bank, gated by the OR of its elements' load conditions, and keeps the element select inside it. Two kinds of bank get a gate:
+
+- enable banks, whose gate enable is the load condition that the RTL already has,
+- activity banks, pipelines without an enable that carry data only while their unit works: the decoders' pipelines (enable: the decoder is running or its pipeline is draining) and the detector's output pipeline (enable: the detector steps or drains). Their load share is that of a register of the same unit that loads in every working cycle (``step`` of each decoder, ``capture_info`` of the detector).
+
+A bank gets a gate when it has at least 8 bits and its estimated saving is at least four times the gate's cost, 20.1 uW. The smallest bank worth a gate is thus 8 bits that load in under 56% of cycles, and the smallest in the table is 8 bits. Banks with a load share above about 0.9 save too little and keep their multiplexers. Kept as they are:
+
+- the front-end bus stages on ``fe_clk``,
+- the SRAMs' read registers, which follow the macro's output in every cycle,
+- the reset synchronizer, and control flops of a few bits (states, valid flags, counters of one cycle).
+
+The table below has 64 gates over 9,201 bits, with an estimated saving of 42.1 mW, so about 139.6 mW at the workload. What the model leaves out is covered by the 20 mW between that estimate and the target. The run record of release 1.2 sets the measured saving of each bank beside its estimate.
+
+.. include:: generated/gating_banks.rst
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Each bank's gate is one ``tjd_clock_gate`` (``sg13g2_slgcp_1``), with the bank's load condition on its enable and ``scan_en`` on its test enable. The enable multiplexers of a gated bank go, except the element selects of an array bank. The gate's latch is open while its clock is low and closes at the rising edge, so an enable must settle before the edge at the gate, which comes ahead of the edge at its registers by the gate's delay and the tree below it (0.2 to 0.5 ns). An enable is therefore a function of registers through a few levels of logic, and never the end of a long data path. Where a load condition comes from a long path, the bank takes the registered condition one cycle earlier. Sign-off times every gate's enable as a clock-gating check at both corners.
+
+- Reset: gated registers keep their asynchronous reset, which needs no clock. Reset is released through the synchronizer after the clock has run, so every latch holds a known enable by then, and a bank that loads in the first cycle after reset has its enable open for that edge.
+- Scan: in ``shift``, ``scan_en`` is 1 and every gate is open, so every chain shifts in every cycle. In capture, gates follow their enables. Every register, including the refit's counters of strong positions, is swapped to a scan flop and stitched, and the chains are balanced again.
+- The refit's counters of strong positions (14 bits) count or clear in every cycle of a refit window and are in no bank.
+- The detector's recursion keeps one trellis step per cycle. Its metric registers load on the detector's registered step flag, and their data path loses the enable multiplexer.
+
+Layout of the gates
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps release 1.0's outline: the floorplan is sized from release 1.0's cell area, not from the new netlist's, so macros, pins, taps and grid fall where they were. The built LEF abstract's outline, pins and pin layers are compared with release 1.1's (``make check-lef``). Each gate is placed with its bank, and the tree builder builds a tree below each gate. A net into a gate that drives only gates or buffers is a trunk net and takes twice the minimum width on Metal4 or Metal5. The tree builder clusters a gate with the registers near it, so most nets into gates also drive registers and are leaf nets. At most 64 nets become trunk nets, about 100 um each from the nearest branch, 6.4 mm against the 104.5 mm of trunk in release 1.1, and they lie over the logic regions, since no bank sits over a macro. Insertion delay at most 3.0 ns and skew at most 0.6 ns per domain are measured on every sink, gated ones included.
+
+Spare cells
+~~~~~~~~~~~
+
+Because release 1.2 is laid out anew, it carries spare cells for later metal-only changes: about 1% of the cells, in clusters spread over each unit's region, each a mix of flops with reset and the common gates, with their inputs tied. They are placed with the rest and kept out of repair. Spare flops hold no state of the function: they are on no scan chain, and the equivalence check compares the netlist without them. The integration notes list them.
+
 Sign-off
 --------
 

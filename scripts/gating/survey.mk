@@ -1,0 +1,37 @@
+# CLOCK-GATING SURVEY
+# Enable groups of the RTL's registers and their load shares in the workload run, priced with a sign-off run's
+# power table: make gating-survey GATING_RUN=NAME GATING_SIGNOFF=DIR (DIR holds that run's power/).
+# The survey's files are remade only by removing GATING_DIR, since they follow a commit, not the working tree.
+GATING_DIR := build/gating-survey
+GATING_RUN ?= signoff-9
+GATING_SIGNOFF ?= build/signoff/marengo_tjd
+GATING_MODELS = $(filter-out tb/cells/%,$(BENCH_MODELS))
+# The plan's survey is of release 1.1's RTL, as folded into the main sources
+GATING_COMMIT ?= 4f3101d
+GATING_SRC := $(GATING_DIR)/src
+GATING_RTL = $(addprefix $(GATING_SRC)/,$(shell git show $(GATING_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
+
+.PHONY: gating-survey
+
+$(GATING_DIR)/survey.json: scripts/gating/survey.ys.in flow/kit.tcl
+	rm -rf $(GATING_SRC) && mkdir -p $(GATING_SRC)
+	git archive $(GATING_COMMIT) rtl | tar -x -C $(GATING_SRC)
+	sed -e "s|@STDLIB@|$(firstword $(SLOW_LIBS))|" \
+	  -e "s|@SRAMLIBS@|$(foreach lib,$(wordlist 2,99,$(SLOW_LIBS)),read_liberty -lib $(lib)\n)|" \
+	  -e "s|@RTL@|$(GATING_RTL)|" -e "s|@OUT@|$(GATING_DIR)|g" $< > $(GATING_DIR)/survey.ys
+	TMPDIR=/tmp yosys -q -l $(GATING_DIR)/yosys.log $(GATING_DIR)/survey.ys > /dev/null
+
+$(GATING_DIR)/workload.log: $(GATING_DIR)/survey.json scripts/gating/monitor.py scripts/gating/icg_count.sv tb/marengo_tjd_tb.sv
+	python3 scripts/gating/monitor.py --survey $< --instances $(GATING_SIGNOFF)/power/instances.tsv --out $(GATING_DIR)/survey_top.sv
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module survey_top -Mdir $(GATING_DIR)/obj -o tb \
+	  $(GATING_MODELS) $(GATING_SRC)/rtl/tjd_pkg.sv scripts/gating/icg_count.sv $(GATING_DIR)/survey.v tb/marengo_tjd_tb.sv \
+	  $(GATING_DIR)/survey_top.sv > $(GATING_DIR)/verilate.log 2>&1 || { tail -20 $(GATING_DIR)/verilate.log; false; }
+	$(GATING_DIR)/obj/tb +test=workload +period_ns=8.55 > $@.new 2>&1
+	grep -q '^BENCH PASS' $@.new
+	mv $@.new $@
+
+gating-survey: $(GATING_DIR)/workload.log
+	python3 scripts/gating/groups.py --survey $(GATING_DIR)/survey.json --counts $< \
+	  --instances $(GATING_SIGNOFF)/power/instances.tsv --out $(GATING_DIR)/groups.tsv
+	python3 scripts/gating/banks.py --groups $(GATING_DIR)/groups.tsv --loads $< --run $(GATING_RUN) \
+	  --out doc/generated/gating_banks.rst --tsv $(GATING_DIR)/banks.tsv
