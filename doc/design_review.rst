@@ -155,3 +155,87 @@ The change that holds a weak user's taps in the refit (*Arithmetic of the detect
      - low
      - The count runs only in iterations with a refit. Holding a user whose soft symbols would make its taps worse is the change asked for, and the integration notes state it.
      - model test ``test_refit_at_default_shift_holds_taps``
+
+Review of the clock gating of release 1.2
+-----------------------------------------
+
+The plan's section on clock gating was reviewed from the requirements and the changed plan alone, before its RTL was written. The reviewer recomputed the survey's figures from its table. The last column names the test or run that is to cover each fix; its result is in the run record of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The detector's output pipeline was an activity bank with the load share of ``capture_info`` (0.438), which loads every second working cycle. Its stages move every cycle while an item is in them, so a gate that opens on step cycles alone would let the ungated valid flags run ahead of stale data and write old values to the LLR stores. A correct enable (any stage holds an item) is true in about 87.5% of cycles and saves about 0.4 mW.
+     - high
+     - The detector's output pipeline stays on the free clock.
+     - bank table; lockstep run against release 1.1
+   * - G2
+     - The decoders' activity banks held the strobes and valid flags (``done``, ``decision_valid``, the SRAM enables and write flags). A strobe set at the last open edge would stay set with the gate closed, so the sequencer would see ``done`` again and an SRAM would be accessed in every idle cycle at a frozen address (up to 12.7 mW per decoder). Stages 5 to 7 have no valid flag, so a drain enable made of ``s1_valid`` to ``s4_valid`` would close on the last step. Registers without a reset would hold their power-up value until the first job.
+     - high
+     - Activity banks hold data registers alone. Strobes, valid flags and write tags stay on the free clock, and the activity enable covers every stage down to the last. Every functional SRAM enable is 0 when the block is idle, as in release 1.1.
+     - bank table; lockstep run against release 1.1 (every SRAM pin in every cycle); four-state reset check on the netlist
+   * - G3
+     - A functional SRAM enable frozen high after a job would still be high when a memory test starts in the idle block, against the datasheet's rule for ``A_BIST_EN``.
+     - medium
+     - As G2.
+     - bench runs ``mbist`` and ``mbist_during_job``; lockstep run
+   * - G4
+     - A load condition that ends a long path has less time as a gate enable than as a multiplexer select, by the gate's advance and the latch's setup. Registering the condition would load the bank one cycle late.
+     - medium
+     - Such a bank's gate takes an early superset of the condition (such as the stage's valid flag) and the bank keeps a multiplexer for the late term.
+     - sign-off clock-gating checks at both corners; lockstep run
+   * - G5
+     - The survey's workload run showed only that the extracted enables are exact. The activity enables are new logic, and equivalence compares release 1.2's netlist only with release 1.2's RTL.
+     - medium
+     - Release 1.2's RTL is compared with release 1.1's in a lockstep run over every testbench run, on every port and SRAM pin in every cycle.
+     - lockstep run
+   * - G6
+     - The plan counted only the nets into the gates as new trunk nets. A gate's output net that drives its bank's tree buffers, and the upper nets of those trees, drive only buffers too.
+     - medium
+     - The plan counts about 250 new trunk nets, about 30 mm, and forbids the tree builder to clone or move a gate.
+     - ``make check-trunks`` on the routed database; gate count in the final netlist
+   * - G7
+     - The plan did not budget a gate's delay within the 3.0 ns insertion limit.
+     - medium
+     - The plan gives release 1.1's measured insertion, at most 1.62 ns, which leaves room for a gate's 0.2 to 0.5 ns.
+     - ``make check-clocks``
+   * - G8
+     - Gated branches are not balanced against free ones, so registers at the ports would move off the mean clock arrival, and hold between a gate's registers and free neighbours needs repair.
+     - medium
+     - Registers at the job and result ports stay on the free clock. Hold across gates is repaired like any other and judged at the fast corner in both modes.
+     - sign-off ``slack``, ``clocks``; ``make scan-shift-sim`` at both corners
+   * - G9
+     - The requirements say that every cell serves the function, and spare cells serve none.
+     - high
+     - No change. Spare cells are part of release 1.2's scope, for later metal-only changes, and the integration notes list every one.
+     - integration notes
+   * - G10
+     - Spare flops with their clock tied would be unclocked registers, and with it connected they are tree sinks that draw power and are on no scan chain.
+     - medium
+     - Spare flops take the clock, with data and reset tied, and are on no chain. Their power is in the measured figure.
+     - sign-off ``constrained``, ``power``; early sign-off in CI
+   * - G11
+     - The plan named release 1.0's outline in one place and release 1.1's die in another, and the floorplan section still sized the outline from the netlist. With the outline kept, the starting utilization falls below 52%.
+     - medium
+     - Releases 1.0 and 1.1 share one outline, which release 1.2 keeps, and the floorplan section says so. The lower utilization is stated.
+     - ``make check-lef``; CI floorplan check
+   * - G12
+     - The survey gave every register without an enable its group's mean power, so those bits showed 5.66 uW each, and the table added up to 57.28 mW against the run's 55.85 mW. Fitted over gated registers alone, a flop draws 4.22 uW plus 2.99 uW times its load share.
+     - medium
+     - Each register takes the mean of its own flops, the table adds up to 55.85 mW, and the fit is made by the script from the registers behind counting gates.
+     - ``make gating-survey``
+   * - G13
+     - Several figures disagreed: 576 bits of SRAM read registers, not 768; the breakdown of registers without an enable; the 8-bit threshold; the rule for high load shares; the clock buffer total against the clock power.
+     - low
+     - The figures were corrected from the new table.
+     - document change only
+   * - G14
+     - ``scan_en`` is constant in both modes, so its path to the gates' test enables is timed in neither.
+     - low
+     - The plan states it, as for the scan flops' scan enables.
+     - none

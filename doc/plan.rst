@@ -156,7 +156,7 @@ In ``shift`` every port has half the 40 ns period. Minimum input and output dela
 Floorplan
 ---------
 
-The outline is the die, a 1.6:1 rectangle with its long side west to east, since the chip sees the block's boundary in its LEF and DEF. The core inside it starts at 52% utilization, counted as standard-cell and macro area over core area after the scan swap and before the clock tree and repair, and keeps margins of 20.16 um west and east and 22.68 um north and south for the supply bars, so the core's own aspect is about 1.62:1. The die is rounded to one site in width and one row in height. The macros take 0.870 mm2 (two 784.48 x 191.34 um, four 236.8 x 191.34, four 784.48 x 64.36 and two 784.48 x 118.78). With 0.55 mm2 of cells the core would be 2.730 mm2, about 2,090 x 1,306 um, and every 0.1 mm2 of cells adds about 70 um of width. The floorplan stage computes the outline from the synthesized netlist, so the outline follows the corrected size.
+The outline is the die, a 1.6:1 rectangle with its long side west to east, since the chip sees the block's boundary in its LEF and DEF. The core inside it starts at 52% utilization, counted as standard-cell and macro area over core area after the scan swap and before the clock tree and repair, and keeps margins of 20.16 um west and east and 22.68 um north and south for the supply bars, so the core's own aspect is about 1.62:1. The die is rounded to one site in width and one row in height. The macros take 0.870 mm2 (two 784.48 x 191.34 um, four 236.8 x 191.34, four 784.48 x 64.36 and two 784.48 x 118.78). With 0.55 mm2 of cells the core would be 2.730 mm2, about 2,090 x 1,306 um, and every 0.1 mm2 of cells adds about 70 um of width. The floorplan stage computed the outline of release 1.0 from the synthesized netlist, so the outline followed the corrected size. Later releases keep that outline.
 
 SRAM pins are all on the bottom edge, and the macros block Metal1 to Metal4. We place them as strips with their backs to the die edge or to each other and their pins facing the logic that uses them.
 
@@ -183,21 +183,21 @@ Memory BIST runs at speed in ``func`` mode through the macros' BIST ports. A req
 Clock gating
 ------------
 
-Release 1.2 recovers register and clock power by gating the clock of register banks that hold their value most of the time. Its function is release 1.1's, and it keeps release 1.1's die, core, pins, taps and power grid, so the chip sees the same block.
+Release 1.2 recovers register and clock power by gating the clock of register banks that hold their value most of the time. Its function is release 1.1's, and it keeps the die, core, pins, taps and power grid of releases 1.0 and 1.1, which share one outline, so the chip sees the same block.
 
-At the workload, release 1.1 draws 181.73 mW in run ``signoff-9``: 79.41 mW in the SRAMs, 55.85 mW in the registers, 21.95 mW in the clock tree and 24.52 mW in the other logic. Only the 12 SRAM clocks are gated, so every other register is clocked in every cycle and holds its value through an enable multiplexer. The target is at most 160 mW at the same workload, SRAM figures and corner.
+At the workload, release 1.1 draws 181.73 mW in run ``signoff-9``: 79.41 mW in the SRAMs, 55.85 mW in the registers, 21.95 mW in the clock network and 24.52 mW in the other logic. Only the 12 SRAM clocks are gated, so every other register is clocked in every cycle and holds its value through an enable multiplexer. The target is at most 160 mW at the same workload, SRAM figures and corner.
 
 Survey
 ~~~~~~
 
-We find each register's load condition and measure how often it is true, before choosing any gate. ``make gating-survey`` reads the RTL into Yosys, extracts every flop's enable (``opt_dff``) and puts one counting gate on each set of flops that share a clock and an enable (``clockgate``). The workload run of the top testbench then runs on that netlist, with a gate model that counts the edges it passes, and for every register the run also counts the cycles in which any of its flops loads. The netlist passes the workload run, so the enables are the registers' real load conditions. The power of each register comes from sign-off's ``power/instances.tsv`` of run ``signoff-9``, as the mean of its flops.
+We find each register's load condition and measure how often it is true, before choosing any gate. ``make gating-survey`` reads release 1.1's RTL into Yosys, extracts every flop's enable (``opt_dff``) and puts one counting gate on each set of flops that share a clock and an enable (``clockgate``). The workload run of the top testbench then runs on that netlist, with a gate model that counts the edges it passes, and for every register the run also counts the cycles in which any of its flops loads. The netlist passes the workload run, so the extracted enables are the registers' real load conditions. The power of each register is the mean of its flops in sign-off's ``power/instances.tsv`` of run ``signoff-9``, and the registers of the table add up to the run's 55.85 mW.
 
-The run found 1,946 enable groups among 10,799 register bits. 4,145 bits have no enable: 2,150 in the decoders' pipelines, 1,060 in the detector and branch-metric unit, 768 in the SRAMs' read registers and 256 in the bus stages.
+The survey counts 10,799 register bits, more than the 10,513 flops of the synthesized netlist, because synthesis drops constant and unused bits. It finds 1,946 enable groups. 4,145 bits have no enable: 2,150 in the decoders, 730 in the detector and branch-metric unit, 576 in the SRAMs' read registers, 256 in the bus stages and the rest in control flops of the other units.
 
 Saving model
 ~~~~~~~~~~~~
 
-From the same power table, a flop draws 4.50 uW plus 1.58 uW times its load share, and a leaf clock buffer draws 1.49 uW for each sink it drives (15.79 mW for 10,563 sinks, against 5.97 mW in the rest of the tree). A gated bit keeps its data power and loses the clocked part of both for the cycles in which its gate is closed, so it saves 5.99 uW times one minus the bank's load share. A gate costs 5.03 uW: 3.54 uW, the mean of the 12 SRAM gates in the same run, and one leaf sink. The model leaves out the enable multiplexers that the gates remove and the enable logic's new loads.
+Over the registers behind one counting gate, a flop draws 4.22 uW plus 2.99 uW times its load share. A leaf clock buffer draws 1.49 uW for each sink it drives: 15.79 mW for 10,563 sinks, against 5.97 mW in the other clock buffers, of the run's 21.95 mW of clock power. A gated bit keeps its data power and loses the clocked part of both for the cycles in which its gate is closed, so it saves 5.71 uW times one minus the bank's load share. A gate costs 5.03 uW: 3.54 uW, the mean of the 12 SRAM gates in the same run, and one leaf sink. The model leaves out the enable multiplexers that the gates remove, and the enable logic, hold buffers and tree buffers below the gates that they add.
 
 Banks
 ~~~~~
@@ -205,37 +205,45 @@ Banks
 A bank is one register, or registers of one unit with the same enable. An array whose elements load one at a time is one bank, gated by the OR of its elements' load conditions, and keeps the element select inside it. Two kinds of bank get a gate:
 
 - enable banks, whose gate enable is the load condition that the RTL already has,
-- activity banks, pipelines without an enable that carry data only while their unit works: the decoders' pipelines (enable: the decoder is running or its pipeline is draining) and the detector's output pipeline (enable: the detector steps or drains). Their load share is that of a register of the same unit that loads in every working cycle (``step`` of each decoder, ``capture_info`` of the detector).
+- activity banks, the data registers of the decoders' pipelines, which have no enable and carry data only while their decoder works. Their enable is "the decoder is running or its pipeline holds a step", down to the last stage, and their load share is that of the decoder's ``step`` counter, which loads in every working cycle. Strobes, valid flags and the tags that select writes (``done``, ``decision_valid``, the SRAM enables and write flags, ``sN_valid``, ``sN_emit``, ``sN_first``, ``sN_forward``, ``sN_acquire``) stay on the free clock, so that a closed gate freezes no control and every functional SRAM enable is 0 whenever the block is idle, as in release 1.1.
 
-A bank gets a gate when it has at least 8 bits and its estimated saving is at least four times the gate's cost, 20.1 uW. The smallest bank worth a gate is thus 8 bits that load in under 56% of cycles, and the smallest in the table is 8 bits. Banks with a load share above about 0.9 save too little and keep their multiplexers. Kept as they are:
+A bank gets a gate when it has at least 8 bits and its estimated saving is at least four times the gate's cost, 20.1 uW. The smallest bank worth a gate is thus 8 bits that load in at most 45% of cycles, and the smallest in the table is 8 bits. Kept as they are:
 
 - the front-end bus stages on ``fe_clk``,
 - the SRAMs' read registers, which follow the macro's output in every cycle,
-- the reset synchronizer, and control flops of a few bits (states, valid flags, counters of one cycle).
+- the registers at the job and result ports (``beat_data``, ``m_axis_tdata``), since port budgets count from the mean clock arrival and a gate would delay theirs,
+- the detector's output pipeline, whose stages hold an item in 87.5% of cycles, so a correct activity enable would save about 0.4 mW,
+- the reset synchronizer, and control flops of a few bits (states, valid flags, strobes, counters of one cycle).
 
-The table below has 64 gates over 9,201 bits, with an estimated saving of 42.1 mW, so about 139.6 mW at the workload. What the model leaves out is covered by the 20 mW between that estimate and the target. The run record of release 1.2 sets the measured saving of each bank beside its estimate.
+The table below has 61 gates over 8,496 bits, with an estimated saving of 37.5 mW, so about 144 mW at the workload. The model's omissions are of the order of a few mW each way: 61 gates' enable logic and the tree buffers and hold buffers below them add, and about 8,500 removed enable multiplexers subtract. The run record of release 1.2 sets the measured saving of each unit beside its estimate.
 
 .. include:: generated/gating_banks.rst
 
 Gates and enables
 ~~~~~~~~~~~~~~~~~
 
-Each bank's gate is one ``tjd_clock_gate`` (``sg13g2_slgcp_1``), with the bank's load condition on its enable and ``scan_en`` on its test enable. The enable multiplexers of a gated bank go, except the element selects of an array bank. The gate's latch is open while its clock is low and closes at the rising edge, so an enable must settle before the edge at the gate, which comes ahead of the edge at its registers by the gate's delay and the tree below it (0.2 to 0.5 ns). An enable is therefore a function of registers through a few levels of logic, and never the end of a long data path. Where a load condition comes from a long path, the bank takes the registered condition one cycle earlier. Sign-off times every gate's enable as a clock-gating check at both corners.
+Each bank's gate is one ``tjd_clock_gate`` (``sg13g2_slgcp_1``), with the bank's load condition on its enable and ``scan_en`` on its test enable. The enable multiplexers of a gated bank go, except the element selects of an array bank. The gate's latch is open while its clock is low and closes at the rising edge, so an enable must settle before the edge at the gate, which comes ahead of the edge at its registers by the gate's delay and the tree below it (0.2 to 0.5 ns). An enable is therefore a function of registers through a few levels of logic. Where a load condition is the end of a long path, the gate takes an early superset of it (such as the stage's valid flag) and the bank keeps a multiplexer for the late term. Sign-off times every gate's enable as a clock-gating check at both corners.
 
-- Reset: gated registers keep their asynchronous reset, which needs no clock. Reset is released through the synchronizer after the clock has run, so every latch holds a known enable by then, and a bank that loads in the first cycle after reset has its enable open for that edge.
-- Scan: in ``shift``, ``scan_en`` is 1 and every gate is open, so every chain shifts in every cycle. In capture, gates follow their enables. Every register, including the refit's counters of strong positions, is swapped to a scan flop and stitched, and the chains are balanced again.
+- Reset: gated registers keep their asynchronous reset, which needs no clock. The latches are transparent in every low phase of the clock during reset, and reset is released through the two-flop synchronizer, so every latch holds an enable computed from reset values by then, and a bank that loads in the first cycle after reset has its gate open for that edge. Activity banks hold data registers alone, which drive no control.
+- Scan: in ``shift``, ``scan_en`` is 1 and every gate is open, so every chain shifts in every cycle. In capture, gates follow their enables. Every register, including the refit's counters of strong positions, is swapped to a scan flop and stitched, and the chains are balanced again. ``scan_en`` is constant in each mode, so its path to the gates' test enables, as to the scan flops' scan enables, is timed in neither.
 - The refit's counters of strong positions (14 bits) count or clear in every cycle of a refit window and are in no bank.
 - The detector's recursion keeps one trellis step per cycle. Its metric registers load on the detector's registered step flag, and their data path loses the enable multiplexer.
+
+Release 1.2's function is checked against release 1.1's by the top testbench, whose expected outputs are release 1.1's, and by a lockstep run in which both RTLs take the same inputs and every port and SRAM pin is compared in every cycle of every testbench run.
 
 Layout of the gates
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 keeps release 1.0's outline: the floorplan is sized from release 1.0's cell area, not from the new netlist's, so macros, pins, taps and grid fall where they were. The built LEF abstract's outline, pins and pin layers are compared with release 1.1's (``make check-lef``). Each gate is placed with its bank, and the tree builder builds a tree below each gate. A net into a gate that drives only gates or buffers is a trunk net and takes twice the minimum width on Metal4 or Metal5. The tree builder clusters a gate with the registers near it, so most nets into gates also drive registers and are leaf nets. At most 64 nets become trunk nets, about 100 um each from the nearest branch, 6.4 mm against the 104.5 mm of trunk in release 1.1, and they lie over the logic regions, since no bank sits over a macro. Insertion delay at most 3.0 ns and skew at most 0.6 ns per domain are measured on every sink, gated ones included.
+The floorplan of release 1.2 is sized from release 1.0's cell area, not from the new netlist's, so macros, pins, taps and grid fall where they were. The built LEF abstract's outline, pins and pin layers are compared with release 1.1's (``make check-lef``). The gates remove about 8,500 enable multiplexers and the outline stays, so the starting utilization falls below 52%, which is the outline's origin and not a limit of this release.
+
+Each gate is placed with its bank, and the tree builder builds a tree below each gate. Clock insertion in release 1.1 is at most 1.62 ns, so a gate's 0.2 to 0.5 ns leaves it well under 3.0 ns. Gated branches are not balanced against free ones by the tree builder, so skew grows, and hold across a gate's boundary is repaired like any other. Insertion delay at most 3.0 ns and skew at most 0.6 ns per domain are measured on every sink, gated ones included.
+
+A net that drives only gates or buffers is a trunk net and takes twice the minimum width on Metal4 or Metal5. That holds for a net into gates alone, for a gate's output net where it drives the buffers of its bank's tree (every bank of more than 8 bits, 54 of 61), and for the upper nets of those trees. With 8 sinks a leaf, the 8,496 gated bits need about 1,060 leaf nets and some 190 nets above them, about 250 trunk nets with the gates' own, each within its bank's region, about 30 mm in all against the 104.5 mm of trunk in release 1.1. No bank sits over a macro, so they take no upper tracks over the macro field beyond what release 1.1's trunk takes. The tree builder must not clone or move a gate: the netlist has one gate per bank and the 12 SRAM gates.
 
 Spare cells
 ~~~~~~~~~~~
 
-Because release 1.2 is laid out anew, it carries spare cells for later metal-only changes: about 1% of the cells, in clusters spread over each unit's region, each a mix of flops with reset and the common gates, with their inputs tied. They are placed with the rest and kept out of repair. Spare flops hold no state of the function: they are on no scan chain, and the equivalence check compares the netlist without them. The integration notes list them.
+Because release 1.2 is laid out anew, it carries spare cells for later metal-only changes: about 1% of the cells, in clusters spread over each unit's region, each a mix of flops with reset and the common gates, with their inputs tied. They are placed with the rest and kept out of repair. Spare flops hold no state of the function and are on no scan chain. The integration notes list them.
 
 Sign-off
 --------

@@ -9,28 +9,30 @@ import csv
 import re
 
 # SAVING MODEL
-# From the sign-off run's power table: a flop draws 4.50 uW plus 1.58 uW times its load share, a leaf clock
-# buffer 1.49 uW per sink, and each of the 12 SRAM clock gates 3.54 uW. A gated bit keeps its data power and
-# loses the clocked part of both for the cycles in which its gate is closed.
-FLOP_CLOCK_UW = 4.50
+# A flop's power is fitted to its load share over the registers behind one counting gate, and a leaf clock
+# buffer draws 1.49 uW for each sink it drives (15.79 mW for 10,563 sinks in run signoff-9's power table).
+# A gated bit keeps its data power and loses the clocked part of both for the cycles in which its gate is
+# closed. A gate costs the mean of the 12 SRAM clock gates in the same run, 3.54 uW, and one leaf sink.
 LEAF_CLOCK_UW = 1.49
 GATE_UW = 3.54 + LEAF_CLOCK_UW
 MIN_BITS = 8
 MIN_SAVING_UW = 4 * GATE_UW
 
 # FREE-RUNNING PIPELINES
-# Registers without an enable that only carry data while their unit works, with the register whose load
-# share stands for that unit's activity
+# Data registers without an enable that only carry data while their decoder works, with the register whose
+# load share stands for that activity. Strobes, valid flags and the tags that select writes stay on the free
+# clock, so that a closed gate freezes no control.
 ACTIVITY = [
-    (r'^u_decoder([01])\.(?!alpha|error_count|step$|win0_addr)', r'u_decoder\1.step'),
-    (r'^u_detector\.(peak_metric|peak_half|peak_info|relative|relative_info|quadrant|quadrant_info|apost_info|apost[01])$',
-     'u_detector.capture_info'),
+    (r'^u_decoder([01])\.(beta|relative|decision_word|llr_apr_wdata|llr_apr_addr|issue_step|s\d_(step|sum|difference|llr|metric|partial|least|code|input))$',
+     r'u_decoder\1.step'),
 ]
 
 # KEPT AS THEY ARE
 # The front-end bus stages run on their own clock and stay ungated, as do the SRAMs' read registers, which
-# follow the macro's output in every cycle
-KEEP = [r'^u_passthrough\.', r'^u_(bb|fwd|dec|llr)\w*\.rdata$', r'^u_reset_sync\.']
+# follow the macro's output in every cycle. Registers at the job and result ports stay on the free clock,
+# since port budgets count from the mean clock arrival and a gate would delay theirs.
+KEEP = [r'^u_passthrough\.', r'^u_(bb|fwd|dec|llr)\w*\.rdata$', r'^u_reset_sync\.',
+        r'^u_result_output\.m_axis_tdata$', r'^u_job_input\.beat_(data|last)$']
 
 
 def unit_of(register):
@@ -47,6 +49,7 @@ def main():
     ap.add_argument('--loads', required=True, help="the survey run's log, with each register's cycles of any load")
     ap.add_argument('--out', required=True)
     ap.add_argument('--tsv')
+    ap.add_argument('--registers', required=True, help='the registers table of scripts/gating/groups.py')
     args = ap.parse_args()
 
     register_bits = collections.Counter()
@@ -63,9 +66,14 @@ def main():
         for item in row['registers'].split():
             name, count = item.rsplit(':', 1)
             register_bits[name] += int(count)
-            register_power[name] += float(row['flop_mw']) * int(count) / bits
             if gate:
                 register_gates[name].add(gate)
+
+    mean_uw = {}
+    for row in csv.DictReader(open(args.registers), delimiter='\t'):
+        mean_uw[row['register']] = float(row['mean_uw'])
+    for register, bits in register_bits.items():
+        register_power[register] = bits * mean_uw.get(register, 0.0) / 1000
 
     measured = {}
     for line in open(args.loads):
@@ -80,6 +88,19 @@ def main():
         if register not in measured:
             raise SystemExit(f'banks: no measured load share for {register}')
         return measured[register]
+
+    # Flop power against load share, over registers that sit behind counting gates, weighted by bits
+    import numpy
+    shares, powers, weights = [], [], []
+    for register, bits in register_bits.items():
+        if register in register_gates and mean_uw.get(register, 0.0) > 0:
+            shares.append(share(register))
+            powers.append(mean_uw[register])
+            weights.append(bits)
+    w = numpy.sqrt(numpy.array(weights, dtype=float))
+    a = numpy.vstack([numpy.ones(len(shares)), shares]).T
+    (clock_uw, data_uw), *_ = numpy.linalg.lstsq(a * w[:, None], numpy.array(powers) * w, rcond=None)
+    print(f'banks: flop power {clock_uw:.2f} uW + {data_uw:.2f} uW x load share, over {len(shares)} registers')
 
     banks = collections.OrderedDict()
     for register in sorted(register_bits):
@@ -111,12 +132,12 @@ def main():
     rows = []
     for bank in banks.values():
         duty = 1.0 - bank['idle'] / bank['bits']
-        saving = bank['idle'] * (FLOP_CLOCK_UW + LEAF_CLOCK_UW)
+        saving = bank['idle'] * (clock_uw + LEAF_CLOCK_UW)
         gated = bank['kind'] in ('enable', 'activity') and bank['bits'] >= MIN_BITS and saving - GATE_UW >= MIN_SAVING_UW
         bank.update(duty=duty, saving=(saving - GATE_UW) if gated else 0.0, gated=gated)
         rows.append(bank)
     rows.sort(key=lambda b: (b['unit'], not b['gated'], -b['saving']))
-    return rows, args
+    return rows, args, clock_uw
 
 
 def short(registers):
@@ -126,7 +147,7 @@ def short(registers):
 
 
 if __name__ == '__main__':
-    rows, args = main()
+    rows, args, clock_uw = main()
     units = collections.OrderedDict()
     for b in rows:
         u = units.setdefault(b['unit'], {'bits': 0, 'gated_bits': 0, 'gates': 0, 'mw': 0.0, 'saving': 0.0})

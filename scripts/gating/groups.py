@@ -54,12 +54,12 @@ def main():
     ap.add_argument('--counts', required=True)
     ap.add_argument('--instances', required=True)
     ap.add_argument('--out', required=True)
+    ap.add_argument('--registers', required=True, help='one row per register: bits in the survey, flops and mean power in the run')
     args = ap.parse_args()
 
     module = json.load(open(args.survey))['modules']['marengo_tjd']
     cells, nets = module['cells'], module['netnames']
     aliases = bit_aliases(nets)
-    port_bits = {b for p in module['ports'].values() for b in p['bits'] if isinstance(b, int)}
 
     # Mean power of one bit of each register, since the two netlists number array bits differently
     power = collections.defaultdict(float)
@@ -70,6 +70,7 @@ def main():
             continue
         power[base(f[0])] += float(f[5])
         flops[base(f[0])] += 1
+    total_mw = sum(power.values()) * 1e3
     for reg in power:
         power[reg] /= flops[reg]
 
@@ -123,6 +124,14 @@ def main():
         out.write('\t'.join([key, units.most_common(1)[0][0], str(len(bits)), str(passed), str(edges), f'{share:.4f}',
                              f'{watts * 1e3:.4f}', ' '.join(f'{r}:{n}' for r, n in sorted(regs.items()))]) + '\n')
     out.close()
+
+    register_bits = collections.Counter(base(b) for bits in groups.values() for b in bits)
+    with open(args.registers, 'w') as table:
+        table.write('register\tbits\tflops\tmean_uw\n')
+        for reg in sorted(register_bits):
+            table.write(f'{reg}\t{register_bits[reg]}\t{flops.get(reg, 0)}\t{power.get(reg, 0.0) * 1e6:.4f}\n')
+    priced = sum(power[r] * flops[r] for r in register_bits if r in power) * 1e3
+    print(f'groups: flops of the power table {total_mw:.2f} mW, of registers in the survey {priced:.2f} mW')
     print(f'groups: {len(groups)} groups, {sum(len(v) for v in groups.values())} bits, '
           f'{missing} bits without a flop in the power table, {len(power)} flops in it')
 

@@ -32,6 +32,7 @@ $(GATING_DIR)/workload.log: $(GATING_DIR)/survey.json scripts/gating/monitor.py 
 
 gating-survey: $(GATING_DIR)/workload.log
 	python3 scripts/gating/groups.py --survey $(GATING_DIR)/survey.json --counts $< \
-	  --instances $(GATING_SIGNOFF)/power/instances.tsv --out $(GATING_DIR)/groups.tsv
-	python3 scripts/gating/banks.py --groups $(GATING_DIR)/groups.tsv --loads $< --run $(GATING_RUN) \
+	  --instances $(GATING_SIGNOFF)/power/instances.tsv --out $(GATING_DIR)/groups.tsv \
+	  --registers $(GATING_DIR)/registers.tsv
+	python3 scripts/gating/banks.py --groups $(GATING_DIR)/groups.tsv --registers $(GATING_DIR)/registers.tsv --loads $< --run $(GATING_RUN) \
 	  --out doc/generated/gating_banks.rst --tsv $(GATING_DIR)/banks.tsv
