@@ -56,6 +56,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement; each scan_out leaves its chain through an AND with test_mode"
 
+# POWER
+# Release 1.2's own target at the workload, with the locked SRAM figures, against 181.73 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 160
+
 # HAND-OFF VIEWS
 # The copies in views/ must equal what the views stage writes from this build
 [[rebuilt]]
@@ -88,6 +94,10 @@ built = "build/backend/views/marengo_tjd_shift.sdc"
 [[fault]]
 patch = "tests/faults/passthrough_third_stage.patch"
 fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/clock_gate_open.patch"
+fails = "bench:run/test=workload"
 
 [[fault]]
 name = "trunk_at_minimum_width"
