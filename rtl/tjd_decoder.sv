@@ -201,7 +201,6 @@ module tjd_decoder
     if (!rst_n) begin
       phase <= IDLE;
       window <= 2'd0;
-      step <= 8'd0;
       turn_wait <= 1'b0;
       first_pending <= 1'b0;
       done <= 1'b0;
@@ -212,7 +211,6 @@ module tjd_decoder
           if (start) begin
             phase <= FORWARD;
             window <= 2'd0;
-            step <= 8'd0;
             first_pending <= 1'b1;
           end
         end
@@ -222,10 +220,7 @@ module tjd_decoder
             // Window 2 reads its first metric two cycles after the forward pass writes it,
             // and a decision word still waiting to be taken must not be overwritten.
             phase <= (window == 2'd2 || decision_valid) ? TURN : BACKWARD;
-            step <= (window == 2'd2) ? step : {window + 2'd1, 6'd31};
             turn_wait <= 1'b0;
-          end else begin
-            step <= step + 8'd1;
           end
         end
         TURN: begin
@@ -239,9 +234,6 @@ module tjd_decoder
           if (backward_end) begin
             phase <= (window == 2'd2) ? DRAIN : FORWARD;
             window <= window + 2'd1;
-            step <= {window + 2'd1, 6'd0};
-          end else begin
-            step <= step - 8'd1;
           end
         end
         default: begin
@@ -254,7 +246,48 @@ module tjd_decoder
     end
   end
 
+  // Step counter
+  // The last forward step of window 2 keeps its count for the backward pass, so its gate stays shut.
+  logic step_load;
+  logic step_clk;
+
+  assign step_load = (phase == IDLE && start) || (phase == BACKWARD)
+                     || (phase == FORWARD && !(window == 2'd2 && step == LAST_STEP));
+
+  tjd_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 8'd0;
+    end else begin
+      case (phase)
+        FORWARD: step <= forward_end ? {window + 2'd1, 6'd31} : step + 8'd1;
+        BACKWARD: step <= backward_end ? {window + 2'd1, 6'd0} : step - 8'd1;
+        default: step <= 8'd0;
+      endcase
+    end
+  end
+
   // STEP PIPELINE
+  // Pipeline data moves only while the decoder is out of idle. Idle follows the drain, which waits
+  // for every stage flag to clear and for the last decision word to be taken, so no held value is read.
+  logic pipeline_load;
+  logic pipeline_clk;
+
+  assign pipeline_load = (phase != IDLE);
+
+  tjd_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_load),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_det_en <= 1'b0;
@@ -262,69 +295,75 @@ module tjd_decoder
       issue_first <= 1'b0;
       issue_acquire <= 1'b0;
       issue_emit <= 1'b0;
-      issue_step <= 8'd0;
       s1_valid <= 1'b0;
       s1_forward <= 1'b0;
       s1_first <= 1'b0;
       s1_acquire <= 1'b0;
       s1_emit <= 1'b0;
-      s1_step <= 8'd0;
       s2_valid <= 1'b0;
       s2_forward <= 1'b0;
       s2_first <= 1'b0;
       s2_acquire <= 1'b0;
       s2_emit <= 1'b0;
-      s2_step <= 8'd0;
       s3_valid <= 1'b0;
       s3_forward <= 1'b0;
       s3_first <= 1'b0;
       s3_acquire <= 1'b0;
       s3_emit <= 1'b0;
-      s3_step <= 8'd0;
       s4_valid <= 1'b0;
       s4_forward <= 1'b0;
       s4_emit <= 1'b0;
-      s4_step <= 8'd0;
       s5_emit <= 1'b0;
-      s5_step <= 8'd0;
       s6_emit <= 1'b0;
-      s6_step <= 8'd0;
       s7_emit <= 1'b0;
-      s7_step <= 8'd0;
     end else begin
       llr_det_en <= (phase == FORWARD) || (phase == BACKWARD);
       issue_forward <= (phase == FORWARD);
       issue_first <= first_pending;
       issue_acquire <= (phase == BACKWARD) && (window != 2'd2);
       issue_emit <= (phase == BACKWARD) && (step[7:6] == window);
-      issue_step <= step;
       s1_valid <= llr_det_en;
       s1_forward <= issue_forward;
       s1_first <= issue_first;
       s1_acquire <= issue_acquire;
       s1_emit <= issue_emit;
-      s1_step <= issue_step;
       s2_valid <= s1_valid;
       s2_forward <= s1_forward;
       s2_first <= s1_first;
       s2_acquire <= s1_acquire;
       s2_emit <= s1_emit;
-      s2_step <= s1_step;
       s3_valid <= s2_valid;
       s3_forward <= s2_forward;
       s3_first <= s2_first;
       s3_acquire <= s2_acquire;
       s3_emit <= s2_emit;
-      s3_step <= s2_step;
       s4_valid <= s3_valid;
       s4_forward <= s3_forward;
       s4_emit <= s3_emit;
-      s4_step <= s3_step;
       s5_emit <= s4_valid && s4_emit;
-      s5_step <= s4_step;
       s6_emit <= s5_emit;
-      s6_step <= s5_step;
       s7_emit <= s6_emit;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_step <= 8'd0;
+      s1_step <= 8'd0;
+      s2_step <= 8'd0;
+      s3_step <= 8'd0;
+      s4_step <= 8'd0;
+      s5_step <= 8'd0;
+      s6_step <= 8'd0;
+      s7_step <= 8'd0;
+    end else begin
+      issue_step <= step;
+      s1_step <= issue_step;
+      s2_step <= s1_step;
+      s3_step <= s2_step;
+      s4_step <= s3_step;
+      s5_step <= s4_step;
+      s6_step <= s5_step;
       s7_step <= s6_step;
     end
   end
@@ -335,7 +374,7 @@ module tjd_decoder
   assign gamma_sum = $signed(llr_det_rdata[7:0]) + $signed(llr_det_rdata[15:8]);
   assign gamma_difference = $signed(llr_det_rdata[7:0]) - $signed(llr_det_rdata[15:8]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     s3_sum <= gamma_sum;
     s3_difference <= gamma_difference;
     s3_llr <= llr_det_rdata;
@@ -376,18 +415,28 @@ module tjd_decoder
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid && s3_forward) begin
-      for (int j = 0; j < 8; j++) begin
-        alpha[j] <= top[j];
-        alpha[j + 8] <= bottom[j];
-      end
+  logic alpha_load;
+  logic alpha_clk;
+
+  assign alpha_load = s3_valid && s3_forward;
+
+  tjd_clock_gate u_alpha_gate (
+    .clk         (clk),
+    .enable      (alpha_load),
+    .test_enable (scan_en),
+    .gated_clk   (alpha_clk)
+  );
+
+  always_ff @(posedge alpha_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      alpha[j] <= top[j];
+      alpha[j + 8] <= bottom[j];
     end
   end
 
-  // Beta loads in every cycle, because a backward window issues without gaps and its first
+  // Beta loads in every working cycle, because a backward window issues without gaps and its first
   // step takes the start metrics.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     for (int j = 0; j < 8; j++) begin
       beta[position(2 * j)] <= top[j];
       beta[position(2 * j + 1)] <= bottom[j];
@@ -404,7 +453,7 @@ module tjd_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     s4_partial <= level2;
     s4_metric <= source;
   end
@@ -412,7 +461,7 @@ module tjd_decoder
   assign best = metric_max(metric_max(s4_partial[0], s4_partial[1]),
                            metric_max(s4_partial[2], s4_partial[3]));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     for (int p = 0; p < 16; p++) begin
       relative[p] <= metric_relative(best, s4_metric[p]);
     end
@@ -462,7 +511,7 @@ module tjd_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     s6_least <= group_least;
   end
 
@@ -476,7 +525,7 @@ module tjd_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     for (int c = 0; c < 4; c++) begin
       s7_code[c] <= least_cost(cost[c], cost[4 + c]);
     end
@@ -500,10 +549,16 @@ module tjd_decoder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_apr_en <= 1'b0;
+    end else begin
+      llr_apr_en <= s7_emit;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
       llr_apr_addr <= 9'd0;
       llr_apr_wdata <= 16'd0;
     end else begin
-      llr_apr_en <= s7_emit;
       llr_apr_addr <= {1'b0, s7_step};
       llr_apr_wdata <= {extrinsic1, extrinsic0};
     end
@@ -512,12 +567,24 @@ module tjd_decoder
   assign llr_apr_wmask = '1;
 
   // QUALITY FIGURE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic error_count_load;
+  logic error_count_clk;
+
+  assign error_count_load = (start && phase == IDLE) || s7_emit;
+
+  tjd_clock_gate u_error_count_gate (
+    .clk         (clk),
+    .enable      (error_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (error_count_clk)
+  );
+
+  always_ff @(posedge error_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_count <= 9'd0;
-    end else if (start && phase == IDLE) begin
+    end else if (phase == IDLE) begin
       error_count <= 9'd0;
-    end else if (s7_emit) begin
+    end else begin
       error_count <= error_count + 9'(disagree[0]) + 9'(disagree[1]);
     end
   end
@@ -527,18 +594,26 @@ module tjd_decoder
     if (!rst_n) begin
       decision_valid <= 1'b0;
       decision_index <= 2'd0;
-      decision_word <= 64'd0;
     end else begin
       if (decision_valid && decision_ready) begin
         decision_valid <= 1'b0;
+      end
+      if (s7_emit && last_iteration && s7_step[5:0] == 6'd0) begin
+        decision_valid <= 1'b1;
+        decision_index <= s7_step[7:6];
+      end
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_word <= 64'd0;
+    end else begin
+      if (decision_valid && decision_ready) begin
         decision_word <= 64'd0;
       end
       if (s7_emit && last_iteration) begin
         decision_word[s7_step[5:0]] <= decision;
-        if (s7_step[5:0] == 6'd0) begin
-          decision_valid <= 1'b1;
-          decision_index <= s7_step[7:6];
-        end
       end
     end
   end

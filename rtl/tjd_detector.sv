@@ -253,26 +253,62 @@ module tjd_detector
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-      capture_backward <= 1'b0;
     end else begin
       if (step_taken) begin
         capture_valid <= 1'b1;
-        capture_backward <= backward;
       end else if (compute_last) begin
         capture_valid <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_taken) begin
-      capture_info.position <= step_position;
-      capture_info.apriori0 <= step_apriori0;
-      capture_info.apriori1 <= step_apriori1;
-      capture_info.frame <= step_frame;
-      capture_info.code_index <= step_code_index;
-      capture_info.cipher0 <= step_cipher0;
-      capture_info.cipher1 <= step_cipher1;
+  // Step tags
+  logic capture_info_clk;
+
+  tjd_clock_gate u_capture_info_gate (
+    .clk         (clk),
+    .enable      (step_taken),
+    .test_enable (scan_en),
+    .gated_clk   (capture_info_clk)
+  );
+
+  always_ff @(posedge capture_info_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_backward <= 1'b0;
+    end else begin
+      capture_backward <= backward;
+    end
+  end
+
+  always_ff @(posedge capture_info_clk) begin
+    capture_info.position <= step_position;
+    capture_info.apriori0 <= step_apriori0;
+    capture_info.apriori1 <= step_apriori1;
+    capture_info.frame <= step_frame;
+    capture_info.code_index <= step_code_index;
+    capture_info.cipher0 <= step_cipher0;
+    capture_info.cipher1 <= step_cipher1;
+  end
+
+  // Branch metrics
+  logic capture_gamma_load;
+  logic capture_gamma_clk;
+
+  assign capture_gamma_load = step_taken || (HALVES == 2 && compute_first);
+
+  tjd_clock_gate u_capture_gamma_gate (
+    .clk         (clk),
+    .enable      (capture_gamma_load),
+    .test_enable (scan_en),
+    .gated_clk   (capture_gamma_clk)
+  );
+
+  always_ff @(posedge capture_gamma_clk) begin
+    if (HALVES == 2 && !step_taken) begin
+      for (int slot = 0; slot < UNITS; slot++) begin
+        capture_gamma[slot] <= capture_gamma[(slot + UNITS) % STATES];
+      end
+    end else begin
       for (int slot = 0; slot < STATES; slot++) begin
         for (int branch = 0; branch < 4; branch++) begin
           if (backward) begin
@@ -281,10 +317,6 @@ module tjd_detector
             capture_gamma[slot][branch] <= step_gamma[10 * forward_hypothesis(4'(slot), 2'(branch)) +: 10];
           end
         end
-      end
-    end else if (HALVES == 2 && compute_first) begin
-      for (int slot = 0; slot < UNITS; slot++) begin
-        capture_gamma[slot] <= capture_gamma[(slot + UNITS) % STATES];
       end
     end
   end
@@ -332,11 +364,17 @@ module tjd_detector
   // Results of the first half wait here, since the second half still reads the old metrics
   if (HALVES == 2) begin : g_pending
     logic [UNITS-1:0][11:0] pending;
+    logic                   pending_clk;
 
-    always_ff @(posedge clk) begin
-      if (compute_first) begin
-        pending <= acs_best;
-      end
+    tjd_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (compute_first),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      pending <= acs_best;
     end
 
     assign next_metric = {acs_best, pending};
@@ -345,13 +383,27 @@ module tjd_detector
   end
 
   // METRIC REGISTER
-  always_ff @(posedge clk) begin
-    if (step_taken && direction_first) begin
+  // An opening step never meets compute_last, because a recursion opens only with the capture
+  // register empty, so the shallow compute_last selects the data.
+  logic metric_load;
+  logic metric_clk;
+
+  assign metric_load = (step_taken && direction_first) || compute_last;
+
+  tjd_clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (metric_load),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
+    if (compute_last) begin
+      metric <= next_metric;
+    end else begin
       for (int slot = 0; slot < STATES; slot++) begin
         metric[slot] <= (backward || slot == 0) ? 12'd0 : START_METRIC_OTHER;
       end
-    end else if (compute_last) begin
-      metric <= next_metric;
     end
   end
 

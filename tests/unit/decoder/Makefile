@@ -2,7 +2,8 @@ ROOT := $(abspath ../../..)
 include $(ROOT)/tools/flow.mk
 .DEFAULT_GOAL := all
 BUILD := $(ROOT)/build/decoder/unit
-SOURCES := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/rtl/tjd_decoder_acs.sv $(ROOT)/rtl/tjd_decoder.sv $(ROOT)/tests/unit/decoder/tjd_decoder_tb.sv
+SOURCES := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/tb/cells/sg13g2_slgcp_1.sv $(ROOT)/rtl/tjd_clock_gate.sv $(ROOT)/rtl/tjd_decoder_acs.sv \
+           $(ROOT)/rtl/tjd_decoder.sv $(ROOT)/tests/unit/decoder/tjd_decoder_tb.sv
 SEED ?= 1
 PASSES ?= 12
 
@@ -15,7 +16,7 @@ TRACE_JOBS := default:--seed=1 ratio:--seed=2,--ratio=-8,--noise=20 noisy:--seed
 all: lint two-state four-state trace
 
 lint:
-	$(call lint_rtl,decoder,tjd_decoder,$(filter $(ROOT)/rtl/%,$(SOURCES)))
+	$(call lint_rtl,decoder,tjd_decoder,$(filter $(ROOT)/rtl/% $(ROOT)/tb/cells/%,$(SOURCES)))
 
 two-state:
 	mkdir -p $(BUILD)

@@ -4,7 +4,8 @@ include $(ROOT)/tools/flow.mk
 BUILD := $(ROOT)/build/detector/unit
 TRACES := $(ROOT)/build/detector/trace
 SOURCES := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/tests/unit/detector/detector_test_pkg.sv \
-           $(ROOT)/tests/unit/detector/tjd_bmu_standin.sv $(ROOT)/rtl/tjd_acs.sv $(ROOT)/rtl/tjd_detector.sv \
+           $(ROOT)/tests/unit/detector/tjd_bmu_standin.sv $(ROOT)/tb/cells/sg13g2_slgcp_1.sv $(ROOT)/rtl/tjd_clock_gate.sv \
+           $(ROOT)/rtl/tjd_acs.sv $(ROOT)/rtl/tjd_detector.sv \
            $(ROOT)/tests/unit/detector/detector_tb.sv
 LINT_FILES := $(ROOT)/tests/unit/detector/lint.vlt $(filter-out %/detector_tb.sv,$(SOURCES))
 
