@@ -216,16 +216,28 @@ module tjd_job_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_RESET;
-      beats_left <= '0;
     end else begin
       state <= state_next;
-      if (beat_valid) begin
-        if (state == S_HEADER) begin
-          beats_left <= header_count - 12'd1;
-        end else begin
-          beats_left <= beats_left - 12'd1;
-        end
-      end
+    end
+  end
+
+  // Packet count
+  logic beats_left_clk;
+
+  tjd_clock_gate u_beats_left_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beats_left_clk)
+  );
+
+  always_ff @(posedge beats_left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_left <= '0;
+    end else if (state == S_HEADER) begin
+      beats_left <= header_count - 12'd1;
+    end else begin
+      beats_left <= beats_left - 12'd1;
     end
   end
 
@@ -234,22 +246,29 @@ module tjd_job_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flags_pending <= '0;
-      job_flags <= '0;
     end else if (take_job) begin
       flags_pending <= raised;
-      job_flags <= {2'b00, flags_pending};
     end else begin
       flags_pending <= flags_pending | raised | (job_dropped ? 6'(1 << FLAG_JOB_DISCARDED) : 6'd0);
     end
   end
 
   // SETTINGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settings_clk;
+
+  tjd_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (apply_config),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       iterations <= DEFAULT_ITERATIONS;
       scpir_db <= DEFAULT_SCPIR_DB;
       metric_shift <= DEFAULT_METRIC_SHIFT;
-    end else if (apply_config) begin
+    end else begin
       iterations <= config_iterations;
       scpir_db <= config_scpir_db;
       metric_shift <= config_metric_shift;
@@ -257,27 +276,55 @@ module tjd_job_input
   end
 
   // JOB COPY
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates open on the beat's state alone and the check sums stay a load select inside, because each
+  // is a CRC over 56 bits of the beat, too deep for a gate enable.
+  logic job_copy_load;
+  logic job_copy_clk;
+  logic job_training_load;
+  logic job_training_clk;
+
+  assign job_copy_load = beat_valid && state == S_HEADER && header_type == TYPE_JOB;
+  assign job_training_load = beat_valid && state == S_DESCRIPTOR && !beat_last;
+
+  tjd_clock_gate u_job_copy_gate (
+    .clk         (clk),
+    .enable      (job_copy_load),
+    .test_enable (scan_en),
+    .gated_clk   (job_copy_clk)
+  );
+
+  always_ff @(posedge job_copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       job_buffer <= 1'b0;
       job_tag <= '0;
       job_iterations <= DEFAULT_ITERATIONS;
       job_scpir_db <= DEFAULT_SCPIR_DB;
       job_metric_shift <= DEFAULT_METRIC_SHIFT;
+      job_flags <= '0;
+    end else if (header_ok) begin
+      job_buffer <= load_buffer;
+      job_tag <= beat_data[31:16];
+      job_iterations <= iterations;
+      job_scpir_db <= scpir_db;
+      job_metric_shift <= metric_shift;
+      job_flags <= {2'b00, flags_pending};
+    end
+  end
+
+  tjd_clock_gate u_job_training_gate (
+    .clk         (clk),
+    .enable      (job_training_load),
+    .test_enable (scan_en),
+    .gated_clk   (job_training_clk)
+  );
+
+  always_ff @(posedge job_training_clk or negedge rst_n) begin
+    if (!rst_n) begin
       job_training0 <= '0;
       job_training1 <= '0;
-    end else begin
-      if (take_job) begin
-        job_buffer <= load_buffer;
-        job_tag <= beat_data[31:16];
-        job_iterations <= iterations;
-        job_scpir_db <= scpir_db;
-        job_metric_shift <= metric_shift;
-      end
-      if (take_descriptor) begin
-        job_training0 <= beat_data[25:0];
-        job_training1 <= beat_data[51:26];
-      end
+    end else if (descriptor_ok) begin
+      job_training0 <= beat_data[25:0];
+      job_training1 <= beat_data[51:26];
     end
   end
 

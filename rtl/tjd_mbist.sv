@@ -137,7 +137,6 @@ module tjd_mbist (
       bist_men_mid <= 1'b0;
       bist_men_small <= 1'b0;
       bist_wen <= 1'b0;
-      bist_addr <= '0;
       wdata_bit <= 1'b0;
       element <= '0;
       second_op <= 1'b0;
@@ -168,7 +167,6 @@ module tjd_mbist (
           bist_en <= 1'b1;
           element <= '0;
           second_op <= 1'b0;
-          bist_addr <= '0;
           state <= T_MARCH;
         end
 
@@ -181,7 +179,6 @@ module tjd_mbist (
             state <= T_LEAVE;
           end else begin
             if (bist_men_full) begin
-              bist_addr <= op_addr;
               if (op_is_read && element_has_write) begin
                 second_op <= 1'b1;
               end else begin
@@ -216,6 +213,29 @@ module tjd_mbist (
           state <= T_IDLE;
         end
       endcase
+    end
+  end
+
+  // BIST ADDRESS
+  logic bist_addr_load;
+  logic bist_addr_clk;
+
+  assign bist_addr_load = state == T_ENTER || (state == T_MARCH && bist_men_full && !march_end);
+
+  tjd_clock_gate u_bist_addr_gate (
+    .clk         (clk),
+    .enable      (bist_addr_load),
+    .test_enable (scan_en),
+    .gated_clk   (bist_addr_clk)
+  );
+
+  always_ff @(posedge bist_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_addr <= '0;
+    end else if (state == T_ENTER) begin
+      bist_addr <= '0;
+    end else begin
+      bist_addr <= op_addr;
     end
   end
 

@@ -181,9 +181,7 @@ module tjd_result_output
       arrival_word <= '0;
       remainder0 <= '0;
       remainder1 <= '0;
-      carry <= '0;
       bb_read_en <= 1'b0;
-      bb_read_addr <= '0;
       m_axis_tdata <= '0;
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
@@ -208,8 +206,6 @@ module tjd_result_output
         P_PARITY: begin
           if (!(parity_user && parity_word == 2'd3)) begin
             bb_read_en <= 1'b1;
-            bb_read_addr <= parity_user ? 9'(RESULT_BASE_USER1) + 9'(parity_word)
-                                        : 9'(RESULT_BASE_USER0) + 9'(parity_word);
             if (parity_word == 2'd2) begin
               parity_word <= parity_user ? 2'd3 : 2'd0;
               parity_user <= 1'b1;
@@ -242,8 +238,6 @@ module tjd_result_output
             if (needs_word && !word_ready) begin
               if (!read_issued) begin
                 bb_read_en <= 1'b1;
-                bb_read_addr <= beat_user ? 9'(RESULT_BASE_USER1) + 9'(beat_word)
-                                          : 9'(RESULT_BASE_USER0) + 9'(beat_word);
                 read_issued <= 1'b1;
               end else if (read_delay2) begin
                 word_ready <= 1'b1;
@@ -255,11 +249,6 @@ module tjd_result_output
               beat <= beat + 5'd1;
               read_issued <= 1'b0;
               word_ready <= 1'b0;
-              if (beat_part == 4'd5) begin
-                carry <= bb_rdata[56:32];
-              end else if (beat_part == 4'd7) begin
-                carry <= bb_rdata[63:39];
-              end
             end
           end
         end
@@ -277,6 +266,56 @@ module tjd_result_output
           end
         end
       endcase
+    end
+  end
+
+  // READ ADDRESS
+  logic bb_read_addr_load;
+  logic bb_read_addr_clk;
+
+  assign bb_read_addr_load = (phase == P_PARITY && !(parity_user && parity_word == 2'd3))
+                             || (phase == P_SEND && beat != 5'(RESULT_BEATS) && needs_word && !word_ready
+                                 && !read_issued);
+
+  tjd_clock_gate u_bb_read_addr_gate (
+    .clk         (clk),
+    .enable      (bb_read_addr_load),
+    .test_enable (scan_en),
+    .gated_clk   (bb_read_addr_clk)
+  );
+
+  always_ff @(posedge bb_read_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bb_read_addr <= '0;
+    end else if (phase == P_PARITY) begin
+      bb_read_addr <= parity_user ? 9'(RESULT_BASE_USER1) + 9'(parity_word)
+                                  : 9'(RESULT_BASE_USER0) + 9'(parity_word);
+    end else begin
+      bb_read_addr <= beat_user ? 9'(RESULT_BASE_USER1) + 9'(beat_word)
+                                : 9'(RESULT_BASE_USER0) + 9'(beat_word);
+    end
+  end
+
+  // CARRY
+  // The gate opens on the beat alone and the output slot stays a load select inside, because m_axis_tready
+  // arrives from its port late in the cycle.
+  logic carry_load;
+  logic carry_clk;
+
+  assign carry_load = phase == P_SEND && ((beat_part == 4'd5 && word_ready) || beat_part == 4'd7);
+
+  tjd_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (carry_load),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry <= '0;
+    end else if (slot_free) begin
+      carry <= beat_part == 4'd5 ? bb_rdata[56:32] : bb_rdata[63:39];
     end
   end
 

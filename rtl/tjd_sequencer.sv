@@ -328,19 +328,106 @@ module tjd_sequencer
 
   // JOB SETTINGS
   // Wide fields need no reset, because a job writes them before the engine or the result output reads them
-  always_ff @(posedge clk) begin
-    if (job_loaded) begin
-      tag[job_buffer] <= job_tag;
-      training0[job_buffer] <= job_training0;
-      training1[job_buffer] <= job_training1;
-      scpir_db[job_buffer] <= job_scpir_db;
-      metric_shift[job_buffer] <= job_metric_shift;
-      flags[job_buffer] <= job_flags;
-    end
-    if (phase == PHASE_DECODE && decoders_done && iteration_last) begin
-      error_count0[active] <= decoder0_error_count;
-      error_count1[active] <= decoder1_error_count;
-    end
+  logic tag_clk;
+  logic training0_clk;
+  logic training1_clk;
+  logic scpir_db_clk;
+  logic metric_shift_clk;
+  logic flags_clk;
+
+  tjd_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (job_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag[job_buffer] <= job_tag;
+  end
+
+  tjd_clock_gate u_training0_gate (
+    .clk         (clk),
+    .enable      (job_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (training0_clk)
+  );
+
+  always_ff @(posedge training0_clk) begin
+    training0[job_buffer] <= job_training0;
+  end
+
+  tjd_clock_gate u_training1_gate (
+    .clk         (clk),
+    .enable      (job_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (training1_clk)
+  );
+
+  always_ff @(posedge training1_clk) begin
+    training1[job_buffer] <= job_training1;
+  end
+
+  tjd_clock_gate u_scpir_db_gate (
+    .clk         (clk),
+    .enable      (job_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (scpir_db_clk)
+  );
+
+  always_ff @(posedge scpir_db_clk) begin
+    scpir_db[job_buffer] <= job_scpir_db;
+  end
+
+  tjd_clock_gate u_metric_shift_gate (
+    .clk         (clk),
+    .enable      (job_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (metric_shift_clk)
+  );
+
+  always_ff @(posedge metric_shift_clk) begin
+    metric_shift[job_buffer] <= job_metric_shift;
+  end
+
+  tjd_clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (job_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
+    flags[job_buffer] <= job_flags;
+  end
+
+  // Error counts of the last iteration
+  logic error_count_load;
+  logic error_count0_clk;
+  logic error_count1_clk;
+
+  assign error_count_load = phase == PHASE_DECODE && decoders_done && iteration_last;
+
+  tjd_clock_gate u_error_count0_gate (
+    .clk         (clk),
+    .enable      (error_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (error_count0_clk)
+  );
+
+  always_ff @(posedge error_count0_clk) begin
+    error_count0[active] <= decoder0_error_count;
+  end
+
+  tjd_clock_gate u_error_count1_gate (
+    .clk         (clk),
+    .enable      (error_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (error_count1_clk)
+  );
+
+  always_ff @(posedge error_count1_clk) begin
+    error_count1[active] <= decoder1_error_count;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -435,11 +522,18 @@ module tjd_sequencer
   assign class2_bits0_next = {llr_det0_rdata[15], llr_det0_rdata[7], class2_bits0[63:2]};
   assign class2_bits1_next = {llr_det1_rdata[15], llr_det1_rdata[7], class2_bits1[63:2]};
 
-  always_ff @(posedge clk) begin
-    if (class2_shift) begin
-      class2_bits0 <= class2_bits0_next[63:2];
-      class2_bits1 <= class2_bits1_next;
-    end
+  logic class2_bits_clk;
+
+  tjd_clock_gate u_class2_bits_gate (
+    .clk         (clk),
+    .enable      (class2_shift),
+    .test_enable (scan_en),
+    .gated_clk   (class2_bits_clk)
+  );
+
+  always_ff @(posedge class2_bits_clk) begin
+    class2_bits0 <= class2_bits0_next[63:2];
+    class2_bits1 <= class2_bits1_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,9 +8,10 @@ RTL := $(ROOT)/rtl
 PYTHON ?= python3
 SEED ?= 1
 
-JOB_INPUT_FILES := $(RTL)/tjd_pkg.sv $(RTL)/tjd_job_input.sv tb_job_input.sv
-RESULT_OUTPUT_FILES := $(RTL)/tjd_pkg.sv $(RTL)/tjd_result_output.sv tb_result_output.sv
-MBIST_FILES := $(RTL)/tjd_sync.sv $(RTL)/tjd_mbist.sv tb_mbist.sv
+GATE_FILES := $(ROOT)/tb/cells/sg13g2_slgcp_1.sv $(RTL)/tjd_clock_gate.sv
+JOB_INPUT_FILES := $(GATE_FILES) $(RTL)/tjd_pkg.sv $(RTL)/tjd_job_input.sv tb_job_input.sv
+RESULT_OUTPUT_FILES := $(GATE_FILES) $(RTL)/tjd_pkg.sv $(RTL)/tjd_result_output.sv tb_result_output.sv
+MBIST_FILES := $(GATE_FILES) $(RTL)/tjd_sync.sv $(RTL)/tjd_mbist.sv tb_mbist.sv
 
 .PHONY: all job_input result_output mbist four-state clean
 

@@ -131,6 +131,13 @@ def directed(stream):
     s.job(count=347)
     s.job(count=1)
     s.job()
+    # Packets that end by their count alone, each followed by a job that takes their length flag. Forty of them
+    # give the source's random gaps room to fall right after some headers.
+    for count in [2, 3, 4, 5] * 10:
+        s.unknown(9, count, None)
+        s.job()
+    s.job(count=300)
+    s.job()
     s.config(1, 0, 0, count=3, last_at=2)
     s.config(1, 0, 0, count=1, last_at=0)
     s.config(1, 0, 0, last_at=0)

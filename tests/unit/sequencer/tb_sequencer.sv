@@ -19,7 +19,6 @@ module tb_sequencer;
   logic        clk = 1'b0;
   logic        fe_clk = 1'b0;
   logic        rst_n = 1'b0;
-  logic        scan_en = 1'b0;
   logic [63:0] s_axis_tdata;
   logic        s_axis_tvalid;
   logic        s_axis_tlast;
@@ -38,7 +37,6 @@ module tb_sequencer;
   marengo_tjd dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .fe_clk        (fe_clk),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),

@@ -4,6 +4,7 @@ module tjd_decoder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        last_iteration,
   output logic        done,

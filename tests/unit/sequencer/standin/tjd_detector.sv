@@ -4,6 +4,7 @@ module tjd_detector
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,
   input  logic              first_iteration,
   input  logic              refit,

@@ -4,6 +4,7 @@ module tjd_job_input
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [63:0]       s_axis_tdata,
   input  logic              s_axis_tvalid,
   input  logic              s_axis_tlast,

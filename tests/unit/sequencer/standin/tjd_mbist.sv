@@ -2,6 +2,7 @@
 module tjd_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_start,
   input  logic        idle,
   output logic        request,

@@ -4,6 +4,7 @@ module tjd_result_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        buffer,
   input  logic [15:0] tag,
