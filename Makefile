@@ -9,6 +9,7 @@ include scripts/views.mk
 include scripts/size.mk
 include scripts/drc_extra.mk
 include scripts/gating/survey.mk
+include scripts/lockstep/lockstep.mk
 
 space := $(subst ,, )
 comma := ,
