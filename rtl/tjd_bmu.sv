@@ -182,9 +182,6 @@ module tjd_bmu
       sequence_burst <= 3'd0;
       sequence_backward <= 1'b0;
       sequence_collect <= 1'b0;
-      issue_position <= 8'd0;
-      issue_left <= 8'd0;
-      issue_opens <= 1'b0;
       tap_set <= 1'b0;
       collect_pending <= 1'b0;
       collect_set <= 1'b0;
@@ -194,13 +191,7 @@ module tjd_bmu
         sequence_burst <= enter_burst;
         sequence_backward <= enter_backward;
         sequence_collect <= enter_backward && refit;
-        issue_position <= enter_backward ? 8'(BURST_SYMBOLS - 1) : 8'd0;
-        issue_left <= 8'(BURST_SYMBOLS);
-        issue_opens <= 1'b1;
       end else if (issue) begin
-        issue_position <= sequence_backward ? issue_position - 8'd1 : issue_position + 8'd1;
-        issue_left <= issue_left - 8'd1;
-        issue_opens <= 1'b0;
         if (issue_left == 8'd1) begin
           sequence_state <= SEQUENCE_IDLE;
         end
@@ -219,11 +210,38 @@ module tjd_bmu
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (setup_done) begin
-      tap_sets[!tap_set][0] <= next_taps[0];
-      tap_sets[!tap_set][1] <= next_taps[1];
+  // Issue position
+  logic issue_load;
+  logic issue_clk;
+
+  assign issue_load = enter || issue;
+
+  tjd_clock_gate u_issue_gate (.clk (clk), .enable (issue_load), .test_enable (scan_en), .gated_clk (issue_clk));
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_position <= 8'd0;
+      issue_left <= 8'd0;
+      issue_opens <= 1'b0;
+    end else if (enter) begin
+      issue_position <= enter_backward ? 8'(BURST_SYMBOLS - 1) : 8'd0;
+      issue_left <= 8'(BURST_SYMBOLS);
+      issue_opens <= 1'b1;
+    end else begin
+      issue_position <= sequence_backward ? issue_position - 8'd1 : issue_position + 8'd1;
+      issue_left <= issue_left - 8'd1;
+      issue_opens <= 1'b0;
     end
+  end
+
+  // Tap sets
+  logic tap_sets_clk;
+
+  tjd_clock_gate u_tap_sets_gate (.clk (clk), .enable (setup_done), .test_enable (scan_en), .gated_clk (tap_sets_clk));
+
+  always_ff @(posedge tap_sets_clk) begin
+    tap_sets[!tap_set][0] <= next_taps[0];
+    tap_sets[!tap_set][1] <= next_taps[1];
   end
 
   // SETTINGS
@@ -325,7 +343,6 @@ module tjd_bmu
     if (!rst_n) begin
       bb_en <= 1'b0;
       bb_write <= 1'b0;
-      bb_addr <= 9'd0;
       bb_wdata <= 64'd0;
       bb_wmask <= 64'd0;
       read_kind1 <= READ_NONE;
@@ -334,13 +351,6 @@ module tjd_bmu
     end else begin
       bb_en <= (front_kind != READ_NONE) || build_grant || refit_grant;
       bb_write <= refit_grant;
-      if (front_kind != READ_NONE) begin
-        bb_addr <= {sequence_burst, front_word};
-      end else if (build_grant) begin
-        bb_addr <= {build_burst, build_word};
-      end else if (refit_grant) begin
-        bb_addr <= refit_address;
-      end
       bb_wdata <= refit_grant ? refit_data : 64'd0;
       bb_wmask <= refit_grant ? {64{1'b1}} : 64'd0;
       if (front_kind != READ_NONE) begin
@@ -355,20 +365,58 @@ module tjd_bmu
     end
   end
 
+  // Burst buffer address
+  logic bb_addr_load;
+  logic bb_addr_clk;
+
+  assign bb_addr_load = (front_kind != READ_NONE) || build_grant || refit_grant;
+
+  tjd_clock_gate u_bb_addr_gate (.clk (clk), .enable (bb_addr_load), .test_enable (scan_en), .gated_clk (bb_addr_clk));
+
+  always_ff @(posedge bb_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bb_addr <= 9'd0;
+    end else if (front_kind != READ_NONE) begin
+      bb_addr <= {sequence_burst, front_word};
+    end else if (build_grant) begin
+      bb_addr <= {build_burst, build_word};
+    end else begin
+      bb_addr <= refit_address;
+    end
+  end
+
   // A-PRIORI REQUESTS
+  logic apriori_addr_load;
+  logic apriori_addr_clk;
+
+  // The address gate opens on every frame position after the first iteration and the class test stays a select,
+  // since the code index settles too late for a gate enable
+  assign apriori_addr_load = issue && issue_frame && !first_iteration;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_apr0_en <= 1'b0;
       llr_apr1_en <= 1'b0;
-      llr_apr0_addr <= 9'd0;
-      llr_apr1_addr <= 9'd0;
     end else begin
       llr_apr0_en <= issue && issue_apriori;
       llr_apr1_en <= issue && issue_apriori;
-      if (issue && issue_apriori) begin
-        llr_apr0_addr <= {1'b0, issue_code[8:1]};
-        llr_apr1_addr <= {1'b0, issue_code[8:1]};
-      end
+    end
+  end
+
+  tjd_clock_gate u_apriori_addr_gate (
+    .clk         (clk),
+    .enable      (apriori_addr_load),
+    .test_enable (scan_en),
+    .gated_clk   (apriori_addr_clk)
+  );
+
+  always_ff @(posedge apriori_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr_apr0_addr <= 9'd0;
+      llr_apr1_addr <= 9'd0;
+    end else if (issue_apriori) begin
+      llr_apr0_addr <= {1'b0, issue_code[8:1]};
+      llr_apr1_addr <= {1'b0, issue_code[8:1]};
     end
   end
 
@@ -446,16 +494,49 @@ module tjd_bmu
   logic [113:0] keystream0;
   logic [113:0] keystream1;
 
+  logic        keystream0_load;
+  logic        keystream1_load;
+  logic        keystream0_clk;
+  logic        keystream1_clk;
+
   always_ff @(posedge clk) begin
-    case (read_kind3)
-      READ_SAMPLE: sample_word <= bb_rdata;
-      READ_KEY0_LOW: keystream0[63:0] <= bb_rdata;
-      READ_KEY1_LOW: keystream1[63:0] <= bb_rdata;
-      READ_KEY0_HIGH: keystream0[113:64] <= bb_rdata[49:0];
-      READ_KEY1_HIGH: keystream1[113:64] <= bb_rdata[49:0];
-      default: begin
-      end
-    endcase
+    if (read_kind3 == READ_SAMPLE) begin
+      sample_word <= bb_rdata;
+    end
+  end
+
+  // Keystreams
+  assign keystream0_load = (read_kind3 == READ_KEY0_LOW) || (read_kind3 == READ_KEY0_HIGH);
+  assign keystream1_load = (read_kind3 == READ_KEY1_LOW) || (read_kind3 == READ_KEY1_HIGH);
+
+  tjd_clock_gate u_keystream0_gate (
+    .clk         (clk),
+    .enable      (keystream0_load),
+    .test_enable (scan_en),
+    .gated_clk   (keystream0_clk)
+  );
+
+  tjd_clock_gate u_keystream1_gate (
+    .clk         (clk),
+    .enable      (keystream1_load),
+    .test_enable (scan_en),
+    .gated_clk   (keystream1_clk)
+  );
+
+  always_ff @(posedge keystream0_clk) begin
+    if (read_kind3 == READ_KEY0_LOW) begin
+      keystream0[63:0] <= bb_rdata;
+    end else begin
+      keystream0[113:64] <= bb_rdata[49:0];
+    end
+  end
+
+  always_ff @(posedge keystream1_clk) begin
+    if (read_kind3 == READ_KEY1_LOW) begin
+      keystream1[63:0] <= bb_rdata;
+    end else begin
+      keystream1[113:64] <= bb_rdata[49:0];
+    end
   end
 
   // LANDING
@@ -524,23 +605,21 @@ module tjd_bmu
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= 2'd0;
-      queue_read <= 2'd0;
       queue_count <= 3'd0;
     end else begin
       if (flight_valid[2]) begin
         queue_write <= queue_write + 2'd1;
       end
-      if (pop) begin
-        queue_read <= queue_read + 2'd1;
-      end
       queue_count <= queue_count + 3'(flight_valid[2]) - 3'(pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight_valid[2]) begin
-      queue[queue_write] <= land;
-    end
+  logic queue_clk;
+
+  tjd_clock_gate u_queue_gate (.clk (clk), .enable (flight_valid[2]), .test_enable (scan_en), .gated_clk (queue_clk));
+
+  always_ff @(posedge queue_clk) begin
+    queue[queue_write] <= land;
   end
 
   // METRIC PIPELINE
@@ -554,20 +633,17 @@ module tjd_bmu
   logic signed [24:0] energy [PAIRS];      // (E << (3 - shift mod 4)) - 1
   logic signed [24:0] next_energy [PAIRS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else if (advance) begin
-      sum_valid <= product_valid;
-    end
-  end
-
   // A burst's energies take over as its first step moves on from the correlations, behind the previous burst's last
-  always_ff @(posedge clk) begin
-    if (advance && product_valid && product_step.renew) begin
-      for (int i = 0; i < PAIRS; i++) begin
-        energy[i] <= next_energy[i];
-      end
+  logic energy_load;
+  logic energy_clk;
+
+  assign energy_load = advance && product_valid && product_step.renew;
+
+  tjd_clock_gate u_energy_gate (.clk (clk), .enable (energy_load), .test_enable (scan_en), .gated_clk (energy_clk));
+
+  always_ff @(posedge energy_clk) begin
+    for (int i = 0; i < PAIRS; i++) begin
+      energy[i] <= next_energy[i];
     end
   end
 
@@ -580,6 +656,20 @@ module tjd_bmu
   assign head_q = head.sample[15:8];
   assign head_taps[0] = tap_sets[head.tap_set][0];
   assign head_taps[1] = tap_sets[head.tap_set][1];
+
+  logic product_load;
+  logic product_clk;
+  logic product_step_load;
+  logic product_step_clk;
+
+  tjd_clock_gate u_product_gate (.clk (clk), .enable (product_load), .test_enable (scan_en), .gated_clk (product_clk));
+
+  tjd_clock_gate u_product_step_gate (
+    .clk         (clk),
+    .enable      (product_step_load),
+    .test_enable (scan_en),
+    .gated_clk   (product_step_clk)
+  );
 
   if (HALF_RATE) begin : g_half_products
     // Six multipliers serve one user a cycle, which a step every second cycle allows
@@ -594,6 +684,8 @@ module tjd_bmu
     assign user = fill_second;
     assign pop = fill_second;
     assign product_valid = (filled == 2'd2);
+    assign product_load = fill_first || fill_second;
+    assign product_step_load = fill_second;
 
     always_comb begin
       for (int l = 0; l < 3; l++) begin
@@ -614,21 +706,31 @@ module tjd_bmu
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       for (int l = 0; l < 3; l++) begin
         if (fill_first) begin
           product[l] <= user_product[l];
-        end
-        if (fill_second) begin
+        end else begin
           product[3 + l] <= user_product[l];
         end
       end
-      if (fill_second) begin
-        product_step <= head;
+    end
+
+    always_ff @(posedge product_step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_read <= 2'd0;
+      end else begin
+        queue_read <= queue_read + 2'd1;
       end
+    end
+
+    always_ff @(posedge product_step_clk) begin
+      product_step <= head;
     end
   end else begin : g_full_products
     assign pop = advance && (queue_count != 3'd0);
+    assign product_load = advance;
+    assign product_step_load = advance;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -638,16 +740,25 @@ module tjd_bmu
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        for (int u = 0; u < 2; u++) begin
-          for (int l = 0; l < 3; l++) begin
-            product[3 * u + l] <= 20'(17'(head_i * $signed(head_taps[u][16 * l +: 8]))
-                                      + 17'(head_q * $signed(head_taps[u][16 * l + 8 +: 8]))) <<< fine_shift;
-          end
+    always_ff @(posedge product_clk) begin
+      for (int u = 0; u < 2; u++) begin
+        for (int l = 0; l < 3; l++) begin
+          product[3 * u + l] <= 20'(17'(head_i * $signed(head_taps[u][16 * l +: 8]))
+                                    + 17'(head_q * $signed(head_taps[u][16 * l + 8 +: 8]))) <<< fine_shift;
         end
-        product_step <= head;
       end
+    end
+
+    always_ff @(posedge product_step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_read <= 2'd0;
+      end else if (pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+    end
+
+    always_ff @(posedge product_step_clk) begin
+      product_step <= head;
     end
   end
 
@@ -671,21 +782,49 @@ module tjd_bmu
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int i = 0; i < PAIRS; i++) begin
-        if (i[2]) begin
-          hypothesis_sum[i] <= 22'(user0_sum[i[4:3]]) - 22'(user1_sum[~i[1:0]]);
-        end else begin
-          hypothesis_sum[i] <= 22'(user0_sum[i[4:3]]) + 22'(user1_sum[i[1:0]]);
-        end
+  // Sum stage
+  logic hypothesis_sum_clk;
+  logic bias_clk;
+  logic sum_step_clk;
+
+  tjd_clock_gate u_hypothesis_sum_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (hypothesis_sum_clk)
+  );
+
+  tjd_clock_gate u_bias_gate (.clk (clk), .enable (advance), .test_enable (scan_en), .gated_clk (bias_clk));
+
+  tjd_clock_gate u_sum_step_gate (.clk (clk), .enable (advance), .test_enable (scan_en), .gated_clk (sum_step_clk));
+
+  always_ff @(posedge hypothesis_sum_clk) begin
+    for (int i = 0; i < PAIRS; i++) begin
+      if (i[2]) begin
+        hypothesis_sum[i] <= 22'(user0_sum[i[4:3]]) - 22'(user1_sum[~i[1:0]]);
+      end else begin
+        hypothesis_sum[i] <= 22'(user0_sum[i[4:3]]) + 22'(user1_sum[i[1:0]]);
       end
-      bias[0] <= 9'(half0) + 9'(half1);
-      bias[1] <= 9'(half0) - 9'(half1);
-      bias[2] <= -9'(half0) + 9'(half1);
-      bias[3] <= -9'(half0) - 9'(half1);
-      sum_step <= product_step;
     end
+  end
+
+  always_ff @(posedge bias_clk) begin
+    bias[0] <= 9'(half0) + 9'(half1);
+    bias[1] <= 9'(half0) - 9'(half1);
+    bias[2] <= -9'(half0) + 9'(half1);
+    bias[3] <= -9'(half0) - 9'(half1);
+  end
+
+  always_ff @(posedge sum_step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge sum_step_clk) begin
+    sum_step <= product_step;
   end
 
   // METRIC LANES
@@ -715,6 +854,9 @@ module tjd_bmu
     // The lower pairs' metrics wait in a register while the lanes take the upper pairs
     logic [9:0] held_positive [LANE_PAIRS];
     logic [9:0] held_negative [LANE_PAIRS];
+    logic       held_load;
+    logic       held_positive_clk;
+    logic       held_negative_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -726,12 +868,31 @@ module tjd_bmu
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (sum_valid && !lane_half) begin
-        for (int i = 0; i < LANE_PAIRS; i++) begin
-          held_positive[i] <= lane_positive[i];
-          held_negative[i] <= lane_negative[i];
-        end
+    assign held_load = sum_valid && !lane_half;
+
+    tjd_clock_gate u_held_positive_gate (
+      .clk         (clk),
+      .enable      (held_load),
+      .test_enable (scan_en),
+      .gated_clk   (held_positive_clk)
+    );
+
+    tjd_clock_gate u_held_negative_gate (
+      .clk         (clk),
+      .enable      (held_load),
+      .test_enable (scan_en),
+      .gated_clk   (held_negative_clk)
+    );
+
+    always_ff @(posedge held_positive_clk) begin
+      for (int i = 0; i < LANE_PAIRS; i++) begin
+        held_positive[i] <= lane_positive[i];
+      end
+    end
+
+    always_ff @(posedge held_negative_clk) begin
+      for (int i = 0; i < LANE_PAIRS; i++) begin
+        held_negative[i] <= lane_negative[i];
       end
     end
 
@@ -928,11 +1089,18 @@ module tjd_bmu
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (square_issue) begin
-      energy_sum_i <= hypothesis_i;
-      energy_sum_q <= hypothesis_q;
-    end
+  logic energy_sum_clk;
+
+  tjd_clock_gate u_energy_sum_gate (
+    .clk         (clk),
+    .enable      (square_issue),
+    .test_enable (scan_en),
+    .gated_clk   (energy_sum_clk)
+  );
+
+  always_ff @(posedge energy_sum_clk) begin
+    energy_sum_i <= hypothesis_i;
+    energy_sum_q <= hypothesis_q;
   end
 
   always_comb begin
@@ -947,25 +1115,56 @@ module tjd_bmu
 
   assign product_now = multiplier * multiplicand;
 
-  always_ff @(posedge clk) begin
-    if (scale_issue || square_valid) begin
-      build_product <= product_now;
-    end
-    if (square_valid) begin
-      square_q <= 21'(energy_sum_q * energy_sum_q);
-    end
+  logic build_product_load;
+  logic build_product_clk;
+  logic square_q_clk;
+
+  assign build_product_load = scale_issue || square_valid;
+
+  tjd_clock_gate u_build_product_gate (
+    .clk         (clk),
+    .enable      (build_product_load),
+    .test_enable (scan_en),
+    .gated_clk   (build_product_clk)
+  );
+
+  tjd_clock_gate u_square_q_gate (
+    .clk         (clk),
+    .enable      (square_valid),
+    .test_enable (scan_en),
+    .gated_clk   (square_q_clk)
+  );
+
+  always_ff @(posedge build_product_clk) begin
+    build_product <= product_now;
+  end
+
+  always_ff @(posedge square_q_clk) begin
+    square_q <= 21'(energy_sum_q * energy_sum_q);
   end
 
   assign energy_value = ((25'(build_product) + 25'(square_q)) <<< fine_shift) - 25'sd1;
 
   // The scaled part is written through constant selects. A variable select on this side becomes a shift by a
   // negative amount in synthesis, whose Verilog the simulator reads as no shift at all.
-  always_ff @(posedge clk) begin
+  logic next_taps_load;
+  logic next_taps_clk;
+
+  assign next_taps_load = (read_kind3 == READ_TAPS0) || (read_kind3 == READ_TAPS1) || scale_valid;
+
+  tjd_clock_gate u_next_taps_gate (
+    .clk         (clk),
+    .enable      (next_taps_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_taps_clk)
+  );
+
+  always_ff @(posedge next_taps_clk) begin
     if (read_kind3 == READ_TAPS0) begin
       next_taps[0] <= bb_rdata[47:0];
     end else if (read_kind3 == READ_TAPS1) begin
       next_taps[1] <= bb_rdata[47:0];
-    end else if (scale_valid) begin
+    end else begin
       for (int p = 0; p < TAP_PARTS; p++) begin
         if (scale_part == 4'(p)) begin
           next_taps[p / 6][8 * (p % 6) +: 8] <= round_gain(build_product);
@@ -974,10 +1173,17 @@ module tjd_bmu
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (energy_valid) begin
-      next_energy[energy_index] <= energy_value;
-    end
+  logic next_energy_clk;
+
+  tjd_clock_gate u_next_energy_gate (
+    .clk         (clk),
+    .enable      (energy_valid),
+    .test_enable (scan_en),
+    .gated_clk   (next_energy_clk)
+  );
+
+  always_ff @(posedge next_energy_clk) begin
+    next_energy[energy_index] <= energy_value;
   end
 
   // REFIT

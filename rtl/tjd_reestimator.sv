@@ -124,13 +124,48 @@ module tjd_reestimator (
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && 4'(queue_write - queue_read) == 4'(QUEUE_DEPTH)));
   assert property (@(posedge clk) disable iff (!rst_n) !(collect && queue_write == queue_read));
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write[2:0]] <= sample;
-      queue_known[queue_write[2:0]] <= sample_known;
-      queue_bit0[queue_write[2:0]] <= sample_bit0;
-      queue_bit1[queue_write[2:0]] <= sample_bit1;
-    end
+  logic queue_clk;
+  logic queue_known_clk;
+  logic queue_bit0_clk;
+  logic queue_bit1_clk;
+
+  tjd_clock_gate u_queue_gate (.clk (clk), .enable (queue_push), .test_enable (scan_en), .gated_clk (queue_clk));
+
+  tjd_clock_gate u_queue_known_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_known_clk)
+  );
+
+  tjd_clock_gate u_queue_bit0_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_bit0_clk)
+  );
+
+  tjd_clock_gate u_queue_bit1_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_bit1_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue[queue_write[2:0]] <= sample;
+  end
+
+  always_ff @(posedge queue_known_clk) begin
+    queue_known[queue_write[2:0]] <= sample_known;
+  end
+
+  always_ff @(posedge queue_bit0_clk) begin
+    queue_bit0[queue_write[2:0]] <= sample_bit0;
+  end
+
+  always_ff @(posedge queue_bit1_clk) begin
+    queue_bit1[queue_write[2:0]] <= sample_bit1;
   end
 
   // SOFT SYMBOLS
@@ -175,9 +210,6 @@ module tjd_reestimator (
       symbol0_next2 <= 4'sd0;
       symbol1_next1 <= 4'sd0;
       symbol1_next2 <= 4'sd0;
-      window_sample[0] <= 16'd0;
-      window_sample[1] <= 16'd0;
-      window_sample[2] <= 16'd0;
     end else if (collect) begin
       symbol0 <= soft_symbol(apost0[10:4], queue_known[queue_read[2:0]], queue_bit0[queue_read[2:0]]);
       symbol1 <= soft_symbol(apost1[10:4], queue_known[queue_read[2:0]], queue_bit1[queue_read[2:0]]);
@@ -185,6 +217,27 @@ module tjd_reestimator (
       symbol0_next2 <= symbol0_next1;
       symbol1_next1 <= symbol1;
       symbol1_next2 <= symbol1_next1;
+    end
+  end
+
+  logic window_sample_load;
+  logic window_sample_clk;
+
+  assign window_sample_load = (start && ready) || collect;
+
+  tjd_clock_gate u_window_sample_gate (
+    .clk         (clk),
+    .enable      (window_sample_load),
+    .test_enable (scan_en),
+    .gated_clk   (window_sample_clk)
+  );
+
+  always_ff @(posedge window_sample_clk) begin
+    if (start && ready) begin
+      window_sample[0] <= 16'd0;
+      window_sample[1] <= 16'd0;
+      window_sample[2] <= 16'd0;
+    end else begin
       window_sample[0] <= queue[queue_read[2:0]];
       window_sample[1] <= window_sample[0];
       window_sample[2] <= window_sample[1];
@@ -246,33 +299,45 @@ module tjd_reestimator (
     user_product[4] = symbol0_next2 * symbol1;
   end
 
-  always_ff @(posedge clk) begin
-    if (start && ready) begin
-      for (int i = 0; i < TAPS; i++) begin
-        cross_i[i] <= 19'sd0;
-        cross_q[i] <= 19'sd0;
+  logic sums_load;
+  logic cross_i_clk;
+  logic cross_q_clk;
+  logic auto_sum_clk;
+  logic user_sum_clk;
+
+  assign sums_load = (start && ready) || window_valid;
+
+  tjd_clock_gate u_cross_i_gate (.clk (clk), .enable (sums_load), .test_enable (scan_en), .gated_clk (cross_i_clk));
+
+  tjd_clock_gate u_cross_q_gate (.clk (clk), .enable (sums_load), .test_enable (scan_en), .gated_clk (cross_q_clk));
+
+  tjd_clock_gate u_auto_sum_gate (.clk (clk), .enable (sums_load), .test_enable (scan_en), .gated_clk (auto_sum_clk));
+
+  tjd_clock_gate u_user_sum_gate (.clk (clk), .enable (sums_load), .test_enable (scan_en), .gated_clk (user_sum_clk));
+
+  always_ff @(posedge cross_i_clk) begin
+    for (int i = 0; i < TAPS; i++) begin
+      cross_i[i] <= (start && ready) ? 19'sd0 : cross_i[i] + 19'(product_i[i]);
+    end
+  end
+
+  always_ff @(posedge cross_q_clk) begin
+    for (int i = 0; i < TAPS; i++) begin
+      cross_q[i] <= (start && ready) ? 19'sd0 : cross_q[i] + 19'(product_q[i]);
+    end
+  end
+
+  always_ff @(posedge auto_sum_clk) begin
+    for (int u = 0; u < 2; u++) begin
+      for (int d = 0; d < 2; d++) begin
+        auto_sum[u][d] <= (start && ready) ? 14'sd0 : auto_sum[u][d] + 14'(auto_product[u][d]);
       end
-      for (int u = 0; u < 2; u++) begin
-        for (int d = 0; d < 2; d++) begin
-          auto_sum[u][d] <= 14'sd0;
-        end
-      end
-      for (int d = 0; d < 5; d++) begin
-        user_sum[d] <= 14'sd0;
-      end
-    end else if (window_valid) begin
-      for (int i = 0; i < TAPS; i++) begin
-        cross_i[i] <= cross_i[i] + 19'(product_i[i]);
-        cross_q[i] <= cross_q[i] + 19'(product_q[i]);
-      end
-      for (int u = 0; u < 2; u++) begin
-        for (int d = 0; d < 2; d++) begin
-          auto_sum[u][d] <= auto_sum[u][d] + 14'(auto_product[u][d]);
-        end
-      end
-      for (int d = 0; d < 5; d++) begin
-        user_sum[d] <= user_sum[d] + 14'(user_product[d]);
-      end
+    end
+  end
+
+  always_ff @(posedge user_sum_clk) begin
+    for (int d = 0; d < 5; d++) begin
+      user_sum[d] <= (start && ready) ? 14'sd0 : user_sum[d] + 14'(user_product[d]);
     end
   end
 
@@ -391,14 +456,16 @@ module tjd_reestimator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      operand_gram <= issue_gram;
-      operand_tap_i <= column_tap_i;
-      operand_tap_q <= column_tap_q;
-      seven_i <= (22'(row_cross_i) <<< 3) - 22'(row_cross_i);
-      seven_q <= (22'(row_cross_q) <<< 3) - 22'(row_cross_q);
-    end
+  logic operand_clk;
+
+  tjd_clock_gate u_operand_gate (.clk (clk), .enable (issue), .test_enable (scan_en), .gated_clk (operand_clk));
+
+  always_ff @(posedge operand_clk) begin
+    operand_gram <= issue_gram;
+    operand_tap_i <= column_tap_i;
+    operand_tap_q <= column_tap_q;
+    seven_i <= (22'(row_cross_i) <<< 3) - 22'(row_cross_i);
+    seven_q <= (22'(row_cross_q) <<< 3) - 22'(row_cross_q);
   end
 
   // ACCUMULATE STAGE
@@ -420,11 +487,18 @@ module tjd_reestimator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      residual_i <= (operand_first ? 25'(seven_i) : residual_i) - 25'(operand_gram * operand_tap_i);
-      residual_q <= (operand_first ? 25'(seven_q) : residual_q) - 25'(operand_gram * operand_tap_q);
-    end
+  logic residual_clk;
+
+  tjd_clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    residual_i <= (operand_first ? 25'(seven_i) : residual_i) - 25'(operand_gram * operand_tap_i);
+    residual_q <= (operand_first ? 25'(seven_q) : residual_q) - 25'(operand_gram * operand_tap_q);
   end
 
   // TAP UPDATE
@@ -443,16 +517,34 @@ module tjd_reestimator (
 
   assign solve_done = update_valid && update_final;
 
-  always_ff @(posedge clk) begin
+  logic tap_load;
+  logic tap_i_clk;
+  logic tap_q_clk;
+
+  assign tap_load = (start && ready) || (update_valid && !((update_row >= 3'd3) ? held1 : held0));
+
+  tjd_clock_gate u_tap_i_gate (.clk (clk), .enable (tap_load), .test_enable (scan_en), .gated_clk (tap_i_clk));
+
+  tjd_clock_gate u_tap_q_gate (.clk (clk), .enable (tap_load), .test_enable (scan_en), .gated_clk (tap_q_clk));
+
+  always_ff @(posedge tap_i_clk) begin
     if (start && ready) begin
       for (int l = 0; l < 3; l++) begin
         tap_i[l] <= $signed(start_taps0[16 * l +: 8]);
-        tap_q[l] <= $signed(start_taps0[16 * l + 8 +: 8]);
         tap_i[3 + l] <= $signed(start_taps1[16 * l +: 8]);
+      end
+    end else begin
+      tap_i[update_row] <= scale_tap(residual_i);
+    end
+  end
+
+  always_ff @(posedge tap_q_clk) begin
+    if (start && ready) begin
+      for (int l = 0; l < 3; l++) begin
+        tap_q[l] <= $signed(start_taps0[16 * l + 8 +: 8]);
         tap_q[3 + l] <= $signed(start_taps1[16 * l + 8 +: 8]);
       end
-    end else if (update_valid && !((update_row >= 3'd3) ? held1 : held0)) begin
-      tap_i[update_row] <= scale_tap(residual_i);
+    end else begin
       tap_q[update_row] <= scale_tap(residual_q);
     end
   end

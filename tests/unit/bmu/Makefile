@@ -6,8 +6,11 @@ include $(ROOT)/tools/flow.mk
 .DEFAULT_GOAL := all
 BUILD := $(ROOT)/build/bmu/unit
 TRACES := $(ROOT)/build/bmu/trace
-RTL := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/rtl/tjd_burst_position.sv $(ROOT)/rtl/tjd_reestimator.sv $(ROOT)/rtl/tjd_bmu.sv
-SOURCES := $(RTL) $(ROOT)/tests/unit/bmu/tjd_bmu_tb.sv
+RTL := $(ROOT)/rtl/tjd_pkg.sv $(ROOT)/rtl/tjd_clock_gate.sv $(ROOT)/rtl/tjd_burst_position.sv \
+  $(ROOT)/rtl/tjd_reestimator.sv $(ROOT)/rtl/tjd_bmu.sv
+# The clock gates' library cell, from the top bench's behavioral model
+CELLS := $(ROOT)/tb/cells/sg13g2_slgcp_1.sv
+SOURCES := $(CELLS) $(RTL) $(ROOT)/tests/unit/bmu/tjd_bmu_tb.sv
 
 # Model jobs as name:options of the trace command, and runs as job:plusargs
 JOBS := default:--seed=1 \
@@ -33,9 +36,9 @@ HALF_RUNS := default:+lag=4,+pace=2,+burst_budget=601 \
 all: lint two-state four-state
 
 lint:
-	$(call lint_rtl,bmu,tjd_bmu,$(RTL))
-	$(call lint_rtl,bmu,tjd_bmu,$(RTL),HALF_RATE=1)
-	$(call lint_synthesis,tjd_bmu,$(RTL))
+	$(call lint_rtl,bmu,tjd_bmu,$(CELLS) $(RTL))
+	$(call lint_rtl,bmu,tjd_bmu,$(CELLS) $(RTL),HALF_RATE=1)
+	$(call lint_synthesis,tjd_bmu,$(CELLS) $(RTL))
 
 traces:
 	set -e; for job in $(JOBS); do \
