@@ -233,6 +233,13 @@ module marengo_tjd (
   // over the same cycles, as a random state before the reset may break them.
   initial begin
     if ($test$plusargs("lockstep_after_reset")) begin
+      // A two-state start has no unknown value, so a synchronizer that starts low would give the units no reset
+      // edge, and a register behind a closed clock gate would miss its asynchronous reset, which in a four-state
+      // simulation and in the silicon acts on the level. Both synchronizers start high, so the reset falls.
+      u_design.u_reset_sync.stage1_n = 1'b1;
+      u_design.u_reset_sync.stage2_n = 1'b1;
+      u_reference.u_reset_sync.stage1_n = 1'b1;
+      u_reference.u_reset_sync.stage2_n = 1'b1;
       lockstep_pkg::clk_compared = 1'b0;
       lockstep_pkg::fe_compared = 1'b0;
       $assertoff(0, u_design);
