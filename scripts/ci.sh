@@ -29,6 +29,10 @@ step model python3 -m pytest -q tests/model
 # SPECIFICATION, DESIGN AND BENCH
 step signoff-function signoff run signoff/marengo_tjd.toml --only lock,design,bench,mutants --out build/ci/signoff-function
 
+# FUNCTION AGAINST RELEASE 1.1
+step lockstep make lockstep
+step lockstep-bad make lockstep-bad
+
 # RESET IN FOUR STATES
 step reset-xcheck make reset-xcheck
 step reset-xcheck-bad make reset-xcheck-bad

@@ -19,7 +19,7 @@ lockstep:
 lockstep-bad:
 	$(LOCKSTEP_RUN) --patch tests/cases/lockstep/capture_always.patch --runs +test=workload \
 	  --out $(LOCKSTEP_DIR)-bad-capture; test $$? -eq 1
-	grep -q 'LOCKSTEP DIFF u_fwd_lo.A_DIN' $(LOCKSTEP_DIR)-bad-capture/test_workload.log
+	grep -q 'LOCKSTEP DIFF u_fwd_lo.A_ADDR' $(LOCKSTEP_DIR)-bad-capture/test_workload.log
 	$(LOCKSTEP_RUN) --patch tests/cases/lockstep/sram_gate_open.patch --runs +test=workload \
 	  --out $(LOCKSTEP_DIR)-bad-gate; test $$? -eq 1
 	grep -q 'LOCKSTEP DIFF u_bb0.A_CLK edges' $(LOCKSTEP_DIR)-bad-gate/test_workload.log
