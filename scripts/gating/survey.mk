@@ -36,3 +36,21 @@ gating-survey: $(GATING_DIR)/workload.log
 	  --registers $(GATING_DIR)/registers.tsv
 	python3 scripts/gating/banks.py --groups $(GATING_DIR)/groups.tsv --registers $(GATING_DIR)/registers.tsv --loads $< --run $(GATING_RUN) \
 	  --out doc/generated/gating_banks.rst --tsv $(GATING_DIR)/banks.tsv
+
+# LOAD SHARE OF EACH GATE
+# The design's own gates counted in the workload run: make gating-duty
+GATING_DUTY_DIR := build/gating-duty
+
+.PHONY: gating-duty
+
+gating-duty:
+	mkdir -p $(GATING_DUTY_DIR)
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module marengo_tjd_tb -Mdir $(GATING_DUTY_DIR)/obj \
+	  -o tb $(GATING_MODELS) scripts/gating/icg_count.sv $(RTL_FILES) tb/marengo_tjd_tb.sv \
+	  > $(GATING_DUTY_DIR)/verilate.log 2>&1 || { tail -20 $(GATING_DUTY_DIR)/verilate.log; false; }
+	$(GATING_DUTY_DIR)/obj/tb +test=workload +period_ns=8.55 > $(GATING_DUTY_DIR)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(GATING_DUTY_DIR)/workload.log
+	grep '^GATE_COUNT ' $(GATING_DUTY_DIR)/workload.log \
+	  | awk '{sub(/.*\.dut\./, "", $$2); sub(/\.u_cell$$/, "", $$2); printf "%s\t%d\t%d\t%.4f\n", $$2, $$3, $$4, $$4 / $$3}' \
+	  > $(GATING_DUTY_DIR)/duty.tsv
+	wc -l < $(GATING_DUTY_DIR)/duty.tsv
