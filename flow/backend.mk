@@ -4,6 +4,7 @@ PLACED_DB ?= $(FLOW_DIR)/placed.odb
 # The constraints are found here, since the Makefile may include this file ahead of its own lists
 SESSION_SCRIPTS := flow/session.tcl flow/settings.tcl flow/kit.tcl $(wildcard constraints/*.sdc)
 CTS_HOOK ?= $(wildcard tools/hooks/cts.tcl)
+REPAIR_HOOK ?= $(wildcard tools/hooks/repair.tcl)
 ROUTE_HOOK ?= $(wildcard tools/hooks/route.tcl)
 ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
 
@@ -34,7 +35,7 @@ endef
 
 $(eval $(call backend_stamp,stitch,$(PLACED_DB) flow/stitch.tcl flow/scan.tcl $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,cts,$(BACKEND_DIR)/stitched.odb flow/cts.tcl flow/clocks.tcl $(CTS_HOOK) $(SESSION_SCRIPTS)))
-$(eval $(call backend_stamp,repair,$(BACKEND_DIR)/cts.odb flow/repair.tcl $(SESSION_SCRIPTS)))
+$(eval $(call backend_stamp,repair,$(BACKEND_DIR)/cts.odb flow/repair.tcl flow/clocks.tcl $(REPAIR_HOOK) $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,route,$(BACKEND_DIR)/repaired.odb flow/route.tcl $(ROUTE_HOOK) $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,finish,$(BACKEND_DIR)/routed.odb flow/finish.tcl flow/gds.tcl flow/merge_gds.py $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,eco,$(BACKEND_DIR)/final.odb flow/eco.tcl flow/clocks.tcl flow/gds.tcl flow/merge_gds.py $(ECO_SCRIPTS) $(SESSION_SCRIPTS)))
@@ -44,6 +45,7 @@ $(eval $(call backend_stamp,views,$(BACKEND_DIR)/eco.odb flow/views.tcl $(SESSIO
 # Each stage reads the last one's database from BACKEND_DIR and writes its own there.
 # Arguments: the stage's script, and the log's name if it differs.
 backend_run = OUT_DIR=$(BACKEND_DIR) PLACED=$(PLACED_DB) $(if $(CTS_HOOK),CTS_HOOK=$(CTS_HOOK)) \
+  $(if $(REPAIR_HOOK),REPAIR_HOOK=$(REPAIR_HOOK)) \
   $(if $(ROUTE_HOOK),ROUTE_HOOK=$(ROUTE_HOOK)) ECO_SCRIPTS="$(ECO_SCRIPTS)" \
   $(call run_pnr,flow/$(1).tcl) > $(BACKEND_DIR)/logs/$(or $(2),$(1)).log 2>&1 \
   || { tail -n 30 $(BACKEND_DIR)/logs/$(or $(2),$(1)).log; false; }

@@ -65,6 +65,27 @@ proc trunk_nets {block} {
   return $trunks
 }
 
+# Root and trunk nets toggle without pause, so they take twice the minimum width on Metal4 and Metal5.
+# Returns the trunk nets.
+proc assign_trunk_rule {block} {
+  set tech [ord::get_db_tech]
+  if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    set widths {}
+    foreach name {Metal2 Metal3 Metal4 Metal5} {
+      lappend widths $name [expr {2.0 * [[$tech findLayer $name] getWidth] / [$tech getDbUnitsPerMicron]}]
+    }
+    create_ndr -name clock_trunk -width $widths
+  }
+  set trunks [trunk_nets $block]
+  foreach net $trunks {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  if {[info commands trunk_layers] ne ""} {
+    trunk_layers $trunks
+  }
+  return $trunks
+}
+
 # Latency of every clock sink at one scene: register clock pins, and every clock pin of the SRAMs that
 # the clock reaches, since the timer counts only one of each SRAM's two as a register pin.
 proc clock_sinks {clock} {
@@ -128,11 +149,27 @@ proc macro_box {block unit} {
   error "clocks: no macro in $unit"
 }
 
+# A clock gate whose output reaches an SRAM clock pin
+proc gate_feeds_memory {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The clk trunk of the plan: a root buffer at the spine's south end, under the clk pin, and tap
 # buffers in the spine that drive the trees. Flops north of the row of forward-metric stores hang
-# from band U's tap and the others from band L's. The SRAMs' clock gates have a tap of their own at
-# the spine's middle, since a gate and its short tree put the SRAM pins 0.2 to 0.4 ns behind the
-# gate's clock pin, and a gate on a band's tree would leave the SRAMs that much late.
+# from band U's tap and the others from band L's, and so do the register banks' clock gates, so
+# that each band's tree balances its gated registers against its free ones. The SRAMs' clock gates
+# have a tap of their own at the spine's middle, since a gate and its short tree put the SRAM pins
+# 0.2 to 0.4 ns behind the gate's clock pin, and a gate on a band's tree would leave the SRAMs that
+# much late.
 proc build_spine_trunk {block buffer} {
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
@@ -150,7 +187,7 @@ proc build_spine_trunk {block buffer} {
   foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     lassign [$inst getLocation] x y
-    if {[string match {sg13g2_slgcp_*} [[$inst getMaster] getName]]} {
+    if {[string match {sg13g2_slgcp_*} [[$inst getMaster] getName]] && [gate_feeds_memory $inst]} {
       dict lappend groups gates $pin
     } else {
       dict lappend groups [expr {$y / double($dbu) < $split_y ? "band_l" : "band_u"}] $pin

@@ -24,39 +24,63 @@ set tree_nets [build_spine_trunk $block $cts(root)]
 lappend tree_nets fe_clk
 
 # With named nets the builder leaves a gate's output alone unless it is named too
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match {sg13g2_slgcp_*} [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
 detailed_placement
 estimate_parasitics -placement
 
+# TREES BEHIND THE GATES
+# These are built first, so that the trees above the gates balance against the time behind each
+# gate. Built in one run with the taps, the gated registers came up to 0.9 ns after the free ones.
+# Rules are assigned below, by net role.
+set cts(common) [list -root_buf $cts(root) -buf_list $cts(buffers) -sink_clustering_size $cts(leaf_fanout) \
+  -sink_clustering_max_diameter $cts(leaf_diameter) -apply_ndr none {*}$cts(args)]
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] {*}$cts(common)
+
+# The builder may leave a gate of ten registers or fewer driving them itself, which sign-off takes
+# for a clock without a tree, so such a gate gets one buffer ahead of its registers
+set mended 0
+foreach net $gated_nets {
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_repeater [$iterm getInst]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set name [$net getName]
+    insert_buffer -buffer_cell [lindex $cts(buffers) 0] -net $name -buffer_name ${name}_leaf -net_name ${name}_leaf
+    incr mended
+  }
+}
+puts "cts: [llength $gated_nets] gated clock nets, $mended of them given a buffer where the builder left none"
+detailed_placement
+estimate_parasitics -placement
+
 # TREES
-# Rules are assigned below, by net role
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root) -buf_list $cts(buffers) \
-  -sink_clustering_size $cts(leaf_fanout) -sink_clustering_max_diameter $cts(leaf_diameter) \
-  -apply_ndr none {*}$cts(args)
+clock_tree_synthesis -clk_nets $tree_nets {*}$cts(common)
 repair_clock_nets
 set_propagated_clock [all_clocks]
 clear_bar_zones $block
 detailed_placement
 
+# SPARE FLOPS
+# The tree now stands, so spare flops take dont_touch as the spare gates did at placement
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match $spares(prefix)* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops on the tree, now dont_touch"
+
 # TRUNK RULE
-# Root and trunk nets toggle without pause, so they take twice the minimum width on Metal4 and Metal5
-set tech [ord::get_db_tech]
-set widths {}
-foreach name {Metal2 Metal3 Metal4 Metal5} {
-  lappend widths $name [expr {2.0 * [[$tech findLayer $name] getWidth] / [$tech getDbUnitsPerMicron]}]
-}
-create_ndr -name clock_trunk -width $widths
-set trunks [trunk_nets $block]
-foreach net $trunks {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-if {[info commands trunk_layers] ne ""} {
-  trunk_layers $trunks
-}
+set trunks [assign_trunk_rule $block]
 puts "cts: [llength $trunks] root and trunk nets on clock_trunk"
 
 # PORT BUDGETS

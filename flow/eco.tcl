@@ -92,6 +92,65 @@ check_placement -verbose
 write_stage eco
 write_verilog -remove_cells $fill_cells $::env(OUT_DIR)/eco.v
 
+# SPARE CELLS
+# Each spare must keep its master from the mix, its dont_touch and its tied inputs, and the list
+# gives the region and place of every one for a later metal-only change
+set dbu [$block getDefUnits]
+set channel [open $reports/spares.txt w]
+puts $channel [format "%-30s %-16s %-18s %9s %9s" name master region x_um y_um]
+array set by_master {}
+array set by_region {}
+set spare_faults {}
+set spare_insts {}
+foreach inst [$block getInsts] {
+  if {[string match $spares(prefix)* [$inst getName]]} {
+    dict set spare_insts [$inst getName] $inst
+  }
+}
+foreach name [lsort -dictionary [dict keys $spare_insts]] {
+  set inst [dict get $spare_insts $name]
+  set master [[$inst getMaster] getName]
+  set region ""
+  foreach candidate $spares(regions) {
+    if {[string match "$spares(prefix)[string map {. _} $candidate]_*" $name]} {
+      set region $candidate
+      break
+    }
+  }
+  if {$master ni $spares(mix) || $region eq "" || ![$inst isDoNotTouch]} {
+    lappend spare_faults "$name ($master) is resized, in no region or without dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set tie ""
+    if {[$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set tie [[[$driver getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$tie ni {sg13g2_tiehi sg13g2_tielo}} {
+      lappend spare_faults "$name/[[$iterm getMTerm] getName] is not tied"
+    }
+  }
+  lassign [$inst getLocation] x y
+  puts $channel [format "%-30s %-16s %-18s %9.2f %9.2f" $name $master $region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr by_master($master)
+  incr by_region($region)
+}
+close $channel
+puts "eco: spare cells by master: [join [lmap key [lsort [array names by_master]] {format %s=%d $key $by_master($key)}] {, }]"
+puts "eco: spare cells by region: [join [lmap key $spares(regions) {format %s=%d $key [expr {[info exists by_region($key)] ? $by_region($key) : 0}]}] {, }]"
+if {[llength $spare_faults] || ![array size by_master]} {
+  foreach fault [lrange $spare_faults 0 19] {
+    puts "eco: $fault"
+  }
+  error "eco: [llength $spare_faults] faults in the spare cells, [array size by_master] masters found"
+}
+
 extract_parasitics -ext_model_file $eco(rules)
 write_spef $::env(OUT_DIR)/eco.spef
 read_spef $::env(OUT_DIR)/eco.spef

@@ -51,19 +51,33 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-
-# The aspect ratio is the die's, as the chip sees the block: solve (aspect H - 2 mx) (H - 2 my) = core area
-# for the die height H, then round the core to whole rows and sites. Margins are whole sites and rows, so
-# the core starts on the placement grid.
 set margin_x [expr {$site_width * ceil($floorplan(core_margin) / $site_width)}]
 set margin_y [expr {$row_height * ceil($floorplan(core_margin) / $row_height)}]
-set a $floorplan(aspect)
-set b [expr {-(2 * $margin_x + 2 * $a * $margin_y)}]
-set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_height [expr {$row_height * round(($die_height - 2 * $margin_y) / $row_height)}]
-set core_width [expr {$site_width * round(($a * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width)}]
+
+if {[llength $floorplan(die)]} {
+  # A fixed die keeps its margins, so its core must still come to whole sites and rows
+  lassign $floorplan(die) die_x1 die_y1
+  foreach {size step} [list [expr {$die_x1 - 2 * $margin_x}] $site_width [expr {$die_y1 - 2 * $margin_y}] $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+      error "floorplan: the fixed die $floorplan(die) leaves a core of [format %.3f $size] um, not a whole number of $step um steps"
+    }
+  }
+  set core_width [expr {$site_width * round(($die_x1 - 2 * $margin_x) / $site_width)}]
+  set core_height [expr {$row_height * round(($die_y1 - 2 * $margin_y) / $row_height)}]
+  puts [format "floorplan: die fixed at %.2f x %.2f um, cells and macros fill %.1f%% of its core" $die_x1 $die_y1 \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+} else {
+  # The aspect ratio is the die's, as the chip sees the block: solve (aspect H - 2 mx) (H - 2 my) = core area
+  # for the die height H, then round the core to whole rows and sites. Margins are whole sites and rows, so
+  # the core starts on the placement grid.
+  set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+  set a $floorplan(aspect)
+  set b [expr {-(2 * $margin_x + 2 * $a * $margin_y)}]
+  set c [expr {4 * $margin_x * $margin_y - $core_area}]
+  set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+  set core_height [expr {$row_height * round(($die_height - 2 * $margin_y) / $row_height)}]
+  set core_width [expr {$site_width * round(($a * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width)}]
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]

@@ -25,6 +25,14 @@ if {[info exists ::env(PLACE_HOOK)]} {
   source $::env(PLACE_HOOK)
 }
 
+# Synthesized cells, counted before placement adds any, which size the spare cells below
+set synthesized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    incr synthesized
+  }
+}
+
 # GLOBAL PLACEMENT
 ties_hold [ord::get_db_block]
 global_placement -timing_driven -density $place(density)
@@ -34,10 +42,84 @@ set tied [ties_collect [ord::get_db_block]]
 repair_design {*}$place(repair_args)
 detailed_placement
 
+# SPARE CELLS
+# Spares join after the placement's repair, each at a cell of its region picked at even steps along a
+# serpentine, so they spread as the region's cells do. Their inputs go to the tie cells with the other
+# constant pins. The gates are dont_touch from here on, which keeps every later repair off them. A
+# dont_touch flop stops the tree builder, so the flops stay free until the tree stage. They hang on the
+# clock, so no register is unclocked for the timer and a later change finds them on the tree.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set band [expr {round($scan(band) * $dbu)}]
+array set region_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach region $spares(regions) {
+    if {[string match "$region.*" $name]} {
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $band}]
+      lappend region_cells($region) [list $row [expr {$row % 2 ? -$x : $x}] $x $y]
+      break
+    }
+  }
+}
+set regional 0
+foreach region $spares(regions) {
+  if {![info exists region_cells($region)]} {
+    error "place: no cell of the spare region $region"
+  }
+  incr regional [llength $region_cells($region)]
+}
+set spare_total [expr {round($spares(share) * $synthesized)}]
+set spare_clock [$block findNet $spares(clock)]
+set spare_pins {}
+set spare_gates {}
+set spare_count 0
+foreach region $spares(regions) {
+  set cells [lsort -integer -index 0 [lsort -integer -index 1 $region_cells($region)]]
+  set count [expr {max(1, round($spare_total * [llength $cells] / double($regional)))}]
+  set step [expr {[llength $cells] / double($count)}]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells [expr {int(($index + 0.5) * $step)}]] - - x y
+    set master_name [lindex $spares(mix) [expr {$index % [llength $spares(mix)]}]]
+    set name $spares(prefix)[string map {. _} $region]_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set flop 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK"} {
+        $iterm connect $spare_clock
+        set flop 1
+      } else {
+        lappend spare_pins [list $inst $pin [expr {$pin in {RESET_B SET_B} ? 1 : 0}]]
+      }
+    }
+    if {!$flop} {
+      lappend spare_gates $inst
+    }
+    incr spare_count
+  }
+  puts "place: $count spare cells in $region among [llength $cells] cells"
+}
+puts "place: $spare_count spare cells for $synthesized synthesized cells, [llength $spare_pins] inputs tied"
+lappend tied {*}$spare_pins
+detailed_placement
+
 # TIE CELLS
 # Placed once the pins they serve are legal, then legalized beside them
 ties_place [ord::get_db_block] $tied
 detailed_placement
+foreach inst $spare_gates {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 # SCAN CHAINS

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 
 open_design $::env(OUT_DIR)/cts.odb 1
+set block [ord::get_db_block]
 
 # REPAIR SETTINGS
 set repair(setup_margin) 0.05
@@ -11,6 +13,21 @@ set repair(slew_margin) 10          ;# percent, since extraction gave 2% more sl
 set repair(hold_buffers) 30         ;# percent of the cells, before the repair gives up
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
+}
+
+# CLOCK TREES
+# The tree stage builds each tap's tree alone, so the taps' trees end at different times, and the SRAM
+# gates' tap came 0.5 ns before the bands' registers once the bands carried the register banks' gates.
+# The standing trees are evened out here, ahead of every repair, and the trunk rule follows the change.
+if {[info commands even_clock_trees] ne ""} {
+  estimate_parasitics -placement
+  even_clock_trees
+  clear_bar_zones $block
+  detailed_placement
+  puts "repair: [llength [assign_trunk_rule $block]] root and trunk nets on clock_trunk after the trees were evened out"
+  read_constraints_again
+  file mkdir $::env(OUT_DIR)/reports
+  report_clock_latencies $::env(OUT_DIR)/reports/repair_clocks.txt
 }
 
 estimate_parasitics -placement

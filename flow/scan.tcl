@@ -42,6 +42,35 @@ proc scan_swap {block} {
     incr swapped
   }
   puts "scan: $swapped flops swapped to their scan twins"
+
+  # A clock gate whose test enable is open or tied, as synthesis may leave an inferred one, would stop
+  # the shift clock of its registers, so such a gate takes scan_en
+  set gates 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match {sg13g2_slgcp_*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    set tied [expr {$net eq "NULL"}]
+    if {!$tied} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      if {$net ne "NULL"} {
+        $test_enable disconnect
+      }
+      $test_enable connect $scan_en
+      incr moved
+    }
+  }
+  puts "scan: $gates clock gates, $moved of them moved from a tied test enable to scan_en"
 }
 
 # Flops in the order a chain takes them: a serpentine over horizontal bands, each synchronizer's stages kept together

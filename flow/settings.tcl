@@ -4,6 +4,10 @@ set flow(threads) 4
 # FLOORPLAN
 set floorplan(utilization) 0.52
 set floorplan(aspect) 1.6
+# Release 1.2 keeps the die of releases 1.0 and 1.1, which the chip has placed, so the outline no longer
+# follows the netlist's area. These are the figures that 52% of release 1.0's netlist gave. Empty sizes the
+# die from the netlist again.
+set floorplan(die) {2637.12 1648.08}
 set floorplan(core_margin) 20.0
 set floorplan(halo) 30.0
 set floorplan(spine) 60.0
@@ -48,6 +52,21 @@ set routing(clock_layers) Metal2-Metal5
 set place(density) 0.60
 set place(repair_args) {}
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+
+# SPARE CELLS
+# About 1% of the synthesized cells, for later metal-only changes. Each region gets its share by its cell
+# count and takes the mix in this order, so that even a small region holds flops and every kind of gate.
+set spares(share) 0.01
+set spares(prefix) spare_
+set spares(clock) clk
+set spares(mix) {
+  sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_dfrbpq_1
+  sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1 sg13g2_buf_1 sg13g2_inv_1 sg13g2_dfrbpq_1
+}
+# Placement regions by instance path, narrowest first
+set spares(regions) {
+  u_detector.u_bmu u_detector u_decoder0 u_decoder1 u_sequencer u_job_input u_result_output u_mbist
+}
 
 # REPAIR
 set repair_slew 1.0                  ;# ns, on every net in the repair and route stages

@@ -7,6 +7,10 @@ from pathlib import Path
 
 SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
 UTILIZATION_TOLERANCE = 0.01
+# Under a fixed die the netlist may shrink below the plan's utilization by this much before the outline
+# is judged too large for it
+UTILIZATION_FIXED_SHORTFALL = 0.05
+DIE_TOLERANCE_UM = 0.005
 CHANNEL_MIN_UM = 40.0
 TOP_SIGNAL_LAYER = "Metal5"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -140,6 +144,16 @@ def core_of(design, masters):
     return (x0, y0, x1, y1)
 
 
+def fixed_die(settings):
+    """The die that the settings fix, as (width, height), or None where the netlist sizes it."""
+    value = settings["floorplan"].get("die")
+    if not value:
+        return None
+    if len(value) != 2:
+        raise ValueError(f"floorplan(die) is {value}, not a width and a height")
+    return tuple(float(size) for size in value)
+
+
 def check_utilization(design, masters, settings, report):
     core = core_of(design, masters)
     if core is None:
@@ -156,8 +170,18 @@ def check_utilization(design, masters, settings, report):
     utilization = area / core_area
     target = float(settings["floorplan"]["utilization"])
     print(f"utilization {100 * utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core, target {100 * target:.0f}%")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        report.fault("utilization", f"{100 * utilization:.1f}% at the floorplan, not {100 * target:.0f}%")
+    if fixed_die(settings) is None:
+        if abs(utilization - target) > UTILIZATION_TOLERANCE:
+            report.fault("utilization", f"{100 * utilization:.1f}% at the floorplan, not {100 * target:.0f}%")
+        return
+    # The outline was sized at the target for an earlier netlist, so the present one must fit it at that
+    # density, and may fall short of it by the allowed shortfall alone
+    low, high = target - UTILIZATION_FIXED_SHORTFALL, target + UTILIZATION_TOLERANCE
+    print(f"utilization under the fixed die: held to {100 * low:.0f}% to {100 * high:.0f}%, not to {100 * target:.0f}% exactly")
+    if utilization > high:
+        report.fault("utilization", f"{100 * utilization:.1f}% at the floorplan, over the {100 * high:.0f}% that the fixed die allows")
+    elif utilization < low:
+        report.fault("utilization", f"{100 * utilization:.1f}% at the floorplan, under the {100 * low:.0f}% that the fixed die allows")
 
 
 def check_outline(design, masters, settings, report):
@@ -173,6 +197,9 @@ def check_outline(design, masters, settings, report):
     if core is not None:
         core_text = f"{(core[2] - core[0]) / (core[3] - core[1]):.4f}:1"
     print(f"outline die {width:.2f} x {height:.2f} um, {width * height:.0f} um2, aspect {width / height:.4f}:1; core aspect {core_text}")
+    die = fixed_die(settings)
+    if die is not None and (abs(width - die[0]) > DIE_TOLERANCE_UM or abs(height - die[1]) > DIE_TOLERANCE_UM or x0 or y0):
+        report.fault("outline", f"the die is {width:.2f} x {height:.2f} um from ({x0:.2f}, {y0:.2f}), not the fixed {die[0]:.2f} x {die[1]:.2f} um from the origin")
     if abs(width - aspect * height) > tolerance:
         report.fault("aspect", f"the die is {width / height:.4f}:1, off {aspect}:1 by {abs(width - aspect * height):.2f} um of width, over the {tolerance:.2f} um of rounding")
 
@@ -273,8 +300,15 @@ def check_pins(design, settings, boxes, report):
         last = ins["at"][1]
 
 
-def check_scan(design, masters, report, chains_required):
+def check_scan(design, masters, settings, report, chains_required):
     flops = {name: c for name, c in design["components"].items() if re.match(r"sg13g2_s?df", c["master"])}
+    # Spare flops hold no function and stay plain flops off every chain
+    prefix = settings.get("spares", {}).get("prefix")
+    if prefix:
+        spares = [name for name in flops if name.startswith(prefix)]
+        for name in spares:
+            del flops[name]
+        print(f"spare flops {len(spares)}, off the chains")
     plain = [name for name, c in flops.items() if not c["master"].startswith("sg13g2_sdf")]
     if not flops:
         report.fault("scan_flops", "the design has no flops")
@@ -380,7 +414,7 @@ def main():
     boxes = check_macros(placed, masters, settings, report)
     check_keepouts(placed, masters, settings, boxes, report)
     check_pins(placed, settings, boxes, report)
-    check_scan(placed, masters, report, args.chains)
+    check_scan(placed, masters, settings, report, args.chains)
     check_layers(settings, report)
     if args.summary:
         check_routability(args.summary, report)

@@ -114,3 +114,28 @@ tie-slew:
 	SIGNOFF_RUN=$(TIE_SIGNOFF_RUN) openroad -no_splash -no_init -exit scripts/tie_slew.tcl > $(CHECKS_DIR)/tie_slew.log 2>&1 \
 	  || { tail -n 20 $(CHECKS_DIR)/tie_slew.log; false; }
 	grep '^tie_slew:' $(CHECKS_DIR)/tie_slew.log
+
+# LEF ABSTRACT
+# The built abstract must keep release 1.1's outline, pins and pin shapes, which the chip has placed
+LEF_BUILT ?= build/backend/views/marengo_tjd.lef
+LEF_REFERENCE ?= views/eco1/marengo_tjd.lef
+LEF_CASES := tests/cases/lef
+
+.PHONY: check-lef check-lef-bad
+check-lef:
+	python3 scripts/check_lef.py --reference $(LEF_REFERENCE) --built $(LEF_BUILT)
+
+# The reference passes against itself; the bad abstract fails on its taller outline, its moved pin and the
+# pin on another layer, and nothing else; the broken one cannot be read
+check-lef-bad:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_lef.py --reference $(LEF_REFERENCE) --built $(LEF_REFERENCE) > $(CHECKS_DIR)/lef-self.txt
+	python3 scripts/check_lef.py --reference $(LEF_CASES)/reference.lef --built $(LEF_CASES)/bad.lef \
+	  > $(CHECKS_DIR)/lef-bad.txt; test $$? -eq 1
+	grep -q 'LEF DIFF size: 2637.12 x 1651.86 built, 2637.12 x 1648.08 in the reference' $(CHECKS_DIR)/lef-bad.txt
+	grep -q 'LEF DIFF pin fe_bus_in\[0\]: RECT 0 1621.94 0.72 1622.14 on Metal3 built, RECT 0 1621.1 0.72 1621.3 in the reference' $(CHECKS_DIR)/lef-bad.txt
+	grep -q 'LEF DIFF pin scan_en: RECT 1997.18 0 1997.38 0.72 on Metal5 built, on Metal4 in the reference' $(CHECKS_DIR)/lef-bad.txt
+	test $$(grep -c 'LEF DIFF' $(CHECKS_DIR)/lef-bad.txt) -eq 3
+	python3 scripts/check_lef.py --reference $(LEF_CASES)/reference.lef --built $(LEF_CASES)/broken.lef \
+	  > $(CHECKS_DIR)/lef-broken.txt; test $$? -eq 2
+	grep -q "LEF ERROR built $(LEF_CASES)/broken.lef: line 37: not a number: 'O.72'" $(CHECKS_DIR)/lef-broken.txt

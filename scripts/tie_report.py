@@ -12,6 +12,8 @@ TIE_CELLS = {"sg13g2_tiehi": ("L_HI", 1), "sg13g2_tielo": ("L_LO", 0)}
 REPEATER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$|sg13g2_dlygate\w+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 FLOP = re.compile(r"sg13g2_s?df\w+|sg13g2_dl\w+")
+# Spare cells, named as spares(prefix) in the flow's settings, have every input but the clock tied
+SPARE_PREFIX = "spare_"
 
 
 class ReportError(Exception):
@@ -183,7 +185,9 @@ def analyse(instances, ports, assigns, directions):
                     ties[name]["pins"].append((None, pin))
                     continue
                 load_master, load_pins = instances[load]
-                if REPEATER.match(load_master) or INVERTER.match(load_master):
+                # A spare buffer or inverter carries the constant nowhere, since its output is open
+                spare = load.startswith(SPARE_PREFIX)
+                if not spare and (REPEATER.match(load_master) or INVERTER.match(load_master)):
                     repeaters.append((name, load, load_master, depth + 1))
                     ties[name]["repeaters"] += 1
                     next_level = level if REPEATER.match(load_master) else 1 - level
@@ -191,7 +195,7 @@ def analyse(instances, ports, assigns, directions):
                         if pin_direction(directions, load_master, out_pin_name, out_bit) == "output":
                             queue.append((out_net, next_level, depth + 1))
                     continue
-                kind = kind_of(load_master, pin)
+                kind = "spare cell input" if spare else kind_of(load_master, pin)
                 tied.append((name, kind, f"{load}/{pin}" + (f"[{bit}]" if bit is not None else ""), level))
                 ties[name]["pins"].append((load, f"{pin}[{bit}]" if bit is not None else pin))
     return ties, repeaters, tied

@@ -1,0 +1,235 @@
+#!/usr/bin/env python3
+"""Compare the outline, pins and pin shapes of a built LEF abstract with a reference abstract."""
+import argparse
+import sys
+from collections import Counter
+from decimal import Decimal, InvalidOperation
+from pathlib import Path
+
+# Statements that carry nothing compared here, by the block they stand in
+HEADER_KEYS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "MANUFACTURINGGRID"}
+MACRO_KEYS = {"FOREIGN", "CLASS", "SYMMETRY", "SITE", "PROPERTY", "EEQ", "SOURCE", "FIXEDMASK"}
+PIN_KEYS = {"SHAPE", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "MUSTJOIN", "PROPERTY"}
+
+
+class LefError(Exception):
+    pass
+
+
+def number(word, line_number):
+    try:
+        return Decimal(word).normalize()
+    except InvalidOperation:
+        raise LefError(f"line {line_number}: not a number: '{word}'") from None
+
+
+def statements(path):
+    """The file's statements as (line number, words), split at semicolons; block keywords stand alone."""
+    lines = Path(path).read_text().splitlines()
+    pending = []
+    start = 0
+    for line_number, line in enumerate(lines, 1):
+        line = line.split("#", 1)[0]
+        for word in line.replace(";", " ; ").split():
+            if not pending:
+                start = line_number
+            if word == ";":
+                yield start, pending
+                pending = []
+                continue
+            pending.append(word)
+            if pending[0] in ("MACRO", "PIN", "END") and len(pending) == 2:
+                yield start, pending
+                pending = []
+            elif pending == ["PORT"] or pending == ["OBS"]:
+                yield start, pending
+                pending = []
+        # END without a name closes a PORT or OBS block at the end of its line
+        if pending == ["END"]:
+            yield start, pending
+            pending = []
+    if pending:
+        raise LefError(f"line {start}: statement without an end: {' '.join(pending)}")
+
+
+def shape(words, layer, line_number):
+    """A RECT, POLYGON or VIA as a comparable tuple on its layer."""
+    kind = words[0]
+    values = words[1:]
+    if values[:1] == ["MASK"]:
+        values = values[2:]
+    if kind == "VIA":
+        if len(values) != 3:
+            raise LefError(f"line {line_number}: VIA needs a place and a name")
+        return ("VIA", values[2], tuple(number(value, line_number) for value in values[:2]))
+    if layer is None:
+        raise LefError(f"line {line_number}: {kind} before any LAYER")
+    coordinates = tuple(number(value, line_number) for value in values)
+    if kind == "RECT" and len(coordinates) != 4 or kind == "POLYGON" and (len(coordinates) < 6 or len(coordinates) % 2):
+        raise LefError(f"line {line_number}: {kind} with {len(coordinates)} coordinates")
+    if kind == "RECT":
+        x0, y0, x1, y1 = coordinates
+        coordinates = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+    return (kind, layer, coordinates)
+
+
+def read_lef(path):
+    """The one macro of an abstract: name, size, origin and pins as {name: {direction, use, shapes}}."""
+    macro = None
+    pin = None
+    block = None
+    layer = None
+    in_units = False
+    for line_number, words in statements(path):
+        key = words[0]
+        if in_units:
+            if words == ["END", "UNITS"]:
+                in_units = False
+            continue
+        if block in ("PORT", "OBS"):
+            if words == ["END"]:
+                block = None
+                layer = None
+            elif key == "LAYER":
+                layer = words[1]
+            elif key in ("RECT", "POLYGON", "VIA"):
+                if block == "PORT":
+                    pin["shapes"].append(shape(words, layer, line_number))
+            elif key != "CLASS":
+                raise LefError(f"line {line_number}: not understood in {block}: {' '.join(words)}")
+            continue
+        if pin is not None:
+            if words == ["END", pin["name"]]:
+                pin = None
+            elif key == "DIRECTION":
+                pin["direction"] = " ".join(words[1:])
+            elif key == "USE":
+                pin["use"] = words[1]
+            elif key == "PORT":
+                block = "PORT"
+            elif key.startswith("ANTENNA") or key in PIN_KEYS:
+                pass
+            else:
+                raise LefError(f"line {line_number}: not understood in pin {pin['name']}: {' '.join(words)}")
+            continue
+        if macro is not None and "end" not in macro:
+            if words == ["END", macro["name"]]:
+                macro["end"] = True
+            elif key == "SIZE":
+                if len(words) != 4 or words[2] != "BY":
+                    raise LefError(f"line {line_number}: SIZE not understood: {' '.join(words)}")
+                macro["size"] = (number(words[1], line_number), number(words[3], line_number))
+            elif key == "ORIGIN":
+                if len(words) != 3:
+                    raise LefError(f"line {line_number}: ORIGIN not understood: {' '.join(words)}")
+                macro["origin"] = (number(words[1], line_number), number(words[2], line_number))
+            elif key == "PIN":
+                if words[1] in macro["pins"]:
+                    raise LefError(f"line {line_number}: pin {words[1]} given twice")
+                pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
+                macro["pins"][words[1]] = pin
+            elif key == "OBS":
+                block = "OBS"
+            elif key in MACRO_KEYS:
+                pass
+            else:
+                raise LefError(f"line {line_number}: not understood in macro {macro['name']}: {' '.join(words)}")
+            continue
+        if key == "MACRO":
+            if macro is not None:
+                raise LefError(f"line {line_number}: a second macro, {words[1]}")
+            macro = {"name": words[1], "size": None, "origin": (Decimal(0), Decimal(0)), "pins": {}}
+        elif key == "UNITS":
+            in_units = True
+        elif words == ["END", "LIBRARY"] or key in HEADER_KEYS:
+            pass
+        else:
+            raise LefError(f"line {line_number}: not understood: {' '.join(words)}")
+    if macro is None:
+        raise LefError("no MACRO")
+    if "end" not in macro:
+        raise LefError(f"macro {macro['name']} has no END")
+    if macro["size"] is None:
+        raise LefError(f"macro {macro['name']} has no SIZE")
+    for pin in macro["pins"].values():
+        if pin["direction"] is None:
+            raise LefError(f"pin {pin['name']} has no DIRECTION")
+        if not pin["shapes"]:
+            raise LefError(f"pin {pin['name']} has no shape")
+    return macro
+
+
+def text(shape_key):
+    kind = shape_key[0]
+    if kind == "VIA":
+        return f"VIA {shape_key[1]} at {' '.join(map(str, shape_key[2]))}"
+    return f"{kind} {' '.join(map(str, shape_key[2]))}"
+
+
+def compare(reference, built):
+    """One line for each difference."""
+    differences = []
+    if built["name"] != reference["name"]:
+        differences.append(f"macro: {built['name']} built, {reference['name']} in the reference")
+    for key in ("size", "origin"):
+        if built[key] != reference[key]:
+            differences.append(f"{key}: {' x '.join(map(str, built[key]))} built, {' x '.join(map(str, reference[key]))} in the reference")
+    for name in sorted(set(reference["pins"]) - set(built["pins"])):
+        differences.append(f"pin {name}: missing from the built abstract")
+    for name in sorted(set(built["pins"]) - set(reference["pins"])):
+        differences.append(f"pin {name}: not in the reference")
+    for name in sorted(set(built["pins"]) & set(reference["pins"])):
+        ours, theirs = built["pins"][name], reference["pins"][name]
+        for key in ("direction", "use"):
+            if ours[key] != theirs[key]:
+                differences.append(f"pin {name}: {key} {ours[key]} built, {theirs[key]} in the reference")
+        extra = Counter(ours["shapes"]) - Counter(theirs["shapes"])
+        missing = Counter(theirs["shapes"]) - Counter(ours["shapes"])
+        # A shape at the same place on another layer, or on the same layer at another place, is one difference
+        for item in sorted(extra.elements(), key=str):
+            twin = next((other for other in sorted(missing, key=str)
+                         if missing[other] and other[0] == item[0] and other[2] == item[2]), None)
+            if twin is not None:
+                missing[twin] -= 1
+                differences.append(f"pin {name}: {text(item)} on {item[1]} built, on {twin[1]} in the reference")
+                continue
+            twin = next((other for other in sorted(missing, key=str)
+                         if missing[other] and other[0] == item[0] and other[1] == item[1]), None)
+            if twin is not None:
+                missing[twin] -= 1
+                differences.append(f"pin {name}: {text(item)} on {item[1]} built, {text(twin)} in the reference")
+                continue
+            differences.append(f"pin {name}: {text(item)} on {item[1]} built, not in the reference")
+        for item in sorted(missing.elements(), key=str):
+            differences.append(f"pin {name}: {text(item)} on {item[1]} in the reference, not built")
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--reference", required=True, help="the abstract that the chip holds")
+    parser.add_argument("--built", required=True, help="the abstract just built")
+    args = parser.parse_args()
+
+    macros = {}
+    for role, path in (("reference", args.reference), ("built", args.built)):
+        try:
+            macros[role] = read_lef(path)
+        except (LefError, OSError, UnicodeDecodeError) as error:
+            print(f"LEF ERROR {role} {path}: {error}")
+            return 2
+    reference, built = macros["reference"], macros["built"]
+    differences = compare(reference, built)
+    for line in differences:
+        print(f"LEF DIFF {line}")
+    shapes = sum(len(pin["shapes"]) for pin in reference["pins"].values())
+    summary = f"{len(reference['pins'])} pins and {shapes} pin shapes of {reference['name']} in the reference"
+    if differences:
+        print(f"LEF FAIL {len(differences)} differences; {summary}")
+        return 1
+    print(f"LEF PASS outline {' x '.join(map(str, built['size']))} um and {summary} equal in {args.built}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
