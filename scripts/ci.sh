@@ -40,6 +40,7 @@ step reset-xcheck-bad make reset-xcheck-bad
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 step floorplan-check make check-floorplan
+step lef-bad make check-lef-bad
 step early signoff run signoff/marengo_tjd.toml --early build/flow/placed.def --out build/ci/signoff-early
 step equivalence make equivalence
 

@@ -55,6 +55,8 @@ step grid-report make "${overrides[@]}" grid-report GRID_DEF=$backend/eco.def GR
 step tie-report make "${overrides[@]}" tie-report TIE_NETLIST=$backend/eco.v TIE_DEF=$backend/eco.def
 step tie-slew make "${overrides[@]}" tie-slew TIE_SIGNOFF_RUN=build/signoff/$level
 step equivalence make "${overrides[@]}" equivalence-final
+step lef make "${overrides[@]}" check-lef
+step lockstep make "${overrides[@]}" lockstep
 
 # EACH CHECK ON ITS PLANTED BAD INPUT
 step checks-bad make "${overrides[@]}" backend-checks-bad
@@ -62,6 +64,7 @@ step reset-shift-bad make "${overrides[@]}" reset-shift-sim-bad
 step reset-xcheck-bad make "${overrides[@]}" reset-xcheck-bad
 step grid-report-bad make "${overrides[@]}" grid-report-bad
 step tie-report-bad make "${overrides[@]}" tie-report-bad
+step lef-bad make "${overrides[@]}" check-lef-bad
 
 if [ "$failed" -ne 0 ]; then
   echo "$level failed steps:$failures"
