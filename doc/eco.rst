@@ -2,7 +2,9 @@ Functional ECO
 ==============
 
 A functional ECO changes the logic of release 1.0's routed block without a new floorplan or
-placement. The change is given as a patch of the RTL, and the stage writes a layout of its own in
+placement. Release 1.1 was made so. Its change is folded into the main sources since, and the stage, its
+patch and its configuration stand at commit ``ddc6482``, from which ``make signoff`` rebuilds both levels.
+The stage as it stood there is described below. The change is given as a patch of the RTL, and the stage writes a layout of its own in
 ``build/eco1/backend`` under the same file names as the release's eco stage, so that the views stage
 can write the hand-off views from it unchanged.
 
