@@ -1,10 +1,11 @@
 # CLOCK-GATING SURVEY
 # Enable groups of the RTL's registers and their load shares in the workload run, priced with a sign-off run's
-# power table: make gating-survey GATING_RUN=NAME GATING_SIGNOFF=DIR (DIR holds that run's power/).
+# power table: make gating-survey GATING_RUN=NAME GATING_SIGNOFF=DIR, where DIR holds the power/ folder of release 1.1's
+# sign-off run (make signoff at commit ddc6482 writes it to build/signoff/marengo_tjd_eco1).
 # The survey's files are remade only by removing GATING_DIR, since they follow a commit, not the working tree.
 GATING_DIR := build/gating-survey
 GATING_RUN ?= signoff-9
-GATING_SIGNOFF ?= build/signoff/marengo_tjd
+GATING_SIGNOFF ?= build/signoff/marengo_tjd_eco1
 GATING_MODELS = $(filter-out tb/cells/%,$(BENCH_MODELS))
 # The plan's survey is of release 1.1's RTL, as folded into the main sources
 GATING_COMMIT ?= 4f3101d
@@ -35,7 +36,7 @@ gating-survey: $(GATING_DIR)/workload.log
 	  --instances $(GATING_SIGNOFF)/power/instances.tsv --out $(GATING_DIR)/groups.tsv \
 	  --registers $(GATING_DIR)/registers.tsv
 	python3 scripts/gating/banks.py --groups $(GATING_DIR)/groups.tsv --registers $(GATING_DIR)/registers.tsv --loads $< --run $(GATING_RUN) \
-	  --out doc/generated/gating_banks.rst --tsv $(GATING_DIR)/banks.tsv
+	  --out doc/generated/gating_banks.rst --tsv doc/generated/gating_banks.tsv
 
 # LOAD SHARE OF EACH GATE
 # The design's own gates counted in the workload run: make gating-duty
@@ -54,3 +55,14 @@ gating-duty:
 	  | awk '{sub(/.*\.dut\./, "", $$2); sub(/\.u_cell$$/, "", $$2); printf "%s\t%d\t%d\t%.4f\n", $$2, $$3, $$4, $$4 / $$3}' \
 	  > $(GATING_DUTY_DIR)/duty.tsv
 	wc -l < $(GATING_DUTY_DIR)/duty.tsv
+
+# LAYOUT PICTURE
+# The clock gates, the flops of gated banks and the spare cells over the routed layout: make gating-picture RUN=NAME
+GATING_PICTURE := doc/images/gating_layout.png
+
+.PHONY: gating-picture
+
+gating-picture:
+	@test -n "$(RUN)" || { echo "gating-picture: give RUN=NAME, the run that made $(BACKEND_DIR)/eco.def"; false; }
+	$(PYTHON_EXE) scripts/gating/picture.py --def $(BACKEND_DIR)/eco.def --banks doc/generated/gating_banks.tsv \
+	  --lef $(LEFS) --run $(RUN) --out $(GATING_PICTURE)
