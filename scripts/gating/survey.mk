@@ -66,3 +66,14 @@ gating-picture:
 	@test -n "$(RUN)" || { echo "gating-picture: give RUN=NAME, the run that made $(BACKEND_DIR)/eco.def"; false; }
 	$(PYTHON_EXE) scripts/gating/picture.py --def $(BACKEND_DIR)/eco.def --banks doc/generated/gating_banks.tsv \
 	  --lef $(LEFS) --run $(RUN) --out $(GATING_PICTURE)
+
+# ENABLE SLACK OF EACH GATE
+# A report, not a check: sign-off's slack check judges the gating checks. It reads the clock check's extraction.
+.PHONY: gate-enable-report
+
+gate-enable-report: $(BACKEND_DIR)/eco.odb
+	test -f $(BACKEND_DIR)/check_clocks.spef || { echo "gate-enable-report: run make check-clocks first"; false; }
+	OUT_DIR=$(BACKEND_DIR) DB=$(BACKEND_DIR)/eco.odb SPEF=$(BACKEND_DIR)/check_clocks.spef \
+	  $(call run_pnr,scripts/gating/enable_slack.tcl) > $(BACKEND_DIR)/logs/gate_enables.log 2>&1 \
+	  || { tail -n 20 $(BACKEND_DIR)/logs/gate_enables.log; false; }
+	grep '^enable_slack:' $(BACKEND_DIR)/logs/gate_enables.log
