@@ -44,7 +44,7 @@ class Stream:
         return self.rng.getrandbits(64)
 
     def job(self, count=tm.JOB_BEATS, last_at=None, header_last=False, descriptor_corrupt=0,
-            header_corrupt=0, sync=tm.HEADER_SYNC, cut_before=None):
+            header_corrupt=0, sync=tm.HEADER_SYNC, cut_before=None, data_header_at=None):
         """A job packet of `count` beats in its header; tlast on beat `last_at` (None: the last beat)."""
         tag = self.tag()
         training = [self.rng.getrandbits(26), self.rng.getrandbits(26)]
@@ -52,6 +52,9 @@ class Stream:
         beats = [tm.header_beat(tm.TYPE_JOB, count, tag, spare, sync=sync, corrupt=header_corrupt),
                  tm.descriptor_beat(training, spare & 0xF, corrupt=descriptor_corrupt)]
         data = [self.junk() for _ in range(tm.JOB_BEATS - 2)]
+        if data_header_at is not None:
+            # A data beat that reads as a valid job header, which only the header state may take
+            data[data_header_at] = tm.header_beat(tm.TYPE_JOB, tm.JOB_BEATS, self.rng.getrandbits(16), spare ^ 0xFF)
         beats += data
         self.job_data[tag] = data
         last_index = tm.JOB_BEATS - 1 if last_at is None else last_at
@@ -138,6 +141,8 @@ def directed(stream):
         s.job()
     s.job(count=300)
     s.job()
+    s.job(data_header_at=0)
+    s.job(data_header_at=57)
     s.config(1, 0, 0, count=3, last_at=2)
     s.config(1, 0, 0, count=1, last_at=0)
     s.config(1, 0, 0, last_at=0)
