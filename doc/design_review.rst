@@ -197,7 +197,7 @@ The plan's section on clock gating was reviewed from the requirements and the ch
    * - G6
      - The plan counted only the nets into the gates as new trunk nets. A gate's output net that drives its bank's tree buffers, and the upper nets of those trees, drive only buffers too.
      - medium
-     - The plan counts about 250 new trunk nets, about 30 mm, and forbids the tree builder to clone or move a gate.
+     - The plan counts gate outputs and the upper nets of their trees as trunk nets, and forbids the tree builder to clone or move a gate. It estimated about 250; the layout has 825 trunk nets in all, as the plan now says.
      - ``make check-trunks`` on the routed database; gate count in the final netlist
    * - G7
      - The plan did not budget a gate's delay within the 3.0 ns insertion limit.

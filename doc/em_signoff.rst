@@ -54,22 +54,22 @@ Results
 
 .. include:: generated/em_tables.rst
 
-In run ``signoff-8`` nothing lies above 0.8 of the bound. The most loaded places are at the taps near W/4 and at one followpin:
+In run ``signoff-10`` (release 1.2, at 137.2 mW) nothing lies above 0.6 of the bound. The most loaded places are at the south ``VDD`` pad near W/4 and at the north ``VSS`` pads:
 
-- The ``VDD`` pad on the south edge carries a quarter of the rail. Its TopVia1 arrays feed the ``VDD`` Metal5 strips under the ``VSS`` bar, and the strips beside the arrays reach 0.754. The same strips cross the Metal4 supply pins of ``u_dec0_win0`` beneath them, so grid current also runs through the Via4 arrays (0.607) and the Metal4 pin metal (0.550) of that SRAM. The TopMetal1 leaving that pad reaches 0.336.
-- The most loaded ``VSS`` followpin, on Metal1 in the north-east of the core, reaches 0.710, and the 4 um Metal5 jumper beside the north ``VSS`` pad near W/2 reaches 0.633.
+- The ``VDD`` pad on the south edge carries a quarter of the rail. Its TopVia1 arrays feed the ``VDD`` Metal5 strips under the ``VSS`` bar, and the strips beside the arrays reach 0.587. The same strips cross the Metal4 supply pins of ``u_dec0_win0`` beneath them, so grid current also runs through the Via4 arrays (0.475) and the Metal4 pin metal (0.429) of that SRAM. The TopMetal1 leaving that pad reaches 0.261.
+- The 4 um Metal5 jumpers beside the north ``VSS`` pads near W/2 and W/6 reach 0.490 and 0.450, and the most loaded ``VSS`` followpin, on Metal1 in the north-east of the core, 0.388.
 
-A fast die at 1.32 V would raise the most loaded segment by about 10%, to 0.83 of the bound. At 1.25 times the load, which the specification applies to the drop alone, it would reach 0.94.
+In release 1.1, at 181.7 mW, the same places reached 0.756 of the bound (run ``signoff-9``). A fast die at 1.32 V would raise the most loaded segment of release 1.2 by about 10%, to 0.65 of the bound, and 1.25 times the load, which the specification applies to the drop alone, to 0.73.
 
 .. figure:: images/grid_drop.png
    :width: 100%
 
-   Worst drop in each 10 um square of the core in run ``signoff-8``, ``VDD`` above and ``VSS`` below. Boxes are the SRAMs, black marks the taps.
+   Worst drop in each 10 um square of the core in run ``signoff-10``, ``VDD`` above and ``VSS`` below. Boxes are the SRAMs, black marks the taps.
 
 .. figure:: images/grid_em.png
    :width: 100%
 
-   Current on Metal5, the most loaded wire layer, as a share of its bound in run ``signoff-8``, with each rail's most loaded place magnified below.
+   Current on Metal5, the most loaded wire layer, as a share of its bound in run ``signoff-10``, with each rail's most loaded place magnified below.
 
 Not covered
 -----------

@@ -236,14 +236,14 @@ Layout of the gates
 
 The floorplan of release 1.2 is sized from release 1.0's cell area, not from the new netlist's, so macros, pins, taps and grid fall where they were. The built LEF abstract's outline, pins and pin layers are compared with release 1.1's (``make check-lef``). The gates remove about 8,500 enable multiplexers and the outline stays, so the starting utilization falls below 52%, which is the outline's origin and not a limit of this release.
 
-Each gate is placed with its bank, and the tree builder builds a tree below each gate. Clock insertion in release 1.1 is at most 1.62 ns, so a gate's 0.2 to 0.5 ns leaves it well under 3.0 ns. Gated branches are not balanced against free ones by the tree builder, so skew grows, and hold across a gate's boundary is repaired like any other. Insertion delay at most 3.0 ns and skew at most 0.6 ns per domain are measured on every sink, gated ones included.
+Each gate is placed with its bank. The tree builder first builds a tree below each gate, then the band trees from the spine's taps, with the gates as their sinks, and the trees are evened out before timing repair. Gated branches are not balanced against free ones by the builder, so skew grows, and hold across a gate's boundary is repaired like any other. Clock insertion in release 1.1 is at most 1.62 ns, so a gate's 0.2 to 0.5 ns leaves it under 3.0 ns. Insertion delay at most 3.0 ns and skew at most 0.6 ns per domain are measured on every sink, gated ones included.
 
-A net that drives only gates or buffers is a trunk net and takes twice the minimum width on Metal4 or Metal5. That holds for a net into gates alone, for a gate's output net where it drives the buffers of its bank's tree (every bank of more than 8 bits, 54 of 61), and for the upper nets of those trees. With 8 sinks a leaf, the 8,496 gated bits need about 1,060 leaf nets and some 190 nets above them, about 250 trunk nets with the gates' own, each within its bank's region, about 30 mm in all against the 104.5 mm of trunk in release 1.1. No bank sits over a macro, so they take no upper tracks over the macro field beyond what release 1.1's trunk takes. The tree builder must not clone or move a gate: the netlist has one gate per bank and the 12 SRAM gates.
+A net that drives only gates or buffers is a trunk net and takes twice the minimum width on Metal4 or Metal5. That holds for a net into gates alone, for a gate's output net where it drives the buffers of its bank's tree, and for the upper nets of those trees. Before layout we counted about 250 such nets. The layout of release 1.2 has 825 trunk nets of 207 mm, against 393 of 104.5 mm in release 1.1, because most nets of the band trees above the gates now drive gates and buffers alone. They lie over the logic regions, and routing ended with no violation. The tree builder must not clone or move a gate: the netlist has one gate per bank and the 12 SRAM gates.
 
 Spare cells
 ~~~~~~~~~~~
 
-Because release 1.2 is laid out anew, it carries spare cells for later metal-only changes: about 1% of the cells, in clusters spread over each unit's region, each a mix of flops with reset and the common gates, with their inputs tied. They are placed with the rest and kept out of repair. Spare flops hold no state of the function and are on no scan chain. The integration notes list them.
+Because release 1.2 is laid out anew, it carries spare cells for later metal-only changes: 1% of the synthesized cells, 693 for 69,188, shared among the unit regions by their cell counts. Each region takes the mix in the order ``dfrbpq_1``, ``nand2``, ``nor2``, ``inv``, ``a21oi``, ``o21ai``, ``dfrbpq_1``, ``xor2``, ``mux2``, ``nand2``, ``nor2``, ``xnor2``, ``buf``, ``inv``, ``dfrbpq_1`` and again, so that even a small region holds flops and every kind of gate. Spares are placed at evenly spaced points of their region after global placement and legalized with the rest. Their inputs are tied, a flop's reset high, and each flop takes ``clk``, since a flop on no clock would be an unclocked register and a later change then needs no clock wiring. Spare gates and, once the tree is built, spare flops are kept out of repair. Spare flops hold no state of the function and are on no scan chain, and the equivalence check treats spares as unread logic. The integration notes list them.
 
 Sign-off
 --------

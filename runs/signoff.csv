@@ -1,20 +1,21 @@
 name,figure,value
 marengo_tjd,bench_acs_units,8
 marengo_tjd,bench_job_cycles,21433
-marengo_tjd,cell_area_um2,1.41965e+06
+marengo_tjd,bench_refit_error_ratio,1
+marengo_tjd,cell_area_um2,1.39319e+06
 marengo_tjd,core_area_um2,4.16194e+06
 marengo_tjd,die_area_um2,4.34618e+06
 marengo_tjd,excepted_endpoints,2022
 marengo_tjd,exceptions,4
-marengo_tjd,hold_slack_ns,0.077614
+marengo_tjd,hold_slack_ns,0.052871
 marengo_tjd,job_cycles_over_plan,-67
 marengo_tjd,max_delays_ns,48.55
 marengo_tjd,period_ns,8.55
-marengo_tjd,power_mw,181.363
-marengo_tjd,setup_slack_ns,0.454298
-marengo_tjd,synth_cells,77741
-marengo_tjd,timed_endpoints,45443
-marengo_tjd,wire_length_um,5.49446e+06
+marengo_tjd,power_mw,137.166
+marengo_tjd,setup_slack_ns,0.453645
+marengo_tjd,synth_cells,69176
+marengo_tjd,timed_endpoints,45617
+marengo_tjd,wire_length_um,5.32911e+06
 marengo_tjd_eco1,bench_acs_units,8
 marengo_tjd_eco1,bench_job_cycles,21433
 marengo_tjd_eco1,bench_refit_error_ratio,1

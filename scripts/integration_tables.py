@@ -905,6 +905,33 @@ def layout_tables(args):
              f"{cycles * period / 1000:.1f} us at {period:.2f} ns.", ""]
     outputs.append((out / "integration_scan.rst", command, body))
 
+    # SPARE CELLS
+    spares_path = build / "backend" / "reports" / "spares.txt"
+    lines = read_text(spares_path).splitlines()
+    if not lines or lines[0].split() != ["name", "master", "region", "x_um", "y_um"]:
+        raise InputError(f"{spares_path}: no header line")
+    by_region = {}
+    masters = set()
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) != 5:
+            raise InputError(f"{spares_path}: unreadable line '{line}'")
+        name, master, region = words[:3]
+        masters.add(master)
+        counts = by_region.setdefault(region, {})
+        counts[master] = counts.get(master, 0) + 1
+    if not by_region:
+        raise InputError(f"{spares_path}: no spare cell")
+    masters = sorted(masters)
+    rows = [[f"``{region}``"] + [by_region[region].get(master, 0) for master in masters]
+            + [sum(by_region[region].values())] for region in sorted(by_region)]
+    rows.append(["all"] + [sum(counts.get(master, 0) for counts in by_region.values()) for master in masters]
+                + [len(lines) - 1])
+    body = [f"Spare cells of {source} by unit region and master, from ``{spares_path.relative_to(build)}``, which also gives",
+            "each cell's name and place. Every input is tied, a flop's reset high, and each flop takes ``clk``.", ""]
+    body += table(["Region"] + [f"``{master.replace('sg13g2_', '')}``" for master in masters] + ["All"], rows)
+    outputs.append((out / "integration_spares.rst", command, body))
+
     # Nothing is written unless every table could be made
     for path, line, body in outputs:
         write_generated(path, line, body)

@@ -78,9 +78,12 @@ def main():
                   f'{args.after_run}; do not edit.\n\n')
         rows = [[k, mw(before[0][k]), mw(after[0][k]), mw(after[0][k] - before[0][k])]
                 for k in ('registers', 'clock', 'other logic', 'SRAMs')]
+        rows[3][0] = 'SRAMs, simulated'
         rows.append(['all', mw(sum(before[0].values())), mw(sum(after[0].values())),
                      mw(sum(after[0].values()) - sum(before[0].values()))])
         table(out, 'Power by component, mW', ['Component', args.before_run, args.after_run, 'Change'], rows)
+        out.write('The table adds up the power table of each run by cell: flops, clock buffers and gates, SRAM macros '
+                  'and the rest. Sign-off adds the SRAMs\' datasheet figures, 77.0 mW, to the simulated SRAM power.\n\n')
         banks = list(csv.DictReader((line for line in open(args.banks) if not line.startswith('#')), delimiter='\t'))
         estimate = collections.Counter()
         for b in banks:

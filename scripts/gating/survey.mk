@@ -77,3 +77,13 @@ gate-enable-report: $(BACKEND_DIR)/eco.odb
 	  $(call run_pnr,scripts/gating/enable_slack.tcl) > $(BACKEND_DIR)/logs/gate_enables.log 2>&1 \
 	  || { tail -n 20 $(BACKEND_DIR)/logs/gate_enables.log; false; }
 	grep '^enable_slack:' $(BACKEND_DIR)/logs/gate_enables.log
+
+# MEASURED SAVING
+# Power by component, unit and bank of two sign-off runs: make gating-measured BEFORE=DIR BEFORE_RUN=NAME AFTER=DIR AFTER_RUN=NAME,
+# where each DIR holds a run's power/ folder
+.PHONY: gating-measured
+
+gating-measured:
+	python3 scripts/gating/measured.py --before $(BEFORE)/power/instances.tsv --before-run $(BEFORE_RUN) \
+	  --after $(AFTER)/power/instances.tsv --after-run $(AFTER_RUN) --banks doc/generated/gating_banks.tsv \
+	  --out doc/generated/gating_measured.rst
