@@ -92,8 +92,16 @@ The model takes these readings where the interface leaves room. No run depends o
 - A job that reaches its count without ``tlast`` is processed, and its flag 1 goes into the next job's result.
 - The core sees ``mbist_start`` from the first ``clk`` edge after its release on. A pulse that falls before that edge requests no test, and one still high at that edge is a rising edge.
 
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 gates the clocks of its register banks and keeps release 1.1's function, and the testbench is held at release 1.1's content. ``make lockstep`` builds a top that holds release 1.2's RTL and release 1.1's (commit ``4f3101d``, every module renamed) side by side under the name the testbench instantiates. Both take the same inputs, release 1.2 drives the outputs, and every output and every pin of the 12 SRAMs is compared in every cycle: enables in every cycle, addresses and data while either copy enables the macro, and the clock pins as rising edges per cycle. Each of the eleven runs goes once from zero and once from each of two random starts. Release 1.1's copy takes the kit's plain 512x64 model, so that only release 1.2's copy records the refit's tap words for the testbench.
+
+A random start in a two-state simulation may leave the reset synchronizer low, so that the units see no falling reset edge. A register behind a closed gate then keeps its random value, where the free clock of release 1.1 cleared it through its reset branch. The four-state simulator and the silicon act on the reset's level, so the lockstep starts both synchronizers high. ``make lockstep-bad`` runs two planted faults, the detector's step information gated open (differences at the forward stores' addresses, and the testbench fails) and every SRAM clock gate held open (differences at the SRAM clock pins, while the testbench passes).
+
 Known weaknesses
 ----------------
+
 
 - At the default metric shift of 8 and samples of about 40 LSB the a-posteriori values stay far below 112, so both users are held and the refit returns the supplied taps (``test_refit_at_default_shift_holds_taps``). Release 1.0's refit made the squared tap error of that case rise from 796 to 8,851.
 - The held flags are visible at no port. The top-level bench sees a hold only through the refitted tap words (``refit_shift8``, where both users are held), and the unit bench of the branch-metric unit compares the refitted taps of jobs with none, one and both users held, but not the flags of the model's ``refit_held`` trace.
