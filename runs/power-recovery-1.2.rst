@@ -107,4 +107,5 @@ What failed or went unchecked
 - The lockstep and the bench hold ``scan_en`` and ``test_mode`` at 0, so capture with closed gates in test mode was not simulated. ``scan_en`` is constant in both modes, so its path to the gates' test enables is timed in neither.
 - The bank table's estimate sits beside each unit's measured register power, not each bank's clock power, which the power table does not split by bank.
 - The spare flops are plain flops on no chain, and the equivalence check treats spares as unread logic. No metal-only change has been tried on them.
-- The kit's extra DRC rules and density rules were not run on release 1.2's GDS.
+- The kit's density rules were not run. The extra DRC rules gave 0 markers on run ``signoff-10``'s GDS (run ``drc-extra-3``, 89 minutes); their run on ``signoff-11``'s GDS (``drc-extra-4``) had not finished when this record was written.
+- A first run of the release bars (``release-10``, at ``a5da613`` in a worktree whose build folder linked to ``signoff-10``'s) failed in ``faults`` (0 of 6 items, 39 s). Its report was lost before its cause was read. Run ``signoff-11`` (clean clone of ``f5a04a1``, ``make signoff SIGNOFF_ARGS=--record``: ``SIGNOFF PASS marengo_tjd: 31 passed``, own checks 18 passed, 0 failed, the same figures) and its release bars ``release-11`` (``SIGNOFF PASS marengo_tjd: 32 passed``, faults 6 of 6) passed.

@@ -34,3 +34,7 @@ signoff-9,eco1,fe01e02 (RTL d8e1c63),signoff of marengo_tjd,0.454,0.000,0.078,2,
 signoff-9-eco1,eco1,b9875c4 (RTL d8e1c63 and the patch),signoff of marengo_tjd_eco1,0.454,0.000,0.079,incremental route,deck main rules 0; router 0,1424121,55.1
 gating-trial,power-recovery-1.2,8984544 with the flow of the working tree (gated RTL 6460f1e),views,0.453,0.000,0.189,1,router 0,not taken,50.3
 signoff-10,power-recovery-1.2,8984544 then e161440 (views only),signoff of marengo_tjd,0.454,0.000,0.053,1,deck main rules 0; router 0,1393187,54.4
+drc-extra-3,power-recovery-1.2,release 1.2's GDS of signoff-10,kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
+release-10,power-recovery-1.2,a5da613 in a worktree whose build folder linked to signoff-10's,release bars,not taken,not taken,not taken,not taken,not taken,not taken,not taken
+signoff-11,power-recovery-1.2,f5a04a1 (clean clone; empty build folder),signoff of marengo_tjd,0.454,0.000,0.053,1,deck main rules 0; router 0,1393187,54.4
+release-11,power-recovery-1.2,f5a04a1 (build of signoff-11),release bars,0.454,0.000,0.053,1,deck main rules 0; router 0,1393187,54.4
