@@ -9,6 +9,7 @@ commit=4f3101d
 out=build/lockstep
 runs=""
 seeds=""
+taps_held=0
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$2; shift 2 ;;
@@ -17,7 +18,8 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --runs) runs=$2; shift 2 ;;
     --seeds) seeds=$2; shift 2 ;;
-    *) echo "usage: run.sh [--rtl DIR] [--patch FILE] [--commit REF] [--out DIR] [--runs 'PLUSARGS ...'] [--seeds 'N ...']" >&2; exit 2 ;;
+    --taps-held) taps_held=1; shift ;;
+    *) echo "usage: run.sh [--rtl DIR] [--patch FILE] [--commit REF] [--out DIR] [--runs 'PLUSARGS ...'] [--seeds 'N ...'] [--taps-held]" >&2; exit 2 ;;
   esac
 done
 
@@ -30,6 +32,21 @@ broken() {
 [ -n "${PDK_ROOT:-}" ] || broken "PDK_ROOT is not set"
 [ -d "$rtl" ] || broken "no RTL folder $rtl"
 rtl=$(cd "$rtl" && pwd)
+
+# TESTBENCH TREE
+# Against release 1.1 the testbench, its models and cases are this checkout's. With --taps-held the design is
+# release 1.3, whose result words differ in bit 30, so they come from the tree around its RTL folder.
+bench_root=$root
+prefix=r11_
+defines=""
+if [ $taps_held -eq 1 ]; then
+  bench_root=$(cd "$rtl/.." && pwd)
+  prefix=r12_
+  defines=-DLOCKSTEP_TAPS_HELD
+  [ -f "$bench_root/design.json" ] || broken "no design.json beside $rtl"
+  [ -f "$bench_root/tb/marengo_tjd_tb.sv" ] || broken "no testbench $bench_root/tb/marengo_tjd_tb.sv"
+  [ -d "$bench_root/tests/cases" ] || broken "no case folder $bench_root/tests/cases"
+fi
 command -v verilator > /dev/null || broken "verilator is not installed"
 [ -n "${VERILATOR_OPTIONS:-}" ] || broken "no build options in VERILATOR_OPTIONS"
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -66,39 +83,47 @@ done
 reference_models="$reference_models $root/tb/cells/sg13g2_slgcp_1.sv"
 # shellcheck disable=SC2086
 python3 scripts/lockstep/prepare.py --reference "$out/reference-src" --reference-models $reference_models \
-  --design "$out/design-src" --out "$out/src" || broken "sources not prepared"
+  --prefix $prefix --design "$out/design-src" --out "$out/src" || broken "sources not prepared"
 
 # BUILD
 # The design binds to the bench's own models, as in the top testbench
 design_models="$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for size in $sizes; do
-  own=$root/tb/models/RM_IHPSG13_1P_${size}_c2_bm_bist.sv
+  own=$bench_root/tb/models/RM_IHPSG13_1P_${size}_c2_bm_bist.sv
   if [ -f "$own" ]; then design_models="$design_models $own"; else design_models="$design_models $sram_models/RM_IHPSG13_1P_${size}_c2_bm_bist.v"; fi
 done
-design_models="$design_models $root/tb/cells/sg13g2_slgcp_1.sv"
+design_models="$design_models $bench_root/tb/cells/sg13g2_slgcp_1.sv"
 # shellcheck disable=SC2086
-verilator --binary --timing $VERILATOR_OPTIONS --top-module marengo_tjd_tb \
+verilator --binary --timing $VERILATOR_OPTIONS $defines --top-module marengo_tjd_tb \
   -Mdir "$out/obj" -o marengo_tjd_tb +incdir+"$out/src" $design_models -f "$out/src/sources.f" \
-  "$root/scripts/lockstep/lockstep_top.sv" "$root/tb/marengo_tjd_tb.sv" > "$out/build.log" 2>&1 \
+  "$root/scripts/lockstep/lockstep_top.sv" "$bench_root/tb/marengo_tjd_tb.sv" > "$out/build.log" 2>&1 \
   || { tail -n 30 "$out/build.log"; broken "build failed, see $out/build.log"; }
 
 # RUNS
 # Every difference is an $error, so the error limit is raised to let a run count them all and finish.
 # Each run starts once from zeros, as the top testbench does, and once from each random seed given.
-if [ -z "$runs" ]; then
-  runs=$(python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+run_design=design.json
+cases=""
+if [ $taps_held -eq 1 ]; then
+  run_design=$out/design-src/design.json
+  cases=+cases=$bench_root/tests/cases
 fi
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+if [ -z "$runs" ]; then
+  runs=$(python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$run_design'))['bench']['plusargs']))")
+fi
+period=$(python3 -c "import json; print(json.load(open('$run_design'))['clocks'][0]['period_ns'])")
 status=0
+quality_beats=(0 0)
+flag_differences=(0 0)
 for run in $runs; do
   for start in zeros $seeds; do
     name=$(echo "$run" | tr -d '+' | tr '=,' '__')
-    options=""
+    options="$cases"
     label=$(echo "$run" | tr -d '+')
     if [ "$start" != zeros ]; then
       name=${name}_seed$start
       label="$label seed $start"
-      options="+verilator+rand+reset+2 +verilator+seed+$start +lockstep_after_reset"
+      options="$options +verilator+rand+reset+2 +verilator+seed+$start +lockstep_after_reset"
     fi
     log=$out/$name.log
     # shellcheck disable=SC2046,SC2086
@@ -119,8 +144,32 @@ for run in $runs; do
       verdict=FAIL
       [ $status -ne 0 ] || status=1
     fi
+    if [ $taps_held -eq 1 ]; then
+      quality=$(grep '^LOCKSTEP QUALITY ' "$log" | tail -n 1)
+      counts=$(echo "$quality" | sed -n 's/^LOCKSTEP QUALITY user 0 \([0-9]*\) beats \([0-9]*\) .* user 1 \([0-9]*\) beats \([0-9]*\) .*/\1 \2 \3 \4/p')
+      if [ -z "$counts" ]; then
+        echo "ERROR $label: no quality beat count, see $log"
+        status=2
+        continue
+      fi
+      read -r beats0 flags0 beats1 flags1 <<< "$counts"
+      quality_beats=($((quality_beats[0] + beats0)) $((quality_beats[1] + beats1)))
+      flag_differences=($((flag_differences[0] + flags0)) $((flag_differences[1] + flags1)))
+      summary="$summary, ${quality#LOCKSTEP QUALITY }"
+    fi
     echo "$verdict $label: ${summary#LOCKSTEP }, bench: ${bench:-nothing}"
     grep -m 5 'LOCKSTEP DIFF' "$log" | sed 's/^/  /'
   done
 done
+
+# A user whose bit 30 never differed leaves the set-aside bit untested
+if [ $taps_held -eq 1 ]; then
+  echo "TAPS HELD bit 30 differed in ${flag_differences[0]} of ${quality_beats[0]} quality beats of user 0 and ${flag_differences[1]} of ${quality_beats[1]} of user 1"
+  for user in 0 1; do
+    if [ "${flag_differences[$user]}" -eq 0 ]; then
+      echo "FAIL: bit 30 of user $user never differed from release 1.2"
+      [ $status -ne 0 ] || status=1
+    fi
+  done
+fi
 exit $status
