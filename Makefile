@@ -10,6 +10,8 @@ include scripts/size.mk
 include scripts/drc_extra.mk
 include scripts/gating/survey.mk
 include scripts/lockstep/lockstep.mk
+include scripts/gds_layers.mk
+include flow/eco2.mk
 
 space := $(subst ,, )
 comma := ,
@@ -108,15 +110,16 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# The layout to GDS with its hand-off views, then the sign-off command and the project's own checks.
-# The script records its verdict, and this target fails if the level failed.
-SIGNOFF_LEVELS := marengo_tjd
+# The layout to GDS with its hand-off views, then the sign-off command and the project's own checks, for
+# release 1.2 and for the metal-only ECO of release 1.3 on its layout. The script records each level's
+# verdict, and this target fails if a level failed.
+SIGNOFF_LEVELS ?= marengo_tjd marengo_tjd_eco2
 
-.PHONY: signoff-marengo_tjd
+.PHONY: signoff-marengo_tjd signoff-marengo_tjd_eco2
 
 signoff:
 	rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff-own/$(level)/verdict)
-	$(MAKE) signoff-marengo_tjd
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) signoff-$(level) &&) true
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  cat build/signoff-own/$$level/verdict 2>/dev/null || { echo "$$level: not judged"; status=1; }; \
 	  grep -q ' 0 failed$$' build/signoff-own/$$level/verdict 2>/dev/null || status=1; \
@@ -124,3 +127,6 @@ signoff:
 
 signoff-marengo_tjd: eco views
 	-scripts/signoff.sh marengo_tjd
+
+signoff-marengo_tjd_eco2: eco2 eco2-views
+	-scripts/signoff.sh marengo_tjd_eco2

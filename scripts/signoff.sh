@@ -4,12 +4,20 @@ set -u
 cd "$(dirname "$0")/.."
 level=${1:-marengo_tjd}
 
-# LEVEL
-# The release is built in build/flow and build/backend
+# LEVELS
+# Release 1.2 is built in build/flow and build/backend; the metal-only ECO of release 1.3 in build/eco2
+# from release 1.2's routed layout
 case $level in
   marengo_tjd)
     backend=build/backend
     overrides=()
+    ;;
+  marengo_tjd_eco2)
+    backend=build/eco2/backend
+    rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("build/eco2/design.json"))["files"]))') || exit 2
+    # make -o keeps the release stages from remaking the ECO's database under the release's rules
+    overrides=(-o "$backend/eco.odb" BACKEND_DIR="$backend" FLOW_DIR=build/eco2/flow CHECKS_DIR=build/eco2/checks
+               RTL_FILES="$rtl_files" LEF_BUILT="$backend/views/marengo_tjd.lef" LEF_REFERENCE=views/marengo_tjd.lef)
     ;;
   *)
     echo "signoff.sh: unknown level $level" >&2
@@ -56,7 +64,12 @@ step tie-report make "${overrides[@]}" tie-report TIE_NETLIST=$backend/eco.v TIE
 step tie-slew make "${overrides[@]}" tie-slew TIE_SIGNOFF_RUN=build/signoff/$level
 step equivalence make "${overrides[@]}" equivalence-final
 step lef make "${overrides[@]}" check-lef
-step lockstep make "${overrides[@]}" lockstep
+if [ "$level" = marengo_tjd_eco2 ]; then
+  step lockstep make "${overrides[@]}" lockstep-eco2
+  step gds-layers make "${overrides[@]}" eco2-gds-layers
+else
+  step lockstep make "${overrides[@]}" lockstep
+fi
 
 # EACH CHECK ON ITS PLANTED BAD INPUT
 step checks-bad make "${overrides[@]}" backend-checks-bad
@@ -65,6 +78,10 @@ step reset-xcheck-bad make "${overrides[@]}" reset-xcheck-bad
 step grid-report-bad make "${overrides[@]}" grid-report-bad
 step tie-report-bad make "${overrides[@]}" tie-report-bad
 step lef-bad make "${overrides[@]}" check-lef-bad
+if [ "$level" = marengo_tjd_eco2 ]; then
+  step lockstep-bad make "${overrides[@]}" lockstep-eco2-bad
+  step gds-layers-bad make "${overrides[@]}" eco2-gds-layers-bad
+fi
 
 if [ "$failed" -ne 0 ]; then
   echo "$level failed steps:$failures"
