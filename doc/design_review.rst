@@ -239,3 +239,67 @@ The plan's section on clock gating was reviewed from the requirements and the ch
      - low
      - The plan states it, as for the scan flops' scan enables.
      - none
+
+Review of the taps held bits of release 1.3
+-------------------------------------------
+
+The change that reports the refit's holds in bit 30 of each quality beat (*Marengo-TJD interface*, section Result packet, and *Marengo-TJD units and their interfaces*, section Taps held bits, in the patched copy that ``eco/marengo_tjd_eco2.patch`` makes) was reviewed before its RTL and its gate-level patch were written, from the requirements and the changed specification alone. The reviewer worked through a reset between a job and its result, a memory test between jobs, back-to-back jobs in both buffers with a stalled sink, a held pass in the last refit of a job, jobs of one to four iterations, configuration changes and dropped packets. Each row gives the case that failed on the first draft.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The result registers are loaded by ``send_start``, so in that cycle they still hold the previous result's bits. A result output that took its inputs in the cycle of ``send_start`` would give every job the bits of the job before it.
+     - high
+     - The draft left the timing unstated. The result output's ``start`` is the registered ``send_start``, so the result registers, ``sending``, the tag and the error counts all change at the same edge and the result output reads them from its ``start`` to its ``done``. The section now says so.
+     - bench run ``taps_held``: jobs whose bits alternate between results that start one cycle after their job ends, each result compared with the model by tag
+   * - T2
+     - The table gave no priority between a set of an engine bit and ``send_start`` in the same cycle, and said that the result bits are never cleared while the text said that the reset clears them.
+     - medium
+     - ``send_start`` wins, which the RTL and the gate-level patch both do. The two never meet, since a refit write request never comes while a finished job waits for its result, and the sequencer's assertion ``taps_held_owner`` checks that in every bench run. The result bits are cleared by the reset alone.
+     - assertion ``taps_held_owner`` in every run of the bench and the lockstep check; equivalence of the ECO's netlist with the patched RTL
+   * - T3
+     - The argument that one pair of engine bits serves both buffers did not mention a job without refit, gave no latency from a job's end or the other result's ``done`` to ``send_start``, and one sentence read as if a result waited for the next job.
+     - medium
+     - The invariant is stated as: every refit write request of a job comes after the start of the previous job's result and before the start of its own. The latencies are stated (the cycle after the job's end, or after the other result's ``done``), and the next job's first refit write request comes at least 296 cycles after it enters the engine.
+     - bench run ``taps_held``: two stalls of 24,000 and 28,000 cycles, so that a result leaves while the next job runs and a job ends behind a stalled result
+   * - T4
+     - The set condition named signals that no document defined, did not say whether the re-estimator's output already included the write request, and did not say whether a job of one iteration could reach the write states.
+     - medium
+     - ``taps_held[u]`` is the write request and ``strong[u] < 64``. The re-estimator starts only in a refit pass, since the branch-metric unit requests its collection only with ``refit`` high, so a job of one iteration never sets a bit. The count is stable through the write states.
+     - bench run ``taps_held``: a one-iteration job right after a job with both bits set; model test ``test_one_iteration_job_has_no_flags``
+   * - T5
+     - The requirements ask for full scan, and the spare flops that the change uses are on no scan chain.
+     - medium
+     - Metal alone cannot make a plain flop a scan flop. The four flops stay off the chains, and the integration notes and the run record list them as an open item.
+     - open item; ``make scan-shift-sim`` on the ECO's netlist shows that the chains still shift
+   * - T6
+     - The change needs the core reset to clear the bits, and a spare flop's reset pin is tied high.
+     - low
+     - The ECO connects each used spare flop's reset pin to the synchronized reset's nearest buffer.
+     - equivalence of the ECO's netlist with the patched RTL (resets are compared); bench run ``taps_held``: a reset while a finished job with both bits set waits behind a stalled result
+   * - T7
+     - The integration notes said that a host of release 1.2 or earlier reads bit 30 as 0, which a host written for release 1.2 does not if it checks the bits that release 1.2 sent as 0.
+     - low
+     - A host written for an earlier release must ignore bit 30, which those releases always sent as 0.
+     - document change only
+   * - T8
+     - The host guidance said that a user whose results carry the bit gets its supplied taps back, while a held user keeps its start taps, and one held burst out of up to 24 passes sets the bit.
+     - low
+     - The guidance says that the bit tells that a hold happened, not how often, and speaks of start taps.
+     - document change only
+   * - T9
+     - "The flags" of the interface could be read as beat 1's flags, and "refit pass" was not defined there.
+     - low
+     - The bits are named taps held bits, and a refit pass is defined as the refit of one burst in one iteration.
+     - document change only
+   * - T10
+     - The result packet table put beats 13 to 21 in the beat column with an empty content cell, and two citations named a file or an old title.
+     - low
+     - The row is split and both citations give the title and section.
+     - document change only
