@@ -20,7 +20,8 @@ ECO2_FINISH_SCRIPTS := flow/eco2_finish.tcl flow/eco2_patch.tcl flow/gds.tcl flo
 ECO2_BASE_TREE = $(shell git ls-tree -r $(ECO2_BASE_COMMIT) -- rtl constraints design.json tools/synth.tcl flow/kit.tcl \
   tb tests/cases model doc | sha256sum)
 
-.PHONY: eco2-src eco2-synth eco2 eco2-views eco2-gds-layers eco2-gds-layers-bad eco2-picture eco2-views-commit
+.PHONY: eco2-src eco2-synth eco2 eco2-views eco2-gds-layers eco2-gds-layers-bad eco2-picture eco2-views-commit \
+  eco2-reset-shift-bad eco2-flops
 
 eco2-src: $(ECO2_DIR)/design.json
 eco2-synth: $(ECO2_FLOW)/synth.v
@@ -94,6 +95,27 @@ eco2-views-commit: $(ECO2_BACKEND)/views/marengo_tjd.lef
 	cp $(addprefix $(ECO2_BACKEND)/views/,$(COMMITTED_VIEWS)) views/eco2/
 	cd views/eco2 && sha256sum $(COMMITTED_VIEWS)
 
+# RESET IN SCAN SHIFT
+# The used spare flops are on no chain, so the reset check judges them without the load by shift
+ECO2_FLOPS = $(shell awk '/^set eco2\(pins\)/ {pins = 1} pins && $$1 ~ /^spare_/ && $$2 == "D" {print $$1}' flow/eco2_patch.tcl | paste -sd, -)
+
+eco2-flops:
+	@echo $(ECO2_FLOPS)
+
+# A copy of the ECO's netlist with one used flop's reset pin tied high must fail, naming the flop
+eco2-reset-shift-bad: $(ECO2_BACKEND)/eco.odb
+	mkdir -p $(ECO2_DIR)/reset_shift_bad
+	flop=$$(echo "$(ECO2_FLOPS)" | cut -d, -f1) && \
+	  python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    start = text.index(' ' + sys.argv[2] + ' ('); end = text.index(';', start); \
+	    cell = re.sub(r'\.RESET_B\([^)]*\)', '.RESET_B(1\'b1)', text[start:end]); \
+	    open(sys.argv[3], 'w').write(text[:start] + cell + text[end:])" \
+	    $(ECO2_BACKEND)/eco.v $$flop $(ECO2_DIR)/reset_shift_bad/eco.v && \
+	  scripts/reset_shift_sim --netlist $(ECO2_DIR)/reset_shift_bad/eco.v --off-chain $(ECO2_FLOPS) \
+	    --out $(ECO2_DIR)/reset_shift_bad > $(ECO2_DIR)/reset_shift_bad.txt 2>&1; test $$? -eq 1 && \
+	  grep -q "reset_shift: FAIL: $$flop, listed as on no chain, does not take its reset from rst_n" $(ECO2_DIR)/reset_shift_bad.txt
+	@echo "eco2-reset-shift-bad: the copy with a used spare flop's reset tied fails"
+
 # MASKS
 # Every layer of the ECO's GDS against release 1.2's, shape by shape: base layers, cells and their
 # places must be equal, and the report lists the routing layers that changed
@@ -102,3 +124,15 @@ eco2-gds-layers: $(ECO2_BACKEND)/eco.odb
 
 eco2-gds-layers-bad: $(ECO2_BACKEND)/eco.odb
 	$(MAKE) gds-layers-bad BASE=$(ECO2_BACKEND)/eco.gds OUT=$(ECO2_DIR)/gds_layers_bad
+
+# LAYOUT PICTURE
+# The whole die with the used spares by function group and the wiring that the change adds, zoomed
+# where the change sits. The picture is committed after a change of the ECO.
+ECO2_PICTURE ?= doc/images/eco2_layout.png
+ECO2_PICTURE_REPORTS := $(addprefix $(ECO2_BACKEND)/reports/,eco2_changed_nets.txt eco2_branches.txt eco2_released_ties.txt)
+
+eco2-picture: $(ECO2_BASE_DEF) $(ECO2_BACKEND)/eco.def flow/eco2_patch.tcl $(ECO2_PICTURE_REPORTS)
+	python3 scripts/eco2_picture.py --base-def $(ECO2_BASE_DEF) --def $(ECO2_BACKEND)/eco.def \
+	  --patch flow/eco2_patch.tcl --changed $(ECO2_BACKEND)/reports/eco2_changed_nets.txt \
+	  --branches $(ECO2_BACKEND)/reports/eco2_branches.txt --released $(ECO2_BACKEND)/reports/eco2_released_ties.txt \
+	  --lef $(LEFS) --out $(ECO2_PICTURE)

@@ -14,10 +14,10 @@ set eco2(nets) {
   send_start     u_sequencer._0810_
   beat_is_2      u_result_output._0338_
   beat_is_12     u_result_output._0345_
-  tdata_load     net7167
+  tdata_hold     net17973
   tdata30_next   u_result_output._0669_
   reset_e0       net9683
-  reset_e1       net9672
+  reset_e1       net9694
   reset_r0       net9651
   reset_r1       net22563
 }
@@ -27,9 +27,9 @@ set eco2(nets) {
 # send_start    the D input of the sequencer's result_start register, which is send_start
 # beat_is_2     the result output's beat == 2 (user 0's quality beat)
 # beat_is_12    beat[3:0] == 12, user 1's quality beat (beat 28 is never reached)
-# tdata_load    m_axis_tdata's load enable (phase P_SEND, a free slot and the beat's word ready)
+# tdata_hold    !load of m_axis_tdata (load: phase P_SEND, a free slot and the beat's word ready)
 # tdata30_next  the D input of m_axis_tdata[30] in release 1.2, 0 on every quality beat load
-# reset_*       the synchronized reset's buffers nearest each flop
+# reset_*       the synchronized reset's buffers nearest each flop with a load to spare (fanout limit 8)
 
 # SPARE CELLS
 # cell                          pin      net
@@ -42,12 +42,16 @@ set eco2(pins) {
   spare_u_detector_u_bmu_32     A        eco2_write_request_n
   spare_u_detector_u_bmu_32     B        strong0_6
   spare_u_detector_u_bmu_32     Y        eco2_refit_taps_held_0
+  spare_u_detector_u_bmu_192    A        eco2_refit_taps_held_0
+  spare_u_detector_u_bmu_192    X        eco2_refit_taps_held_far_0
   spare_u_detector_u_bmu_25     A        eco2_write_request_n
   spare_u_detector_u_bmu_25     B        strong1_6
   spare_u_detector_u_bmu_25     Y        eco2_refit_taps_held_1
+  spare_u_detector_u_bmu_147    A        eco2_refit_taps_held_1
+  spare_u_detector_u_bmu_147    X        eco2_refit_taps_held_far_1
 
   spare_u_detector_u_bmu_257    A        eco2_engine_taps_held_0
-  spare_u_detector_u_bmu_257    B        eco2_refit_taps_held_0
+  spare_u_detector_u_bmu_257    B        eco2_refit_taps_held_far_0
   spare_u_detector_u_bmu_257    Y        eco2_engine_kept_n_0
   spare_u_detector_u_bmu_250    A        eco2_engine_kept_n_0
   spare_u_detector_u_bmu_250    B        send_start
@@ -57,7 +61,7 @@ set eco2(pins) {
   spare_u_detector_u_bmu_239    Q        eco2_engine_taps_held_0
 
   spare_u_sequencer_10          A        eco2_engine_taps_held_1
-  spare_u_sequencer_10          B        eco2_refit_taps_held_1
+  spare_u_sequencer_10          B        eco2_refit_taps_held_far_1
   spare_u_sequencer_10          Y        eco2_engine_kept_n_1
   spare_u_sequencer_2           A        eco2_engine_kept_n_1
   spare_u_sequencer_2           B        send_start
@@ -88,20 +92,19 @@ set eco2(pins) {
   spare_u_result_output_1       A        beat_is_12
   spare_u_result_output_1       B        eco2_result_taps_held_1
   spare_u_result_output_1       Y        eco2_quality_held_n_1
-  spare_u_detector_u_bmu_211    A        eco2_quality_held_n_0
-  spare_u_detector_u_bmu_211    B        eco2_quality_held_n_1
-  spare_u_detector_u_bmu_211    Y        eco2_quality_held
-  spare_u_detector_u_bmu_196    A        tdata_load
-  spare_u_detector_u_bmu_196    B        eco2_quality_held
-  spare_u_detector_u_bmu_196    Y        eco2_quality_load_n
-  spare_u_detector_u_bmu_173    A0       tdata_load
-  spare_u_detector_u_bmu_173    A1       tdata30_next
-  spare_u_detector_u_bmu_173    S        eco2_quality_load_n
+  spare_u_detector_u_bmu_229    A1       eco2_quality_held_n_0
+  spare_u_detector_u_bmu_229    A2       eco2_quality_held_n_1
+  spare_u_detector_u_bmu_229    B1       tdata_hold
+  spare_u_detector_u_bmu_229    Y        eco2_quality_load
+  spare_u_detector_u_bmu_173    A0       tdata30_next
+  spare_u_detector_u_bmu_173    A1       eco2_quality_load
+  spare_u_detector_u_bmu_173    S        eco2_quality_load
   spare_u_detector_u_bmu_173    X        eco2_tdata30_next
 }
 
 # RELEASE 1.2 PINS MOVED
-# m_axis_tdata[30] takes the bit through the last mux: 1 when the quality beat loads a held user, else as before
+# m_axis_tdata[30] takes the bit through the last mux, which passes 1 when a quality beat of a held user loads
+# and the old D input otherwise
 set eco2(moved) {
   {u_result_output.m_axis_tdata\[30\]$_DFFE_PP0P_}  D  eco2_tdata30_next
 }

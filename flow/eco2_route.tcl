@@ -110,16 +110,15 @@ foreach inst_name [dict keys $used] {
     }
   }
 }
-# A tie net left with its tie cell alone is released: the cell stays, unconnected
+# A tie net left with its tie cell alone is released: the cell and the net stay, with no wire
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} {
     continue
   }
-  set tie [lindex $iterms 0]
-  if {[string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} {
-    $tie disconnect
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[string match sg13g2_tie* [$master getName]]} {
     lappend released $name
   }
 }
@@ -134,10 +133,10 @@ foreach name $released {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  odb::dbNet_destroy $net
   dict unset changed $name
 }
-puts "eco2: [dict size $used] spare cells used, [llength $released] tie nets released"
+set spares_used [llength [lsearch -all -inline [dict keys $used] $spares(prefix)*]]
+puts "eco2: $spares_used spare cells used, [expr {[dict size $used] - $spares_used}] other cells with a pin moved, [llength $released] tie nets released"
 puts "eco2: [dict size $changed] nets whose connections change"
 
 set channel [open $reports/eco2_changed_nets.txt w]
@@ -241,7 +240,7 @@ set held 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || ([dict exists $changed $name] && ![dict exists $branches $name])
-      || [string match eco2_branch_* $name]} {
+      || [string match eco2_branch_* $name] || $name in $released} {
     continue
   }
   set wire [$net getWire]

@@ -33,6 +33,10 @@ step signoff-function signoff run signoff/marengo_tjd.toml --only lock,design,be
 step lockstep make lockstep
 step lockstep-bad make lockstep-bad
 
+# RELEASE 1.3 AGAINST RELEASE 1.2
+step lockstep-eco2 make lockstep-eco2
+step lockstep-eco2-bad make lockstep-eco2-bad
+
 # RESET IN FOUR STATES
 step reset-xcheck make reset-xcheck
 step reset-xcheck-bad make reset-xcheck-bad

@@ -4,8 +4,8 @@
 The base DEF is copied line for line. A changed net that only gains loads keeps its entry, with the new
 pins added to its connections and the scratch session's branch added to its wiring. Any other changed
 net's entry is replaced by the scratch session's, nets new in the change are added at the end of the
-section, released tie nets are dropped, and the section's count is updated. Nothing else of the base
-changes.
+section, released tie nets keep their tie cell alone and lose their wiring, and the section's count is
+updated. Nothing else of the base changes.
 """
 import argparse
 import re
@@ -140,15 +140,22 @@ def main():
     check_violations(args.drc, routed, branches)
 
     base_names = {name for name, _, _ in base_entries}
-    dropped = [name for name in released if name not in base_names]
+    dropped = [name for name in released if name not in base_names or name not in scratch_entries]
     if dropped:
-        raise SystemExit(f"eco2_splice: ERROR released nets not in the base DEF: {dropped[:5]}")
+        raise SystemExit(f"eco2_splice: ERROR released nets not in the base or scratch DEF: {dropped[:5]}")
+    for name in released:
+        first, last = scratch_entries[name]
+        text = "".join(scratch[first:last])
+        if "ROUTED" in text or text.count("( ") != 1:
+            raise SystemExit(f"eco2_splice: ERROR released net {name} keeps wiring or more than its tie cell")
     wanted = set(changed)
     out = base[:base_start]
     body = []
     replaced = removed = extended = 0
     for name, first, last in base_entries:
         if name in released:
+            scratch_first, scratch_last = scratch_entries[name]
+            body.extend(scratch[scratch_first:scratch_last])
             removed += 1
         elif name in branches:
             branch_name, pins = branches[name]
@@ -171,14 +178,14 @@ def main():
             scratch_first, scratch_last = scratch_entries[name]
             body.extend(scratch[scratch_first:scratch_last])
             added += 1
-    count = len(base_entries) - removed + added
+    count = len(base_entries) + added
     out.append(f"NETS {count} ;\n")
     out.extend(body)
     out.extend(base[base_end:])
     with open(args.out, "w") as channel:
         channel.writelines(out)
     print(f"eco2_splice: {extended} nets extended by a branch, {replaced} replaced, {added} added, "
-          f"{removed} released tie nets removed, {count} nets")
+          f"{removed} tie nets released, {count} nets")
     return 0
 
 

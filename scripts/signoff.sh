@@ -15,9 +15,12 @@ case $level in
   marengo_tjd_eco2)
     backend=build/eco2/backend
     rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("build/eco2/design.json"))["files"]))') || exit 2
+    # The used spare flops are on no scan chain, which the reset check must be told
+    flops=$(make -s eco2-flops) && [ -n "$flops" ] || exit 2
     # make -o keeps the release stages from remaking the ECO's database under the release's rules
     overrides=(-o "$backend/eco.odb" BACKEND_DIR="$backend" FLOW_DIR=build/eco2/flow CHECKS_DIR=build/eco2/checks
-               RTL_FILES="$rtl_files" LEF_BUILT="$backend/views/marengo_tjd.lef" LEF_REFERENCE=views/marengo_tjd.lef)
+               RTL_FILES="$rtl_files" LEF_BUILT="$backend/views/marengo_tjd.lef" LEF_REFERENCE=views/marengo_tjd.lef
+               RESET_SHIFT_ARGS="--off-chain $flops")
     ;;
   *)
     echo "signoff.sh: unknown level $level" >&2
@@ -81,6 +84,7 @@ step lef-bad make "${overrides[@]}" check-lef-bad
 if [ "$level" = marengo_tjd_eco2 ]; then
   step lockstep-bad make "${overrides[@]}" lockstep-eco2-bad
   step gds-layers-bad make "${overrides[@]}" eco2-gds-layers-bad
+  step reset-shift-off-chain-bad make "${overrides[@]}" eco2-reset-shift-bad
 fi
 
 if [ "$failed" -ne 0 ]; then

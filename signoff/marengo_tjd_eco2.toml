@@ -13,11 +13,12 @@ gds = "build/eco2/backend/eco.gds"
 
 # FROZEN
 # The base layers are release 1.2's: every cell, its place and its master, fill included, the ports and
-# their pins, the outline and the clock tree. Only the lower routing layers may change.
+# their pins, the outline and the clock tree. The layers listed keep every wire and via, so the change
+# may alter Metal1, Via1, Metal2, Via2 and Metal3 alone.
 [frozen]
 start = "build/backend/eco.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only change on a block whose base layers are on masks: spare cells are connected by new wires on Metal1 to Metal3"
 
 # DECKS
@@ -93,12 +94,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch changes the connections of 54 nets, counted from flow/eco2_patch.tcl by the route stage before
-# the routing: 19 new nets, 14 nets of release 1.2 that gain or lose pins, and 21 tie nets released from the
+# The patch changes the connections of 56 nets, counted from flow/eco2_patch.tcl by the route stage before
+# the routing: 20 new nets, 15 nets of release 1.2 that gain or lose pins, and 21 tie nets released from the
 # used spares' inputs. The bound allows 10 more.
 [[goal]]
 figure = "nets_rerouted"
-max = 64
+max = 66
 
 # HAND-OFF VIEWS OF RELEASE 1.3
 [[rebuilt]]
