@@ -106,3 +106,24 @@ reason each, and the table needs a ``reason`` of its own. The list is sorted, an
 runs of the stand-in on 4 and 8 threads gave the same DEF byte for byte, so it follows from the patch
 and the release alone. The ``rtl`` check must see the patched RTL, so the level's design description,
 ``build/eco1/design.json``, names every file in ``build/eco1/src``.
+
+Metal-only ECO of release 1.3
+-----------------------------
+
+Release 1.3 is made on release 1.2's routed layout in metal alone: no cell is added, removed, resized or moved, and only spare cells that release 1.2 placed take new connections. The main sources stay release 1.2, and the change's specification, RTL, model, bench and cases are ``eco/marengo_tjd_eco2.patch``. The level is ``marengo_tjd_eco2`` (``signoff/marengo_tjd_eco2.toml``)::
+
+    make eco2-src      # build/eco2/src: the base commit's tracked files with the patch, and build/eco2/design.json
+    make eco2-synth    # the patched RTL synthesized in build/eco2/flow, the reference of the equivalence check
+    make eco2          # build/eco2/backend/eco.def, .odb, .v, .spef, _slow.sdf, _fast.sdf, .gds
+    make eco2-views    # hand-off views of the ECO layout
+    make eco2-gds-layers, make eco2-gds-layers-bad, make eco2-picture
+
+No tool computes a metal-only patch, so the gate-level patch is written by hand in ``flow/eco2_patch.tcl``: a list of spare cell pins and the nets that they join, named as in release 1.2's DEF. A net of release 1.2 is chosen by its function, which a simulation of release 1.2's netlist on random register values compares with the RTL's, and the equivalence of the patched netlist with the patched RTL proves the choice.
+
+The stage has two sessions and a splice between them.
+
+1. ``flow/eco2_route.tcl`` reads release 1.2's DEF in a scratch session, connects the listed pins and releases the tie nets that the used spares leave (a released tie net keeps its tie cell and loses its wire). Every other net becomes a special net with its shapes as special wiring, so that the global and detailed routers take it as fixed. The new nets and the nets that lose a pin are routed whole, on Metal2 and Metal3 with Metal1 for pin access. A net of release 1.2 that only gains loads keeps its wiring, and its new loads are routed as a branch net whose pin is the old net's Metal2 or Metal3 segment nearest to them.
+2. ``scripts/eco2_splice.py`` copies release 1.2's DEF line for line and puts in the routed nets, each branch after its net's old wiring, and the released tie nets without wire. It fails on any violation of the scratch routing that names a routed net against another net. The held nets' own violations in the scratch session come from their conversion to special wiring and stay there, since their shapes leave the session unchanged.
+3. ``flow/eco2_finish.tcl`` reads the spliced DEF, checks placement and antennas, extracts parasitics, reports setup and hold on the new paths (``build/eco2/backend/reports/eco2_paths.txt``), and writes the database, netlist, SDF and GDS under the release's file names.
+
+``scripts/gds_layers.py`` then compares the ECO's GDS with release 1.2's per layer, and every base layer, every cell and every cell's place must be equal. Sign-off's ``frozen`` check holds the base layers, placement, ports, pins, outline and clock tree, and every wire and via from Via3 up.
