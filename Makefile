@@ -128,5 +128,5 @@ signoff:
 signoff-marengo_tjd: eco views
 	-scripts/signoff.sh marengo_tjd
 
-signoff-marengo_tjd_eco2: eco2 eco2-views
+signoff-marengo_tjd_eco2: eco2-src eco2-synth eco2 eco2-views
 	-scripts/signoff.sh marengo_tjd_eco2
