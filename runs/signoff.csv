@@ -33,3 +33,24 @@ marengo_tjd_eco1,setup_slack_ns,0.454298
 marengo_tjd_eco1,synth_cells,77842
 marengo_tjd_eco1,timed_endpoints,45471
 marengo_tjd_eco1,wire_length_um,5.53859e+06
+marengo_tjd_eco2,bench_acs_units,8
+marengo_tjd_eco2,bench_job_cycles,21433
+marengo_tjd_eco2,bench_refit_error_ratio,1
+marengo_tjd_eco2,bench_taps_held_clear_user0,0
+marengo_tjd_eco2,bench_taps_held_clear_user1,0
+marengo_tjd_eco2,bench_taps_held_set_user0,4
+marengo_tjd_eco2,bench_taps_held_set_user1,4
+marengo_tjd_eco2,cell_area_um2,1.39319e+06
+marengo_tjd_eco2,core_area_um2,4.16194e+06
+marengo_tjd_eco2,die_area_um2,4.34618e+06
+marengo_tjd_eco2,excepted_endpoints,2030
+marengo_tjd_eco2,exceptions,4
+marengo_tjd_eco2,hold_slack_ns,0.052884
+marengo_tjd_eco2,job_cycles_over_plan,-67
+marengo_tjd_eco2,max_delays_ns,48.55
+marengo_tjd_eco2,period_ns,8.55
+marengo_tjd_eco2,power_mw,137.173
+marengo_tjd_eco2,setup_slack_ns,0.453704
+marengo_tjd_eco2,synth_cells,69267
+marengo_tjd_eco2,timed_endpoints,45633
+marengo_tjd_eco2,wire_length_um,5.33619e+06
