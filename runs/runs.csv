@@ -38,3 +38,9 @@ drc-extra-3,power-recovery-1.2,release 1.2's GDS of signoff-10,kit's extra DRC r
 release-10,power-recovery-1.2,a5da613 in a worktree whose build folder linked to signoff-10's,release bars,not taken,not taken,not taken,not taken,not taken,not taken,not taken
 signoff-11,power-recovery-1.2,f5a04a1 (clean clone; empty build folder),signoff of marengo_tjd,0.454,0.000,0.053,1,deck main rules 0; router 0,1393187,54.4
 release-11,power-recovery-1.2,f5a04a1 (build of signoff-11),release bars,0.454,0.000,0.053,1,deck main rules 0; router 0,1393187,54.4
+eco2-trial-1,eco2,d62c3cf (patch of d62c3cf on release 1.2's layout rebuilt from 0fe6e80),signoff of marengo_tjd_eco2 (failed: frozen electrical goals record),0.454,0.000,0.053,scratch route of the changed nets,deck main rules 0; router 0 on the routed nets,1393187,54.4
+drc-extra-4,eco2,release 1.2's GDS rebuilt from 0fe6e80 (DEF equal to signoff-12's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
+signoff-12,eco2,d722f15 (clean clone; empty build folder),signoff of marengo_tjd,0.454,0.000,0.053,1,deck main rules 0; router 0,1393187,54.4
+signoff-12-eco2,eco2,4b42220 (same clone; layout of signoff-12),signoff of marengo_tjd_eco2,0.454,0.000,0.053,scratch route of the changed nets,deck main rules 0; router 0 on the routed nets,1393187,54.4
+drc-extra-5,eco2,release 1.3's GDS of the build of bef7ec7 (DEF equal to signoff-12-eco2's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
+release-12,eco2,4b42220 (build of signoff-12-eco2),release bars of marengo_tjd_eco2,0.454,0.000,0.053,scratch route of the changed nets,deck main rules 0; router 0 on the routed nets,1393187,54.4
