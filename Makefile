@@ -10,8 +10,6 @@ include scripts/size.mk
 include scripts/drc_extra.mk
 include scripts/gating/survey.mk
 include scripts/lockstep/lockstep.mk
-include scripts/gds_layers.mk
-include flow/eco2.mk
 
 space := $(subst ,, )
 comma := ,
@@ -110,12 +108,12 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# The layout to GDS with its hand-off views, then the sign-off command and the project's own checks, for
-# release 1.2 and for the metal-only ECO of release 1.3 on its layout. The script records each level's
-# verdict, and this target fails if a level failed.
-SIGNOFF_LEVELS ?= marengo_tjd marengo_tjd_eco2
+# The layout to GDS with its hand-off views, then the sign-off command and the project's own checks at
+# level marengo_tjd_130, the 130 MHz grade. The script records the level's verdict, and this target fails
+# if the level failed. Releases 1.0 to 1.3 are signed off at their own commits (README).
+SIGNOFF_LEVELS ?= marengo_tjd_130
 
-.PHONY: signoff-marengo_tjd signoff-marengo_tjd_eco2
+.PHONY: signoff-marengo_tjd_130
 
 signoff:
 	rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff-own/$(level)/verdict)
@@ -125,8 +123,5 @@ signoff:
 	  grep -q ' 0 failed$$' build/signoff-own/$$level/verdict 2>/dev/null || status=1; \
 	done; exit $$status
 
-signoff-marengo_tjd: eco views
-	-scripts/signoff.sh marengo_tjd
-
-signoff-marengo_tjd_eco2: eco2-src eco2-synth eco2 eco2-views
-	-scripts/signoff.sh marengo_tjd_eco2
+signoff-marengo_tjd_130: eco views
+	-scripts/signoff.sh marengo_tjd_130

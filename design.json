@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.55, "target_ns": 8.55},
+    {"port": "clk", "period_ns": 7.69, "target_ns": 7.69},
     {"port": "fe_clk", "period_ns": 9.615, "target_ns": 9.615}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -34,7 +34,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=config", "+test=iterations", "+test=malformed", "+test=backpressure",
                  "+test=reset_job", "+test=reset_packet", "+test=reset_result", "+test=mbist", "+test=mbist_during_job",
-                 "+test=refit_shift8"]
+                 "+test=refit_shift8", "+test=taps_held"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tjd_model.py",

@@ -1,4 +1,4 @@
-set clk_period 8.55
+set clk_period 7.69
 set fe_clk_period 9.615
 set test_value 0
 

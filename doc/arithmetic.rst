@@ -39,7 +39,7 @@ A burst has 148 symbol positions ``n = 0 .. 147``. Each user has its own symbol 
      - data bits ``j = n - 31``
      - none
 
-Each user's 26 training bits come with the job (``doc/interface.rst``, job descriptor). Bit ``t`` of the descriptor field is the training bit at position ``61 + t``.
+Each user's 26 training bits come with the job (*Marengo-TJD interface*, section Job packet). Bit ``t`` of the descriptor field is the training bit at position ``61 + t``.
 
 Symbols before the burst (``n = -1, -2``) are taken as +1 by the detector's start state.
 
@@ -214,7 +214,7 @@ The solve runs separately on the real and the imaginary parts, with four Gauss-S
 - ``t = 7 c[i] - sum over j != i of G[i][j] h[j]``
 - ``h[i] = clamp((2313 t + 2^23) >>> 24, -128, 127)``
 
-where 2313 is ``round(2^24 / 7252)`` and the factor 7 is the soft symbols' scale. The refitted taps are written to the burst buffer (*Marengo-TJD microarchitecture*, section Burst buffer map) and serve the next iteration.
+where 2313 is ``round(2^24 / 7252)`` and the factor 7 is the soft symbols' scale. The refitted taps are written to the burst buffer (*Marengo-TJD units and their interfaces*, section Burst buffer map) and serve the next iteration.
 
 Held taps
 ~~~~~~~~~
@@ -224,6 +224,8 @@ The constant diagonal assumes soft symbols of full magnitude. When the metric sh
 While the backward pass delivers the burst's a-posteriori values, the refit counts for each user the confident data positions, ``strong[0]`` from ``LA(n)`` and ``strong[1]`` from ``LB(n)``. A position counts when it is one of the 114 data positions (neither tail, stealing flag nor training) and its raw a-posteriori value is at least 112 or at most -112. The test is on the raw value, not on the soft symbol, because ``>>>`` rounds toward minus infinity and the soft symbol reaches -7 from -97 but +7 only from +112. Known positions never count. The count is 0 to 114 and starts from 0 for each burst in each iteration that has a refit (1 to N-1), so a one-iteration job has neither refit nor count.
 
 When ``strong[u] < 64``, user ``u`` is held. The solve then skips the updates of rows ``i = 3u .. 3u + 2`` in every sweep, so those taps keep their start values, and the updates of the other user's rows read them as they are. When both users are held, the refitted taps equal the start taps. A held user's taps are still written back to the burst buffer as the refit's result, so the next iteration reads its start taps again.
+
+The result reports the holds. A user's taps held bit (bit 30 of its quality beat, *Marengo-TJD interface*, section Result packet) is 1 when ``strong[u] < 64`` in at least one refit pass of the job, that is for at least one burst in at least one of iterations 1 to N-1, and 0 when the user was refitted in every pass. A job of one iteration has no refit pass, so its flags are 0. The bit says only that a hold happened. It does not count the holds, and it does not tell which burst or iteration was held.
 
 The count is a deliberately simple measure. It does not weigh how weak the other positions are, so a burst with 64 confident positions and 50 positions near zero is refitted, and one with 63 confident positions and 51 just below the threshold is held. The threshold of 64 is a fixed value of the block. We chose it with the reference model from the tap-error ratios that *Marengo-TJD integration notes*, section Metric shift, tabulates for every shift: at a shift one step above the one that the sample level calls for, most bursts count more than 64, and two steps above, almost none do.
 

@@ -274,15 +274,19 @@ A result packet has 22 beats, with ``m_axis_tlast`` on beat 21.
    * - 1
      - bits 23:16 flags (table above), bits 2:0 the number of iterations run, other bits 0
    * - 2
-     - user 0 quality: bit 31 parity holds, bits 8:0 error count, other bits 0
+     - user 0 quality: bit 31 parity holds, bit 30 taps held, bits 8:0 error count, other bits 0
    * - 3 to 11
      - user 0 bits, 32 per beat, least significant bit first
    * - 12
      - user 1 quality, as beat 2
-   * - 13 to 21 user 1 bits, as beats 3 to 11
-     - 
+   * - 13 to 21
+     - user 1 bits, as beats 3 to 11
 
 Each user's 288-bit field holds the decoded bits ``u(0)`` to ``u(184)`` in bits 0 to 184, the class II bits (code bits 378 to 455) in bits 185 to 262, and zeros in bits 263 to 287. ``u`` is the decoder input of TS 45.003, Section 3.1.2.2, so the host rebuilds the speech bits ``d`` from it as that section states. The quality fields are defined in *Arithmetic of the detector, decoders and refit*, section Quality figure.
+
+Bit 30 of a user's quality beat is the user's taps held bit. A refit pass is the channel refit of one burst in one iteration, and a job of ``N`` iterations runs one for each burst in iterations 1 to ``N-1`` (*Arithmetic of the detector, decoders and refit*, section Channel refit). The bit is 1 when the refit held the user's start taps in at least one of the job's refit passes, and 0 otherwise (section Held taps of the same note). A job of one iteration runs no refit pass, so both of its taps held bits are 0.
+
+The taps held bits of a result are those of the job whose tag beat 0 carries. They do not depend on the buffer that held the job, on when the result leaves, or on any other job. A reset discards them with the jobs and results that it discards. Up to release 1.2 bit 30 is always 0. A host written for those releases must ignore the bit, and a 0 from them does not mean that the taps were refitted.
 
 Reset
 -----

@@ -232,3 +232,35 @@ The inputs beside ``start`` are held until ``done``.
 ``bist_men_full`` enables the 512-word macros, ``bist_men_mid`` the 256-word and ``bist_men_small`` the 64-word ones, each only at addresses below its depth. ``bist_en`` changes only with every enable low in the cycle before and the cycle after, as the SRAM datasheet requires.
 
 ``tjd_sequencer`` connects to all of the above and to every wrapper's functional port. It offers the lower free buffer for loading, starts the oldest loaded job when the engine is idle, runs its iterations, writes the decoders' decision words and the class II words into the job's buffer, starts the result output, and frees the buffer on its ``done``. It reports ``idle`` to ``tjd_mbist`` when no buffer holds a job and both the input and the result output are idle, and keeps every functional enable low while ``active`` is high.
+
+Taps held bits
+--------------
+
+The taps held bits of the result packet's quality beats (*Marengo-TJD interface*, section Result packet) take four registers in the sequencer. The core reset clears all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Set or loaded
+     - Cleared
+   * - ``engine_taps_held[u]``
+     - set in every cycle in which ``refit_taps_held[u]`` is high
+     - at ``send_start``, the sequencer's start of a result, which wins over a set in the same cycle
+   * - ``result_taps_held[u]``
+     - takes ``engine_taps_held[u]`` at ``send_start``
+     - by the core reset only
+
+``tjd_reestimator`` gives ``taps_held[u]`` as its tap write request (``write_request``, high in its two write states) and ``strong[u] < 64``. The bits pass through ``tjd_bmu`` and ``tjd_detector`` as ``refit_taps_held[1:0]``. ``tjd_result_output`` takes ``result_taps_held[1:0]`` as ``taps_held[1:0]`` and puts them in bit 30 of beats 2 and 12.
+
+- The re-estimator starts only in a refit pass, since ``tjd_bmu`` requests its collection only with ``refit`` high, so a job of one iteration never sets an engine bit.
+- The count that decides a hold is cleared when the re-estimator starts a pass and grows only while it collects, so it is stable through both write states, however long a write waits for the burst buffer's port.
+- A detector pass ends only once the re-estimator has written its last taps (``refit_busy``), so every set of a job comes before that job's finish.
+- ``send_start`` and ``sending`` are loaded at the same edge as ``result_taps_held``, and the result output's ``start`` is the registered ``send_start``. The result output therefore sees its job's bits from its ``start`` to its ``done``, as it sees the tag and the error counts.
+
+One pair of engine registers serves both buffers because every refit write request of a job comes after the start of the previous job's result and before the start of its own. The sequencer starts a result in the cycle after a job finishes when the result output is idle, and otherwise in the cycle after the other result's ``done``.
+
+- A job that finishes while the other buffer's result is being sent leaves no loaded job behind it, since both buffers are taken. The engine stays idle until that result has ended and this job's result has started.
+- A job that finishes with no result in flight starts its result in the next cycle. The next job enters the engine in that cycle at the earliest, and its first refit write request follows its first burst's detector pass, at least 296 cycles later.
+
+The sequencer's assertion ``taps_held_owner`` checks in every bench run that no refit write request comes while a finished job waits for its result, which also rules out a set in a ``send_start`` cycle.

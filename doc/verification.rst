@@ -25,8 +25,10 @@ The model parses the input stream beat by beat, with settings, flags and every d
      - each drop rule of the interface raises its flag in the next job, and settings are kept or applied
    * - ``test_crc_matches_hand_computed_values``
      - CRC-8 against hand-computed values and the catalogue check value
+   * - the eight tests of ``tests/model/test_taps_held.py``
+     - a user's taps held bit is the OR of its holds over the job's refit passes, also when the user is held only in iteration 1 or only in a later iteration, and 0 in a job of one iteration. The bit changes bit 30 of its own quality beat and nothing else, and does not pass into the next job of a stream. The result of each of the 14 tags of ``taps_held.out.hex`` carries its planned pair of bits, and bits 29:9 of every quality beat of every case file are 0.
 
-Each check was seen to fail on a bad input. The bit and parity checks fail on a flipped bit (``test_bit_check_sees_a_flipped_bit``, ``test_parity_check_fails_on_a_changed_bit``), and the CRC check fails with a wrong start value. The parser tests were run against six changed copies of the parser (descriptor check, unknown type, count without ``tlast``, shift range, the drop through ``tlast`` and the CRC feedback), and every change failed at least one test. The drop through ``tlast`` survived at first, so ``test_beats_after_a_failed_header_are_dropped_through_tlast`` was added.
+Each check was seen to fail on a bad input. The bit and parity checks fail on a flipped bit (``test_bit_check_sees_a_flipped_bit``, ``test_parity_check_fails_on_a_changed_bit``), and the CRC check fails with a wrong start value. The parser tests were run against six changed copies of the parser (descriptor check, unknown type, count without ``tlast``, shift range, the drop through ``tlast`` and the CRC feedback), and every change failed at least one test. The drop through ``tlast`` survived at first, so ``test_beats_after_a_failed_header_are_dropped_through_tlast`` was added. The taps held tests were run against two changed copies of the model. With the bit taken from the job's last refit pass alone, the two tests of a hold in one iteration failed. With the users' bits swapped in the quality beats, four tests failed.
 
 Testbench
 ---------
@@ -81,6 +83,9 @@ The source holds each beat until it is taken, drives random data while ``s_axis_
    * - ``refit_shift8``
      - one two-iteration job of small samples (RMS 12 LSB) at a metric shift of 8, set by a configuration packet. The burst buffers' model of ``tb/models`` records the first write of each refitted tap word, and the bench compares each with the model's and prints ``FIGURE refit_error_ratio``, the squared error of the refitted taps against the channel over that of the supplied taps (``tests/cases/refit_shift8.taps.hex``).
      - E1, E5
+   * - ``taps_held``
+     - fourteen jobs (tags 0x1201 to 0x120E) that give the taps held bits of release 1.3 every pattern, with back-to-back jobs behind a stalled sink, a reset and a memory test. Section Taps held bits lists them.
+     - 
 
 Interpretations
 ---------------
@@ -99,12 +104,160 @@ Release 1.2 gates the clocks of its register banks and keeps release 1.1's funct
 
 A random start in a two-state simulation may leave the reset synchronizer low, so that the units see no falling reset edge. A register behind a closed gate then keeps its random value, where the free clock of release 1.1 cleared it through its reset branch. The four-state simulator and the silicon act on the reset's level, so the lockstep starts both synchronizers high. ``make lockstep-bad`` runs two planted faults, the detector's step information gated open (differences at the forward stores' addresses, and the testbench fails) and every SRAM clock gate held open (differences at the SRAM clock pins, while the testbench passes).
 
+Taps held bits
+--------------
+
+Release 1.3 reports in bit 30 of each quality beat whether the refit held the user's start taps in at least one refit pass of the job (*Marengo-TJD interface*, section Result packet). The model sets the bit from its own holds, so the testbench compares it as part of every result beat. The run ``taps_held`` covers the cases in which the sequencer's one pair of engine registers (*Marengo-TJD units and their interfaces*, section Taps held bits) could give a result the bits of another job. All jobs have a metric shift of 4 unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tags
+     - Iterations, ratio
+     - Bits (user 0, user 1)
+     - Case
+   * - 0x1201, 0x1202
+     - 4, -6 dB
+     - 1 0, 1 1
+     - User 0 is held in every iteration. User 1 is refitted in every pass of 0x1201 and held in one burst of iteration 1 alone in 0x1202.
+   * - 0x1203
+     - 3, +4 dB, shift 3
+     - 1 1
+     - User 0 is refitted in every burst of iteration 1 and held in one burst of iteration 2, so only a later iteration sets its bit.
+   * - 0x1204
+     - 4, +4 dB
+     - 1 1
+     - User 0 is held in one burst of iteration 3 alone.
+   * - 0x1205
+     - 1, 0 dB, shift 5
+     - 0 0
+     - A job of one iteration right after the held job 0x1204.
+   * - 0x1206 to 0x1209
+     - 3, -6 dB, 0 dB, +6 dB, 0 dB
+     - 1 0, 0 0, 0 1, 0 0
+     - Back-to-back jobs in both buffers. The sink is low for 24,000 cycles and then random, and later low for 28,000 cycles and then sparse, so that results leave while the next job refits.
+   * - 0x120A, 0x120B
+     - 1 and 2, 0 dB, shift 5
+     - 0 0, 1 1
+     - The sink is low for 25,000 cycles. 0x120B ends with both users held while the result of 0x120A waits, and a reset about 2,000 cycles later discards both results.
+   * - 0x120C
+     - 2, 0 dB
+     - 0 0
+     - Refitted in every pass after the reset, so no bit of 0x120B may reach it.
+   * - 0x120D, 0x120E
+     - 2, +6 dB and -6 dB
+     - 0 1, 1 0
+     - A memory test between two jobs that hold different users.
+
+On the RTL of release 1.3, a copy of the bench that also watched the sequencer's buffer states (not kept in the project) showed 22 tap writes while the result of 0x1206 was sent, and 32 while that of 0x1207 was sent, 16 cycles of them with a taps held bit of 0x1208 high. While the result of 0x120A was stalled, 0x120B made 16 tap writes, 12 cycles of them with a bit high.
+
+At its end every run prints the number of received quality beats with the bit set and with it clear, for each user (``FIGURE taps_held_set_user0``, ``taps_held_set_user1``, ``taps_held_clear_user0`` and ``taps_held_clear_user1``). Only beats that arrive are counted. The figures below come from ``make -C tb`` on the RTL of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - User 0 set
+     - User 0 clear
+     - User 1 set
+     - User 1 clear
+   * - ``workload``
+     - 4
+     - 0
+     - 4
+     - 0
+   * - ``config``
+     - 3
+     - 1
+     - 3
+     - 1
+   * - ``iterations``
+     - 3
+     - 1
+     - 3
+     - 1
+   * - ``malformed``
+     - 0
+     - 16
+     - 0
+     - 16
+   * - ``backpressure``
+     - 0
+     - 4
+     - 0
+     - 4
+   * - ``reset_job``
+     - 0
+     - 2
+     - 0
+     - 2
+   * - ``reset_packet``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``reset_result``
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ``mbist``
+     - 2
+     - 1
+     - 2
+     - 1
+   * - ``mbist_during_job``
+     - 2
+     - 0
+     - 2
+     - 0
+   * - ``refit_shift8``
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``taps_held``
+     - 6
+     - 6
+     - 5
+     - 7
+
+Three runs receive no bit of 1. Every job of ``malformed`` and ``backpressure`` runs one iteration. In ``reset_job`` the two results with both bits set (tags 0x601 and 0x602) fall in the part that the reset discards. In ``reset_result`` the result that the reset cuts short delivers the quality beat of user 0 but not that of user 1. The two results of ``taps_held`` that the reset discards are not counted.
+
+The sequencer's assertion ``taps_held_owner`` checks in every cycle that no tap write and no taps held bit of the detector comes while a finished job waits for its result. It is active in every run of the top-level testbench and of the sequencer's unit bench. On a copy of the sequencer whose result start also waited for an idle engine with no loaded job, it failed in ``workload`` and ``taps_held``, while ``backpressure``, whose jobs make no refit pass, passed.
+
+``make lockstep-eco2`` runs release 1.3's RTL beside release 1.2's (commit ``f5a04a1``) in every run of release 1.3's testbench, from zero and from two random starts, with the checks of section Release 1.2 against release 1.1. Bit 30 of ``m_axis_tdata`` is set aside while beat 2 or 12 of a packet is on the port, counted by handshakes from reset or the last ``tlast``, and every other port bit and every SRAM pin is compared in every cycle. From zero the SRAM data pins are compared in every cycle too. From a random start an idle data pin selects among registers without reset that differ between the copies until they load, so there they are compared while either copy enables the macro, as in release 1.2's check. The check fails unless bit 30 differed in some quality beat of each user, and ``make lockstep-eco2-bad`` runs four planted faults (the bit also in a data beat, a copy in bit 29, a burst-buffer read added on a held quality beat, and an idle SRAM address forced to 0), each of which fails naming its pin.
+
+The unit benches of the four changed units follow the new ports. Each new check was seen to fail on a copy of the RTL with the change in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Check
+     - Seen to fail on
+   * - result output (``tests/unit/io``)
+     - ``taps_held`` is drawn per result, for both users, in the bench's own 41 results and in the 40 cases that ``result_cases.py`` passes through the model's ``result_beats``. Bit 30 of beats 2 and 12 is compared in every result, and the bench fails unless each user's bit was sent both ways.
+     - the two users' bits swapped in ``tjd_result_output`` (70 wrong beats)
+   * - branch-metric unit (``tests/unit/bmu``)
+     - ``refit_taps_held`` is collected up to each burst's second tap word and compared there with the ``held0`` and ``held1`` fields of the model's ``refit_held`` trace. Both bits must be low after the last tap word of every pass, also in the last iteration, which has no refit.
+     - the bits swapped in ``tjd_reestimator``, and the bits given without the write request (both in the run ``default``)
+   * - detector (``tests/unit/detector``)
+     - The stand-in branch-metric unit drives ``refit_taps_held`` with the burst index plus one while its refit is busy. The detector's output must equal it in every cycle, and each bit must be high at some time.
+     - the bits swapped at the detector's instance of the unit
+   * - sequencer (``tests/unit/sequencer``)
+     - The stand-in detector drives two bits of its key in the tap write of each refit pass, and the stand-in result output sends ``taps_held`` in bit 30 of its beats 2 and 3. The bench ORs the stand-in's bits over the job's refit passes and compares the whole packet. ``basic`` and ``stress`` fail unless each user's bit arrived both ways.
+     - engine bits not cleared at ``send_start``, and the bits swapped at the sequencer's input in ``marengo_tjd`` (both in ``basic``)
+
+The detector's check is of the wiring alone, since the bits come from a stand-in. In the branch-metric unit's runs users 0 and 1 are held in 5 and 4 of 24 checked bursts (``default``), 24 and 0 of 24 (``strong``), 5 and 1 of 8 (``fine``), and in every checked burst of ``coarse``, ``middle`` and ``odd``. The half-rate runs repeat these jobs. The sequencer's runs receive results with each bit set and clear, except ``backpressure``, whose jobs run one iteration.
+
 Known weaknesses
 ----------------
 
 
 - At the default metric shift of 8 and samples of about 40 LSB the a-posteriori values stay far below 112, so both users are held and the refit returns the supplied taps (``test_refit_at_default_shift_holds_taps``). Release 1.0's refit made the squared tap error of that case rise from 796 to 8,851.
-- The held flags are visible at no port. The top-level bench sees a hold only through the refitted tap words (``refit_shift8``, where both users are held), and the unit bench of the branch-metric unit compares the refitted taps of jobs with none, one and both users held, but not the flags of the model's ``refit_held`` trace.
+- From release 1.3 the held flags reach the result port, but only as one bit per user and job. The top-level bench cannot tell a hold in the wrong burst or iteration from the right one as long as the job holds that user somewhere. The branch-metric unit's bench compares ``refit_taps_held`` with the model's ``refit_held`` trace burst by burst, and the top-level bench sees the holds themselves only through the refitted tap words (``refit_shift8``, where both users are held).
+- The sequencer's bench drives the detector's taps held bits from a stand-in, for one cycle per refit pass. The re-estimator holds them for the whole tap write request, which lasts longer when the write waits for the burst buffer. The branch-metric unit's bench collects the bits over the whole request, but the last coverage run found no top-level run in which the write waits (section Coverage).
 - The refitted taps are observed through the project's own model of the 512x64 burst buffer macro, which stands in for the kit's model in the sign-off of release 1.1 and in ``make -C tb``. It was written from the kit's pin list and passes every run, but it is not the kit's model.
 - The bench allows ``s_axis_tready`` to stay high for three edges after the beat that fills the second buffer. A beat taken in that window is caught only through the results.
 - ``scan_out`` is not checked, since its value in operation is not specified.
@@ -116,6 +269,8 @@ Status
 The model tests pass (29 tests). On the RTL of commit ``7a56419`` all ten runs pass in Verilator (3.6 s together) and in the simulator, with ``FIGURE job_cycles 21433`` and ``FIGURE acs_units 8`` from the workload run.
 
 With the held taps of release 1.1 the model tests pass (34 tests), and all eleven runs pass in Verilator with ``FIGURE refit_error_ratio 1.000`` from ``refit_shift8``. On release 1.0's RTL that run gives 10.262.
+
+On the RTL of release 1.3 the model tests pass (42 tests), and all twelve runs of ``make -C tb`` pass in Verilator (``taps_held`` in 1.2 s), with ``FIGURE job_cycles 21433``, ``FIGURE acs_units 8`` and ``FIGURE refit_error_ratio 1.000``. The unit benches pass as their Makefiles run them: the three benches of ``tests/unit/io`` in Verilator and in the simulator, the branch-metric unit's 10 runs, lint and two runs in the simulator, the detector's 10 runs, lint and four runs in the simulator, and the sequencer's 7 runs in Verilator and in the simulator. The sign-off run of release 1.3 (*Metal-only ECO of release 1.3*, in ``runs/``) runs the bench, coverage, mutants and the gate-level runs, and the lockstep check is among its own checks.
 
 Each bench check was seen to fail on a copy of the RTL of commit ``4f03ad2`` with one fault put in by hand:
 

@@ -462,6 +462,7 @@ class JobModel:
             self.trace.write("taps", 1, b, taps_word(taps[0]), taps_word(taps[1]))
         self.decisions = [None, None]
         self.error_counts = [0, 0]
+        self.taps_held = [0, 0]
 
     # A-PRIORI VALUES
     def apriori(self, burst_index, iteration):
@@ -595,6 +596,8 @@ class JobModel:
                   for user in range(2)]
         held = [count < REFIT_STRONG_MIN for count in strong]
         self.trace.write("refit_held", iteration, burst_index, (strong[0], 8), (strong[1], 8), int(held[0]), int(held[1]))
+        for user in range(2):
+            self.taps_held[user] |= int(held[user])
 
         fitted = np.zeros_like(taps)
         for part in range(2):
@@ -696,18 +699,18 @@ class JobModel:
             self.trace.write("class2", user, (sum(b << i for i, b in enumerate(bits[:64])), 64),
                              (sum(b << i for i, b in enumerate(bits[64:])), 16))
         self.class2 = class2
-        beats = result_beats(self.job, self.decisions, class2, self.error_counts)
+        beats = result_beats(self.job, self.decisions, class2, self.error_counts, self.taps_held)
         for index, beat in enumerate(beats):
             self.trace.write("result", index, (beat, 32), 1 if index == RESULT_BEATS - 1 else 0)
         return beats
 
 
-def result_beats(job, decisions, class2, error_counts):
+def result_beats(job, decisions, class2, error_counts, taps_held=(0, 0)):
     beats = [(RESULT_SYNC << 16) | job.tag, ((job.flags & 0xFF) << 16) | job.iterations]
     for user in range(2):
         u = decisions[user]
         parity = 1 if parity_holds(u) else 0
-        beats.append((parity << 31) | error_counts[user])
+        beats.append((parity << 31) | (taps_held[user] << 30) | error_counts[user])
         bits = list(u[:185]) + list(class2[user]) + [0] * 25
         for w in range(9):
             beats.append(sum(bits[32 * w + i] << i for i in range(32)))

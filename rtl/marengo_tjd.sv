@@ -332,6 +332,8 @@ module marengo_tjd (
   logic [2:0]    result_iterations;
   logic [8:0]    result_error_count0;
   logic [8:0]    result_error_count1;
+  logic [1:0]    result_taps_held;
+  logic [1:0]    detector_refit_taps_held;
   logic          result_done;
   logic          result_idle;
   logic          result_bb_read_en;
@@ -399,6 +401,7 @@ module marengo_tjd (
     .detector_training0       (detector_training0),
     .detector_training1       (detector_training1),
     .detector_done            (detector_done),
+    .detector_refit_taps_held (detector_refit_taps_held),
     .detector_bb_en           (detector_bb_en),
     .detector_bb_write        (detector_bb_write),
     .detector_bb_addr         (detector_bb_addr),
@@ -480,6 +483,7 @@ module marengo_tjd (
     .result_iterations        (result_iterations),
     .result_error_count0      (result_error_count0),
     .result_error_count1      (result_error_count1),
+    .result_taps_held         (result_taps_held),
     .result_done              (result_done),
     .result_idle              (result_idle),
     .result_bb_read_en        (result_bb_read_en),
@@ -566,6 +570,7 @@ module marengo_tjd (
     .training0        (detector_training0),
     .training1        (detector_training1),
     .done             (detector_done),
+    .refit_taps_held  (detector_refit_taps_held),
     .bb_en            (detector_bb_en),
     .bb_write         (detector_bb_write),
     .bb_addr          (detector_bb_addr),
@@ -679,6 +684,7 @@ module marengo_tjd (
     .iterations    (result_iterations),
     .error_count0  (result_error_count0),
     .error_count1  (result_error_count1),
+    .taps_held     (result_taps_held),
     .done          (result_done),
     .idle          (result_idle),
     .bb_read_en    (result_bb_read_en),

@@ -31,6 +31,7 @@ module tjd_bmu
   input  logic signed [10:0] apost0,
   input  logic signed [10:0] apost1,
   output logic               refit_busy,
+  output logic [1:0]         refit_taps_held,
   output logic               bb_en,
   output logic               bb_write,
   output logic [8:0]         bb_addr,
@@ -1208,7 +1209,8 @@ module tjd_bmu
     .write_request  (refit_request),
     .write_address  (refit_address),
     .write_data     (refit_data),
-    .write_grant    (refit_grant)
+    .write_grant    (refit_grant),
+    .taps_held      (refit_taps_held)
   );
 
   assign refit_busy = !reestimator_ready || collect_pending || bb_write;

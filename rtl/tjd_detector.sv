@@ -15,6 +15,7 @@ module tjd_detector
   input  logic [25:0]       training0,
   input  logic [25:0]       training1,
   output logic              done,
+  output logic [1:0]        refit_taps_held,
 
   output logic              bb_en,
   output logic              bb_write,
@@ -148,6 +149,7 @@ module tjd_detector
     .apost0          (apost0),
     .apost1          (apost1),
     .refit_busy      (refit_busy),
+    .refit_taps_held (refit_taps_held),
     .bb_en           (bb_en),
     .bb_write        (bb_write),
     .bb_addr         (bb_addr),

@@ -20,7 +20,8 @@ module tjd_reestimator (
   output logic               write_request,
   output logic [8:0]         write_address,
   output logic [63:0]        write_data,
-  input  logic               write_grant
+  input  logic               write_grant,
+  output logic [1:0]         taps_held        // a held user's taps are being written
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -552,6 +553,7 @@ module tjd_reestimator (
   // TAP WORDS
   assign write_request = (state == REFIT_WRITE0) || (state == REFIT_WRITE1);
   assign write_address = {refit_burst, (state == REFIT_WRITE1) ? 6'd44 : 6'd43};
+  assign taps_held = {write_request && held1, write_request && held0};
 
   always_comb begin
     write_data = 64'd0;

@@ -16,6 +16,7 @@ module tjd_result_output
   input  logic [2:0]  iterations,
   input  logic [8:0]  error_count0,
   input  logic [8:0]  error_count1,
+  input  logic [1:0]  taps_held,
   output logic        done,
   output logic        idle,
 
@@ -106,9 +107,9 @@ module tjd_result_output
       case (beat_part)
         4'd0: begin
           if (beat_user) begin
-            beat_data = {remainder1 == PARITY_TARGET, 22'h0, error_count1};
+            beat_data = {remainder1 == PARITY_TARGET, taps_held[1], 21'h0, error_count1};
           end else begin
-            beat_data = {remainder0 == PARITY_TARGET, 22'h0, error_count0};
+            beat_data = {remainder0 == PARITY_TARGET, taps_held[0], 21'h0, error_count0};
           end
         end
         4'd1: begin

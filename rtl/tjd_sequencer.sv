@@ -33,6 +33,7 @@ module tjd_sequencer
   output logic [25:0]        detector_training0,
   output logic [25:0]        detector_training1,
   input  logic               detector_done,
+  input  logic [1:0]         detector_refit_taps_held,
   input  logic               detector_bb_en,
   input  logic               detector_bb_write,
   input  logic [8:0]         detector_bb_addr,
@@ -118,6 +119,7 @@ module tjd_sequencer
   output logic [2:0]         result_iterations,
   output logic [8:0]         result_error_count0,
   output logic [8:0]         result_error_count1,
+  output logic [1:0]         result_taps_held,
   input  logic               result_done,
   input  logic               result_idle,
   input  logic               result_bb_read_en,
@@ -505,6 +507,22 @@ module tjd_sequencer
   assign detector_training1 = training1[active];
   assign decoder_last_iteration = iteration_last;
 
+  // TAPS HELD BITS
+  // One pair of engine bits serves both buffers, because a job's result starts before the next job's first refit
+  logic [1:0] engine_taps_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_taps_held <= '0;
+      result_taps_held <= '0;
+    end else if (send_start) begin
+      engine_taps_held <= '0;
+      result_taps_held <= engine_taps_held;
+    end else begin
+      engine_taps_held <= engine_taps_held | detector_refit_taps_held;
+    end
+  end
+
   // RESULT OUTPUT
   assign result_buffer = sending;
   assign result_tag = tag[sending];
@@ -708,5 +726,7 @@ module tjd_sequencer
   decisions_in_decode: assert property (@(posedge clk) (decoder0_decision_valid || decoder1_decision_valid) |-> decode && iteration_last);
   memory_test_when_idle: assert property (@(posedge clk) mbist_active |-> phase == PHASE_IDLE && mbist_idle);
   result_reads_while_sending: assert property (@(posedge clk) result_bb_read_en |-> state[sending] == BUFFER_SENDING);
+  taps_held_owner: assert property (@(posedge clk) (detector_bb_write || detector_refit_taps_held != 2'b00)
+                                    |-> state[0] != BUFFER_DONE && state[1] != BUFFER_DONE);
 
 endmodule

@@ -118,7 +118,7 @@ tie-slew:
 # LEF ABSTRACT
 # The built abstract must keep release 1.1's outline, pins and pin shapes, which the chip has placed
 LEF_BUILT ?= build/backend/views/marengo_tjd.lef
-LEF_REFERENCE ?= views/eco1/marengo_tjd.lef
+LEF_REFERENCE ?= views/release-1.2/marengo_tjd.lef
 LEF_CASES := tests/cases/lef
 
 .PHONY: check-lef check-lef-bad

@@ -27,15 +27,11 @@ step() {
 step model python3 -m pytest -q tests/model
 
 # SPECIFICATION, DESIGN AND BENCH
-step signoff-function signoff run signoff/marengo_tjd.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+step signoff-function signoff run signoff/marengo_tjd_130.toml --only lock,design,bench,mutants --out build/ci/signoff-function
 
-# FUNCTION AGAINST RELEASE 1.1
+# FUNCTION AGAINST RELEASE 1.3
 step lockstep make lockstep
 step lockstep-bad make lockstep-bad
-
-# RELEASE 1.3 AGAINST RELEASE 1.2
-step lockstep-eco2 make lockstep-eco2
-step lockstep-eco2-bad make lockstep-eco2-bad
 
 # RESET IN FOUR STATES
 step reset-xcheck make reset-xcheck
@@ -45,7 +41,7 @@ step reset-xcheck-bad make reset-xcheck-bad
 step flow make ci-flow
 step floorplan-check make check-floorplan
 step lef-bad make check-lef-bad
-step early signoff run signoff/marengo_tjd.toml --early build/flow/placed.def --out build/ci/signoff-early
+step early signoff run signoff/marengo_tjd_130.toml --early build/flow/placed.def --out build/ci/signoff-early
 step equivalence make equivalence
 
 if [ "$failed" -ne 0 ]; then

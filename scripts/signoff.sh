@@ -2,25 +2,14 @@
 # Runs the sign-off command on one level's built layout, then each of the project's own checks, and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
-level=${1:-marengo_tjd}
+level=${1:-marengo_tjd_130}
 
 # LEVELS
-# Release 1.2 is built in build/flow and build/backend; the metal-only ECO of release 1.3 in build/eco2
-# from release 1.2's routed layout
+# Release 2.0, the 130 MHz grade, is built in build/flow and build/backend
 case $level in
-  marengo_tjd)
+  marengo_tjd_130)
     backend=build/backend
     overrides=()
-    ;;
-  marengo_tjd_eco2)
-    backend=build/eco2/backend
-    rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("build/eco2/design.json"))["files"]))') || exit 2
-    # The used spare flops are on no scan chain, which the reset check must be told
-    flops=$(make -s eco2-flops) && [ -n "$flops" ] || exit 2
-    # make -o keeps the release stages from remaking the ECO's database under the release's rules
-    overrides=(-o "$backend/eco.odb" BACKEND_DIR="$backend" FLOW_DIR=build/eco2/flow CHECKS_DIR=build/eco2/checks
-               RTL_FILES="$rtl_files" LEF_BUILT="$backend/views/marengo_tjd.lef" LEF_REFERENCE=views/marengo_tjd.lef
-               RESET_SHIFT_ARGS="--off-chain $flops")
     ;;
   *)
     echo "signoff.sh: unknown level $level" >&2
@@ -67,12 +56,7 @@ step tie-report make "${overrides[@]}" tie-report TIE_NETLIST=$backend/eco.v TIE
 step tie-slew make "${overrides[@]}" tie-slew TIE_SIGNOFF_RUN=build/signoff/$level
 step equivalence make "${overrides[@]}" equivalence-final
 step lef make "${overrides[@]}" check-lef
-if [ "$level" = marengo_tjd_eco2 ]; then
-  step lockstep make "${overrides[@]}" lockstep-eco2
-  step gds-layers make "${overrides[@]}" eco2-gds-layers
-else
-  step lockstep make "${overrides[@]}" lockstep
-fi
+step lockstep make "${overrides[@]}" lockstep
 
 # EACH CHECK ON ITS PLANTED BAD INPUT
 step checks-bad make "${overrides[@]}" backend-checks-bad
@@ -81,11 +65,7 @@ step reset-xcheck-bad make "${overrides[@]}" reset-xcheck-bad
 step grid-report-bad make "${overrides[@]}" grid-report-bad
 step tie-report-bad make "${overrides[@]}" tie-report-bad
 step lef-bad make "${overrides[@]}" check-lef-bad
-if [ "$level" = marengo_tjd_eco2 ]; then
-  step lockstep-bad make "${overrides[@]}" lockstep-eco2-bad
-  step gds-layers-bad make "${overrides[@]}" eco2-gds-layers-bad
-  step reset-shift-off-chain-bad make "${overrides[@]}" eco2-reset-shift-bad
-fi
+step lockstep-bad make "${overrides[@]}" lockstep-bad
 
 if [ "$failed" -ne 0 ]; then
   echo "$level failed steps:$failures"

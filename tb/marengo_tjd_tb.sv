@@ -205,6 +205,7 @@ module marengo_tjd_tb;
   int held_edges = 0;
   int last_first_beat = -1;
   int job_cycles = 0;
+  int taps_held_count [2][2] = '{'{0, 0}, '{0, 0}};   // user, received flag
   logic in_packet = 1'b0;   // a result packet has started and not ended
   logic waiting = 1'b0;     // last edge showed tvalid high and tready low
   logic [32:0] waiting_beat;
@@ -327,6 +328,8 @@ module marengo_tjd_tb;
       fail($sformatf("result word %0d (beat %0d of a packet): got %h last %b, expected %h last %b",
                      expected_index, expected_index % 22, m_axis_tdata, m_axis_tlast, expected[31:0], expected[32]));
     end
+    if (expected_index % 22 == 2) taps_held_count[0][m_axis_tdata[30]]++;
+    if (expected_index % 22 == 12) taps_held_count[1][m_axis_tdata[30]]++;
     expected_index++;
     if (expected[32]) begin
       results_done++;
@@ -519,6 +522,10 @@ module marengo_tjd_tb;
   function automatic void finish_run();
     $display("%0d result packets, %0d result words of %0d, %0d bus edges checked, %0d errors",
              results_done, expected_index, out_count, bus_checks, errors);
+    for (int user = 0; user < 2; user++) begin
+      $display("FIGURE taps_held_set_user%0d %0d", user, taps_held_count[user][1]);
+      $display("FIGURE taps_held_clear_user%0d %0d", user, taps_held_count[user][0]);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

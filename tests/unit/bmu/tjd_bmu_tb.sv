@@ -12,6 +12,7 @@ module tjd_bmu_tb #(
   localparam int GAMMA_FIELDS = 4;
   localparam int APOST_FIELDS = 5;
   localparam int REFIT_FIELDS = 4;
+  localparam int HELD_FIELDS = 6;
   localparam int EXTRINSIC_FIELDS = 8;
 
   // SETTINGS
@@ -62,6 +63,7 @@ module tjd_bmu_tb #(
   logic signed [10:0] apost0 = 11'sd0;
   logic signed [10:0] apost1 = 11'sd0;
   logic               refit_busy;
+  logic [1:0]         refit_taps_held;
   logic               bb_en;
   logic               bb_write;
   logic [8:0]         bb_addr;
@@ -108,6 +110,7 @@ module tjd_bmu_tb #(
   logic [639:0] gamma_words [MAX_ITERATIONS * 8 * STEPS * GAMMA_FIELDS];
   logic [10:0]  apost_words [MAX_ITERATIONS * 8 * STEPS * APOST_FIELDS];
   logic [47:0]  refit_words [MAX_ITERATIONS * 8 * REFIT_FIELDS];
+  logic [7:0]   held_words [MAX_ITERATIONS * 8 * HELD_FIELDS];
   logic [9:0]   extrinsic_words [MAX_ITERATIONS * 2 * 189 * EXTRINSIC_FIELDS];
 
   int errors = 0;
@@ -296,6 +299,37 @@ module tjd_bmu_tb #(
     end
   end
 
+  // A burst's taps held bits are collected up to its second tap word and compared with the trace there
+  logic [1:0] held_since_write = 2'b00;
+  int         held_checks = 0;
+  int         held_bursts [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    logic [1:0] held;
+    int         base;
+    held = held_since_write | refit_taps_held;
+    if (!rst_n) begin
+      held_since_write <= 2'b00;
+    end else if (bb_en && bb_write && bb_addr[5:0] == 6'd44) begin
+      base = HELD_FIELDS * ((pass_iteration - 1) * 8 + int'(bb_addr[8:6]));
+      if (int'(held_words[base]) != pass_iteration || int'(held_words[base + 1]) != int'(bb_addr[8:6])) begin
+        $error("refit_held trace out of order at iteration %0d burst %0d", pass_iteration, bb_addr[8:6]);
+        errors++;
+      end
+      if (held != {held_words[base + 5][0], held_words[base + 4][0]}) begin
+        $error("iteration %0d burst %0d: taps held %b, expected %b%b", pass_iteration, bb_addr[8:6], held,
+               held_words[base + 5][0], held_words[base + 4][0]);
+        errors++;
+      end
+      held_checks++;
+      held_bursts[0] += int'(held[0]);
+      held_bursts[1] += int'(held[1]);
+      held_since_write <= 2'b00;
+    end else begin
+      held_since_write <= held;
+    end
+  end
+
   initial begin
     int pass_cycles;
     int longest_pass = 0;
@@ -343,6 +377,7 @@ module tjd_bmu_tb #(
     $readmemh({trace, "/gamma.hex"}, gamma_words);
     $readmemh({trace, "/apost.hex"}, apost_words);
     $readmemh({trace, "/refit_taps.hex"}, refit_words);
+    $readmemh({trace, "/refit_held.hex"}, held_words);
     $readmemh({trace, "/dec_ext.hex"}, extrinsic_words);
 
     // Job in the burst buffer, and garbage wherever the unit must not look
@@ -427,6 +462,10 @@ module tjd_bmu_tb #(
         longest_pass = pass_cycles;
       end
       $display("iteration %0d: %0d cycles", iteration, pass_cycles);
+      if ((held_since_write | refit_taps_held) != 2'b00) begin
+        $error("iteration %0d: taps held %b after the last tap word", iteration, held_since_write | refit_taps_held);
+        errors++;
+      end
       // A pass without set-up or refit must keep the burst budget of the unit plan
       if (burst_budget > 0 && iteration > 1 && iteration == iterations && pass_cycles > 8 * burst_budget) begin
         $error("iteration %0d took %0d cycles, over 8 bursts of %0d", iteration, pass_cycles, burst_budget);
@@ -450,6 +489,12 @@ module tjd_bmu_tb #(
 
     $display("steps checked %0d, longest turnaround %0d cycles, longest pass %0d cycles", checked_steps,
              longest_turn, longest_pass);
+    $display("taps held checked for %0d bursts, user 0 held in %0d, user 1 in %0d", held_checks, held_bursts[0],
+             held_bursts[1]);
+    if (held_checks < 8 * (iterations - 1)) begin
+      $error("taps held checked for %0d bursts, expected at least %0d", held_checks, 8 * (iterations - 1));
+      errors++;
+    end
     if (errors == 0 && checked_steps == iterations * 8 * 2 * STEPS + aborted_steps) begin
       $display("BMU PASS");
     end else begin

@@ -11,6 +11,7 @@ module detector_tb;
   logic              first_iteration = 1'b1;
   logic              refit = 1'b0;
   logic              done;
+  logic [1:0]        refit_taps_held;
   logic              bb_en;
   logic              bb_write;
   logic [8:0]        bb_addr;
@@ -55,6 +56,7 @@ module detector_tb;
     .training0       (26'd0),
     .training1       (26'd0),
     .done            (done),
+    .refit_taps_held (refit_taps_held),
     .bb_en           (bb_en),
     .bb_write        (bb_write),
     .bb_addr         (bb_addr),
@@ -123,6 +125,7 @@ module detector_tb;
   int  cycle = 0;
   logic previous_refit_busy = 1'b0;
   int  burst_done_cycle [8];
+  int  taps_held_cycles [2] = '{0, 0};
 
   task automatic fail(string message);
     errors++;
@@ -215,6 +218,13 @@ module detector_tb;
       end
       llr_writes++;
     end
+
+    // taps held bits of the refit, passed on unchanged
+    if (refit_taps_held !== dut.u_bmu.refit_taps_held) begin
+      fail($sformatf("refit_taps_held %b, branch-metric unit gives %b", refit_taps_held, dut.u_bmu.refit_taps_held));
+    end
+    taps_held_cycles[0] <= taps_held_cycles[0] + int'(refit_taps_held[0]);
+    taps_held_cycles[1] <= taps_held_cycles[1] + int'(refit_taps_held[1]);
 
     // done
     if (done) begin
@@ -320,6 +330,9 @@ module detector_tb;
       end else begin
         run_pass(i, PASS_LATENCY[i - 1], PASS_BUBBLES[i - 1], PASS_REFIT_WAIT[i - 1], i > 2);
       end
+    end
+    if (taps_held_cycles[0] == 0 || taps_held_cycles[1] == 0) begin
+      fail("refit_taps_held never high on both bits");
     end
     if (errors == 0) begin
       $display("DETECTOR UNIT TEST PASS");

@@ -27,6 +27,7 @@ module tjd_bmu (
   input  logic signed [10:0] apost0,
   input  logic signed [10:0] apost1,
   output logic              refit_busy,
+  output logic [1:0]        refit_taps_held,
   output logic              bb_en,
   output logic              bb_write,
   output logic [8:0]        bb_addr,
@@ -134,5 +135,8 @@ module tjd_bmu (
       end
     end
   end
+
+  // Taps held bits while the refit waits, a pattern of the burst for the detector to pass on
+  assign refit_taps_held = (refit_busy && !refit_pending) ? 2'(burst + 1) : 2'b00;
 
 endmodule

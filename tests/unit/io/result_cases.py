@@ -2,7 +2,7 @@
 """Writes result-output cases with the result beats that the reference model sends for them.
 
 Generated into a build folder at test time, never committed:
-  result_cases.hex  one case a line, {tag, flags, iterations, error counts, ten buffer words}
+  result_cases.hex  one case a line, {tag, flags, iterations, error counts, taps held bits, ten buffer words}
   result_beats.hex  the 22 beats of each case
   result_count.hex  number of cases
 """
@@ -47,14 +47,16 @@ def main():
         job = tm.Job(tag=rng.getrandbits(16), training=[0, 0], iterations=rng.randrange(1, 5),
                      flags=rng.getrandbits(6))
         error_counts = [rng.randrange(0, 379), rng.randrange(0, 379)]
+        taps_held = [rng.getrandbits(1), rng.getrandbits(1)]
         decisions = []
         class2 = []
         for user in range(2):
             w = words[5 * user:5 * user + 5]
             decisions.append([(w[k // 64] >> (k % 64)) & 1 for k in range(tm.DECODER_STEPS)])
             class2.append([((w[3] >> i) & 1) if i < 64 else ((w[4] >> (i - 64)) & 1) for i in range(tm.CLASS2_BITS)])
-        beats.append(tm.result_beats(job, decisions, class2, error_counts))
-        packed = (job.tag << 29) | (job.flags << 21) | (job.iterations << 18) | (error_counts[0] << 9) | error_counts[1]
+        beats.append(tm.result_beats(job, decisions, class2, error_counts, taps_held))
+        packed = ((job.tag << 31) | (job.flags << 23) | (job.iterations << 20) | (error_counts[0] << 11)
+                  | (error_counts[1] << 2) | (taps_held[1] << 1) | taps_held[0])
         for word in words:
             packed = (packed << 64) | word
         cases.append(packed)

@@ -11,6 +11,7 @@ module tb_result_output;
   logic [2:0]  iterations = '0;
   logic [8:0]  error_count0 = '0;
   logic [8:0]  error_count1 = '0;
+  logic [1:0]  taps_held = '0;
   logic        done;
   logic        idle;
   logic        bb_read_en;
@@ -43,6 +44,7 @@ module tb_result_output;
   int          errors = 0;
   int          results = 0;
   int          parity_seen [2][2];
+  int          taps_held_seen [2][2];
 
   task automatic fail(input string message);
     $display("FAIL %s at %0t", message, $time);
@@ -113,7 +115,7 @@ module tb_result_output;
       field[262:185] = {raw[269:256], raw[255:192]};
       holds = divide(class_ia(field)) == 3'b111;
       parity_seen[user][holds]++;
-      expected[2 + 10 * user] = {holds, 22'h0, user == 0 ? error_count0 : error_count1};
+      expected[2 + 10 * user] = {holds, taps_held[user], 21'h0, user == 0 ? error_count0 : error_count1};
       for (int k = 0; k < 9; k++) begin
         expected[3 + 10 * user + k] = field[32 * k +: 32];
       end
@@ -174,6 +176,8 @@ module tb_result_output;
     @(negedge clk);
     if (done) fail("done longer than one cycle");
     if (!idle) fail("not idle after done");
+    taps_held_seen[0][taps_held[0]]++;
+    taps_held_seen[1][taps_held[1]]++;
     results++;
   endtask
 
@@ -188,6 +192,7 @@ module tb_result_output;
     iterations = 3'($urandom_range(1, 4));
     error_count0 = 9'($urandom_range(0, 378));
     error_count1 = 9'($urandom_range(0, 378));
+    taps_held = 2'($urandom);
     buffer = 1'($urandom);
     build_expected();
     run_case();
@@ -210,11 +215,12 @@ module tb_result_output;
       for (int j = 0; j < 10; j++) begin
         words[(j < 5 ? 496 : 499) + j] = model_cases[n][64 * (9 - j) +: 64];
       end
-      tag = model_cases[n][684:669];
-      flags = model_cases[n][668:661];
-      iterations = model_cases[n][660:658];
-      error_count0 = model_cases[n][657:649];
-      error_count1 = model_cases[n][648:640];
+      tag = model_cases[n][686:671];
+      flags = model_cases[n][670:663];
+      iterations = model_cases[n][662:660];
+      error_count0 = model_cases[n][659:651];
+      error_count1 = model_cases[n][650:642];
+      taps_held = model_cases[n][641:640];
       for (int b = 0; b < 22; b++) begin
         expected[b] = model_beats[22 * n + b];
       end
@@ -261,10 +267,12 @@ module tb_result_output;
     if (done_count != results) fail($sformatf("%0d done pulses for %0d results", done_count, results));
     for (int user = 0; user < 2; user++) begin
       if (parity_seen[user][0] == 0 || parity_seen[user][1] == 0) fail("parity not seen both ways");
+      if (taps_held_seen[user][0] == 0 || taps_held_seen[user][1] == 0) fail("taps held bit not sent both ways");
     end
     $display("result output: %0d cycles from start to done without stalls", fastest);
-    $display("result output: %0d results, parity held %0d/%0d times, %0d errors", results,
-             parity_seen[0][1] + parity_seen[1][1], parity_seen[0][0] + parity_seen[0][1] + parity_seen[1][0] + parity_seen[1][1], errors);
+    $display("result output: %0d results, parity held %0d/%0d times, taps held user 0 %0d and user 1 %0d times, %0d errors", results,
+             parity_seen[0][1] + parity_seen[1][1], parity_seen[0][0] + parity_seen[0][1] + parity_seen[1][0] + parity_seen[1][1],
+             taps_held_seen[0][1], taps_held_seen[1][1], errors);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

@@ -92,8 +92,10 @@ module tb_sequencer;
     logic [63:0] words [11];
     logic        first;
     logic        refit;
+    logic [1:0]  taps_held;
 
     tap_word = job_data[job][43];
+    taps_held = 2'b00;
     stored0 = '0;
     stored1 = '0;
     value0 = '0;
@@ -109,6 +111,9 @@ module tb_sequencer;
       end
       key = seed_word[15:0] ^ seed_word[31:16] ^ seed_word[47:32] ^ seed_word[63:48]
             ^ job_training[job][15:0] ^ ~job_training[job][15:0] ^ {job_scpir[job], job_shift[job], 7'd0};
+      if (refit) begin
+        taps_held |= key[1:0];
+      end
       apriori0 = first ? 16'd0 : stored0;
       apriori1 = first ? 16'd0 : stored1;
       for (int w = 0; w < LLR_WORDS; w++) begin
@@ -138,8 +143,8 @@ module tb_sequencer;
     words[10] = {50'd0, class2_1[77:64]};
     job_result[job][0] = {RESULT_SYNC, job_tag[job]};
     job_result[job][1] = {8'd0, job_flags[job], 13'd0, job_iterations[job]};
-    job_result[job][2] = {23'd0, value0[8:0]};
-    job_result[job][3] = {23'd0, value1[8:0]};
+    job_result[job][2] = {1'b0, taps_held[0], 21'd0, value0[8:0]};
+    job_result[job][3] = {1'b0, taps_held[1], 21'd0, value1[8:0]};
     for (int w = 0; w < 11; w++) begin
       job_result[job][4 + 2 * w] = words[w][31:0];
       job_result[job][5 + 2 * w] = words[w][63:32];
@@ -184,6 +189,7 @@ module tb_sequencer;
   int          receive_beat;
   logic [31:0] packet [RESULT_BEATS_STANDIN];
   int          errors;
+  int          taps_held_seen [2][2];
 
   always @(posedge clk) begin
     m_axis_tready <= $urandom_range(99, 0) >= ready_gap_pct;
@@ -208,6 +214,8 @@ module tb_sequencer;
               errors++;
             end
           end
+          taps_held_seen[0][packet[2][30]]++;
+          taps_held_seen[1][packet[3][30]]++;
           void'(accepted.pop_front());
           received++;
         end
@@ -495,6 +503,13 @@ module tb_sequencer;
     end
     $display("FIGURE sequencer_class2_cycles %0d", class2_max);
     $display("FIGURE sequencer_control_gap_cycles %0d", gap_max);
+    $display("taps held: user 0 in %0d and user 1 in %0d of %0d results", taps_held_seen[0][1], taps_held_seen[1][1],
+             taps_held_seen[0][0] + taps_held_seen[0][1]);
+    if ((test_name == "basic" || test_name == "stress")
+        && (taps_held_seen[0][0] == 0 || taps_held_seen[0][1] == 0 || taps_held_seen[1][0] == 0 || taps_held_seen[1][1] == 0)) begin
+      $error("taps held bits not received both ways for both users");
+      errors++;
+    end
     if (class2_max > 45 || class2_max == 0) begin
       $error("class II pass took %0d cycles", class2_max);
       errors++;

@@ -13,6 +13,7 @@ module tjd_detector
   input  logic [25:0]       training0,
   input  logic [25:0]       training1,
   output logic              done,
+  output logic [1:0]        refit_taps_held,
   output logic              bb_en,
   output logic              bb_write,
   output logic [8:0]        bb_addr,
@@ -73,6 +74,7 @@ module tjd_detector
     bb_addr = count == 240 ? 9'd43 : 9'(43 * count);
     bb_wdata = {16'hFFFF, key, apriori0, apriori1 ^ {14'd0, first_iteration, refit}};
     bb_wmask = 64'h0000_FFFF_FFFF_FFFF;
+    refit_taps_held = (busy && count == 240 && refit) ? key[1:0] : 2'b00;
     llr_apr0_en = busy && count == 8;
     llr_apr0_addr = 9'd0;
     llr_apr1_en = busy && count == 8;

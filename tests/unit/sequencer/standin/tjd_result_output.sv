@@ -12,6 +12,7 @@ module tjd_result_output
   input  logic [2:0]  iterations,
   input  logic [8:0]  error_count0,
   input  logic [8:0]  error_count1,
+  input  logic [1:0]  taps_held,
   output logic        done,
   output logic        idle,
   output logic        bb_read_en,
@@ -52,8 +53,8 @@ module tjd_result_output
     case (beat)
       5'd0: m_axis_tdata = {RESULT_SYNC, tag};
       5'd1: m_axis_tdata = {8'd0, flags, 13'd0, iterations};
-      5'd2: m_axis_tdata = {23'd0, error_count0};
-      5'd3: m_axis_tdata = {23'd0, error_count1};
+      5'd2: m_axis_tdata = {1'b0, taps_held[0], 21'd0, error_count0};
+      5'd3: m_axis_tdata = {1'b0, taps_held[1], 21'd0, error_count1};
       default: m_axis_tdata = (beat[0] ? words[(beat - 5'd4) >> 1][63:32] : words[(beat - 5'd4) >> 1][31:0]);
     endcase
   end
@@ -91,6 +92,7 @@ module tjd_result_output
   end
 
   inputs_held: assert property (@(posedge clk) disable iff (!rst_n) (!idle && !start) |-> $stable(buffer) && $stable(tag)
-                                && $stable(flags) && $stable(iterations) && $stable(error_count0) && $stable(error_count1));
+                                && $stable(flags) && $stable(iterations) && $stable(error_count0) && $stable(error_count1)
+                                && $stable(taps_held));
 
 endmodule

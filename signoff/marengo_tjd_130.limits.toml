@@ -10,17 +10,19 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 # EVERY SRAM ACTIVE AT PEAK WORKLOAD
+# One access per cycle at 130 MHz: the datasheet figures at 117 MHz times 130/117
 [power.macro_mw]
-RM_IHPSG13_1P_512x64_c2_bm_bist = 10.70
-RM_IHPSG13_1P_512x16_c2_bm_bist = 3.01
-RM_IHPSG13_1P_64x64_c2_bm_bist = 6.65
-RM_IHPSG13_1P_256x64_c2_bm_bist = 8.49
+RM_IHPSG13_1P_512x64_c2_bm_bist = 11.89
+RM_IHPSG13_1P_512x16_c2_bm_bist = 3.35
+RM_IHPSG13_1P_64x64_c2_bm_bist = 7.39
+RM_IHPSG13_1P_256x64_c2_bm_bist = 9.44
 
 # CORE CLOCK
+# The 130 MHz speed grade
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.55
+period_ns = 7.69
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]

@@ -1,4 +1,4 @@
-include = "signoff/marengo_tjd.limits.toml"
+include = "signoff/marengo_tjd_130.limits.toml"
 design = "design.json"
 patience = 3
 
