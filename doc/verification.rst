@@ -97,12 +97,78 @@ The model takes these readings where the interface leaves room. No run depends o
 - A job that reaches its count without ``tlast`` is processed, and its flag 1 goes into the next job's result.
 - The core sees ``mbist_start`` from the first ``clk`` edge after its release on. A pulse that falls before that edge requests no test, and one still high at that edge is a rising edge.
 
-Release 1.2 against release 1.1
--------------------------------
+Lockstep against release 1.3
+----------------------------
 
-Release 1.2 gates the clocks of its register banks and keeps release 1.1's function, and the testbench is held at release 1.1's content. ``make lockstep`` builds a top that holds release 1.2's RTL and release 1.1's (commit ``4f3101d``, every module renamed) side by side under the name the testbench instantiates. Both take the same inputs, release 1.2 drives the outputs, and every output and every pin of the 12 SRAMs is compared in every cycle: enables in every cycle, addresses and data while either copy enables the macro, and the clock pins as rising edges per cycle. Each of the eleven runs goes once from zero and once from each of two random starts. Release 1.1's copy takes the kit's plain 512x64 model, so that only release 1.2's copy records the refit's tap words for the testbench.
+Before the RTL is changed for speed, we run it beside release 1.3's RTL in every run of the top-level testbench. ``make lockstep`` builds a top under the name that the testbench instantiates. It holds the working tree's RTL (``rtl/``, with the file list of ``design.json``) and release 1.3's, every module of the latter renamed. Both copies take the same inputs, and the working tree's copy drives the testbench.
 
-A random start in a two-state simulation may leave the reset synchronizer low, so that the units see no falling reset edge. A register behind a closed gate then keeps its random value, where the free clock of release 1.1 cleared it through its reset branch. The four-state simulator and the silicon act on the reset's level, so the lockstep starts both synchronizers high. ``make lockstep-bad`` runs two planted faults, the detector's step information gated open (differences at the forward stores' addresses, and the testbench fails) and every SRAM clock gate held open (differences at the SRAM clock pins, while the testbench passes).
+The reference is built the way release 1.3's own build made its copy. Commit ``4b42220`` is exported with ``git archive``, and that commit's ``eco/marengo_tjd_eco2.patch`` is applied to the export with ``patch -p1 --fuzz=0``. A patch that does not apply stops the check with exit 2. The testbench, its models, the cases, the runs and the clock period are this checkout's. The reference takes the kit's plain SRAM models, so that only the working tree's copy records the refit's tap words for the testbench.
+
+From zero every bit is compared in every cycle, bit 30 of the quality beats included:
+
+- the outputs on ``clk`` (``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``scan_out``, ``mbist_done``, ``mbist_fail``) at each rising edge of ``clk``,
+- ``fe_bus_out`` at each rising edge of ``fe_clk``,
+- the 16 pins of each of the 12 SRAM macros at each rising edge of ``clk``. The two clock pins are compared as counts of rising edges per cycle, so a gate that opens in one copy alone is seen.
+
+A difference on ``m_axis_tdata`` is reported with the beat of the result packet on the port and the bits that differ.
+
+Each of the 12 runs goes once from zero and once from each seed of ``LOCKSTEP_SEEDS`` (1 and 2), with registers and memories set to random values (``+verilator+rand+reset+2``). A random start differs between the copies, so there the comparison begins at the third falling edge of each clock after ``rst_n`` first falls, and the RTL's assertions are held off until then. A two-state simulation that starts a reset synchronizer low gives the units no reset edge, and a register behind a closed gate then keeps its random value, where the four-state simulator and the silicon act on the reset's level. The lockstep therefore starts both synchronizers high.
+
+From a random start the address, data and mask pins of an SRAM port are compared only while either copy enables that port (``A_MEN`` or ``A_BIST_MEN``). An idle pin selects among registers without reset, which hold each copy's own random value until they load. The samples left out are counted in each run's summary line. From zero no pin is left out.
+
+``make lockstep-bad`` runs seven planted faults, and each must stop or fail the check at the named pin (*Lockstep check cases* gives the patches):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+     - Testbench
+   * - release 1.3's patch applied to the export of ``8c00002``, which holds it already
+     - exit 2, ``does not apply``
+     - not run
+   * - the detector's step information gate held open, from zero and from seed 1
+     - ``u_fwd_lo.A_ADDR``
+     - fails
+   * - every SRAM clock gate held open
+     - ``u_bb0.A_CLK`` edges
+     - passes
+   * - the taps held bit also set in bit 30 of the first data beat
+     - ``m_axis_tdata beat 3 bits 40000000``
+     - fails
+   * - user 0's taps held bit copied into bit 29
+     - ``m_axis_tdata beat 2 bits 20000000``
+     - fails
+   * - a burst-buffer read added on a held quality beat
+     - ``u_bb0.A_MEN``
+     - passes
+   * - the idle address of the 512x16 stores forced to 0, from zero
+     - ``u_llr_det0.A_ADDR``
+     - passes
+
+Run ``lockstep-fold-1`` ran both targets on the RTL of commit ``8c00002``, where ``rtl/`` equals release 1.3's patched copy file for file. Every run passed its testbench with no difference. ``make lockstep`` took 85 s of wall time, of which the build took about 16 s with four threads, and ``make lockstep-bad`` took 107 s. Every planted fault was caught as the table above says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Runs
+     - ``clk`` cycles
+     - Comparisons
+     - Idle samples left out
+     - Differences
+   * - zero
+     - 12
+     - 673,746
+     - 134,614,253
+     - 0
+     - 0
+   * - seeds 1 and 2
+     - 24
+     - 1,347,371
+     - 180,069,587
+     - 89,135,304
+     - 0
 
 Taps held bits
 --------------
@@ -226,7 +292,7 @@ Three runs receive no bit of 1. Every job of ``malformed`` and ``backpressure`` 
 
 The sequencer's assertion ``taps_held_owner`` checks in every cycle that no tap write and no taps held bit of the detector comes while a finished job waits for its result. It is active in every run of the top-level testbench and of the sequencer's unit bench. On a copy of the sequencer whose result start also waited for an idle engine with no loaded job, it failed in ``workload`` and ``taps_held``, while ``backpressure``, whose jobs make no refit pass, passed.
 
-``make lockstep-eco2`` runs release 1.3's RTL beside release 1.2's (commit ``f5a04a1``) in every run of release 1.3's testbench, from zero and from two random starts, with the checks of section Release 1.2 against release 1.1. Bit 30 of ``m_axis_tdata`` is set aside while beat 2 or 12 of a packet is on the port, counted by handshakes from reset or the last ``tlast``, and every other port bit and every SRAM pin is compared in every cycle. From zero the SRAM data pins are compared in every cycle too. From a random start an idle data pin selects among registers without reset that differ between the copies until they load, so there they are compared while either copy enables the macro, as in release 1.2's check. The check fails unless bit 30 differed in some quality beat of each user, and ``make lockstep-eco2-bad`` runs four planted faults (the bit also in a data beat, a copy in bit 29, a burst-buffer read added on a held quality beat, and an idle SRAM address forced to 0), each of which fails naming its pin.
+Release 1.3 was run beside release 1.2 at its own commit (``make lockstep-eco2`` of ``4b42220``), with bit 30 of the quality beats set aside. On the folded sources bit 30 is compared like every other bit (section Lockstep against release 1.3).
 
 The unit benches of the four changed units follow the new ports. Each new check was seen to fail on a copy of the RTL with the change in the last column.
 

@@ -1,14 +1,5 @@
 `timescale 1ns/1ps
 
-// The reference is release 1.1 for release 1.2, and release 1.2 for release 1.3, whose taps held flag it lacks
-`ifdef LOCKSTEP_TAPS_HELD
-  `define LOCKSTEP_REFERENCE_TOP r12_marengo_tjd
-  `define LOCKSTEP_REFERENCE_NAME "release 1.2"
-`else
-  `define LOCKSTEP_REFERENCE_TOP r11_marengo_tjd
-  `define LOCKSTEP_REFERENCE_NAME "release 1.1"
-`endif
-
 // DIFFERENCE RECORD
 package lockstep_pkg;
   localparam int MAX_MESSAGES = 100;
@@ -28,21 +19,19 @@ package lockstep_pkg;
     if (design_value !== reference_value) begin
       differences++;
       if (differences <= MAX_MESSAGES) begin
-        $error("LOCKSTEP DIFF %s at %0.3f ns: design %0h, %s %0h", pin, $realtime, design_value,
-               `LOCKSTEP_REFERENCE_NAME, reference_value);
+        $error("LOCKSTEP DIFF %s at %0.3f ns: design %0h, release 1.3 %0h", pin, $realtime, design_value,
+               reference_value);
       end
     end
   endfunction
 endpackage
 
 // ONE SRAM MACRO
-// Enables and the delay pin are compared in every cycle. Against release 1.1 the data pins of a port are compared
-// only while either copy enables it, since release 1.2 gates the clocks of registers that drive them. Against
-// release 1.2 both copies gate alike, so from a start of zeros the data pins are compared in every cycle too. From a
-// random start the old rule stays. An idle pin selects among registers without reset, which hold each copy's own
-// random value until they load, and a pin that once agreed may later select one that has not loaded yet.
-// The clocks are compared as rising edges in each cycle, counted up to the falling edge of clk, away from their own
-// edges, so that a gate opened once counts once.
+// Every pin is compared in every cycle, the clocks as rising edges counted up to the falling edge of clk, away
+// from their own edges, so that a gate opened once counts once. From a random start the address and data pins of
+// a port are compared only while either copy enables it. An idle pin selects among registers without reset, which
+// hold each copy's own random value until they load, and a pin that once agreed may later select one that has not
+// loaded yet.
 module lockstep_sram #(
   parameter string NAME = "",
   parameter int ADDR_BITS = 9,
@@ -105,7 +94,6 @@ module lockstep_sram #(
     lockstep_pkg::compare({NAME, ".A_BIST_MEN"}, 128'(design_bist_men), 128'(reference_bist_men));
     lockstep_pkg::compare({NAME, ".A_BIST_WEN"}, 128'(design_bist_wen), 128'(reference_bist_wen));
     lockstep_pkg::compare({NAME, ".A_BIST_REN"}, 128'(design_bist_ren), 128'(reference_bist_ren));
-`ifdef LOCKSTEP_TAPS_HELD
     data_pin({NAME, ".A_ADDR"}, design_men || reference_men, 128'(design_addr), 128'(reference_addr));
     data_pin({NAME, ".A_DIN"}, design_men || reference_men, 128'(design_din), 128'(reference_din));
     data_pin({NAME, ".A_BM"}, design_men || reference_men, 128'(design_bm), 128'(reference_bm));
@@ -115,22 +103,9 @@ module lockstep_sram #(
              128'(reference_bist_din));
     data_pin({NAME, ".A_BIST_BM"}, design_bist_men || reference_bist_men, 128'(design_bist_bm),
              128'(reference_bist_bm));
-`else
-    if (design_men || reference_men) begin
-      lockstep_pkg::compare({NAME, ".A_ADDR"}, 128'(design_addr), 128'(reference_addr));
-      lockstep_pkg::compare({NAME, ".A_DIN"}, 128'(design_din), 128'(reference_din));
-      lockstep_pkg::compare({NAME, ".A_BM"}, 128'(design_bm), 128'(reference_bm));
-    end
-    if (design_bist_men || reference_bist_men) begin
-      lockstep_pkg::compare({NAME, ".A_BIST_ADDR"}, 128'(design_bist_addr), 128'(reference_bist_addr));
-      lockstep_pkg::compare({NAME, ".A_BIST_DIN"}, 128'(design_bist_din), 128'(reference_bist_din));
-      lockstep_pkg::compare({NAME, ".A_BIST_BM"}, 128'(design_bist_bm), 128'(reference_bist_bm));
-    end
-`endif
   end
 
-`ifdef LOCKSTEP_TAPS_HELD
-  // DATA PINS IN EVERY CYCLE
+  // IDLE DATA PINS
   bit idle_compared = 1'b1;
 
   initial idle_compared = !$test$plusargs("lockstep_after_reset");
@@ -143,7 +118,6 @@ module lockstep_sram #(
       lockstep_pkg::idle_left_out++;
     end
   endfunction
-`endif
 
   // CLOCKS
   always @(posedge design_clk) design_clk_edges++;
@@ -221,7 +195,7 @@ module marengo_tjd (
     .mbist_fail    (mbist_fail)
   );
 
-  `LOCKSTEP_REFERENCE_TOP u_reference (
+  r13_marengo_tjd u_reference (
     .clk           (clk),
     .rst_n         (rst_n),
     .fe_clk        (fe_clk),
@@ -252,22 +226,12 @@ module marengo_tjd (
 
   initial lockstep_pkg::pins += 8;
 
-`ifdef LOCKSTEP_TAPS_HELD
   // RESULT BEATS
-  // Beats are counted by the design's handshakes from reset or the last tlast. The data of a beat stays on
-  // m_axis_tdata after it is taken, until the next beat loads, so bit 30 is set aside while a quality beat (2 or 12)
-  // is shown, valid or not.
-  localparam int QUALITY_BEAT0 = 2;
-  localparam int QUALITY_BEAT1 = 12;
-  localparam int FLAG_BIT = 30;
-
-  int  next_beat = 0;
-  int  shown_beat = -1;            // -1 after reset, before the first beat
-  int  user;
-  logic [31:0] compared_bits;
+  // Beats are counted by the design's handshakes from reset or the last tlast, to name the beat of a difference on
+  // m_axis_tdata. The data of a beat stays on the port after it is taken, until the next beat loads.
+  int next_beat = 0;
+  int shown_beat = -1;             // -1 after reset, before the first beat
   string tdata_pin;
-  longint quality_beats [2] = '{0, 0};
-  longint flag_differences [2] = '{0, 0};
 
   always @(negedge rst_n) begin
     next_beat = 0;
@@ -280,33 +244,19 @@ module marengo_tjd (
       shown_beat = -1;
     end
     if (m_axis_tvalid) shown_beat = next_beat;
-    user = shown_beat == QUALITY_BEAT1 ? 1 : 0;
-    compared_bits = '1;
-    if (shown_beat == QUALITY_BEAT0 || shown_beat == QUALITY_BEAT1) compared_bits[FLAG_BIT] = 1'b0;
-
     if (lockstep_pkg::clk_compared) begin
       tdata_pin = "m_axis_tdata";
-      if (((m_axis_tdata ^ reference_m_axis_tdata) & compared_bits) != '0) begin
-        tdata_pin = $sformatf("m_axis_tdata beat %0d bits %08h", shown_beat,
-                              (m_axis_tdata ^ reference_m_axis_tdata) & compared_bits);
+      if (m_axis_tdata != reference_m_axis_tdata) begin
+        tdata_pin = $sformatf("m_axis_tdata beat %0d bits %08h", shown_beat, m_axis_tdata ^ reference_m_axis_tdata);
       end
-      lockstep_pkg::compare(tdata_pin, 128'(m_axis_tdata & compared_bits), 128'(reference_m_axis_tdata & compared_bits));
-      if (m_axis_tvalid && m_axis_tready && !compared_bits[FLAG_BIT]) begin
-        quality_beats[user]++;
-        if (m_axis_tdata[FLAG_BIT] != reference_m_axis_tdata[FLAG_BIT]) flag_differences[user]++;
-      end
+      lockstep_pkg::compare(tdata_pin, 128'(m_axis_tdata), 128'(reference_m_axis_tdata));
     end
-
     if (m_axis_tvalid && m_axis_tready) next_beat = m_axis_tlast ? 0 : next_beat + 1;
   end
-`endif
 
   always @(posedge clk) if (lockstep_pkg::clk_compared) begin
     clk_cycles++;
     lockstep_pkg::compare("s_axis_tready", 128'(s_axis_tready), 128'(reference_s_axis_tready));
-`ifndef LOCKSTEP_TAPS_HELD
-    lockstep_pkg::compare("m_axis_tdata", 128'(m_axis_tdata), 128'(reference_m_axis_tdata));
-`endif
     lockstep_pkg::compare("m_axis_tvalid", 128'(m_axis_tvalid), 128'(reference_m_axis_tvalid));
     lockstep_pkg::compare("m_axis_tlast", 128'(m_axis_tlast), 128'(reference_m_axis_tlast));
     lockstep_pkg::compare("scan_out", 128'(scan_out), 128'(reference_scan_out));
@@ -398,13 +348,9 @@ module marengo_tjd (
 
   // SUMMARY
   final begin
-`ifdef LOCKSTEP_TAPS_HELD
-    $display("LOCKSTEP QUALITY user 0 %0d beats %0d with bit 30 changed, user 1 %0d beats %0d with bit 30 changed, %0d idle SRAM data pin samples left out",
-             quality_beats[0], flag_differences[0], quality_beats[1], flag_differences[1], lockstep_pkg::idle_left_out);
-`endif
-    $display("LOCKSTEP %0d clk cycles, %0d fe_clk cycles, %0d pins of the ports and %0d SRAM macros, %0d comparisons, %0d differences",
+    $display("LOCKSTEP %0d clk cycles, %0d fe_clk cycles, %0d pins of the ports and %0d SRAM macros, %0d comparisons, %0d idle data pin samples left out, %0d differences",
              clk_cycles, fe_cycles, lockstep_pkg::pins, lockstep_pkg::macros, lockstep_pkg::comparisons,
-             lockstep_pkg::differences);
+             lockstep_pkg::idle_left_out, lockstep_pkg::differences);
   end
 
 endmodule

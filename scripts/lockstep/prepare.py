@@ -70,7 +70,7 @@ def main():
     parser.add_argument("--reference-models", type=Path, nargs="+", required=True,
                         help="models of the reference's macros and cells, renamed with it")
     parser.add_argument("--design", type=Path, required=True, help="root with design.json and rtl/ of the design")
-    parser.add_argument("--prefix", default="r11_")
+    parser.add_argument("--prefix", default="r13_")
     parser.add_argument("--design-prefix", default="dut_")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()

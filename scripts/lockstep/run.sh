@@ -5,23 +5,24 @@ root=$PWD
 
 rtl=rtl
 patch_file=""
-commit=4f3101d
+commit=4b42220
+eco_patch=""
 out=build/lockstep
 runs=""
 seeds=""
-taps_held=0
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$2; shift 2 ;;
     --patch) patch_file=$2; shift 2 ;;
     --commit) commit=$2; shift 2 ;;
+    --eco-patch) eco_patch=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --runs) runs=$2; shift 2 ;;
     --seeds) seeds=$2; shift 2 ;;
-    --taps-held) taps_held=1; shift ;;
-    *) echo "usage: run.sh [--rtl DIR] [--patch FILE] [--commit REF] [--out DIR] [--runs 'PLUSARGS ...'] [--seeds 'N ...'] [--taps-held]" >&2; exit 2 ;;
+    *) echo "usage: run.sh [--rtl DIR] [--patch FILE] [--commit REF] [--eco-patch REF:PATH] [--out DIR] [--runs 'PLUSARGS ...'] [--seeds 'N ...']" >&2; exit 2 ;;
   esac
 done
+eco_patch=${eco_patch:-$commit:eco/marengo_tjd_eco2.patch}
 
 # Exit 1 is a difference or a failed run, exit 2 a check that could not run
 broken() {
@@ -32,21 +33,6 @@ broken() {
 [ -n "${PDK_ROOT:-}" ] || broken "PDK_ROOT is not set"
 [ -d "$rtl" ] || broken "no RTL folder $rtl"
 rtl=$(cd "$rtl" && pwd)
-
-# TESTBENCH TREE
-# Against release 1.1 the testbench, its models and cases are this checkout's. With --taps-held the design is
-# release 1.3, whose result words differ in bit 30, so they come from the tree around its RTL folder.
-bench_root=$root
-prefix=r11_
-defines=""
-if [ $taps_held -eq 1 ]; then
-  bench_root=$(cd "$rtl/.." && pwd)
-  prefix=r12_
-  defines=-DLOCKSTEP_TAPS_HELD
-  [ -f "$bench_root/design.json" ] || broken "no design.json beside $rtl"
-  [ -f "$bench_root/tb/marengo_tjd_tb.sv" ] || broken "no testbench $bench_root/tb/marengo_tjd_tb.sv"
-  [ -d "$bench_root/tests/cases" ] || broken "no case folder $bench_root/tests/cases"
-fi
 command -v verilator > /dev/null || broken "verilator is not installed"
 [ -n "${VERILATOR_OPTIONS:-}" ] || broken "no build options in VERILATOR_OPTIONS"
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -57,8 +43,15 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
 # REFERENCE SOURCES
-mkdir -p "$out/reference-src"
-git archive "$commit" rtl design.json | tar -x -C "$out/reference-src" || broken "cannot export $commit"
+# Release 1.3 is release 1.2's tree with the ECO's patch applied, as its own build made the copy.
+# A patch that seems applied already is refused rather than reversed.
+reference_tree=$out/reference-tree
+mkdir -p "$reference_tree"
+git archive "$commit" | tar -x -C "$reference_tree" || broken "cannot export $commit"
+git show "$eco_patch" > "$out/reference.patch" || broken "no patch $eco_patch"
+patch -s -d "$reference_tree" -p1 --fuzz=0 --forward < "$out/reference.patch" > "$out/reference-patch.log" 2>&1 \
+  || { head -n 20 "$out/reference-patch.log"; broken "$eco_patch does not apply to the export of $commit"; }
+echo "lockstep: reference $commit with $eco_patch applied"
 
 # DESIGN SOURCES
 # The design's file list comes from the design.json beside its RTL folder, else from this checkout's
@@ -70,7 +63,7 @@ else
   cp design.json "$out/design-src/"
 fi
 if [ -n "$patch_file" ]; then
-  patch -s -d "$out/design-src" -p1 < "$patch_file" || broken "patch $patch_file does not apply"
+  patch -s -d "$out/design-src" -p1 --fuzz=0 --forward < "$patch_file" || broken "patch $patch_file does not apply"
 fi
 
 # RENAMED COPIES
@@ -82,50 +75,44 @@ for size in $sizes; do
 done
 reference_models="$reference_models $root/tb/cells/sg13g2_slgcp_1.sv"
 # shellcheck disable=SC2086
-python3 scripts/lockstep/prepare.py --reference "$out/reference-src" --reference-models $reference_models \
-  --prefix $prefix --design "$out/design-src" --out "$out/src" || broken "sources not prepared"
+python3 scripts/lockstep/prepare.py --reference "$reference_tree" --reference-models $reference_models \
+  --design "$out/design-src" --out "$out/src" || broken "sources not prepared"
 
 # BUILD
 # The design binds to the bench's own models, as in the top testbench
 design_models="$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for size in $sizes; do
-  own=$bench_root/tb/models/RM_IHPSG13_1P_${size}_c2_bm_bist.sv
+  own=$root/tb/models/RM_IHPSG13_1P_${size}_c2_bm_bist.sv
   if [ -f "$own" ]; then design_models="$design_models $own"; else design_models="$design_models $sram_models/RM_IHPSG13_1P_${size}_c2_bm_bist.v"; fi
 done
-design_models="$design_models $bench_root/tb/cells/sg13g2_slgcp_1.sv"
+design_models="$design_models $root/tb/cells/sg13g2_slgcp_1.sv"
 # shellcheck disable=SC2086
-verilator --binary --timing $VERILATOR_OPTIONS $defines --top-module marengo_tjd_tb \
+verilator --binary --timing $VERILATOR_OPTIONS --top-module marengo_tjd_tb \
   -Mdir "$out/obj" -o marengo_tjd_tb +incdir+"$out/src" $design_models -f "$out/src/sources.f" \
-  "$root/scripts/lockstep/lockstep_top.sv" "$bench_root/tb/marengo_tjd_tb.sv" > "$out/build.log" 2>&1 \
+  "$root/scripts/lockstep/lockstep_top.sv" "$root/tb/marengo_tjd_tb.sv" > "$out/build.log" 2>&1 \
   || { tail -n 30 "$out/build.log"; broken "build failed, see $out/build.log"; }
 
 # RUNS
 # Every difference is an $error, so the error limit is raised to let a run count them all and finish.
 # Each run starts once from zeros, as the top testbench does, and once from each random seed given.
-run_design=design.json
-cases=""
-if [ $taps_held -eq 1 ]; then
-  run_design=$out/design-src/design.json
-  cases=+cases=$bench_root/tests/cases
-fi
 if [ -z "$runs" ]; then
-  runs=$(python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$run_design'))['bench']['plusargs']))")
+  runs=$(python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 fi
-period=$(python3 -c "import json; print(json.load(open('$run_design'))['clocks'][0]['period_ns'])")
+period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 status=0
-quality_beats=(0 0)
-flag_differences=(0 0)
+count=0
 for run in $runs; do
   for start in zeros $seeds; do
     name=$(echo "$run" | tr -d '+' | tr '=,' '__')
-    options="$cases"
     label=$(echo "$run" | tr -d '+')
+    options=""
     if [ "$start" != zeros ]; then
       name=${name}_seed$start
       label="$label seed $start"
-      options="$options +verilator+rand+reset+2 +verilator+seed+$start +lockstep_after_reset"
+      options="+verilator+rand+reset+2 +verilator+seed+$start +lockstep_after_reset"
     fi
     log=$out/$name.log
+    count=$((count + 1))
     # shellcheck disable=SC2046,SC2086
     "$out/obj/marengo_tjd_tb" $(echo "$run" | tr ',' ' ') +period_ns="$period" +verilator+error+limit+1000000000 \
       $options > "$log" 2>&1
@@ -144,32 +131,9 @@ for run in $runs; do
       verdict=FAIL
       [ $status -ne 0 ] || status=1
     fi
-    if [ $taps_held -eq 1 ]; then
-      quality=$(grep '^LOCKSTEP QUALITY ' "$log" | tail -n 1)
-      counts=$(echo "$quality" | sed -n 's/^LOCKSTEP QUALITY user 0 \([0-9]*\) beats \([0-9]*\) .* user 1 \([0-9]*\) beats \([0-9]*\) .*/\1 \2 \3 \4/p')
-      if [ -z "$counts" ]; then
-        echo "ERROR $label: no quality beat count, see $log"
-        status=2
-        continue
-      fi
-      read -r beats0 flags0 beats1 flags1 <<< "$counts"
-      quality_beats=($((quality_beats[0] + beats0)) $((quality_beats[1] + beats1)))
-      flag_differences=($((flag_differences[0] + flags0)) $((flag_differences[1] + flags1)))
-      summary="$summary, ${quality#LOCKSTEP QUALITY }"
-    fi
     echo "$verdict $label: ${summary#LOCKSTEP }, bench: ${bench:-nothing}"
     grep -m 5 'LOCKSTEP DIFF' "$log" | sed 's/^/  /'
   done
 done
-
-# A user whose bit 30 never differed leaves the set-aside bit untested
-if [ $taps_held -eq 1 ]; then
-  echo "TAPS HELD bit 30 differed in ${flag_differences[0]} of ${quality_beats[0]} quality beats of user 0 and ${flag_differences[1]} of ${quality_beats[1]} of user 1"
-  for user in 0 1; do
-    if [ "${flag_differences[$user]}" -eq 0 ]; then
-      echo "FAIL: bit 30 of user $user never differed from release 1.2"
-      [ $status -ne 0 ] || status=1
-    fi
-  done
-fi
+[ $count -gt 0 ] || broken "no runs"
 exit $status
