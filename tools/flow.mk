@@ -16,10 +16,6 @@ PLACE_HOOK := tools/hooks/place.tcl
 # Warnings of the timer that mean a constraint named nothing or did nothing
 SDC_MISS := STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-047[0-9]
 
-# COMBINATIONAL CHECKER
-# Proves the functions that the functional ECO's patch compares, from an AIGER file
-ABC := yosys-abc
-
 # EQUIVALENCE
 # The job runs in its own real folder with every input one level below, as the checker asks
 EQUIV_DIR := $(FLOW_DIR)/equiv
