@@ -303,3 +303,77 @@ The change that reports the refit's holds in bit 30 of each quality beat (*Maren
      - low
      - The row is split and both citations give the title and section.
      - document change only
+
+Review of the 130 MHz plan of release 2.0
+-----------------------------------------
+
+The plan of the speed grade (*Marengo-TJD plan*, section Speed grade at 130 MHz, with the sections it relies on) was reviewed before the RTL and the flow were changed for it, from the requirements and the changed plan alone, with the kit's Liberty views for the figures. The reviewer worked each SRAM type's read and write at both corners, the designed skew's effect on hold at the fast corner, scan shift and memory test on the new tree, a job at the clock's first cycle after reset, and the new timing of ``scan_en`` in ``shift``. Each row gives the case that failed on the plan as it stood and the fix now in the plan. Runs ``speed-1`` to ``speed-5`` are the layout trials of *Speed grade at 130 MHz* in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The read registers were to clock 0.10 ns after their SRAM to within 0.08 ns, built from ``buf_4`` stages of 0.19 to 0.38 ns each, so the window could not be met. Two stages on an early leaf would put the read registers at 2.49 to 2.65 ns against an earliest sink near 1.97 ns, 0.52 to 0.68 ns of skew. The plan also said the offset added about 0.1 ns to the spread, where its own tolerance gave 0.18 ns.
+     - high
+     - The offset is a lower bound (0.10 ns at least, aimed at 0.15 ns), and the arrivals are measured again after each buffer. The skew limit is stated as the absolute bound that it is, and it is judged on the built tree.
+     - ``make check-clocks`` and sign-off ``clocks`` on every sink at both corners
+   * - S2
+     - The read budget left out the 5% derate on the clock branches that the SRAM and its read registers do not share. On 0.7 to 1.8 ns of such branches it costs 0.04 to 0.09 ns, most of a 0.10 ns offset.
+     - medium
+     - The budget names the derate, and the offset is set on late arrivals with that allowance (0.15 ns aimed, 0.10 ns at least).
+     - sign-off ``slack`` at the slow corner on the six 512-word reads
+   * - S3
+     - The LLR stores' read registers stayed free with no bound on their distance from the data pins, and "a channel that placement keeps clear" did not say how.
+     - medium
+     - The channel is a soft placement blockage for global placement. The stores' reads are judged by their slack, which was +0.21 ns or more after routing in ``speed-4``. No distance check was added.
+     - sign-off ``slack`` on the four LLR stores' reads
+   * - S4
+     - A buffer inserted ahead of the read registers after the tree is built leaves a clock net that drives only that buffer, which is a trunk net by the plan's own rule and got no trunk rule.
+     - medium
+     - The trunk rule is assigned again after the insertion, to every clock net whose loads are all clock buffers or gates.
+     - ``make check-trunks`` on the routed layout
+   * - S5
+     - Spare flops were plain flops on no chain, against the grade's rule that every register is on a scan chain.
+     - medium
+     - Spare flops are ``sdfrbpq_1`` with their select on the scan enable tree, stitched into the chains with the others. A later change that uses one keeps it on its chain.
+     - ``make scan-shift-sim`` on the final netlist, with the chain lengths
+   * - S6
+     - The plan defined ``shift`` three ways: both test inputs at 1 in section Clocks, resets and modes, ``scan_en`` timed in no mode under Clock gating, and ``scan_en`` free in the new section.
+     - medium
+     - One definition in section Clocks, resets and modes: ``test_mode`` held at 1, ``scan_en`` free with input delays, capture timed at the shift period. The clock-gating note follows it.
+     - sign-off ``sdc`` and ``constrained`` in ``shift``
+   * - S7
+     - Once free, ``scan_en`` reaches the selects of the 256 bus flops on ``fe_clk``, while its input delay was on ``clk`` alone. Those pins would have been untimed or reported as a crossing.
+     - medium
+     - In ``shift`` ``scan_en`` takes an input delay on each clock, half of each period, minimum 0.
+     - sign-off ``crossings`` and ``slack`` in ``shift``
+   * - S8
+     - The logic classes were judged on the flow's nominal extraction, while sign-off takes maximum RC, and the branch-metric class already stood at -0.008 ns with its fix deferred.
+     - medium
+     - The branch-metric fix is made now in the RTL: each metric lane takes its own copy of ``lane_half``, which removes its 0.84 ns fanout tree from the worst path. Sign-off's own timing judges the result.
+     - sign-off ``slack`` at the slow corner; the branch-metric unit's bench; ``make lockstep``
+   * - S9
+     - The fallback register stage was neither placed nor counted. One more cycle a detector step costs 64 cycles, which would leave 3 of the 67 to spare, and two would break the 21,500-cycle goal.
+     - medium
+     - No register stage is planned. The lane copies keep every cycle.
+     - bench run ``workload`` (``FIGURE job_cycles``), sign-off ``goals``
+   * - S10
+     - The plan did not redo power, static drop and electromigration at 130 MHz, where the SRAMs' power rises from 77.0 to 85.6 mW and the logic's by 130/117.
+     - high
+     - The limits give the SRAMs' power at 130 MHz, and sign-off's ``power`` and ``ir`` and the grid report run on release 2.0's layout at the grade's workload. Release 1.2 stood at 0.38% of drop and at 0.587 of the electromigration bound, which leaves room for the 11% rise.
+     - sign-off ``power``, ``ir``, ``goals``; ``make grid-report``
+   * - S11
+     - ``A_BIST_EN`` has no timing arc in the kit's views, so no check times it at 7.69 ns.
+     - low
+     - Left open: the memory test changes it only with both memory enables low a cycle before and after, and no timing check covers the pin. The plan says so.
+     - not covered by timing; bench runs ``mbist`` and ``mbist_during_job`` on the RTL and the final netlist
+   * - S12
+     - The plan kept the SRAM clocks fixed for a reason that its own SRAM timing section contradicted, since advancing them helps input hold and costs only write setup.
+     - low
+     - One policy in all sections: the SRAM clocks stay where the evened tree puts them. Advancing them by the evening step's useful skew was tried (``speed-4b``) and gave less setup slack than the offset.
+     - runs ``speed-4`` and ``speed-4b``

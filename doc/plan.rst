@@ -1,7 +1,7 @@
 Marengo-TJD plan
 ================
 
-Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM timeslot. The base-station transceiver has one instance, shared by its 12 carriers, which bring 96 paired timeslots every 20 ms. A job is the eight bursts over which one TCH/FS speech frame of each user is interleaved. The block runs up to four iterations of a 16-state joint detector, two max-log-MAP decoders and a channel refit, and returns each user's 260 speech bits with a quality figure. It is one flat block in IHP SG13G2, clocked at 117 MHz (8.55 ns), with 12 SRAMs and a planned size of about 77,700 cells (32,000 in the statement of work, corrected from the first synthesis as section Size gives). A 128-bit front-end bus crosses the block on its own clock and touches nothing else.
+Marengo-TJD is a turbo joint detector for two VAMOS paired users on one GSM timeslot. The base-station transceiver has one instance, shared by its 12 carriers, which bring 96 paired timeslots every 20 ms. A job is the eight bursts over which one TCH/FS speech frame of each user is interleaved. The block runs up to four iterations of a 16-state joint detector, two max-log-MAP decoders and a channel refit, and returns each user's 260 speech bits with a quality figure. It is one flat block in IHP SG13G2, clocked at 130 MHz (7.69 ns) from release 2.0 and at 117 MHz (8.55 ns) in releases 1.0 to 1.3, with 12 SRAMs and a planned size of about 77,700 cells (32,000 in the statement of work, corrected from the first synthesis as section Size gives). A 128-bit front-end bus crosses the block on its own clock and touches nothing else.
 
 The values computed are fixed in *Arithmetic of the detector, decoders and refit*, the ports and packets in *Marengo-TJD interface*, and the units in *Marengo-TJD units and their interfaces*. This note gives the sizes, the floorplan, the clocking and the budgets, and how each was derived.
 
@@ -90,7 +90,7 @@ The decoder loop is radix 2 on 13 bits and is not critical. Its metric spread is
 SRAM timing
 -----------
 
-At the slow corner the SRAMs' clock-to-output is 6.6 ns for 512 words and 5.3 ns for 64 and 256 words. Read data therefore goes straight into a register in the wrapper, and a read requested in cycle ``t`` is used from cycle ``t + 2``. Hold is 0.85 ns on address and 1.05 ns on data and mask pins at the slow corner (0.34 and 0.41 ns at the fast corner), so every driven SRAM input gets hold delay in the layout. SRAM clocks may be advanced by up to 0.3 ns within the skew bound, which helps both the read path and the input hold.
+At the slow corner the SRAMs' clock-to-output is 6.6 ns for 512 words and 5.3 ns for 64 and 256 words. Read data therefore goes straight into a register in the wrapper, and a read requested in cycle ``t`` is used from cycle ``t + 2``. Hold is 0.85 ns on address and 1.05 ns on data and mask pins at the slow corner (0.34 and 0.41 ns at the fast corner), so every driven SRAM input gets hold delay in the layout. Up to release 1.3 the SRAM clocks could be advanced by up to 0.3 ns within the skew bound. From release 2.0 the SRAM clocks stay where the balanced tree puts them and the 512-word SRAMs' read registers are clocked after them (section Speed grade at 130 MHz).
 
 Clocks, resets and modes
 ------------------------
@@ -105,7 +105,7 @@ Clocks, resets and modes
      - Sinks
    * - ``clk``
      - ``clk``
-     - 8.55 ns in func, 40 ns in shift
+     - 7.69 ns in func (8.55 ns up to release 1.3), 40 ns in shift
      - 0.05 / 0.26 ns
      - core logic, 12 SRAMs
    * - ``fe_clk`` ``fe_clk``
@@ -114,7 +114,7 @@ Clocks, resets and modes
      - 0.05 / 0.29 ns
      - 256 bus flops
 
-The clocks are asynchronous and no signal crosses between them. ``rst_n`` resets the core alone, asserted asynchronously and released through a two-flop synchronizer. The bus flops have no reset. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and both clocks run at 25 MHz. Scan is full, with flops swapped to scan flops after the floorplan and stitched by placement into 8 chains on ``clk`` and 2 on ``fe_clk``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+The clocks are asynchronous and no signal crosses between them. ``rst_n`` resets the core alone, asserted asynchronously and released through a two-flop synchronizer. The bus flops have no reset. In ``func``, ``test_mode`` and ``scan_en`` are held at 0. In ``shift`` ``test_mode`` is held at 1, ``scan_en`` is free with half of each clock's period as input delay, and both clocks run at 25 MHz, so shift and capture are both timed there. Scan is full, with flops swapped to scan flops after the floorplan and stitched by placement into 8 chains on ``clk`` and 2 on ``fe_clk``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
 
 The clock tree of ``clk`` starts at the south edge under the spine and runs a trunk up the spine with east-west branches on Metal5. ``fe_clk`` enters on the west edge at the corridor and runs along it. Root and trunk nets, meaning every clock net that drives only clock buffers or gates, are routed on Metal4 or Metal5 at twice minimum width. Insertion delay is at most 3.0 ns and skew at most 0.6 ns per domain, over every sink including the SRAM clock pins. The estimate to the north-east corner is 2.5 to 2.8 ns, so it is measured at the first tree.
 
@@ -225,7 +225,7 @@ Gates and enables
 Each bank's gate is one ``tjd_clock_gate`` (``sg13g2_slgcp_1``), with the bank's load condition on its enable and ``scan_en`` on its test enable. The enable multiplexers of a gated bank go, except the element selects of an array bank. The gate's latch is open while its clock is low and closes at the rising edge, so an enable must settle before the edge at the gate, which comes ahead of the edge at its registers by the gate's delay and the tree below it (0.2 to 0.5 ns). An enable is therefore a function of registers through a few levels of logic. Where a load condition is the end of a long path, the gate takes an early superset of it (such as the stage's valid flag) and the bank keeps a multiplexer for the late term. Sign-off times every gate's enable as a clock-gating check at both corners.
 
 - Reset: gated registers keep their asynchronous reset, which needs no clock. The latches are transparent in every low phase of the clock during reset, and reset is released through the two-flop synchronizer, so every latch holds an enable computed from reset values by then, and a bank that loads in the first cycle after reset has its gate open for that edge. Activity banks hold data registers alone, which drive no control.
-- Scan: in ``shift``, ``scan_en`` is 1 and every gate is open, so every chain shifts in every cycle. In capture, gates follow their enables. Every register, including the refit's counters of strong positions, is swapped to a scan flop and stitched, and the chains are balanced again. ``scan_en`` is constant in each mode, so its path to the gates' test enables, as to the scan flops' scan enables, is timed in neither.
+- Scan: in ``shift``, ``scan_en`` is 1 and every gate is open, so every chain shifts in every cycle. In capture, gates follow their enables. Every register, including the refit's counters of strong positions, is swapped to a scan flop and stitched, and the chains are balanced again. ``scan_en`` is free in ``shift`` (section Speed grade at 130 MHz, Scan enable), so its path to the gates' test enables and to the scan flops' selects is timed there. Up to release 1.3 it was constant in each mode and timed in neither.
 - The refit's counters of strong positions (14 bits) count or clear in every cycle of a refit window and are in no bank.
 - The detector's recursion keeps one trellis step per cycle. Its metric registers load on the detector's registered step flag, and their data path loses the enable multiplexer.
 
@@ -243,9 +243,144 @@ A net that drives only gates or buffers is a trunk net and takes twice the minim
 Spare cells
 ~~~~~~~~~~~
 
-Because release 1.2 is laid out anew, it carries spare cells for later metal-only changes: 1% of the synthesized cells, 693 for 69,188, shared among the unit regions by their cell counts. Each region takes the mix in the order ``dfrbpq_1``, ``nand2``, ``nor2``, ``inv``, ``a21oi``, ``o21ai``, ``dfrbpq_1``, ``xor2``, ``mux2``, ``nand2``, ``nor2``, ``xnor2``, ``buf``, ``inv``, ``dfrbpq_1`` and again, so that even a small region holds flops and every kind of gate. Spares are placed at evenly spaced points of their region after global placement and legalized with the rest. Their inputs are tied, a flop's reset high, and each flop takes ``clk``, since a flop on no clock would be an unclocked register and a later change then needs no clock wiring. Spare gates and, once the tree is built, spare flops are kept out of repair. Spare flops hold no state of the function and are on no scan chain, and the equivalence check treats spares as unread logic. The integration notes list them.
+Because release 1.2 is laid out anew, it carries spare cells for later metal-only changes: 1% of the synthesized cells, 693 for 69,188, shared among the unit regions by their cell counts. Each region takes the mix in the order ``sdfrbpq_1``, ``nand2``, ``nor2``, ``inv``, ``a21oi``, ``o21ai``, ``sdfrbpq_1``, ``xor2``, ``mux2``, ``nand2``, ``nor2``, ``xnor2``, ``buf``, ``inv``, ``sdfrbpq_1`` and again, so that even a small region holds flops and every kind of gate. Spares are placed at evenly spaced points of their region after global placement and legalized with the rest. Their inputs are tied, a flop's reset high, and each flop takes ``clk``, since a flop on no clock would be an unclocked register and a later change then needs no clock wiring. Spare gates and, once the tree is built, spare flops are kept out of repair. Spare flops hold no state of the function. From release 2.0 they are scan flops, stitched into the chains with the others, so that a later change that uses one keeps it on its chain (release 1.2's spare flops were plain flops on no chain). The equivalence check treats spares as unread logic. The integration notes list them.
+
+Speed grade at 130 MHz
+----------------------
+
+Release 2.0 runs ``clk`` at 7.69 ns in ``func``, with release 1.3's function, on release 1.2's die, core, pins, pin layers, taps and grid. A job of four iterations takes 21,433 cycles, 164.8 us at 7.69 ns against 183.3 us at 8.55 ns, and the job-cycle goals are unchanged. The port budgets outside the block stay absolute (3.4 ns on the job input, 4.3 ns on the results and the bus), so the block keeps 4.29 ns of the period at its job ports and 3.39 ns at its result ports. The throughput margin of section Throughput grows with the clock.
+
+Paths at 7.69 ns on release 1.2's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.2's routed database at the slow corner with its sign-off parasitics (maximum RC) and the grade's ``func`` constraints, and sorted every endpoint by class (``scripts/speed/survey.tcl`` and ``scripts/speed/classify.py``). The table counts the endpoints below +0.3 ns and gives each class's worst slack among all endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints below +0.3 ns
+     - Worst slack (ns)
+     - Worst path
+   * - SRAM reads
+     - 173
+     - -0.406
+     - ``u_bb0`` data bit 49 to its read register
+   * - Branch metrics and refit
+     - 752
+     - -0.372
+     - ``u_bmu.lane_half`` to ``capture_gamma[289]``
+   * - Detector add-compare-select loop
+     - 126
+     - -0.305
+     - ``relative[41]`` to ``quadrant[31]``
+   * - Decoders
+     - 475
+     - -0.271
+     - ``u_decoder0.s3_forward`` to ``s4_partial[1][8]``
+   * - Job input
+     - 27
+     - -0.246
+     - ``beat_data[50]`` to ``burst[0]``
+   * - Detector a posteriori outputs
+     - 0
+     - +0.324
+     - ``quadrant[9]`` to ``apost1[8]``
+   * - Ports
+     - 0
+     - +0.466
+     - ``m_axis_tready`` to ``m_axis_tlast``
+   * - Reset recovery
+     - 0
+     - +0.546
+     - ``rst_n`` to the synchronizer
+   * - SRAM writes and addresses
+     - 0
+     - +0.629
+     - ``u_job_input.state[1]`` to ``u_bb0`` ``A_WEN``
+   * - Memory test
+     - 0
+     - +0.832
+     - ``expect_delay2`` to ``mismatch[0]``
+   * - Sequencer
+     - 0
+     - +1.316
+     - ``phase[0]`` to ``write_data[15]``
+   * - Clock gate enables
+     - 0
+     - +1.562
+     - ``u_bmu.lane_half`` to the ``capture_gamma`` gate
+   * - Result output
+     - 0
+     - +1.778
+     - ``sending`` to ``remainder0[0]``
+
+By SRAM, the reads' worst slacks are -0.407 and -0.346 ns on the burst buffers (512x64), -0.234, -0.038, +0.175 and +0.230 ns on the LLR stores (512x16), and +1.06 ns or more on the forward-metric and window stores (256x64 and 64x64). Hold does not move with the period (+0.053 ns at the fast corner).
+
+Release 1.2 was repaired against 8.55 ns, so its logic paths stand just above that period. Every logic class is within 0.4 ns of the new one, which is what repair at 7.69 ns should recover. A first layout of the folded RTL at 7.69 ns with no other change (run ``speed-1``) bore this out: after repair and routing the logic classes were at -0.008 ns (branch metrics), +0.213 ns (decoders) and +0.236 ns (detector loop) on the flow's nominal extraction, while the burst buffers' reads stood at -0.235 ns and the LLR stores' at -0.052 ns.
+
+SRAM budgets
+~~~~~~~~~~~~
+
+A read launches at the SRAM's clock pin and is captured by the read register in the wrapper one period later. At the slow corner the budget is
+
+    T + (register clock - SRAM clock) >= 1.05 x clock-to-output + wire + setup + 0.26 ns
+
+with the scan flop's setup at about 0.33 ns for a sharp data edge and 0.49 ns for the 0.56 ns edge that a long wire gives. The kit's clock-to-output is taken at light load. The setup check takes the read register's clock early (5% less delay on the branch that it does not share with the SRAM) and the SRAM's late, which costs 0.05 to 0.10 ns on uncommon branches of 1 to 2 ns, so the offset below is set on late arrivals with that allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Units
+     - Clock-to-output, slow (ns)
+     - With 5% derate (ns)
+     - Left for wire and skew at 7.69 ns
+   * - 512x64
+     - ``u_bb0``, ``u_bb1``
+     - 6.42 to 6.56
+     - 6.74 to 6.89
+     - 0.21 ns
+   * - 512x16
+     - four LLR stores
+     - 6.25 to 6.39
+     - 6.56 to 6.71
+     - 0.39 ns
+   * - 256x64, 64x64
+     - forward-metric and window stores
+     - 5.15 to 5.30
+     - 5.41 to 5.57
+     - 1.53 ns
+
+A write or address path launches at a register and is captured at the SRAM's clock pin. The kit's setup at the slow corner is at most -0.07 ns on the address, -0.05 to -0.31 ns on data and mask, 0.65 ns on ``A_REN`` and 0.97 ns on ``A_WEN`` and ``A_MEN``, so a write has more than 6 ns for the register's clock-to-output, logic and wire. Hold at the SRAM inputs is at most 0.64 ns at the fast corner and 1.38 ns at the slow one, which the flow meets with delay cells on each SRAM input (section SRAM timing). Release 1.2's worst write path has +0.629 ns at 7.69 ns.
+
+Read fixes
+~~~~~~~~~~
+
+The 512-word reads leave no room for the wire that release 1.2 had between the SRAM and its read register (two ``buf_1`` repeaters and 0.56 ns on ``u_bb0`` bit 49), nor for the read register's clock arriving before the SRAM's (0.27 ns in ``speed-1``). We take two measures, and no second read cycle, so the RTL and its cycles stay release 1.3's.
+
+- The burst buffers' read registers are placed at the SRAM pins. The floorplan holds them in a 15 um strip along the SRAM's pin edge, just outside its halo, and placement moves each one under its data pin after global placement. Timing-driven placement buffers the data pins while the registers still sit among their loads, so those buffers are taken off again and the data nets are kept from later repair. The wire from the pin is then about 35 um. The LLR stores' read registers stay free, since their pins face a 100 um channel that global placement keeps clear with a soft blockage. Their reads had +0.21 ns or more after routing in run ``speed-4`` on the flow's extraction.
+- The read registers of the six 512-word SRAMs take their clock at least 0.10 ns after their SRAM's clock pin, both as late arrivals at the slow corner. After the clock trees are built and evened out, a ``buf_4`` is inserted ahead of the read registers on each leaf net whose latest register is more than 0.05 ns short of the SRAM's arrival plus 0.15 ns, and the arrivals are measured again after each insertion, up to three buffers a net. A ``buf_4`` adds 0.1 to 0.4 ns, so an offset lands between 0.10 and about 0.5 ns. The net ahead of each inserted buffer drives only that buffer, so it takes the trunk rule with the other root and trunk nets. The SRAM's own clock does not move, so its write and address paths keep their budget and their hold. The cost lands on the paths leaving the read registers, which had more than 2 ns of slack at 7.69 ns on release 1.2, and on hold into the read registers along the scan chains, which the flow repairs.
+
+The designed skew must stay inside the 0.6 ns limit, which binds as an absolute bound: no read register may arrive later than the earliest sink plus 0.6 ns. The SRAM clock pins are the latest sinks of ``clk`` in ``speed-1`` (2.21 to 2.29 ns at the slow corner against 1.97 to 2.10 ns for the registers), so the offset raises the latest arrival by its own size. The flow's clock check measures skew over every register and SRAM clock pin at both corners, and sign-off's clock check measures it again.
+
+We also tried the other way of spending skew on the reads, advancing the SRAM clocks, by letting the tree's evening-out step spend up to 0.25 ns of useful skew on the data paths with a skew bound of 0.45 ns (run ``speed-4b``). It gave -0.021 ns of setup slack after routing against +0.027 ns for the offset of run ``speed-4``, at 0.436 ns of skew against 0.453 ns, and a global route at the limit of two tracks of overflow. The offset is kept, since it is placed by the flow on measured arrivals and leaves every SRAM input path as it was.
+
+At the fast corner the read registers' hold is met by the SRAM's clock-to-output (1.85 ns or more) less the added skew, and the paths leaving them gain hold from the later clock. Memory test reads the same registers in ``func``, so it has the same budgets. Scan shift at 25 MHz and the reset in shift are untouched by a 0.1 to 0.4 ns delay, apart from the hold repair noted above.
+
+Logic paths
+~~~~~~~~~~~
+
+Logic is repaired against 7.69 ns from placement on, with the flow's setup margin of 0.05 ns. The detector loop is within reach of repair (+0.236 ns in ``speed-1``), so the six-compare select of section Critical loop stays in reserve. The branch-metric class is the closest (-0.008 ns in ``speed-1``, +0.027 ns in ``speed-4``), and its worst path starts at ``lane_half``, the one register that selects the upper or lower pairs for all 16 metric lanes. Its fanout tree took 0.84 ns ahead of the lane logic. Each lane now takes its own copy of the register (``lane_select``, kept in synthesis), loaded as ``lane_half`` is, so the function and the cycles are unchanged. No register stage is added, since one more cycle a detector step would cost 64 cycles a job and leave 3 of the 67 to spare.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches every scan flop's select and every clock gate's test enable. In ``func`` it is held at 0 and in ``shift`` it was held at 1, so no mode timed its switching. From release 2.0 the ``shift`` mode leaves ``scan_en`` free with ``test_mode`` at 1, so its tree is timed against ``clk`` and ``fe_clk`` at the 40 ns shift period, with half of each period as input delay on each clock, since it also reaches the bus flops' selects. That bounds the enable's change between the last shift and the capture to one shift cycle at every select and test enable, hold included, and it times the capture paths at the shift period too.
+
+``A_BIST_EN`` of the SRAMs has no timing arc in the kit's views, so no check of either mode times it. The memory test changes it only while both of the SRAM's memory enables are low, a cycle before and after, as section Memory test gives.
 
 Sign-off
 --------
 
-The level is ``marengo_tjd``. ``signoff/marengo_tjd.toml`` includes the specification's limits in ``signoff/marengo_tjd.limits.toml``, which hold both clocks and modes, the port budgets, 64,000 cells as a ceiling against gross growth, the SRAM powers, 1.6% IR drop, signals up to Metal5 and supplies up to TopMetal1, and the job-cycle goals. The project's own scripts measure utilization, skew, insertion delay, trunk width, electromigration and scan shift.
+The level of release 2.0 is ``marengo_tjd_130``. ``signoff/marengo_tjd_130.toml`` includes the specification's limits in ``signoff/marengo_tjd_130.limits.toml``, which hold both clocks and modes, the port budgets, 64,000 cells as a ceiling against gross growth, the SRAM powers, 1.6% IR drop, signals up to Metal5 and supplies up to TopMetal1, and the job-cycle goals. The project's own scripts measure utilization, skew, insertion delay, trunk width, electromigration and scan shift.
