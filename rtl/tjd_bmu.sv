@@ -836,13 +836,17 @@ module tjd_bmu
   logic [9:0]         lane_negative [LANE_PAIRS];
   logic               lane_half;           // in half rate, the upper 16 pairs are in the lanes
 
+  // Each lane takes its own copy of lane_half, since one register selecting for every lane put a
+  // 0.8 ns fanout tree ahead of the metric logic at 7.69 ns
+  (* keep *) logic [LANE_PAIRS-1:0] lane_select;
+
   always_comb begin
     for (int i = 0; i < LANE_PAIRS; i++) begin
       logic signed [24:0] twice;
       logic signed [8:0]  scaled_positive;
       logic signed [8:0]  scaled_negative;
-      lane_sum[i] = lane_half ? hypothesis_sum[i + UPPER_PAIR] : hypothesis_sum[i];
-      lane_energy[i] = lane_half ? energy[i + UPPER_PAIR] : energy[i];
+      lane_sum[i] = lane_select[i] ? hypothesis_sum[i + UPPER_PAIR] : hypothesis_sum[i];
+      lane_energy[i] = lane_select[i] ? energy[i + UPPER_PAIR] : energy[i];
       twice = 25'(lane_sum[i]) <<< 1;
       scaled_positive = shift_clamp(twice + ~lane_energy[i], coarse_shift);
       scaled_negative = ~shift_clamp(twice + lane_energy[i], coarse_shift);
@@ -862,10 +866,13 @@ module tjd_bmu
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_half <= 1'b0;
+        lane_select <= '0;
       end else if (sum_valid && !lane_half) begin
         lane_half <= 1'b1;
+        lane_select <= '1;
       end else if (advance) begin
         lane_half <= 1'b0;
+        lane_select <= '0;
       end
     end
 
@@ -907,6 +914,7 @@ module tjd_bmu
     end
   end else begin : g_full_lanes
     assign lane_half = 1'b1;
+    assign lane_select = '1;
 
     always_comb begin
       for (int i = 0; i < LANE_PAIRS; i++) begin
