@@ -10,8 +10,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks fe_clk]
 # MODE
 # Test mode is held at 0 in func and at 1 in shift
 set_case_analysis $test_value [get_ports test_mode]
-# Scan enable is held at 0 in func and at 1 in shift
-set_case_analysis $test_value [get_ports scan_en]
+# Scan enable is held at 0 in func. In shift it is left free, so that its tree to every scan select and
+# every clock gate's test enable is timed against each clock within one shift cycle.
+if {!$test_value} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -62,6 +65,11 @@ set_input_delay {*}$bus_clock -max [expr {$fe_clk_period / 2}] [get_ports {scan_
 set_input_delay {*}$bus_clock -min 0 [get_ports {scan_in[8] scan_in[9]}]
 set_output_delay {*}$bus_clock -max [expr {$fe_clk_period / 2}] [get_ports {scan_out[8] scan_out[9]}]
 set_output_delay {*}$bus_clock -min 0 [get_ports {scan_out[8] scan_out[9]}]
+# In shift, scan_en also reaches the bus flops' scan selects on fe_clk
+if {$test_value} {
+  set_input_delay {*}$bus_clock -max [expr {$fe_clk_period / 2}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$bus_clock -min 0 -add_delay [get_ports scan_en]
+}
 
 # RESET
 set_input_delay {*}$core_clock -max [expr {$clk_period / 2}] [get_ports rst_n]

@@ -113,16 +113,77 @@ proc clock_sinks {clock} {
 # Insertion is the latest arrival of the rising edge, skew the spread of late arrivals over one clock's sinks
 proc clock_sink_latencies {clock scene} {
   set latencies {}
-  set head "([get_name [get_clocks $clock]] ^) r "
   foreach pin [clock_sinks $clock] {
-    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-      error "clocks: no rising arrival of $clock at [get_full_name $pin] in $scene"
-    }
-    lappend latencies [list [get_full_name $pin] $late]
+    lappend latencies [list [get_full_name $pin] [clock_arrival $clock $pin $scene]]
   }
   return $latencies
+}
+
+# Late arrival of a clock's rising edge at one pin
+proc clock_arrival {clock pin scene} {
+  set head "([get_name [get_clocks $clock]] ^) r "
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "clocks: no rising arrival of $clock at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
+# Read registers of the slowest SRAMs take their clock after the SRAM's, by buffers ahead of their
+# clock pins on each leaf net, so that the read data gets the period and the lead. Returns the number
+# of buffers inserted.
+proc delay_read_registers {units lead least buffer} {
+  set sinks [clock_sinks clk]
+  set inserted 0
+  foreach unit $units {
+    set memory_pin ""
+    set leaves {}
+    foreach pin $sinks {
+      set name [get_full_name $pin]
+      if {$name eq "$unit.g_macro.u_macro/A_CLK"} {
+        set memory_pin $pin
+      } elseif {[string first "$unit.rdata\[" $name] == 0} {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    if {$memory_pin eq "" || ![dict size $leaves]} {
+      error "clocks: no SRAM clock pin or no read register in $unit"
+    }
+    set target [expr {[clock_arrival clk $memory_pin func_slow] + $lead}]
+    set before {}
+    set after {}
+    foreach {net pins} $leaves {
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival clk $pin func_slow}]]
+      lappend before $latest
+      set stage 0
+      while {$target - $latest >= $least} {
+        if {[incr stage] > 3} {
+          error "clocks: $unit read registers on $net still [format %.3f [expr {$target - $latest}]] ns early after three buffers"
+        }
+        set x 0
+        set y 0
+        foreach pin $pins {
+          lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
+          incr x $px
+          incr y $py
+        }
+        set dbu [[ord::get_db_block] getDefUnits]
+        set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
+        set skew_buffer [insert_buffer -buffer_cell $buffer -load_pins $pins -location $location \
+          -buffer_name ${unit}_read_skew -net_name ${unit}_read_skew]
+        set_dont_touch $skew_buffer
+        incr inserted
+        estimate_parasitics -placement
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival clk $pin func_slow}]]
+      }
+      lappend after $latest
+    }
+    puts [format "cts: %s SRAM clock %.3f ns, read registers %.3f to %.3f ns before and %.3f to %.3f ns after, on %d leaf nets" \
+      $unit [expr {$target - $lead}] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+      [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [dict size $leaves]]
+  }
+  return $inserted
 }
 
 proc report_clock_latencies {file} {

@@ -124,6 +124,13 @@ foreach name [lsort -dictionary [dict keys $spare_insts]] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
       continue
     }
+    # A spare flop's scan data and select are on its chain and the scan enable tree
+    if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+      if {[$iterm getNet] eq "NULL"} {
+        lappend spare_faults "$name/[[$iterm getMTerm] getName] is open"
+      }
+      continue
+    }
     set tie ""
     if {[$iterm getNet] ne "NULL"} {
       foreach driver [[$iterm getNet] getITerms] {

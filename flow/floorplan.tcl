@@ -236,6 +236,37 @@ foreach {stage share} {stage1 0.3333 stage2 0.6667} {
   puts "floorplan: $members registers of $stage held in bus_$stage"
 }
 
+# READ REGISTERS
+# The burst buffers' read registers sit in a strip along the SRAM's pin edge, just outside its halo, since
+# the 512-word SRAMs leave too little of the period for a wire to registers placed among their loads
+foreach unit $floorplan(read_units) {
+  set inst [macro_of $unit]
+  set box [$inst getBBox]
+  set halo [expr {round($floorplan(halo) * $dbu)}]
+  set depth [expr {round($floorplan(read_depth) * $dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set y1 [expr {[$box yMin] - $halo}]
+    set y0 [expr {$y1 - $depth}]
+  } else {
+    set y0 [expr {[$box yMax] + $halo}]
+    set y1 [expr {$y0 + $depth}]
+  }
+  set region [odb::dbRegion_create $block read_$unit]
+  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  set group [odb::dbGroup_create $region read_$unit]
+  set members 0
+  foreach reg [$block getInsts] {
+    if {[regexp "^$unit\\.rdata\\\\?\\\[" [$reg getName]]} {
+      $group addInst $reg
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no read register of $unit found"
+  }
+  puts [format "floorplan: %d read registers of %s held in a %.1f um strip along its pins" $members $unit $floorplan(read_depth)]
+}
+
 # POWER GRID
 source $::env(PDN_TCL)
 if {[info exists ::env(TAPS_TCL)] && [file exists $::env(TAPS_TCL)]} {

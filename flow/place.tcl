@@ -37,6 +37,52 @@ foreach inst [[ord::get_db_block] getInsts] {
 ties_hold [ord::get_db_block]
 global_placement -timing_driven -density $place(density)
 
+# READ REGISTERS
+# Each read register of the burst buffers goes under its SRAM's data pin, in the strip that the floorplan
+# keeps for them, so that the SRAM drives it over a few microns. Timing-driven placement buffers the data
+# pins while the registers are still among their loads, so those buffers go first, and the nets are kept
+# from later repairs.
+set block [ord::get_db_block]
+set data_buffers {}
+foreach unit $floorplan(read_units) {
+  set memory [$block findInst $unit.g_macro.u_macro]
+  foreach iterm [$memory getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [string match {sg13g2_buf_*} [[[$load getInst] getMaster] getName]]} {
+        lappend data_buffers [[$load getInst] getName]
+      }
+    }
+  }
+}
+if {[llength $data_buffers]} {
+  remove_buffers {*}$data_buffers
+}
+puts "place: [llength $data_buffers] buffers taken off the burst buffers' data pins"
+foreach unit $floorplan(read_units) {
+  set memory [$block findInst $unit.g_macro.u_macro]
+  set strip [lindex [[$block findRegion read_$unit] getBoundaries] 0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^$unit\\.rdata\\\\?\\\[(\\d+)" [$inst getName] - bit]} {
+      continue
+    }
+    set pin [$memory findITerm "A_DOUT\[$bit\]"]
+    if {$pin eq "NULL"} {
+      error "place: no pin A_DOUT\[$bit\] on [$memory getName]"
+    }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[$memory getOrient] eq "R0" ? [$strip yMax] - [[$inst getMaster] getHeight] : [$strip yMin]}]
+    $inst setLocation $x $y
+    [$pin getNet] setDoNotTouch 1
+    incr moved
+  }
+  puts "place: $moved read registers of $unit under their SRAM pins"
+}
+
 # TIE-OFF
 set tied [ties_collect [ord::get_db_block]]
 repair_design {*}$place(repair_args)
@@ -75,9 +121,8 @@ foreach region $spares(regions) {
 }
 set spare_total [expr {round($spares(share) * $synthesized)}]
 set spare_clock [$block findNet $spares(clock)]
-set spare_pins {}
-set spare_gates {}
-set spare_count 0
+
+set spare_selects {}
 foreach region $spares(regions) {
   set cells [lsort -integer -index 0 [lsort -integer -index 1 $region_cells($region)]]
   set count [expr {max(1, round($spare_total * [llength $cells] / double($regional)))}]
@@ -98,6 +143,10 @@ foreach region $spares(regions) {
       if {$pin eq "CLK"} {
         $iterm connect $spare_clock
         set flop 1
+      } elseif {$pin eq "SCE"} {
+        lappend spare_selects $iterm
+      } elseif {$pin eq "SCD"} {
+        continue
       } else {
         lappend spare_pins [list $inst $pin [expr {$pin in {RESET_B SET_B} ? 1 : 0}]]
       }
@@ -110,6 +159,66 @@ foreach region $spares(regions) {
   puts "place: $count spare cells in $region among [llength $cells] cells"
 }
 puts "place: $spare_count spare cells for $synthesized synthesized cells, [llength $spare_pins] inputs tied"
+
+# The spare flops' selects hang on a tree of their own, at most 8 loads a net, from a net of the scan
+# enable tree with room for one more load
+set dbu [$block getDefUnits]
+set level 0
+set selects $spare_selects
+while {[llength $selects] > 1} {
+  set placed {}
+  foreach iterm $selects {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $iterm [expr {int($y / (200.0 * $dbu))}] [expr {int($y / (200.0 * $dbu)) % 2 ? -$x : $x}]]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set placed [lsort -integer -index 1 $placed]
+  set next {}
+  for {set first 0} {$first < [llength $placed]} {incr first 8} {
+    set group [lrange $placed $first [expr {$first + 7}]]
+    set name scan_en_spares_${level}_[llength $next]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set net [odb::dbNet_create $block $name]
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend next [$buffer findITerm A]
+  }
+  set selects $next
+  incr level
+}
+set queue [list [[$block findBTerm scan_en] getNet]]
+set source ""
+while {[llength $queue] && $source eq ""} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  if {$loads < 8} {
+    set source $net
+  }
+}
+if {$source eq "" || [llength $selects] != 1} {
+  error "place: no net of the scan enable tree with room for the spare flops' tree"
+}
+[lindex $selects 0] connect $source
+puts "place: [llength $spare_selects] spare flop selects on a tree of $level levels from [$source getName]"
 lappend tied {*}$spare_pins
 detailed_placement
 

@@ -11,6 +11,12 @@ set repair(sram_hold_margin) 0.10   ;# on top of the hold margin, at SRAM inputs
 set repair(max_utilization) 70
 set repair(slew_margin) 10          ;# percent, since extraction gave 2% more slew than the estimate on the reset tree
 set repair(hold_buffers) 30         ;# percent of the cells, before the repair gives up
+
+# The 512-word SRAMs' read registers clock this long after their SRAM, to within a buffer's delay
+set repair(read_skew_units) {u_bb0 u_bb1 u_llr_apr0 u_llr_apr1 u_llr_det0 u_llr_det1}
+set repair(read_skew_lead) 0.15
+set repair(read_skew_least) 0.05
+set repair(read_skew_buffer) sg13g2_buf_4
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
@@ -22,13 +28,20 @@ if {[info exists ::env(REPAIR_HOOK)]} {
 if {[info commands even_clock_trees] ne ""} {
   estimate_parasitics -placement
   even_clock_trees
-  clear_bar_zones $block
-  detailed_placement
-  puts "repair: [llength [assign_trunk_rule $block]] root and trunk nets on clock_trunk after the trees were evened out"
-  read_constraints_again
-  file mkdir $::env(OUT_DIR)/reports
-  report_clock_latencies $::env(OUT_DIR)/reports/repair_clocks.txt
 }
+
+# SRAM READ SKEW
+# Inserted after the evening out, which would take it away again
+estimate_parasitics -placement
+set skew_buffers [delay_read_registers $repair(read_skew_units) $repair(read_skew_lead) $repair(read_skew_least) \
+  $repair(read_skew_buffer)]
+puts "repair: $skew_buffers buffers delay the read registers of [llength $repair(read_skew_units)] SRAMs"
+clear_bar_zones $block
+detailed_placement
+puts "repair: [llength [assign_trunk_rule $block]] root and trunk nets on clock_trunk"
+read_constraints_again
+file mkdir $::env(OUT_DIR)/reports
+report_clock_latencies $::env(OUT_DIR)/reports/repair_clocks.txt
 
 estimate_parasitics -placement
 set_repair_slew $repair_slew

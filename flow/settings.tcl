@@ -20,6 +20,10 @@ set floorplan(job_share) 0.6         ;# of the height beside the LLR stores, nor
 # The corridor holds the bus pins at two Metal3 tracks each, 108 um, over the burst buffers' halo
 set floorplan(corridor) 128.52
 
+# Units whose SRAM read registers are held along the SRAM's pin edge, and the strip's depth
+set floorplan(read_units) {u_bb0 u_bb1}
+set floorplan(read_depth) 15.12
+
 # Unit instance, column, slot and orientation of each SRAM; R0 has its pins on the south edge
 set floorplan(slots) {
   u_bb0        west    north  R0
@@ -56,12 +60,14 @@ set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ebufn* sg13g
 # SPARE CELLS
 # About 1% of the synthesized cells, for later metal-only changes. Each region gets its share by its cell
 # count and takes the mix in this order, so that even a small region holds flops and every kind of gate.
+# Spare flops are scan flops, stitched into the chains with the others, so a later change that uses one
+# keeps it testable.
 set spares(share) 0.01
 set spares(prefix) spare_
 set spares(clock) clk
 set spares(mix) {
-  sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_dfrbpq_1
-  sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1 sg13g2_buf_1 sg13g2_inv_1 sg13g2_dfrbpq_1
+  sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_sdfrbpq_1
+  sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1 sg13g2_buf_1 sg13g2_inv_1 sg13g2_sdfrbpq_1
 }
 # Placement regions by instance path, narrowest first
 set spares(regions) {
