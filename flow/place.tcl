@@ -178,7 +178,7 @@ while {[llength $selects] > 1} {
     set group [lrange $placed $first [expr {$first + 7}]]
     set name scan_en_spares_${level}_[llength $next]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     set sum_x 0
     set sum_y 0
     foreach member $group {

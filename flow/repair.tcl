@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # REPAIR SETTINGS
 set repair(setup_margin) 0.05
-set repair(hold_margin) 0.02
+set repair(hold_margin) 0.05          ;# sign-off at minimum RC read 0.025 ns where the flow had left 0.02 on shift paths
 set repair(sram_hold_margin) 0.10   ;# on top of the hold margin, at SRAM inputs alone
 set repair(max_utilization) 70
 set repair(slew_margin) 10          ;# percent, since extraction gave 2% more slew than the estimate on the reset tree
