@@ -131,6 +131,9 @@ foreach {clock bits} $scan(chains) {
     $scan_out connect $gated
     $gate setLocation {*}[[lindex $chain end] getLocation]
     $gate setPlacementStatus PLACED
+    # Kept as built, since the scan checks find each chain's end by this gate, and setup repair once
+    # remapped one into a NAND and an inverter
+    $gate setDoNotTouch 1
     set wire_total [expr {$wire_total + $wire}]
     lappend chain_report [format "chain %d on %s: %d flops, %.0f um from scan_in to the last flop, ends on %s" \
       $bit $clock [llength $chain] $wire [string map {\\ {}} [[lindex $chain end] getName]]]
