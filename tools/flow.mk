@@ -58,6 +58,8 @@ BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach size,512x64 512x16 64x64 256x64,$(firstword $(wildcard tb/models/RM_IHPSG13_1P_$(size)_c2_bm_bist.sv) \
     $(BENCH_SRAM)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)) tb/cells/sg13g2_slgcp_1.sv
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') for a in json.load(open('design.json'))['bench']['plusargs']))")
+# clk's period from design.json, as sign-off gives it; PERIOD_NS=8.55 runs the bench at release 1.3's clock
+PERIOD_NS ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
 .PHONY: bench-xsim
 bench-xsim:
@@ -65,7 +67,7 @@ bench-xsim:
 	@status=0; for run in $(BENCH_RUNS); do \
 	  log=build/bench-xsim/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
 	  poppy sim --top marengo_tjd_tb --seed 1 --threads 4 +notimingchecks $(BENCH_MODELS) $(RTL_FILES) tb/marengo_tjd_tb.sv \
-	    $$run +period_ns=8.55 > $$log 2>&1; code=$$?; \
+	    $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; code=$$?; \
 	  if [ $$code -eq 0 ] && grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
 
