@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      - 
-     - core clock, 117 MHz
+     - core clock, 130 MHz (117 MHz up to release 1.3)
    * - ``rst_n``
      - in
      - 1

@@ -42,7 +42,7 @@ Each run replays ``tests/cases/NAME.in.hex`` and compares the result stream with
 - ``fe_bus_out`` equal to ``fe_bus_in`` of two ``fe_clk`` edges earlier at every ``fe_clk`` edge, through every core reset, with the bus toggling at 50%,
 - ``mbist_fail`` low, ``mbist_done`` low until a request and high from its rise to the next request, no header taken from four cycles after a request until ``mbist_done``, and the earlier results sent and no job held when the test ends.
 
-The source holds each beat until it is taken, drives random data while ``s_axis_tvalid`` is low, and offers the next beat during every reset. A watchdog fails a run after 60,000 cycles without a transfer or a finished memory test. ``clk`` runs at 8.55 ns (``+period_ns`` overrides it) and ``fe_clk`` at 9.615 ns with an odd phase.
+The source holds each beat until it is taken, drives random data while ``s_axis_tvalid`` is low, and offers the next beat during every reset. A watchdog fails a run after 60,000 cycles without a transfer or a finished memory test. ``clk`` runs at 8.55 ns unless ``+period_ns`` gives another period, and ``fe_clk`` at 9.615 ns with an odd phase. Sign-off gives the testbench ``design.json``'s period, 7.69 ns from release 2.0, as do the project's four-state runs (``make bench-xsim``, ``PERIOD_NS`` to change it). The testbench's own runs (``make -C tb``) keep 8.55 ns unless ``PERIOD=+period_ns=7.69`` is given.
 
 .. list-table::
    :header-rows: 1

@@ -160,3 +160,10 @@ Failed or unchecked
 - A shift below the rule's still leaves the taps up to 1.46 times worse at the highest sample level, and the decoded bits' error rate against the shift was not measured.
 - The patch copies 460 cells from a new synthesis where a change written by hand at the enables would need about 50. The stage proves every reused net, and sign-off's equivalence check proves the whole layout against the new netlist.
 - DRC inside the SRAMs and the density rules were not run.
+
+Release 1.1 as signed off
+-------------------------
+
+Release 1.1 is signed off at commit ``ddc6482``, level ``marengo_tjd_eco1``, as a functional ECO on release 1.0's routed database. In run ``signoff-9`` the level ended in ``SIGNOFF PASS marengo_tjd_eco1: 31 passed`` (row ``signoff-9-eco1`` of the run table), and its release bars in 33 passed. The change, its specification and its review (*Marengo-TJD design review*, items E1 to E6), the ECO stage and level, and the extra DRC rules on its GDS (run ``drc-extra-2``) were closed at that commit.
+
+``git checkout ddc6482 && make signoff`` rebuilds release 1.0 and then release 1.1's ECO and judges both. The ECO's stage, patch and configuration stand at that commit, and its views are in ``views/eco1/`` there. Commit ``4f3101d`` folded the change into the main sources, and every later release carries it. The table under Sign-off above holds its main figures.

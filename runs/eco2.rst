@@ -257,3 +257,60 @@ What failed or went unchecked
 - The first release run (``signoff-12``) left the level unjudged, because its target did not build the patched copy first.
 - The kit's density rules were not run, as in every release.
 
+
+Release 1.3 as signed off
+-------------------------
+
+Release 1.3 is signed off at commit ``4b42220``, level ``marengo_tjd_eco2``, by run ``signoff-12-eco2`` (``SIGNOFF PASS marengo_tjd_eco2: 32 passed``, own checks ``22 passed, 0 failed``) and its release bars ``release-12`` (``SIGNOFF PASS marengo_tjd_eco2: 33 passed``). The run's ``--record`` wrote the level's rows of ``runs/signoff.csv``, which were committed after it as ``7fe4122``. In the same clone, run ``signoff-12`` had signed release 1.2 off again with every figure as in ``signoff-11``. Commits after ``4b42220`` changed records and documents alone, until ``8c00002`` folded the change into the main sources for release 2.0.
+
+At ``4b42220`` the main sources are release 1.2, and ``eco/marengo_tjd_eco2.patch`` holds the change's specification, RTL, model, bench, unit benches and cases. ``git checkout 4b42220 && make signoff`` builds release 1.2 and then release 1.3 and judges both, and ``SIGNOFF_LEVELS`` picks either. The patched bench adds the run ``taps_held`` and checks the bit in every result of every run against the model. The views of release 1.3 are in ``views/eco2/`` at that commit. Its base layers are release 1.2's, shown in *Power recovery of release 1.2*, section Layout. The ECO stage is described in *Functional ECO*, section Metal-only ECO of release 1.3.
+
+Closed with the release were the taps held bits with their specification, review, RTL, model, bench run and unit-bench checks in the patch, the gate-level patch on 20 spare cells, the metal-only routing that holds every other net's wiring, the per-layer GDS comparison, the lockstep against release 1.2, the level's sign-off, views and own checks, and the kit's extra DRC rules on release 1.2's and release 1.3's GDS.
+
+The figures of the release that are not given above, from run ``signoff-12-eco2`` and its own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Source
+   * - power at the workload, by component
+     - 137.17 mW: registers 27.48, clock 13.90, other logic 17.05, SRAMs 78.73
+     - sign-off ``power``
+   * - clock-gating checks
+     - met, on release 1.2's 73 gates
+     - sign-off ``slack``
+   * - scan shift mode
+     - setup +10.831 ns, hold +0.053 ns
+     - sign-off ``slack``
+   * - port budgets
+     - met
+     - sign-off ``slack``, ``clocks``, ``sdc``
+   * - job cycles, refit ratio at shift 8
+     - 21,433, 1.000
+     - bench runs ``workload`` and ``refit_shift8``
+   * - taps held bits
+     - every result of the 12 runs equal to the model; run ``taps_held`` receives 6 set and 6 clear for user 0, 5 and 7 for user 1
+     - patched bench, sign-off ``bench``
+   * - cells
+     - release 1.2's 86,596 placed cells; the patched RTL synthesizes to 69,267
+     - sign-off ``size``, ``placement``
+   * - final utilization
+     - 54.4%
+     - sign-off ``placement``
+   * - electromigration on every supply wire and via
+     - 0 over 0.42 of the LEF DC limit, the most loaded at 0.587 of that bound
+     - ``make grid-report``
+   * - reset in scan shift
+     - 1,012 reset flops cleared, the 4 used spare flops judged without the load
+     - ``make reset-shift-sim``
+   * - hand-off views
+     - 6 of 6 equal to the build
+     - sign-off ``rebuilt``
+
+Beside the items under What failed or went unchecked, these stayed open at the release:
+
+- The taps held bit is one bit per user and job, so the top-level bench cannot tell a hold in the wrong burst from the right one. The branch-metric unit's bench compares the holds burst by burst.
+- From random starts the lockstep compares idle SRAM data pins only while either copy enables the macro, as release 1.2's check does.
+- Release 1.2's timing margins hold unchanged, so hold at the fast corner has 53 ps of slack against 50 ps of uncertainty.

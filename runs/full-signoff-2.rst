@@ -271,3 +271,8 @@ Not checked
 -----------
 
 What the sign-off command's notes say it left out: the kit's extra DRC rules and density; the inside of the SRAMs in DRC and LVS; 617 of 35,018 compare points of the ``rtl`` check in ``signoff-5`` and 190 of 34,944 in ``signoff-8``, which rest on 20,000 random cycles, not a proof; the ``other`` scheme of ``rst_n`` in ``shift``, listed with a reason and not verified by sign-off (the project's gate-level test of *Marengo-TJD verification*, section Reset in scan shift, shows it); glitch power; minimum and maximum RC, which are the nominal extraction's capacitance times 0.88 and 1.12; the spacing of the clock trunks' non-default rule; and the static drop with ideal supplies at the five taps of each rail. No fault simulation or pattern generation for the scan chains has been run.
+
+Release 1.0 as signed off
+-------------------------
+
+Release 1.0 is signed off at commit ``036c771``, level ``marengo_tjd``, by run ``signoff-8`` (``SIGNOFF PASS marengo_tjd: 30 passed``, own checks ``15 passed, 0 failed``) and its release bars on the same build (``SIGNOFF PASS marengo_tjd: 32 passed``). ``git checkout 036c771 && make signoff`` rebuilds release 1.0 alone. Its hand-off views are those of ``views/`` at that commit, and its figures are those of the table above. Release 1.1 was made as a functional ECO on this routed database, and run ``signoff-9`` rebuilt release 1.0 on the way with figures equal to ``signoff-8``'s (*Functional ECO of release 1.1*, section Sign-off).

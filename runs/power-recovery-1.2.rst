@@ -109,3 +109,126 @@ What failed or went unchecked
 - The spare flops are plain flops on no chain, and the equivalence check treats spares as unread logic. No metal-only change has been tried on them.
 - The kit's density rules were not run. The extra DRC rules gave 0 markers on run ``signoff-10``'s GDS (run ``drc-extra-3``, 89 minutes); their run on ``signoff-11``'s GDS (``drc-extra-4``) had not finished when this record was written.
 - A first run of the release bars (``release-10``, at ``a5da613`` in a worktree whose build folder linked to ``signoff-10``'s) failed in ``faults`` (0 of 6 items, 39 s). Its report was lost before its cause was read. Run ``signoff-11`` (clean clone of ``f5a04a1``, ``make signoff SIGNOFF_ARGS=--record``: ``SIGNOFF PASS marengo_tjd: 31 passed``, own checks 18 passed, 0 failed, the same figures) and its release bars ``release-11`` (``SIGNOFF PASS marengo_tjd: 32 passed``, faults 6 of 6) passed.
+
+Release 1.2 as signed off
+-------------------------
+
+Release 1.2 is signed off at commit ``f5a04a1``, level ``marengo_tjd``. Run ``signoff-11`` was a clone of that commit with an empty build folder, placed where the locked limits are compared. ``make signoff SIGNOFF_ARGS=--record`` built synthesis, the layout and its views and ended in ``SIGNOFF PASS marengo_tjd: 31 passed`` (not applicable: frozen, levels, record), with the own checks at ``18 passed, 0 failed`` (the sign-off verdict and 17 checks of the project). Its figures equal those of ``signoff-10``, and its ``--record`` left ``runs/signoff.csv`` unchanged. The release bars, ``signoff run --release`` in the same clone with the locked limits compared (run ``release-11``), ended in ``SIGNOFF PASS marengo_tjd: 32 passed`` (not applicable: frozen, levels), the 6 planted faults caught among them.
+
+Run ``signoff-10`` had made the release layout first, from ``8984544``, and its views were committed as ``e161440``. Later commits up to ``f5a04a1`` changed a planted case of the own checks, a unit bench case, report scripts and records. After ``f5a04a1`` came records and documents of release 1.2 and the patch, ECO flow, checks and views of release 1.3. Run ``signoff-12`` rebuilt release 1.2 from ``d722f15`` with the same figures, and the extra DRC rules gave 0 markers on release 1.2's GDS rebuilt from ``0fe6e80``, whose DEF equals ``signoff-12``'s (run ``drc-extra-4``).
+
+``git checkout f5a04a1 && make signoff`` rebuilds the release. Its hand-off views are those of ``views/`` at that commit, and sign-off's ``rebuilt`` check holds them equal to the build. Later layouts compare their LEF abstract with release 1.2's, kept in ``views/release-1.2/``. The integration notes, the supply record and their generated tables come from run ``signoff-10``.
+
+.. list-table:: Targets and results of release 1.2, run ``signoff-11`` (equal in ``signoff-10`` and ``signoff-12``) unless the source says otherwise
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.2
+     - Source
+   * - Power at the workload, typical corner
+     - at most 160 mW, with the locked SRAM figures
+     - 137.17 mW (registers 27.48, clock 13.90, other logic 17.05, SRAMs 78.73)
+     - sign-off ``power``, ``goals``
+   * - Core clock ``clk``, setup at the slow corner
+     - 8.55 ns, 0.26 ns uncertainty, 5% OCV, maximum RC
+     - +0.454 ns worst slack
+     - sign-off ``slack``
+   * - Front-end clock ``fe_clk``
+     - 9.615 ns, 0.29 ns uncertainty
+     - met
+     - sign-off ``slack``
+   * - Hold at the fast corner
+     - 0.05 ns uncertainty, minimum RC
+     - +0.053 ns in ``func`` and ``shift``
+     - sign-off ``slack``
+   * - Clock-gating checks
+     - every gate's enable, setup and hold at both corners
+     - 73 gates, worst setup +2.709 ns (slow), worst hold +0.352 ns (fast)
+     - sign-off ``slack``, ``make gate-enable-report``
+   * - Scan shift mode
+     - 40 ns on both clocks
+     - setup +10.832 ns, hold +0.053 ns
+     - sign-off ``slack``
+   * - Port budgets from the mean clock arrival
+     - as the limits give them
+     - met
+     - sign-off ``slack``, ``clocks``, ``sdc``
+   * - Job cycles, four iterations, 8 units
+     - at most 21,500 by the plan (24,000 allowed)
+     - 21,433
+     - bench run ``test=workload``, sign-off ``bench`` and ``goals``
+   * - Refit at the default shift of 8, small samples
+     - ratio at most 1.00
+     - 1.000
+     - bench run ``test=refit_shift8``
+   * - Taps held bits
+     - (release 1.3)
+     - bit 30 always 0
+     - bench
+   * - Function against the previous release
+     - every port and SRAM pin equal in every cycle
+     - 33 runs against release 1.1, 0 differences
+     - ``make lockstep``
+   * - Cells
+     - the limits plan 64,000 and allow 1.5 times
+     - 69,176 after synthesis, 86,596 placed, 73 clock gates, 693 spare cells
+     - sign-off ``size``, ``placement``
+   * - Outline, pins and pin layers
+     - those of release 1.1
+     - the same die, core, pins and layers, 54.4% final utilization
+     - ``make check-lef``, sign-off ``placement`` and ``goals``
+   * - Global-route overflow, detailed-route violations
+     - none in detailed routing
+     - 1 track of global overflow, 0 violations
+     - route stage, sign-off ``routing``
+   * - Clock insertion and skew, every sink
+     - at most 3.0 ns and 0.6 ns per domain
+     - ``clk`` 2.445 ns and 0.463 ns (10,434 sinks), ``fe_clk`` 0.956 ns and 0.075 ns at the slow corner
+     - ``make check-clocks``
+   * - Root and trunk clock nets
+     - Metal4 or Metal5 at twice the minimum width
+     - 825 nets, 206,964 um, pass
+     - ``make check-trunks``
+   * - Static IR drop
+     - at most 1.6% at the workload's power, 2.0% at 1.25 times
+     - 0.380% on VDD and 0.373% on VSS, 0.475% and 0.466% at 1.25 times
+     - sign-off ``ir``, ``make grid-report``
+   * - Electromigration on every supply wire and via
+     - under 0.42 of the LEF DC limit
+     - 0 over, the most loaded at 0.587 of that bound
+     - ``make grid-report``, *Marengo-TJD supply electromigration and static drop*
+   * - DRC, LVS, antennas
+     - clean
+     - 0 markers in the kit's main rules, LVS clean, no antenna violation, 0 markers in the extra rules on ``signoff-10``'s GDS (run ``drc-extra-3``) and on the rebuilt GDS (run ``drc-extra-4``)
+     - sign-off ``drc``, ``lvs``, ``antenna``, ``make drc-extra``
+   * - Equivalence
+     - routed netlist equal to the RTL
+     - proved with ``scan_en`` at 0, 205 of 34,989 compare points on random cycles
+     - sign-off ``equiv`` and ``rtl``, ``make equivalence-final``
+   * - Memory BIST and scan on the final netlist
+     - pass
+     - bench runs pass on the synthesized and final netlists, and all ten chains, with every register on a chain, shift at zero delay and at both corners
+     - sign-off ``gatesim``, ``make scan-shift-sim``
+   * - Reset in scan shift
+     - ``rst_n`` clears every reset flop in ``test_mode`` within 20 ns
+     - 1,008 reset flops cleared
+     - ``make reset-shift-sim``
+   * - Hand-off views
+     - committed views equal to the build
+     - 6 of 6 (``views/``)
+     - sign-off ``rebuilt``
+   * - Planted faults
+     - each caught
+     - 6 of 6
+     - sign-off ``faults``
+   * - Coverage
+     - 90% of lines and branches
+     - 99.8% and 99.2%
+     - sign-off ``coverage``
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 93.3% and 85%
+     - sign-off ``mutants``
+
+Beside the items under What failed or went unchecked, two stayed open at the release. The skew rests on the step that evens the trees out, since the tree builder's own balancing is off. One mutant that the locked testbench cannot reach is caught only by a unit bench (*Marengo-TJD verification*, section Mutants).
