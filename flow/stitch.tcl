@@ -48,6 +48,7 @@ puts "stitch: $unstitched scan inputs taken off earlier chains"
 set chain_report {}
 set wire_total 0.0
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set test_mode [[$block findBTerm test_mode] getNet]
 foreach {clock bits} $scan(chains) {
   set flops {}
@@ -123,16 +124,27 @@ foreach {clock bits} $scan(chains) {
     # The chain's last flop reaches scan_out through an AND with test_mode, so scan_out is 0 in
     # operation whatever the flop holds. Ending each chain on a flop known from reset on gave too few
     # such flops once synthesis dropped the constant registers that the chains had ended on.
+    # The gate stands at the port with a buffer of its own, and is kept as built, since the scan checks
+    # find each chain's end by it and setup repair once remapped one into a NAND and an inverter. Repair
+    # buffers the flop's net to it, and the port keeps its buffer.
     set gate [odb::dbInst_create $block $gate_master scan_out_gate_$bit]
     set gated [odb::dbNet_create $block scan_out_gated_$bit]
+    set port_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$bit]
+    set port_net [odb::dbNet_create $block scan_out_port_$bit]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $test_mode
     [$gate findITerm X] connect $gated
-    $scan_out connect $gated
-    $gate setLocation {*}[[lindex $chain end] getLocation]
-    $gate setPlacementStatus PLACED
-    # Kept as built, since the scan checks find each chain's end by this gate, and setup repair once
-    # remapped one into a NAND and an inverter
+    [$port_buffer findITerm A] connect $gated
+    [$port_buffer findITerm X] connect $port_net
+    $scan_out connect $port_net
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+    foreach inst [list $gate $port_buffer] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
     $gate setDoNotTouch 1
     set wire_total [expr {$wire_total + $wire}]
     lappend chain_report [format "chain %d on %s: %d flops, %.0f um from scan_in to the last flop, ends on %s" \
