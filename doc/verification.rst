@@ -404,7 +404,7 @@ The first run, on the RTL of commit ``5851af3`` with the runs as they stood then
 
 The whole sign-off runs ``signoff-2`` to ``signoff-6`` and ``signoff-8`` (commits ``3c4c4e2`` to ``036c771``, same RTL) drew the same mutants and caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%), with the five survivors below.
 
-Run ``signoff-10`` on release 1.2's RTL also caught 28 of 30 and 17 of 20. Four of its survivors are those below, at moved lines (``tjd_bmu.sv:924``, ``tjd_mbist.sv:174`` twice, ``tjd_sram.sv:38``). The mutant of ``issue_position`` without reset was not drawn, since that register now sits behind a gate. The fifth is new:
+Run ``signoff-15`` on release 2.0's RTL drew the same five survivors as run ``signoff-10``, with ``tjd_bmu.sv:924`` moved to line 933 by the lane select copies, and caught 28 of 30 and 17 of 20. Run ``signoff-10`` on release 1.2's RTL also caught 28 of 30 and 17 of 20. Four of its survivors are those below, at moved lines (``tjd_bmu.sv:924``, ``tjd_mbist.sv:174`` twice, ``tjd_sram.sv:38``). The mutant of ``issue_position`` without reset was not drawn, since that register now sits behind a gate. The fifth is new:
 
 - ``tjd_job_input.sv:286``, ``state == S_HEADER`` stuck at 1 in the enable of the gate of the job's header fields. The gate then also opens on a data beat whose header type is a job's, and the header's CRC check inside the bank takes it only if the beat is a whole valid header. The testbench's cases have no such beat. The job input's unit bench now sends two jobs with a valid job header as a data beat (``input_cases.py``), and it fails on this mutant with two wrong tags. The top testbench is locked at release 1.1's content, so sign-off's count keeps it as a survivor.
 

@@ -16,6 +16,27 @@ marengo_tjd,setup_slack_ns,0.453645
 marengo_tjd,synth_cells,69176
 marengo_tjd,timed_endpoints,45617
 marengo_tjd,wire_length_um,5.32911e+06
+marengo_tjd_130,bench_acs_units,8
+marengo_tjd_130,bench_job_cycles,21433
+marengo_tjd_130,bench_refit_error_ratio,1
+marengo_tjd_130,bench_taps_held_clear_user0,0
+marengo_tjd_130,bench_taps_held_clear_user1,0
+marengo_tjd_130,bench_taps_held_set_user0,4
+marengo_tjd_130,bench_taps_held_set_user1,4
+marengo_tjd_130,cell_area_um2,1.42881e+06
+marengo_tjd_130,core_area_um2,4.16194e+06
+marengo_tjd_130,die_area_um2,4.34618e+06
+marengo_tjd_130,excepted_endpoints,2062
+marengo_tjd_130,exceptions,4
+marengo_tjd_130,hold_slack_ns,0.05117
+marengo_tjd_130,job_cycles_over_plan,-67
+marengo_tjd_130,max_delays_ns,47.69
+marengo_tjd_130,period_ns,7.69
+marengo_tjd_130,power_mw,154.725
+marengo_tjd_130,setup_slack_ns,0.214038
+marengo_tjd_130,synth_cells,70184
+marengo_tjd_130,timed_endpoints,56774
+marengo_tjd_130,wire_length_um,5.51712e+06
 marengo_tjd_eco1,bench_acs_units,8
 marengo_tjd_eco1,bench_job_cycles,21433
 marengo_tjd_eco1,bench_refit_error_ratio,1

@@ -745,7 +745,7 @@ def layout_tables(args):
     build = Path(args.build)
     def_path = build / "backend" / "eco.def"
     lef_path = build / "backend" / "views" / f"{DESIGN}.lef"
-    signoff_dir = build / "signoff" / DESIGN
+    signoff_dir = build / "signoff" / args.level
     command = f"make integration-tables RUN={args.run}"
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -1000,6 +1000,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     layout = commands.add_parser("layout")
     layout.add_argument("--run", required=True)
+    layout.add_argument("--level", default="marengo_tjd_130", help="sign-off level whose run folder is read")
     layout.add_argument("--build", default="build")
     layout.add_argument("--tech-lef", required=True)
     layout.add_argument("--clock-slew", type=float, default=0.1)
