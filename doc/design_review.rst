@@ -307,7 +307,7 @@ The change that reports the refit's holds in bit 30 of each quality beat (*Maren
 Review of the 130 MHz plan of release 2.0
 -----------------------------------------
 
-The plan of the speed grade (*Marengo-TJD plan*, section Speed grade at 130 MHz, with the sections it relies on) was reviewed before the RTL and the flow were changed for it, from the requirements and the changed plan alone, with the kit's Liberty views for the figures. The reviewer worked each SRAM type's read and write at both corners, the designed skew's effect on hold at the fast corner, scan shift and memory test on the new tree, a job at the clock's first cycle after reset, and the new timing of ``scan_en`` in ``shift``. Each row gives the case that failed on the plan as it stood and the fix now in the plan. Runs ``speed-1`` to ``speed-5`` are the layout trials of *Speed grade at 130 MHz* in runs/.
+The plan of the speed grade (*Marengo-TJD plan*, section Speed grade at 130 MHz, with the sections it relies on) was reviewed before the RTL and the flow were changed for it, from the requirements and the changed plan alone, with the kit's Liberty views for the figures. The reviewer worked each SRAM type's read and write at both corners, the designed skew's effect on hold at the fast corner, scan shift and memory test on the new tree, a job at the clock's first cycle after reset, and the new timing of ``scan_en`` in ``shift``. Each row gives the case that failed on the plan as it stood and the fix now in the plan. Runs ``speed-1`` to ``speed-9`` are the layout trials of *Speed grade at 130 MHz* in runs/, and run ``signoff-15`` is the release's sign-off (``SIGNOFF PASS``, own checks 19 passed): every check named in the last column passed there, apart from item S11, which no check covers.
 
 .. list-table::
    :header-rows: 1

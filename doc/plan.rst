@@ -371,7 +371,7 @@ At the fast corner the read registers' hold is met by the SRAM's clock-to-output
 Logic paths
 ~~~~~~~~~~~
 
-Logic is repaired against 7.69 ns from placement on, with the flow's setup margin of 0.05 ns. The detector loop is within reach of repair (+0.236 ns in ``speed-1``), so the six-compare select of section Critical loop stays in reserve. The branch-metric class is the closest (-0.008 ns in ``speed-1``, +0.027 ns in ``speed-4``), and its worst path starts at ``lane_half``, the one register that selects the upper or lower pairs for all 16 metric lanes. Its fanout tree took 0.84 ns ahead of the lane logic. Each lane now takes its own copy of the register (``lane_select``, kept in synthesis), loaded as ``lane_half`` is, so the function and the cycles are unchanged. No register stage is added, since one more cycle a detector step would cost 64 cycles a job and leave 3 of the 67 to spare.
+Logic is repaired against 7.69 ns from placement on, with the flow's setup margin of 0.05 ns. The detector loop is within reach of repair (+0.236 ns in ``speed-1``), so the six-compare select of section Critical loop stays in reserve. The branch-metric class is the closest (-0.008 ns in ``speed-1``, +0.027 ns in ``speed-4``), and its worst path starts at ``lane_half``, the one register that selects the upper or lower pairs for all 16 metric lanes. Its fanout tree took 0.84 ns ahead of the lane logic. Each lane now takes its own copy of the register (``lane_select``, kept in synthesis), loaded as ``lane_half`` is, so the function and the cycles are unchanged. No register stage is added, since one more cycle a detector step would cost 64 cycles a job and leave 3 of the 67 to spare. In sign-off run ``signoff-15`` the class stands at +0.35 ns, the detector loop at +0.40 ns and the decoders at +0.48 ns, so the six-compare select was not needed.
 
 Scan enable
 ~~~~~~~~~~~

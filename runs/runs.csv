@@ -44,3 +44,18 @@ signoff-12,eco2,d722f15 (clean clone; empty build folder),signoff of marengo_tjd
 signoff-12-eco2,eco2,4b42220 (same clone; layout of signoff-12),signoff of marengo_tjd_eco2,0.454,0.000,0.053,scratch route of the changed nets,deck main rules 0; router 0 on the routed nets,1393187,54.4
 drc-extra-5,eco2,release 1.3's GDS of the build of bef7ec7 (DEF equal to signoff-12-eco2's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
 release-12,eco2,4b42220 (build of signoff-12-eco2),release bars of marengo_tjd_eco2,0.454,0.000,0.053,scratch route of the changed nets,deck main rules 0; router 0 on the routed nets,1393187,54.4
+speed-survey,speed-130,release 1.2's layout of signoff-12 (f5a04a1) timed at 7.69 ns,route,-0.406,-86.490,not taken,not taken,not run,not taken,not taken
+speed-1,speed-130,8c00002 (release 1.3's function folded in) at 7.69 ns,eco,-0.235,-4.704,0.074,2,router 0,not taken,not taken
+speed-2,speed-130,8c00002 with read registers in a strip and the offset at the tree stage,repair,-0.405,-2.075,0.027,not routed,not routed,not taken,not taken
+speed-3,speed-130,8c00002 with the offset after the evening out,repair,-0.058,-0.070,0.042,4,not routed,not taken,not taken
+speed-4,speed-130,8c00002 with read registers under their pins,eco,0.027,0.000,0.070,0,router 0,not taken,not taken
+speed-4b,speed-130,speed-4 without the offset and with useful skew in the evening out,eco,-0.021,-0.060,0.050,2,router 0,not taken,not taken
+speed-5,speed-130,3209f0c (lane select copies) with the flow of 5667c92,eco,0.260,0.000,0.084,1,router 0,not taken,not taken
+speed-6,speed-130,3209f0c with the spare select nets renamed and hold margins 0.05 and 0.04,eco,0.232,0.000,0.088,0,router 0,not taken,not taken
+speed-7,speed-130,a09711a (hold margin 0.07 at the ECO stage),eco,0.231,0.000,0.098,0,router 0,not taken,not taken
+speed-8,speed-130,3b5ef90 (scan output gates kept from repair),eco,0.200,0.000,0.095,1,router 0,not taken,not taken
+speed-9,speed-130,ed31fe0 (scan output gates at their ports),eco,0.304,0.000,0.095,1,router 0,not taken,not taken
+signoff-13,speed-130,6a659d8 (clean clone; empty build folder),signoff of marengo_tjd_130 (failed: faults),0.142,0.000,0.059,0,deck main rules 0; router 0,1433367,55.3
+signoff-14,speed-130,3b5ef90 (clean clone; empty build folder),signoff of marengo_tjd_130 (failed: electrical),0.168,0.000,0.043,1,deck main rules 0; router 0,1435483,55.4
+signoff-15,speed-130,ed31fe0 (clean clone; empty build folder),signoff of marengo_tjd_130,0.214,0.000,0.051,1,deck main rules 0; router 0,1428807,55.2
+drc-extra-7,speed-130,release 2.0's GDS of speed-9 (DEF equal to signoff-15's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
