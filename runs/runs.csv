@@ -59,3 +59,4 @@ signoff-13,speed-130,6a659d8 (clean clone; empty build folder),signoff of mareng
 signoff-14,speed-130,3b5ef90 (clean clone; empty build folder),signoff of marengo_tjd_130 (failed: electrical),0.168,0.000,0.043,1,deck main rules 0; router 0,1435483,55.4
 signoff-15,speed-130,ed31fe0 (clean clone; empty build folder),signoff of marengo_tjd_130,0.214,0.000,0.051,1,deck main rules 0; router 0,1428807,55.2
 drc-extra-7,speed-130,release 2.0's GDS of speed-9 (DEF equal to signoff-15's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
+release-13,speed-130,91dc768 (build of signoff-15; clean clone started empty),release bars of marengo_tjd_130,0.214,0.000,0.051,1,deck main rules 0; router 0,1428807,55.2

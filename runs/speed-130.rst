@@ -275,7 +275,7 @@ Run ``signoff-15`` was a clone of commit ``ed31fe0`` with an empty build folder,
     SIGNOFF PASS marengo_tjd_130: 31 passed; not applicable: frozen, levels, record
     marengo_tjd_130: 19 passed, 0 failed
 
-Its ``--record`` wrote the level's rows of ``runs/signoff.csv``, committed as ``91dc768`` with the integration tables and the supply record read from the run. The release bars, ``signoff run --release`` in the same clone at ``91dc768``, are run ``release-13`` (@@RELEASE@@).
+Its ``--record`` wrote the level's rows of ``runs/signoff.csv``, committed as ``91dc768`` with the integration tables and the supply record read from the run. The release bars, ``signoff run --release`` in the same clone at ``91dc768``, are run ``release-13``: ``SIGNOFF PASS marengo_tjd_130: 32 passed; not applicable: frozen, levels``, with the locked limits and testbench compared and the recorded figures within 2%, in 25 minutes. The clone had started from an empty build folder, and the pull to ``91dc768`` changed records, documents and a report script alone, so the build stayed that of ``signoff-15``.
 
 .. list-table::
    :header-rows: 1
