@@ -10,6 +10,7 @@ include scripts/size.mk
 include scripts/drc_extra.mk
 include scripts/gating/survey.mk
 include scripts/lockstep/lockstep.mk
+include scripts/area/area.mk
 
 space := $(subst ,, )
 comma := ,

@@ -380,7 +380,167 @@ Scan enable
 
 ``A_BIST_EN`` of the SRAMs has no timing arc in the kit's views, so no check of either mode times it. The memory test changes it only while both of the SRAM's memory enables are low, a cycle before and after, as section Memory test gives.
 
+Area recovery
+-------------
+
+Release 3.0 is release 2.0's function at 7.69 ns on a die of at most 3.48 mm2, 80% of release 2.0's, with the same 1.6:1 shape, the same pins on the same edges in the same order and layers, the same taps and the same grid layers. Its goals are at most 1.35 mm2 of standard cells (release 2.0: 1.429 mm2) and at most 155 mW at the workload (154.72 mW). A chip that keeps release 2.0's footprint builds release 2.0 from its commit.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+We read release 2.0's layout as built by its sign-off run ``signoff-15`` (``scripts/area/survey.py``, tables in the run record *Area recovery*). Areas are LEF sizes, as the sign-off command counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Cause
+   * - Logic as synthesized, flops at their plain size
+     - 64,494
+     - 1,028,571
+     - the RTL; 10,547 flops take 517,048 um2 of it
+   * - Scan swap increment
+     - 
+     - 153,092
+     - every flop becomes a scan flop (63.5 against 49.0 um2)
+   * - Placement's and repair's buffers
+     - 7,628
+     - 55,664
+     - timing-driven placement keeps the buffers of its own repair passes, sized for wires before the tree
+   * - Remapped gates, less the synthesized cells that the flow removed
+     - 2,493 (-5,690)
+     - 24,298 (-51,901)
+     - setup repair rebuilds cones of logic
+   * - Slew, capacitance and fanout buffers, port buffers
+     - 1,889
+     - 17,089
+     - the flow's 1.0 ns slew limit and one buffer at each port
+   * - ``scan_en`` tree
+     - 2,531
+     - 18,790
+     - 10,759 scan enables at a fanout of 8 need about 1,540 buffers
+   * - Clock buffers
+     - 3,144
+     - 73,412
+     - 1,869 of the 2,494 leaf buffers are ``buf_8`` (23.6 um2) on nets of 8 sinks within 60 um
+   * - Hold cells on SRAM inputs, on scan paths, elsewhere
+     - 1,037, 1,401, 377
+     - 11,073, 10,250, 3,117
+     - SRAM input hold (1.05 ns at the slow corner), skew between neighbours on a chain
+   * - Spare cells, scan output gates
+     - 731
+     - 14,385
+     - 1% of the synthesized cells per unit region
+   * - Tie cells
+     - 2,682
+     - 19,465
+     - 11,913 tied pins, one tie cell per 40 um square at a fanout of 8
+   * - Total
+     - 88,407
+     - 1,428,807
+     - 
+
+The core held 0.877 mm2 of macros (21.1%), 0.365 mm2 of halos (8.8%), 0.211 mm2 of channels under soft blockages (5.1%) and 2.709 mm2 of rows, which its cells filled to 52.2%. Global routing used 26.2% of the tracks (20.4% on Metal2, 29.8% on Metal3, 24.7% on Metal4, 27.7% on Metal5) and left one track of overflow on Metal5 at the east end of ``u_bb1``'s pin edge. The grid takes 13.8% of the die's Metal5 and 40.3% of its TopMetal1. The 757 trunk nets take 2.1% of the Metal4 tracks and 2.3% of the Metal5 tracks, 92.5 mm and 113.1 mm of wire at two tracks a wire.
+
+Outline
+~~~~~~~
+
+The die is 2358.72 x 1474.20 um, 3,477,225 um2 (80.0% of release 2.0's), exactly 1.6:1, with the same margins of 20.16 um west and east and 22.68 um north and south. The core is 2318.40 x 1428.84 um (3.313 mm2). The die loses 278 um of width and 174 um of height.
+
+The macros keep their arrangement, because it follows the data flow and the survey found no channel that limits routing. The burst buffers feed the branch metrics in band U, the forward-metric stores serve the ACS array in band U, the window stores face the decoders in band L, and the LLR stores, where the detector and the decoders exchange LLRs, stand against the east edge at the street between the bands. A picture of the units in release 2.0 (run record) shows band U holding the branch metrics and the detector, band L the two decoders, and the street the re-estimator, sequencer, job input and result output. The middle macro row (the forward-metric stores back to back with decoder 1's window stores) is the only barrier between the bands, and 197 nets cross it in trial ``area-3``, 93 of them with every pin west of the street.
+
+- The width comes out of the street, which falls from 731 to 432 um. The street held the control units and the re-estimator at about 50% density.
+- The height comes out of band U (618 to 516 um) and band L (412 to 340 um). The corridor (128.52 um, which holds the 128 bus pin pairs at two Metal3 tracks each and the two bus stage regions) keeps its height.
+- Halos fall from 30 to 20 um. An SRAM's pins are all on one edge, so a halo serves only that edge's pin access and the keep-out at the others. The read-register strips (15.12 um) sit outside the halo, so the wire from an SRAM pin to its read register shortens from about 35 to about 25 um.
+- The spine between the columns widens from 60 to 80 um. It carries the ``clk`` trunk and the nets between the bands west of the street. With 40 um (trial ``area-2``) global routing at placement overflowed by 107 tracks on Metal2 at the spine's north mouth, with 60 um and 30 um halos (``area-1``) by 62 tracks there. With 80 um the spine has about 240 vertical tracks on Metal2 and Metal4 after the routing adjustments for 93 crossing nets, the trunk and the bus stages' clock.
+- Where a middle-column SRAM's pin edge meets the street, the wires between its pins or read registers and the logic in the street turn the macro's corner. Release 2.0 left its one track of overflow there, and trial ``area-3`` three tracks at ``u_bb1``'s corner, which the route stage does not accept. A soft blockage of 60 x 40 um beyond the halo and strip at each of the four corners keeps logic out of them (0.010 mm2 in all).
+- The LLR channels fall from 100 to 80 um. Their soft blockages go, since the read registers of all four LLR stores now sit in strips at their pins as the burst buffers' do (design review item S3), and the strips take most of each channel between the two 20 um halos.
+
+With 1.35 mm2 of cells the rows outside the halos and channels (about 1.98 mm2) are filled to about 68%, against 52% in release 2.0. Global routing should then use about a third of the tracks. The grid keeps its pitches and widths, so its share of Metal5 and TopMetal1 stays, while the edge bars and straps shorten with the die. The trunk nets, on the order of 750 as before, take two tracks a wire on Metal4 and Metal5 over the logic regions. In the spine, the trunk from the south pin to the band and gate taps takes two tracks of its roughly 240.
+
+Cells that a cause lets go
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each recovery below has a cause in the survey. The estimates are from release 2.0's figures and trials ``area-1`` to ``area-4``, and the run record gives each measured result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recovery
+     - Cause
+     - Estimated saving (um2)
+     - Cost
+   * - Placement leaves the netlist as synthesized (``place(keep_resize)`` 0), and the repair stage buffers against the built trees
+     - 9,054 buffers of timing-driven placement's own repair passes stood in the placed netlist, sized for the estimate before the tree (+5.9% area at its first pass)
+     - 20,000 to 40,000 net of what repair then adds
+     - setup at placement reads about 1 ns worse; the repair stage must close it
+   * - Leaf clock buffers at ``buf_2``
+     - ``buf_8`` on 8 sinks within 60 um
+     - 23,000 (about 1,750 leaves at 13.6 um2 each; trial ``area-5`` had 40,786 um2 of clock buffers against 73,412)
+     - slower leaf edges, which the evening out absorbs; less clock power
+   * - Synthesis at high effort
+     - the default effort's mapping
+     - 9,900 at synthesis (1,080,143 to 1,070,260 um2 of cells)
+     - synthesis takes 37 s instead of 16 s
+   * - One tie cell per 120 um square, still at a fanout of 8
+     - 2,682 tie cells for 11,913 pins, 4.4 a cell
+     - 7,000 (at least 1,490 cells are needed)
+     - longer constant nets, which carry no timing
+   * - Shorter wires on the smaller core
+     - repair and hold buffers on long nets
+     - a few thousand, measured at repair
+     - none
+   * - Area and power recovery after hold repair (``repair(recover_margin)``)
+     - cells sized up for paths that met by more than the margin
+     - 0 to 9,000 (9,000 on trial ``area-1``, none on ``area-3``)
+     - slack above 0.10 ns at repair is given up
+   * - Hold margin of the ECO stage from 0.07 to 0.04 ns
+     - the ECO stage pads every hold path to 0.07 ns above the specified 0.05 ns uncertainty on its extraction, and on a scan hop from one flop's output to the next one's scan input that takes a buffer even with no skew; in trial ``area-5`` it inserted 1,845 hold buffers (13,400 um2), 1,407 of them on scan paths
+     - about 9,000
+     - hold at sign-off about 0.03 ns lower; minimum RC moved scan paths by 0.01 ns in release 2.0's trials
+   * - A cheaper branch-metric lane, bit for bit (subsection Branch-metric lanes)
+     - each of the 32 metric computations adds and clamps at 25 bits
+     - none found (measured below)
+     - 
+
+The scan swap (153,092 um2) and the ``scan_en`` tree stay, since every register is on a chain, and the spare cells stay at 1% per unit region.
+
+Setup repair, electrical repair and the clock tree then work on a denser placement, so some buffers return, and the margins of subsection Margins add some. The trials measure the sum, and the flow keeps each recovery only where it held at repair and after routing. By trial ``area-5`` the recoveries together take the standard cells to about 1.38 mm2, which is short of the 1.35 mm2 goal by about 30,000 um2. What remains is dominated by the flops (10,558 scan flops, 670,000 um2, every one on a chain), the logic as synthesized, and the buffers that the fanout limit of 8 calls for on the ``scan_en`` tree, the tie nets and the wide data nets. If the goal is missed after these attempts it stands open with its best figure, and the die, power and every limit of the specification are met.
+
+Margins
+~~~~~~~
+
+The denser core read 0.14 ns less setup at sign-off (maximum RC) than at the flow's ECO stage on its nominal extraction in trial ``area-5`` (+0.047 against +0.188 ns, on the detector loop), where release 2.0 read 0.09 ns less. The setup margins become 0.12 ns at repair, 0.08 ns at the route stage and 0.08 ns at the ECO stage (0.05, 0.02 and 0 before), to keep about 0.1 ns at sign-off.
+
+SRAM clocks and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs need up to 1.05 ns of hold at their inputs at the slow corner and 0.41 ns at the fast one. Each SRAM's clock gate hangs on a short tap of its own in the spine (section Clock gating), so the trees bring the SRAM clocks early: 0.20 to 0.38 ns before their read registers in release 2.0, and up to 0.68 ns before the latest register in trial ``area-5``. An early SRAM clock spares hold cells at its inputs, since the data leaves its registers later, and it helps every read, while the writes and addresses have more than 6 ns to spare. The skew limit of 0.6 ns counts the SRAM clock pins, though, so ``area-5`` stood at 0.685 ns after the evening out. The repair stage therefore keeps each SRAM's clock within 0.45 ns of the latest register at the slow corner, by ``buf_4`` buffers ahead of the SRAM's clock pins, up to three, measured after each. The remaining 0.15 ns covers the difference between the repair stage's estimate and the extracted layout (release 2.0 moved by 0.03 ns). Hold cells on the SRAM inputs then fall from 11,073 um2 to about 9,700 um2, and the read offset step of section Read fixes follows, as before.
+
+Memory test write data
+~~~~~~~~~~~~~~~~~~~~~~
+
+One register of the memory test drove the write data of all twelve SRAMs' test ports, 576 pins across the die, and its buffer tree missed 7.69 ns by up to 0.45 ns at the repair stage in trials ``area-2`` and ``area-5`` (it met in the others, by where the placer put it). Each SRAM now takes its own copy of that register, loaded exactly as the one was and kept in synthesis, so each copy is placed near its SRAM. The twelve copies cost 12 flops (762 um2), and the function at every SRAM pin is unchanged, which the lockstep against release 2.0 compares in every cycle.
+
+Branch-metric lanes
+~~~~~~~~~~~~~~~~~~~
+
+Each of the 16 lanes computes a positive and a negative metric from the hypothesis sum and the energy: a 25-bit sum, a window of 9 bits at one of four coarse shifts with saturation, and a 10-bit add of the a-priori bias. We synthesized one lane alone between registers at 7.69 ns, as the RTL writes it and in four restructured forms, each proved equal to the RTL for every input value (a miter with a SAT proof, and 1,004,864 random and corner vectors: saturated high and low, every shift, the largest and smallest sums and energies, the window edges), and the one kept as the candidate also proved equal inside the whole unit.
+
+- Bit 0 of twice the sum is zero, so both sums can drop energy bit 0 and run at 24 bits.
+- The negative metric is the complement of the clamp of the sum plus the energy, and a clamp commutes with the complement, so both metrics can share one saturation test.
+- The bias can be added to the unclamped window, with the saturation choosing between that sum and the bias plus the limit.
+
+Over 8 synthesis seeds the RTL's lane took 3,822 um2 of logic (3,765 to 3,920), and the best restructured form 3,856 um2 (3,821 to 3,896). Synthesis already shares the work between the two metrics, so no form saves more than the spread between seeds, and the lanes (about 61,000 um2 in all) stay as written. The bias registers ``bias[2]`` and ``bias[3]`` always hold the negatives of ``bias[0]`` and ``bias[1]``, which would spare 18 flops and two adders (about 1,400 um2) at the cost of the lane's ports. We leave that for a later release.
+
+Read registers and the offset step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All six 512-word SRAMs hold their read registers in a strip along the pin edge and under their data pins, so no read depends on where global placement puts its register, and the offset step of section Read fixes measures each one after the trees are evened out. The run record gives, per SRAM, the clock arrivals that the new tree gives and the buffers that the step inserts.
+
 Sign-off
 --------
 
-The level of release 2.0 is ``marengo_tjd_130``. ``signoff/marengo_tjd_130.toml`` includes the specification's limits in ``signoff/marengo_tjd_130.limits.toml``, which hold both clocks and modes, the port budgets, 64,000 cells as a ceiling against gross growth, the SRAM powers, 1.6% IR drop, signals up to Metal5 and supplies up to TopMetal1, and the job-cycle goals. The project's own scripts measure utilization, skew, insertion delay, trunk width, electromigration and scan shift.
+The level of release 3.0 is ``marengo_tjd_compact`` (release 2.0's was ``marengo_tjd_130``, at its commit). ``signoff/marengo_tjd_compact.toml`` includes the specification's limits in ``signoff/marengo_tjd_130.limits.toml`` unchanged and adds the goals of release 3.0: die, standard-cell area and power. The limits hold both clocks and modes, the port budgets, 64,000 cells as a ceiling against gross growth, the SRAM powers, 1.6% IR drop, signals up to Metal5 and supplies up to TopMetal1, and the job-cycle goals. The project's own scripts measure utilization, skew, insertion delay, trunk width, electromigration and scan shift.
