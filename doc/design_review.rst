@@ -377,3 +377,87 @@ The plan of the speed grade (*Marengo-TJD plan*, section Speed grade at 130 MHz,
      - low
      - One policy in all sections: the SRAM clocks stay where the evened tree puts them. Advancing them by the evening step's useful skew was tried (``speed-4b``) and gave less setup slack than the offset.
      - runs ``speed-4`` and ``speed-4b``
+
+Review of the area-recovery plan of release 3.0
+-----------------------------------------------
+
+The plan of the area recovery (*Marengo-TJD plan*, section Area recovery, with the sections it relies on) was reviewed before the RTL and the flow were changed for it, from the requirements and the changed plan alone, with the kit's Liberty and LEF views for the figures. The reviewer worked the routing supply of the channels against their demand, the pins on the shorter edges, the read registers and reads at the new macro places, hold at the SRAM inputs, the grid's drop and electromigration on the smaller outline, the bus stages, insertion and skew, the scan chains, and each logic change at its limits. Each row gives the case that failed on the plan as it stood and the fix now in the plan. Runs ``area-1`` to ``area-7`` are the layout trials of *Area recovery* in runs/, and the last column names the check of the release's sign-off run that covers the item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The setup margins could not keep 0.1 ns at sign-off: the plan measured 0.14 ns between the ECO stage and sign-off's maximum RC, and set the ECO stage's margin to 0.08 ns, so a path closed there at +0.08 ns would read about -0.06 ns. Trial ``area-6`` at those margins read -0.024 ns.
+     - high
+     - The margins are 0.20 ns at repair and 0.12 ns at the route and ECO stages, and the run record gives each stage's reading per trial.
+     - sign-off ``slack`` at the slow corner
+   * - C2
+     - The SRAM clock floor and the read offset step were two one-sided edits with no joint bound, no stated order against hold repair, no check at the fast corner, and no trunk rule on the nets ahead of the floor's buffers. One ``buf_4`` each way could give 0.66 ns of skew.
+     - high
+     - Both steps run before every repair, the trunk rule is assigned after both, the repair stage reports the skew over every sink after both, and the clock check reads it on the final layout at both corners. The floor's buffers measured 0.13 ns each at the slow corner.
+     - ``make check-clocks``, ``make check-trunks``; sign-off ``clocks``
+   * - C3
+     - The plan called the 6 ns window of the SRAM writes spare slack. Their worst path had +0.629 ns in release 2.0's survey, when the SRAM clocks were late, so an SRAM clock 0.45 ns early could take it near zero.
+     - high
+     - The plan gives the write paths' cost of an early SRAM clock, and the run record gives the writes, enables and addresses by class on the final layout.
+     - sign-off ``slack``; the endpoint survey by class in *Area recovery*
+   * - C4
+     - The 80 um spine was sized against the 93 crossing nets, not the demand at its mouth, which includes both columns' SRAM pin access; the trials' overflows put that demand near the spine's supply.
+     - high
+     - The plan gives the demand's cause and the trials' results: no overflow in the spine at placement or routing from ``area-3`` on. The spine's rows stay under the soft blockage.
+     - the route stage's congestion report (at most two tracks, none expected); sign-off ``routing``
+   * - C5
+     - Only an average fill was given, while the street keeps about half of its rows and the bands about 86%, so the street's cells could not stay at the bands' fill.
+     - high
+     - The survey reports the fill per region, and the plan gives ``area-6``'s: the placement moves part of the street's cells beside the LLR stores, and every region stays near 70%.
+     - the survey's table of utilization by region for the release's run
+   * - C6
+     - The corner blockages keep logic out of the placement only, and release 2.0's overflow at ``u_bb1``'s corner was on Metal5, which no placement blockage frees.
+     - medium
+     - The plan gives the layers of ``area-3``'s overflow (two horizontal tracks and one on Metal4) and the results with the blockages (one track in ``area-5``, none in ``area-6``); they stay soft, as a repair cell in the corner takes no more tracks than the logic they keep out.
+     - the route stage's congestion report; sign-off ``routing``
+   * - C7
+     - The grid's drop and electromigration were not derived again: the same power on about 1.37 times less row area per followpin, and 12% fewer TopMetal1 straps from the same taps.
+     - medium
+     - Judged by measurement on the built layout: sign-off ``ir`` read 0.568% in ``area-5`` against 0.433% in release 2.0 and the limit of 1.6%, and the grid report gives electromigration per layer and via against 0.42 of the LEF limit. The SRAMs' power at 130 MHz is the locked figure.
+     - sign-off ``ir``; ``make grid-report``
+   * - C8
+     - The hold-margin saving rested on the claim that a scan hop with no skew takes a buffer at 0.07 ns; the kit gives such a hop about 0.085 ns, so the buffers come from skew between neighbours, and the saving is smaller than the ratio gave.
+     - medium
+     - The plan takes the saving from the measured trials (``area-7`` against ``area-6``), not from the margin.
+     - the survey's hold classes for ``area-6`` and ``area-7``; sign-off ``slack`` (hold at the fast corner)
+   * - C9
+     - The savings did not reach 78,807 um2, and the plan's fallback conflicted with the goal in the level's configuration, where a miss fails sign-off. The ``scan_en`` tree's excess over a fanout-8 tree and the bias registers were not examined.
+     - medium
+     - The plan names the three attempts and what stands open if the goal is missed. The ``scan_en`` tree's excess is hold delay in ``shift`` (15 to 33 levels deep in ``area-6``), and the bias saving waits for a change of the unit's RTL, with its reason.
+     - sign-off ``goals``; the pending list
+   * - C10
+     - The SRAMs' early clocks were asserted from a section that does not say so, and the read budget's derate allowance counted one side.
+     - medium
+     - The plan describes the SRAM clock topology (a tap for the twelve SRAM gates at the spine's middle, a short tree behind each gate) and measures each SRAM's arrival before and after the floor.
+     - the repair stage's per-SRAM clock report; sign-off ``slack`` on the six 512-word reads
+   * - C11
+     - The hold figures at the SRAM inputs (1.05 and 0.41 ns) were the kit's sharpest-slew entries, not its worst (1.38 and 0.64 ns).
+     - low
+     - Corrected.
+     - document change only
+   * - C12
+     - Two of the lane identities were written loosely, so a form built from the text could differ from the RTL at odd energies or at the clamp's edges.
+     - low
+     - The identities are written exactly, with the bit positions. The lanes stay as written.
+     - document change only; the lanes' proof and 1,004,864 vectors of the study
+   * - C13
+     - How the twelve memory-test copies load was not stated: a copy that fed back its own output could stay unequal after a scan load without a reset.
+     - low
+     - Each copy loads from the memory test's state, never from its own output, and each has the asynchronous reset.
+     - ``make lockstep`` from zero and from random register contents; the memory test's unit bench, which checks the twelve copies against one value
+   * - C14
+     - The die is 80.006% of release 2.0's, and the survey table in the plan omitted resizing (-399 um2).
+     - low
+     - The goal is written as 3,480,000 um2, which the die meets, and the table gives the resizing row.
+     - sign-off ``goals``

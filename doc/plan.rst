@@ -409,10 +409,14 @@ We read release 2.0's layout as built by its sign-off run ``signoff-15`` (``scri
      - 7,628
      - 55,664
      - timing-driven placement keeps the buffers of its own repair passes, sized for wires before the tree
-   * - Remapped gates, less the synthesized cells that the flow removed
-     - 2,493 (-5,690)
-     - 24,298 (-51,901)
+   * - Remapped gates (synthesized cells that the flow removed, not in the first row)
+     - 2,493 (5,690)
+     - 24,298 (51,901)
      - setup repair rebuilds cones of logic
+   * - Resizing of synthesized cells
+     - 
+     - -399
+     - repair's sizing up and down, net
    * - Slew, capacitance and fanout buffers, port buffers
      - 1,889
      - 17,089
@@ -420,7 +424,7 @@ We read release 2.0's layout as built by its sign-off run ``signoff-15`` (``scri
    * - ``scan_en`` tree
      - 2,531
      - 18,790
-     - 10,759 scan enables at a fanout of 8 need about 1,540 buffers
+     - 10,759 scan enables at a fanout of 8 need about 1,540 buffers; the rest is hold delay in ``shift``, where ``scan_en`` may change at the clock edge (minimum input delay 0) and the flops' clocks arrive about 1 ns later at the fast corner, so the tree runs 15 to 33 buffers deep (trial ``area-6``)
    * - Clock buffers
      - 3,144
      - 73,412
@@ -454,11 +458,11 @@ The macros keep their arrangement, because it follows the data flow and the surv
 - The width comes out of the street, which falls from 731 to 432 um. The street held the control units and the re-estimator at about 50% density.
 - The height comes out of band U (618 to 516 um) and band L (412 to 340 um). The corridor (128.52 um, which holds the 128 bus pin pairs at two Metal3 tracks each and the two bus stage regions) keeps its height.
 - Halos fall from 30 to 20 um. An SRAM's pins are all on one edge, so a halo serves only that edge's pin access and the keep-out at the others. The read-register strips (15.12 um) sit outside the halo, so the wire from an SRAM pin to its read register shortens from about 35 to about 25 um.
-- The spine between the columns widens from 60 to 80 um. It carries the ``clk`` trunk and the nets between the bands west of the street. With 40 um (trial ``area-2``) global routing at placement overflowed by 107 tracks on Metal2 at the spine's north mouth, with 60 um and 30 um halos (``area-1``) by 62 tracks there. With 80 um the spine has about 240 vertical tracks on Metal2 and Metal4 after the routing adjustments for 93 crossing nets, the trunk and the bus stages' clock.
-- Where a middle-column SRAM's pin edge meets the street, the wires between its pins or read registers and the logic in the street turn the macro's corner. Release 2.0 left its one track of overflow there, and trial ``area-3`` three tracks at ``u_bb1``'s corner, which the route stage does not accept. A soft blockage of 60 x 40 um beyond the halo and strip at each of the four corners keeps logic out of them (0.010 mm2 in all).
+- The spine between the columns widens from 60 to 80 um. It carries the ``clk`` trunk and the nets between the bands west of the street. With 40 um (trial ``area-2``) global routing at placement overflowed by 107 tracks on Metal2 at the spine's north mouth, with 60 um and 30 um halos (``area-1``) by 62 tracks there. The demand at the mouth is more than the 93 crossing nets: it holds the pin access of both columns' SRAMs, whose outer data pins lie within 3.3 um of the spine. With 80 um and no other change (``area-3``) the placement's global route had 2 tracks of overflow, none of them in the spine, and ``area-5`` to ``area-7`` had none there at placement or at the route stage. The spine's 40 um of rows between the halos stay under the soft blockage, so only later buffers land there (3,335 um2 in ``area-6``).
+- Where a middle-column SRAM's pin edge meets the street, the wires between its pins or read registers and the logic in the street turn the macro's corner. Release 2.0 left its one track of overflow there (Metal5), and trial ``area-3`` three tracks at ``u_bb1``'s corner (two horizontal, one vertical on Metal4), which the route stage does not accept. A soft blockage of 60 x 40 um beyond the halo and strip at each of the four corners keeps the placement's logic out of them (0.010 mm2 in all), so fewer pins compete for the tracks that turn the corner. With it, ``area-5`` had one track of overflow at the route stage and ``area-6`` none.
 - The LLR channels fall from 100 to 80 um. Their soft blockages go, since the read registers of all four LLR stores now sit in strips at their pins as the burst buffers' do (design review item S3), and the strips take most of each channel between the two 20 um halos.
 
-With 1.35 mm2 of cells the rows outside the halos and channels (about 1.98 mm2) are filled to about 68%, against 52% in release 2.0. Global routing should then use about a third of the tracks. The grid keeps its pitches and widths, so its share of Metal5 and TopMetal1 stays, while the edge bars and straps shorten with the die. The trunk nets, on the order of 750 as before, take two tracks a wire on Metal4 and Metal5 over the logic regions. In the spine, the trunk from the south pin to the band and gate taps takes two tracks of its roughly 240.
+With 1.35 mm2 of cells the rows outside the halos and channels (about 1.98 mm2) are filled to about 68%, against 52% in release 2.0. The street's rows fall to about half of release 2.0's, where the bands keep about 86%, so the street cannot keep its cells at the bands' fill: the placement moves part of them north and south of the LLR stores. In trial ``area-6`` the survey read 72.3% in band U, 70.0% in band L, 70.3% in the street and 57.9% in the LLR column (54.8%, 57.3%, 51.7% and 7.8% in release 2.0), and global routing used about a third of the tracks. The grid keeps its pitches and widths, so its share of Metal5 and TopMetal1 stays, while the edge bars and straps shorten with the die. The trunk nets, on the order of 750 as before, take two tracks a wire on Metal4 and Metal5 over the logic regions. In the spine, the trunk from the south pin to the band and gate taps takes two tracks of its roughly 240.
 
 Cells that a cause lets go
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,11 +478,11 @@ Each recovery below has a cause in the survey. The estimates are from release 2.
      - Cost
    * - Placement leaves the netlist as synthesized (``place(keep_resize)`` 0), and the repair stage buffers against the built trees
      - 9,054 buffers of timing-driven placement's own repair passes stood in the placed netlist, sized for the estimate before the tree (+5.9% area at its first pass)
-     - 20,000 to 40,000 net of what repair then adds
+     - 20,000 to 40,000 net of what repair then adds; measured in ``area-4``: none (1,372,405 against 1,368,626 um2 at repair, since placement then kept more of synthesis's own buffers and repair added slew buffers), so the flow keeps the placer's buffering
      - setup at placement reads about 1 ns worse; the repair stage must close it
    * - Leaf clock buffers at ``buf_2``
      - ``buf_8`` on 8 sinks within 60 um
-     - 23,000 (about 1,750 leaves at 13.6 um2 each; trial ``area-5`` had 40,786 um2 of clock buffers against 73,412)
+     - 25,400 (about 1,750 leaves at 14.5 um2 each; trial ``area-5`` had 40,786 um2 of clock buffers against 73,412)
      - slower leaf edges, which the evening out absorbs; less clock power
    * - Synthesis at high effort
      - the default effort's mapping
@@ -497,9 +501,9 @@ Each recovery below has a cause in the survey. The estimates are from release 2.
      - 0 to 9,000 (9,000 on trial ``area-1``, none on ``area-3``)
      - slack above 0.10 ns at repair is given up
    * - Hold margin of the ECO stage from 0.07 to 0.04 ns
-     - the ECO stage pads every hold path to 0.07 ns above the specified 0.05 ns uncertainty on its extraction, and on a scan hop from one flop's output to the next one's scan input that takes a buffer even with no skew; in trial ``area-5`` it inserted 1,845 hold buffers (13,400 um2), 1,407 of them on scan paths
-     - about 9,000
-     - hold at sign-off about 0.03 ns lower; minimum RC moved scan paths by 0.01 ns in release 2.0's trials
+     - the ECO stage pads every hold path to 0.07 ns above the specified 0.05 ns uncertainty on its extraction; in trial ``area-5`` it inserted 1,845 hold buffers (13,400 um2), 1,407 of them on scan paths between neighbours on different leaf nets (a hop with no skew passes by about 0.085 ns)
+     - measured in trial ``area-7`` against ``area-6``
+     - hold at sign-off about 0.03 ns lower
    * - A cheaper branch-metric lane, bit for bit (subsection Branch-metric lanes)
      - each of the 32 metric computations adds and clamps at 25 bits
      - none found (measured below)
@@ -507,38 +511,40 @@ Each recovery below has a cause in the survey. The estimates are from release 2.
 
 The scan swap (153,092 um2) and the ``scan_en`` tree stay, since every register is on a chain, and the spare cells stay at 1% per unit region.
 
-Setup repair, electrical repair and the clock tree then work on a denser placement, so some buffers return, and the margins of subsection Margins add some. The trials measure the sum, and the flow keeps each recovery only where it held at repair and after routing. By trial ``area-5`` the recoveries together take the standard cells to about 1.38 mm2, which is short of the 1.35 mm2 goal by about 30,000 um2. What remains is dominated by the flops (10,558 scan flops, 670,000 um2, every one on a chain), the logic as synthesized, and the buffers that the fanout limit of 8 calls for on the ``scan_en`` tree, the tie nets and the wide data nets. If the goal is missed after these attempts it stands open with its best figure, and the die, power and every limit of the specification are met.
+Setup repair, electrical repair and the clock tree then work on a denser placement, so some buffers return, and the margins of subsection Margins add some. The trials measure the sum, and the flow keeps each recovery only where it held at repair and after routing. By trial ``area-5`` the recoveries together take the standard cells to about 1.38 mm2, which is short of the 1.35 mm2 goal by about 30,000 um2. What remains is dominated by the flops (10,558 scan flops, 670,000 um2, every one on a chain), the logic as synthesized, and the buffers that the fanout limit of 8 and hold in ``shift`` call for on the ``scan_en`` tree, the tie nets and the wide data nets. The goal is a key of the level's configuration, so a miss fails sign-off's ``goals`` check. If it is missed after three attempts, each on a different cause (the placement's own buffering, trial ``area-4``; the clock tree, ties, synthesis and hold margin, ``area-5`` to ``area-7``; the branch-metric lanes, subsection Branch-metric lanes), it stands in the pending list with its best figure and what limits it, and the README says that release 3.0 is then open on that goal alone.
 
 Margins
 ~~~~~~~
 
-The denser core read 0.14 ns less setup at sign-off (maximum RC) than at the flow's ECO stage on its nominal extraction in trial ``area-5`` (+0.047 against +0.188 ns, on the detector loop), where release 2.0 read 0.09 ns less. The setup margins become 0.12 ns at repair, 0.08 ns at the route stage and 0.08 ns at the ECO stage (0.05, 0.02 and 0 before), to keep about 0.1 ns at sign-off.
+The denser core read 0.14 ns less setup at sign-off (maximum RC) than at the flow's ECO stage on its nominal extraction in trial ``area-5`` (+0.047 against +0.188 ns, on the detector loop), where release 2.0 read 0.09 ns less. With margins of 0.12 ns at repair and 0.08 ns at the route and ECO stages (``area-6``), sign-off read -0.024 ns on a branch-metric path into ``capture_gamma`` that the repair stage had left at about +0.2 ns, since the path's launch clock came 0.22 ns after its capture clock and a long net on it grew with extraction. The setup margins are therefore 0.20 ns at repair, where the placement can still move, and 0.12 ns at the route and ECO stages (0.05, 0.02 and 0 in release 2.0). Sign-off's own reading at maximum RC is the judge, and the run record gives each stage's reading per trial.
 
 SRAM clocks and hold
 ~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs need up to 1.05 ns of hold at their inputs at the slow corner and 0.41 ns at the fast one. Each SRAM's clock gate hangs on a short tap of its own in the spine (section Clock gating), so the trees bring the SRAM clocks early: 0.20 to 0.38 ns before their read registers in release 2.0, and up to 0.68 ns before the latest register in trial ``area-5``. An early SRAM clock spares hold cells at its inputs, since the data leaves its registers later, and it helps every read, while the writes and addresses have more than 6 ns to spare. The skew limit of 0.6 ns counts the SRAM clock pins, though, so ``area-5`` stood at 0.685 ns after the evening out. The repair stage therefore keeps each SRAM's clock within 0.45 ns of the latest register at the slow corner, by ``buf_4`` buffers ahead of the SRAM's clock pins, up to three, measured after each. The remaining 0.15 ns covers the difference between the repair stage's estimate and the extracted layout (release 2.0 moved by 0.03 ns). Hold cells on the SRAM inputs then fall from 11,073 um2 to about 9,700 um2, and the read offset step of section Read fixes follows, as before.
+The kit asks up to 1.38 ns of hold on an SRAM's address pins and 1.22 ns on its data and mask pins at the slow corner, and 0.64 ns (address) and 0.67 ns (``A_MEN``) at the fast one. The clock trunk in the spine has a tap for each band and one for the twelve SRAM clock gates at the spine's middle, and each gate drives its SRAM through a short tree of its own, while the band taps drive trees of up to eight levels over the registers. The SRAM clocks therefore come early: 0.20 to 0.38 ns before their read registers in release 2.0, and up to 0.68 ns before the latest register in trial ``area-5``, where the LLR stores, the farthest from the spine, came 0.55 ns early. An early SRAM clock spares hold cells at its inputs, since the data leaves its registers later, and it helps every read. It costs the writes, enables and addresses the same amount: their worst path had +0.629 ns in release 2.0's survey, when the SRAM clocks were the latest sinks.
+
+The skew limit of 0.6 ns counts the SRAM clock pins, and ``area-5`` stood at 0.685 ns after the evening out. The repair stage therefore keeps each SRAM's clock within 0.45 ns of the latest register at the slow corner, by ``buf_4`` buffers ahead of the SRAM's clock pins (about 0.13 ns each there), up to three, measured after each. Then the read offset step of section Read fixes runs, and both come before every repair, hold included. The nets ahead of the new buffers drive buffers alone, so they take the trunk rule with the other trunk nets, which is assigned after both steps. The repair stage reports the skew over every ``clk`` sink after both steps, and the clock check reads it again on the final layout at both corners. The remaining 0.15 ns of the limit covers the difference between the repair stage's estimate and the extracted layout (0.03 ns in release 2.0). The writes and addresses are judged by class at sign-off, in the run record.
 
 Memory test write data
 ~~~~~~~~~~~~~~~~~~~~~~
 
-One register of the memory test drove the write data of all twelve SRAMs' test ports, 576 pins across the die, and its buffer tree missed 7.69 ns by up to 0.45 ns at the repair stage in trials ``area-2`` and ``area-5`` (it met in the others, by where the placer put it). Each SRAM now takes its own copy of that register, loaded exactly as the one was and kept in synthesis, so each copy is placed near its SRAM. The twelve copies cost 12 flops (762 um2), and the function at every SRAM pin is unchanged, which the lockstep against release 2.0 compares in every cycle.
+One register of the memory test drove the write data of all twelve SRAMs' test ports, 576 pins across the die, and its buffer tree missed 7.69 ns by up to 0.45 ns at the repair stage in trials ``area-2`` and ``area-5`` (it met in the others, by where the placer put it). Each SRAM now takes its own copy of that register, kept in synthesis, so each copy is placed near its SRAM. Every copy takes its next value from the memory test's own state (the write value of the step, when the 512-word enable is on), never from its own output, and every copy has the asynchronous reset, so the copies are equal from the first load on and from every reset. The twelve copies cost 12 flops (762 um2), and the function at every SRAM pin is unchanged, which the lockstep against release 2.0 compares in every cycle, from zero and from random register contents, where the copies start unequal.
 
 Branch-metric lanes
 ~~~~~~~~~~~~~~~~~~~
 
 Each of the 16 lanes computes a positive and a negative metric from the hypothesis sum and the energy: a 25-bit sum, a window of 9 bits at one of four coarse shifts with saturation, and a 10-bit add of the a-priori bias. We synthesized one lane alone between registers at 7.69 ns, as the RTL writes it and in four restructured forms, each proved equal to the RTL for every input value (a miter with a SAT proof, and 1,004,864 random and corner vectors: saturated high and low, every shift, the largest and smallest sums and energies, the window edges), and the one kept as the candidate also proved equal inside the whole unit.
 
-- Bit 0 of twice the sum is zero, so both sums can drop energy bit 0 and run at 24 bits.
-- The negative metric is the complement of the clamp of the sum plus the energy, and a clamp commutes with the complement, so both metrics can share one saturation test.
+- Bit 0 of twice the sum ``s`` is zero, so ``(2s + x) >>> 1`` equals ``s + (x >>> 1)`` for any ``x``. The window of ``2s + ~E`` from bit 3 up is therefore the window of ``s + ~E[24:1]`` from bit 2 up, and that of ``2s + E`` the window of ``s + E[24:1]``, and both sums run at 24 bits.
+- The complement maps the 9-bit range -256 to 255 onto itself, and ``~(v >>> k)`` equals ``(~v) >>> k``, so the complement of a clamped window is the clamped window of the complemented sum. The negative metric can then share the positive one's form.
 - The bias can be added to the unclamped window, with the saturation choosing between that sum and the bias plus the limit.
 
-Over 8 synthesis seeds the RTL's lane took 3,822 um2 of logic (3,765 to 3,920), and the best restructured form 3,856 um2 (3,821 to 3,896). Synthesis already shares the work between the two metrics, so no form saves more than the spread between seeds, and the lanes (about 61,000 um2 in all) stay as written. The bias registers ``bias[2]`` and ``bias[3]`` always hold the negatives of ``bias[0]`` and ``bias[1]``, which would spare 18 flops and two adders (about 1,400 um2) at the cost of the lane's ports. We leave that for a later release.
+Over 8 synthesis seeds the RTL's lane took 3,822 um2 of logic (3,765 to 3,920), and the best restructured form 3,856 um2 (3,821 to 3,896). Synthesis already shares the work between the two metrics, so no form saves more than the spread between seeds, and the lanes (about 61,000 um2 in all) stay as written. The bias registers ``bias[2]`` and ``bias[3]`` always hold the negatives of ``bias[0]`` and ``bias[1]``, which would spare 18 flops and two adders (about 1,400 um2) at the cost of the lane's ports. It changes the lanes' ports and the unit's registers for 0.1% of the cell area, so we leave it for a release that changes the unit's RTL for its own reasons.
 
 Read registers and the offset step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All six 512-word SRAMs hold their read registers in a strip along the pin edge and under their data pins, so no read depends on where global placement puts its register, and the offset step of section Read fixes measures each one after the trees are evened out. The run record gives, per SRAM, the clock arrivals that the new tree gives and the buffers that the step inserts.
+All twelve SRAMs hold their read registers in a strip along the pin edge and under their data pins, so no read depends on where global placement puts its register (design review item S3). The strips of the forward-metric and window stores were added after trial ``area-6``, where placement left two read registers of ``u_fwd_lo`` far from their pins and the SRAM's outputs drove 152 fF against their 64 fF limit. The offset step of section Read fixes measures the six 512-word SRAMs after the trees are evened out and after the clock floor above. The run record gives, per SRAM, the clock arrivals that the new tree gives and the buffers that the step inserts.
 
 Sign-off
 --------

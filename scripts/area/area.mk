@@ -32,5 +32,5 @@ area-survey-bad:
 	rm -f $(AREA_DIR)/cut.rst
 	python3 scripts/area/survey.py --synth $(AREA_CASES)/small.v --def $(AREA_CASES)/cut.def --lef $(LEFS) \
 	  --route-log $(AREA_CASES)/route.log --run cut --out $(AREA_DIR)/cut.rst 2> $(AREA_DIR)/cut.txt; test $$? -eq 2
-	grep -q 'AREA SURVEY ERROR .*cut.def: no BLOCKAGES section' $(AREA_DIR)/cut.txt
+	grep -q 'AREA SURVEY ERROR .*cut.def: no COMPONENTS section' $(AREA_DIR)/cut.txt
 	test ! -e $(AREA_DIR)/cut.rst

@@ -371,6 +371,47 @@ def survey(args):
     counts = np.bincount(use.ravel(), minlength=4) * step * step
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
+    # REGIONS OF THE FLOORPLAN
+    # From the SRAM places: the two 784 um columns (west and middle) with the spine between them, the street
+    # east of them, the LLR column against the east edge, and in the columns the corridor over the burst
+    # buffers, band U under them and band L under the middle macro row
+    boxes = {}
+    for name, (master, x, y) in comps.items():
+        if master.startswith("RM_"):
+            w, h = lef_sizes[master]
+            boxes[unit_of(name)] = (x, y, x + w, y + h)
+    if not all(unit in boxes for unit in SRAM_UNITS):
+        fail("not every SRAM of the floorplan is placed")
+    west_x1 = boxes["u_bb0"][2]
+    middle_x0, middle_x1 = boxes["u_bb1"][0], boxes["u_bb1"][2]
+    llr_x0 = min(boxes[u][0] for u in SRAM_UNITS if u.startswith("u_llr"))
+    bb_y0, bb_y1 = boxes["u_bb0"][1], boxes["u_bb0"][3]
+    row_y0 = min(boxes[u][1] for u in ("u_fwd_lo", "u_dec1_win0"))
+    row_y1 = max(boxes[u][3] for u in ("u_fwd_lo", "u_dec1_win0"))
+    regions = [
+        ("corridor", [(core[0], bb_y1, middle_x1, core[3])]),
+        ("band U", [(core[0], row_y1, west_x1, bb_y0), (middle_x0, row_y1, middle_x1, bb_y0)]),
+        ("band L", [(core[0], core[1], west_x1, row_y0), (middle_x0, core[1], middle_x1, row_y0)]),
+        ("spine", [(west_x1, core[1], middle_x0, bb_y1)]),
+        ("street", [(middle_x1, core[1], llr_x0, core[3])]),
+        ("LLR column", [(llr_x0, core[1], core[2], core[3])]),
+    ]
+    region_rows = []
+    for title, parts in regions:
+        free = 0.0
+        placed = 0.0
+        for x0, y0, x1, y1 in parts:
+            i0, i1 = int((x0 - core[0]) / step), int(np.ceil((x1 - core[0]) / step))
+            j0, j1 = int((y0 - core[1]) / step), int(np.ceil((y1 - core[1]) / step))
+            window = use[max(0, j0):min(ny, j1), max(0, i0):min(nx, i1)]
+            free += float(np.count_nonzero(window <= 1)) * step * step
+        for name, (master, x, y) in comps.items():
+            if master.startswith("RM_") or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+                continue
+            if any(x0 <= x < x1 and y0 <= y < y1 for x0, y0, x1, y1 in parts):
+                placed += area(master)
+        region_rows.append([title, fmt(free), fmt(placed), f"{100 * placed / free:.1f}%" if free else ""])
+
     # ROUTING
     tables, tight = read_congestion(args.route_log)
     grid = layout["special"]
@@ -444,8 +485,14 @@ def survey(args):
         body.append([names[value], fmt(counts[value]), f"{100 * counts[value] / core_area:.1f}%",
                      fmt(placed) if value != 3 else "", f"{100 * placed / counts[value]:.1f}%" if value != 3 and counts[value] else ""])
     body.append(["core", fmt(core_area), "100%", fmt(final_area), ""])
-    out.append(f"On a {step:.0f} um raster; each cell counts where its origin lies. Macros {fmt(macro_area)} um2 by their LEF size.\n")
+    out.append(f"On a {step:.0f} um raster; each cell counts where its origin lies. Macros {fmt(macro_area)} um2 by their LEF size. "
+               f"Standard cells and macros fill {100 * (final_area + macro_area) / core_area:.1f}% of the core.\n")
     out.append(table(["Use", "Area", "Share of core", "Cells placed", "Cell density"], body))
+    out.append("\nUtilization by region\n---------------------\n")
+    out.append("Rows outside the macros and their halos, channels included, and the standard cells placed in them, "
+               "each counted where its origin lies. The columns are the west and middle macro columns; band U lies "
+               "between the burst buffers and the middle macro row, band L under it.\n")
+    out.append(table(["Region", "Rows (um2)", "Cells (um2)", "Utilization"], region_rows))
     out.append("\nRouting at global route\n-----------------------\n")
     out.append(f"From the route stage's log, {args.route_log_name}: the first and the last congestion table.\n")
     for title, tab in (("first", tables[0]), ("last", tables[-1])):
