@@ -223,7 +223,7 @@ The inputs beside ``start`` are held until ``done``.
   output logic              request,          // a test is requested or running
   output logic              active,           // the SRAMs belong to the test
   output logic              bist_en, bist_men_full, bist_men_mid, bist_men_small, bist_wen,
-  output logic [8:0]        bist_addr, output logic [63:0] bist_wdata,
+  output logic [8:0]        bist_addr, output logic [11:0] bist_wdata,  // one write data copy per SRAM, in instance order
   input  logic [63:0]       bb0_rdata, bb1_rdata, fwd_lo_rdata, fwd_hi_rdata,
   input  logic [63:0]       dec0_win0_rdata, dec0_win1_rdata, dec1_win0_rdata, dec1_win1_rdata,
   input  logic [15:0]       llr_apr0_rdata, llr_apr1_rdata, llr_det0_rdata, llr_det1_rdata,

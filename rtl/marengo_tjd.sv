@@ -52,7 +52,7 @@ module marengo_tjd (
   logic          bist_men_small;
   logic          bist_wen;
   logic [8:0]    bist_addr;
-  logic [63:0]   bist_wdata;
+  logic [11:0]   bist_wdata;        // one copy of the write data bit per SRAM, in instance order
 
   logic          bb0_en;
   logic          bb0_write;
@@ -132,7 +132,7 @@ module marengo_tjd (
     .req_en (bb0_en), .req_write (bb0_write), .req_addr (bb0_addr),
     .req_wdata (bb0_wdata), .req_wmask (bb0_wmask), .rdata (bb0_rdata),
     .bist_en (bist_en), .bist_men (bist_men_full), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[0]}})
   );
 
   tjd_sram #(.WORDS(512), .WIDTH(64)) u_bb1 (
@@ -140,7 +140,7 @@ module marengo_tjd (
     .req_en (bb1_en), .req_write (bb1_write), .req_addr (bb1_addr),
     .req_wdata (bb1_wdata), .req_wmask (bb1_wmask), .rdata (bb1_rdata),
     .bist_en (bist_en), .bist_men (bist_men_full), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[1]}})
   );
 
   tjd_sram #(.WORDS(512), .WIDTH(16)) u_llr_apr0 (
@@ -148,7 +148,7 @@ module marengo_tjd (
     .req_en (llr_apr0_en), .req_write (llr_apr0_write), .req_addr (llr_apr0_addr),
     .req_wdata (llr_apr0_wdata), .req_wmask (llr_apr0_wmask), .rdata (llr_apr0_rdata),
     .bist_en (bist_en), .bist_men (bist_men_full), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[2]}})
   );
 
   tjd_sram #(.WORDS(512), .WIDTH(16)) u_llr_apr1 (
@@ -156,7 +156,7 @@ module marengo_tjd (
     .req_en (llr_apr1_en), .req_write (llr_apr1_write), .req_addr (llr_apr1_addr),
     .req_wdata (llr_apr1_wdata), .req_wmask (llr_apr1_wmask), .rdata (llr_apr1_rdata),
     .bist_en (bist_en), .bist_men (bist_men_full), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[3]}})
   );
 
   tjd_sram #(.WORDS(512), .WIDTH(16)) u_llr_det0 (
@@ -164,7 +164,7 @@ module marengo_tjd (
     .req_en (llr_det0_en), .req_write (llr_det0_write), .req_addr (llr_det0_addr),
     .req_wdata (llr_det0_wdata), .req_wmask (llr_det0_wmask), .rdata (llr_det0_rdata),
     .bist_en (bist_en), .bist_men (bist_men_full), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[4]}})
   );
 
   tjd_sram #(.WORDS(512), .WIDTH(16)) u_llr_det1 (
@@ -172,7 +172,7 @@ module marengo_tjd (
     .req_en (llr_det1_en), .req_write (llr_det1_write), .req_addr (llr_det1_addr),
     .req_wdata (llr_det1_wdata), .req_wmask (llr_det1_wmask), .rdata (llr_det1_rdata),
     .bist_en (bist_en), .bist_men (bist_men_full), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[5]}})
   );
 
   tjd_sram #(.WORDS(64), .WIDTH(64)) u_dec0_win0 (
@@ -180,7 +180,7 @@ module marengo_tjd (
     .req_en (dec0_win0_en), .req_write (dec0_win0_write), .req_addr (dec0_win0_addr),
     .req_wdata (dec0_win0_wdata), .req_wmask (dec0_win0_wmask), .rdata (dec0_win0_rdata),
     .bist_en (bist_en), .bist_men (bist_men_small), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[6]}})
   );
 
   tjd_sram #(.WORDS(64), .WIDTH(64)) u_dec0_win1 (
@@ -188,7 +188,7 @@ module marengo_tjd (
     .req_en (dec0_win1_en), .req_write (dec0_win1_write), .req_addr (dec0_win1_addr),
     .req_wdata (dec0_win1_wdata), .req_wmask (dec0_win1_wmask), .rdata (dec0_win1_rdata),
     .bist_en (bist_en), .bist_men (bist_men_small), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[7]}})
   );
 
   tjd_sram #(.WORDS(64), .WIDTH(64)) u_dec1_win0 (
@@ -196,7 +196,7 @@ module marengo_tjd (
     .req_en (dec1_win0_en), .req_write (dec1_win0_write), .req_addr (dec1_win0_addr),
     .req_wdata (dec1_win0_wdata), .req_wmask (dec1_win0_wmask), .rdata (dec1_win0_rdata),
     .bist_en (bist_en), .bist_men (bist_men_small), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[8]}})
   );
 
   tjd_sram #(.WORDS(64), .WIDTH(64)) u_dec1_win1 (
@@ -204,7 +204,7 @@ module marengo_tjd (
     .req_en (dec1_win1_en), .req_write (dec1_win1_write), .req_addr (dec1_win1_addr),
     .req_wdata (dec1_win1_wdata), .req_wmask (dec1_win1_wmask), .rdata (dec1_win1_rdata),
     .bist_en (bist_en), .bist_men (bist_men_small), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[9]}})
   );
 
   tjd_sram #(.WORDS(256), .WIDTH(64)) u_fwd_lo (
@@ -212,7 +212,7 @@ module marengo_tjd (
     .req_en (fwd_lo_en), .req_write (fwd_lo_write), .req_addr (fwd_lo_addr),
     .req_wdata (fwd_lo_wdata), .req_wmask (fwd_lo_wmask), .rdata (fwd_lo_rdata),
     .bist_en (bist_en), .bist_men (bist_men_mid), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[10]}})
   );
 
   tjd_sram #(.WORDS(256), .WIDTH(64)) u_fwd_hi (
@@ -220,7 +220,7 @@ module marengo_tjd (
     .req_en (fwd_hi_en), .req_write (fwd_hi_write), .req_addr (fwd_hi_addr),
     .req_wdata (fwd_hi_wdata), .req_wmask (fwd_hi_wmask), .rdata (fwd_hi_rdata),
     .bist_en (bist_en), .bist_men (bist_men_mid), .bist_wen (bist_wen),
-    .bist_addr (bist_addr), .bist_wdata (bist_wdata)
+    .bist_addr (bist_addr), .bist_wdata ({64{bist_wdata[11]}})
   );
 
   // UNIT SIGNALS

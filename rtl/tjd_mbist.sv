@@ -15,7 +15,7 @@ module tjd_mbist (
   output logic        bist_men_small,
   output logic        bist_wen,
   output logic [8:0]  bist_addr,
-  output logic [63:0] bist_wdata,
+  output logic [11:0] bist_wdata,
 
   input  logic [63:0] bb0_rdata,
   input  logic [63:0] bb1_rdata,
@@ -52,7 +52,9 @@ module tjd_mbist (
   logic        start_previous;
   logic [2:0]  element;           // March C- element 0 to 5
   logic        second_op;         // the write that follows a read in elements 1 to 4
-  logic        wdata_bit;
+  // Each SRAM takes its own copy of the write data bit, since one register drove all 576 data pins across the
+  // die and its buffer tree missed 7.69 ns in trial layouts
+  (* keep *) logic [11:0] wdata_bit;
   logic        check_delay1;
   logic        check_delay2;
   logic        expect_delay1;
@@ -137,7 +139,7 @@ module tjd_mbist (
       bist_men_mid <= 1'b0;
       bist_men_small <= 1'b0;
       bist_wen <= 1'b0;
-      wdata_bit <= 1'b0;
+      wdata_bit <= '0;
       element <= '0;
       second_op <= 1'b0;
       mbist_done <= 1'b0;
@@ -192,7 +194,7 @@ module tjd_mbist (
             bist_men_mid <= (bist_men_full ? op_addr : bist_addr) < 9'(MID_WORDS);
             bist_men_small <= (bist_men_full ? op_addr : bist_addr) < 9'(SMALL_WORDS);
             bist_wen <= bist_men_full ? !op_read : 1'b1;
-            wdata_bit <= bist_men_full ? op_write_value : 1'b0;
+            wdata_bit <= {12{bist_men_full && op_write_value}};
           end
         end
 
@@ -239,7 +241,7 @@ module tjd_mbist (
     end
   end
 
-  assign bist_wdata = {64{wdata_bit}};
+  assign bist_wdata = wdata_bit;
 
   // READ COMPARE
   // Each read's data reaches the wrapper's register two cycles after the request

@@ -1,9 +1,9 @@
-# LOCKSTEP AGAINST RELEASE 1.3
-# make lockstep [LOCKSTEP_RTL=DIR] runs the RTL of DIR beside release 1.3's in every bench run
+# LOCKSTEP AGAINST RELEASE 2.0
+# make lockstep [LOCKSTEP_RTL=DIR] runs the RTL of DIR beside release 2.0's in every bench run
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_RTL ?= rtl
-# Release 1.3 is this commit's export with its own ECO patch applied
-LOCKSTEP_COMMIT ?= 4b42220
+# Release 2.0 is this commit's export
+LOCKSTEP_COMMIT ?= ed31fe0
 # Each run is repeated from random register and memory contents with these seeds
 LOCKSTEP_SEEDS ?= 1 2
 LOCKSTEP_RUN = VERILATOR_OPTIONS='$(TWO_STATE_OPTIONS_top)' scripts/lockstep/run.sh --commit $(LOCKSTEP_COMMIT)
@@ -20,7 +20,7 @@ lockstep:
 # The open SRAM gate and the idle LLR store address change no data, so the bench itself passes on them.
 lockstep-bad:
 	VERILATOR_OPTIONS='$(TWO_STATE_OPTIONS_top)' scripts/lockstep/run.sh --commit 8c00002 \
-	  --eco-patch $(LOCKSTEP_COMMIT):eco/marengo_tjd_eco2.patch --out $(LOCKSTEP_DIR)-bad-reference \
+	  --eco-patch 4b42220:eco/marengo_tjd_eco2.patch --out $(LOCKSTEP_DIR)-bad-reference \
 	  > $(LOCKSTEP_DIR)-bad-reference.log 2>&1; test $$? -eq 2
 	grep -m 1 'does not apply' $(LOCKSTEP_DIR)-bad-reference.log
 	$(LOCKSTEP_RUN) --patch $(LOCKSTEP_CASES)/capture_always.patch --runs +test=workload --seeds 1 \

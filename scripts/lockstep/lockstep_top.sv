@@ -19,7 +19,7 @@ package lockstep_pkg;
     if (design_value !== reference_value) begin
       differences++;
       if (differences <= MAX_MESSAGES) begin
-        $error("LOCKSTEP DIFF %s at %0.3f ns: design %0h, release 1.3 %0h", pin, $realtime, design_value,
+        $error("LOCKSTEP DIFF %s at %0.3f ns: design %0h, reference %0h", pin, $realtime, design_value,
                reference_value);
       end
     end

@@ -5,7 +5,7 @@ root=$PWD
 
 rtl=rtl
 patch_file=""
-commit=4b42220
+commit=ed31fe0
 eco_patch=""
 out=build/lockstep
 runs=""
@@ -22,7 +22,6 @@ while [ $# -gt 0 ]; do
     *) echo "usage: run.sh [--rtl DIR] [--patch FILE] [--commit REF] [--eco-patch REF:PATH] [--out DIR] [--runs 'PLUSARGS ...'] [--seeds 'N ...']" >&2; exit 2 ;;
   esac
 done
-eco_patch=${eco_patch:-$commit:eco/marengo_tjd_eco2.patch}
 
 # Exit 1 is a difference or a failed run, exit 2 a check that could not run
 broken() {
@@ -43,15 +42,20 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
 # REFERENCE SOURCES
-# Release 1.3 is release 1.2's tree with the ECO's patch applied, as its own build made the copy.
-# A patch that seems applied already is refused rather than reversed.
+# The reference is the export of a release's commit (release 2.0 at ed31fe0 by default). A release made by an
+# ECO patch (release 1.3: 4b42220 with eco/marengo_tjd_eco2.patch) takes the patch with --eco-patch, applied
+# as its own build made the copy; a patch that seems applied already is refused rather than reversed.
 reference_tree=$out/reference-tree
 mkdir -p "$reference_tree"
 git archive "$commit" | tar -x -C "$reference_tree" || broken "cannot export $commit"
-git show "$eco_patch" > "$out/reference.patch" || broken "no patch $eco_patch"
-patch -s -d "$reference_tree" -p1 --fuzz=0 --forward < "$out/reference.patch" > "$out/reference-patch.log" 2>&1 \
-  || { head -n 20 "$out/reference-patch.log"; broken "$eco_patch does not apply to the export of $commit"; }
-echo "lockstep: reference $commit with $eco_patch applied"
+if [ -n "$eco_patch" ]; then
+  git show "$eco_patch" > "$out/reference.patch" || broken "no patch $eco_patch"
+  patch -s -d "$reference_tree" -p1 --fuzz=0 --forward < "$out/reference.patch" > "$out/reference-patch.log" 2>&1 \
+    || { head -n 20 "$out/reference-patch.log"; broken "$eco_patch does not apply to the export of $commit"; }
+  echo "lockstep: reference $commit with $eco_patch applied"
+else
+  echo "lockstep: reference $commit"
+fi
 
 # DESIGN SOURCES
 # The design's file list comes from the design.json beside its RTL folder, else from this checkout's

@@ -32,6 +32,7 @@ result_output: $(BUILD)/vectors-$(SEED)/result_count.hex
 	$(BUILD)/result_output/tb_result_output +vectors=$(BUILD)/vectors-$(SEED) $(call two_state_seed,$(SEED))
 
 mbist:
+	@mkdir -p $(BUILD)
 	$(call build_two_state,io,tb_mbist,$(BUILD)/mbist,$(MBIST_FILES))
 	$(BUILD)/mbist/tb_mbist $(call two_state_seed,$(SEED))
 

@@ -14,7 +14,7 @@ module tb_mbist;
   logic        bist_men_small;
   logic        bist_wen;
   logic [8:0]  bist_addr;
-  logic [63:0] bist_wdata;
+  logic [11:0] bist_wdata;        // one copy per SRAM, in the top's instance order
   logic [63:0] rdata [12];
   logic        mbist_done;
   logic        mbist_fail;
@@ -56,6 +56,7 @@ module tb_mbist;
   // 0, 1 burst buffers; 2 to 5 LLR stores; 6, 7 forward stores; 8 to 11 window stores
   localparam int DEPTH [12] = '{512, 512, 512, 512, 512, 512, 256, 256, 64, 64, 64, 64};
   localparam int WIDTH [12] = '{64, 64, 16, 16, 16, 16, 64, 64, 64, 64, 64, 64};
+  localparam int WDATA_COPY [12] = '{0, 1, 2, 3, 4, 5, 10, 11, 6, 7, 8, 9};   // bist_wdata bit of each model
 
   logic [63:0] memory [12][512];
   logic [63:0] dout [12];
@@ -92,9 +93,9 @@ module tb_mbist;
       if (bist_en && enabled(m)) begin
         if (int'(bist_addr) >= DEPTH[m]) fail($sformatf("macro %0d enabled at address %0d", m, bist_addr));
         if (bist_wen) begin
-          memory[m][bist_addr] <= bist_wdata & mask;
+          memory[m][bist_addr] <= {64{bist_wdata[WDATA_COPY[m]]}} & mask;
           if (fault_kind == ALIAS && m == fault_macro && int'(bist_addr) == fault_addr) begin
-            memory[m][fault_other] <= bist_wdata & mask;
+            memory[m][fault_other] <= {64{bist_wdata[WDATA_COPY[m]]}} & mask;
           end
         end else begin
           word = memory[m][bist_addr];
@@ -164,7 +165,7 @@ module tb_mbist;
         fail("more than 5120 accesses");
       end else begin
         op = expected_ops[op_index];
-        if (bist_wen !== op[10] || bist_addr !== op[8:0] || (op[10] && bist_wdata !== {64{op[9]}})) begin
+        if (bist_wen !== op[10] || bist_addr !== op[8:0] || (op[10] && bist_wdata !== {12{op[9]}})) begin
           fail($sformatf("access %0d is wen %b address %0d data %h, expected %b %0d %b", op_index, bist_wen, bist_addr,
                          bist_wdata, op[10], op[8:0], op[9]));
         end

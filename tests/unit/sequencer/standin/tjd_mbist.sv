@@ -13,7 +13,7 @@ module tjd_mbist (
   output logic        bist_men_small,
   output logic        bist_wen,
   output logic [8:0]  bist_addr,
-  output logic [63:0] bist_wdata,
+  output logic [11:0] bist_wdata,
   input  logic [63:0] bb0_rdata,
   input  logic [63:0] bb1_rdata,
   input  logic [63:0] fwd_lo_rdata,
@@ -33,13 +33,15 @@ module tjd_mbist (
   logic        start_sync;
   logic        start_seen;
   logic [8:0]  count;
-  logic [63:0] expected;
+  logic [11:0] expected;          // data bit of each SRAM, in instance order
 
   tjd_sync u_start_sync (.clk(clk), .rst_n(rst_n), .async_in(mbist_start), .sync_out(start_sync));
 
   // Count 0 and 1 keep the enables low around the rise of bist_en, 2 to 65 write, 66 to 129 read
-  function automatic logic [63:0] pattern(input logic [8:0] address);
-    return {8{address[7:0] ^ 8'hA5}};
+  // Each SRAM holds its address parity, inverted in the odd SRAMs, so a wrong address bit or two
+  // neighbouring SRAMs' copies swapped read back wrong
+  function automatic logic [11:0] pattern(input logic [8:0] address);
+    return {12{^(address[7:0] ^ 8'hA5)}} ^ {6{2'b10}};
   endfunction
 
   assign bist_men_full = active && bist_en && count >= 9'd2 && count < 9'd130;
@@ -74,11 +76,12 @@ module tjd_mbist (
         count <= count + 9'd1;
         bist_en <= count < 9'd131;
         if (count >= 9'd68 && count < 9'd132) begin
-          if (bb0_rdata != expected || bb1_rdata != expected || fwd_lo_rdata != expected
-              || fwd_hi_rdata != expected || dec0_win0_rdata != expected || dec0_win1_rdata != expected
-              || dec1_win0_rdata != expected || dec1_win1_rdata != expected || llr_apr0_rdata != expected[15:0]
-              || llr_apr1_rdata != expected[15:0] || llr_det0_rdata != expected[15:0]
-              || llr_det1_rdata != expected[15:0]) begin
+          if (bb0_rdata != {64{expected[0]}} || bb1_rdata != {64{expected[1]}}
+              || llr_apr0_rdata != {16{expected[2]}} || llr_apr1_rdata != {16{expected[3]}}
+              || llr_det0_rdata != {16{expected[4]}} || llr_det1_rdata != {16{expected[5]}}
+              || dec0_win0_rdata != {64{expected[6]}} || dec0_win1_rdata != {64{expected[7]}}
+              || dec1_win0_rdata != {64{expected[8]}} || dec1_win1_rdata != {64{expected[9]}}
+              || fwd_lo_rdata != {64{expected[10]}} || fwd_hi_rdata != {64{expected[11]}}) begin
             mbist_fail <= 1'b1;
           end
         end
