@@ -28,7 +28,7 @@ read_slang -top marengo_tjd {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 file mkdir $out_dir/reports
-synthesize -stages $out_dir/synth_stages -removed $out_dir/reports/synth_removed.txt
+synthesize -effort high -stages $out_dir/synth_stages -removed $out_dir/reports/synth_removed.txt
 
 # REMOVED REGISTERS
 # Each register bit of the RTL without a flop, counted by class and reason for the log
