@@ -110,11 +110,12 @@ ci:
 
 # SIGN-OFF
 # The layout to GDS with its hand-off views, then the sign-off command and the project's own checks at
-# level marengo_tjd_130, the 130 MHz grade. The script records the level's verdict, and this target fails
-# if the level failed. Releases 1.0 to 1.3 are signed off at their own commits (README).
-SIGNOFF_LEVELS ?= marengo_tjd_130
+# level marengo_tjd_compact, release 3.0: the 130 MHz grade on the compact outline. The script records the
+# level's verdict, and this target fails if the level failed. Releases 1.0 to 2.0 are signed off at their
+# own commits (README).
+SIGNOFF_LEVELS ?= marengo_tjd_compact
 
-.PHONY: signoff-marengo_tjd_130
+.PHONY: signoff-marengo_tjd_compact
 
 signoff:
 	rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff-own/$(level)/verdict)
@@ -124,5 +125,5 @@ signoff:
 	  grep -q ' 0 failed$$' build/signoff-own/$$level/verdict 2>/dev/null || status=1; \
 	done; exit $$status
 
-signoff-marengo_tjd_130: eco views
-	-scripts/signoff.sh marengo_tjd_130
+signoff-marengo_tjd_compact: eco views
+	-scripts/signoff.sh marengo_tjd_compact

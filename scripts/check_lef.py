@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
-"""Compare the outline, pins and pin shapes of a built LEF abstract with a reference abstract."""
+"""Compare the outline, pins and pin shapes of a built LEF abstract with a reference abstract.
+
+Two ways to compare:
+- exact: the outline, the origin and every pin shape equal, for a block that keeps its footprint;
+- order: the same shape of outline (width over height, to ASPECT_TOLERANCE), the same pins with the same
+  direction and use, each pin shape on the same edge and layer, and the same order of pin shapes along each
+  edge, for a block that keeps its edges and pin order on a new outline. A shape belongs to the edge nearest
+  to its centre; supply pins count as the signal pins do.
+"""
 import argparse
 import sys
 from collections import Counter
@@ -205,10 +213,77 @@ def compare(reference, built):
     return differences
 
 
+ASPECT_TOLERANCE = Decimal("0.001")
+EDGES = ("west", "east", "south", "north")
+
+
+def edge_shapes(macro):
+    """Each edge's pin shapes as (position along the edge, pin, layer), sorted, and each pin's (edge, layer) set."""
+    width, height = macro["size"]
+    edges = {edge: [] for edge in EDGES}
+    places = {}
+    for name, pin in macro["pins"].items():
+        places[name] = Counter()
+        for item in pin["shapes"]:
+            if item[0] == "VIA":
+                raise LefError(f"pin {name}: a VIA in a pin, which the order comparison does not place")
+            xs = item[2][0::2]
+            ys = item[2][1::2]
+            cx = (min(xs) + max(xs)) / 2
+            cy = (min(ys) + max(ys)) / 2
+            distance = {"west": cx, "east": width - cx, "south": cy, "north": height - cy}
+            edge = min(EDGES, key=lambda key: distance[key])
+            along = cy if edge in ("west", "east") else cx
+            edges[edge].append((along, name, item[1]))
+            places[name][(edge, item[1])] += 1
+    for edge in EDGES:
+        edges[edge].sort()
+    return edges, places
+
+
+def compare_order(reference, built):
+    """One line for each difference in outline shape, pins, edges, layers and order."""
+    differences = []
+    if built["name"] != reference["name"]:
+        differences.append(f"macro: {built['name']} built, {reference['name']} in the reference")
+    ratio = {role: macro["size"][0] / macro["size"][1] for role, macro in (("built", built), ("reference", reference))}
+    if abs(ratio["built"] - ratio["reference"]) > ASPECT_TOLERANCE:
+        differences.append(f"aspect: {ratio['built']:.4f}:1 built ({' x '.join(map(str, built['size']))}), "
+                           f"{ratio['reference']:.4f}:1 in the reference")
+    for name in sorted(set(reference["pins"]) - set(built["pins"])):
+        differences.append(f"pin {name}: missing from the built abstract")
+    for name in sorted(set(built["pins"]) - set(reference["pins"])):
+        differences.append(f"pin {name}: not in the reference")
+    common = set(built["pins"]) & set(reference["pins"])
+    built_edges, built_places = edge_shapes(built)
+    reference_edges, reference_places = edge_shapes(reference)
+    for name in sorted(common):
+        ours, theirs = built["pins"][name], reference["pins"][name]
+        for key in ("direction", "use"):
+            if ours[key] != theirs[key]:
+                differences.append(f"pin {name}: {key} {ours[key]} built, {theirs[key]} in the reference")
+        if built_places[name] != reference_places[name]:
+            show = lambda places: ", ".join(f"{count} on the {edge} edge on {layer}"
+                                           for (edge, layer), count in sorted(places.items()))
+            differences.append(f"pin {name}: {show(built_places[name])} built, {show(reference_places[name])} in the reference")
+    for edge in EDGES:
+        ours = [name for _, name, _ in built_edges[edge] if name in common]
+        theirs = [name for _, name, _ in reference_edges[edge] if name in common]
+        if sorted(ours) != sorted(theirs):
+            continue  # already told pin by pin
+        for index, (mine, other) in enumerate(zip(ours, theirs)):
+            if mine != other:
+                differences.append(f"order on the {edge} edge: shape {index + 1} is {mine} built, {other} in the reference")
+                break
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="the abstract that the chip holds")
     parser.add_argument("--built", required=True, help="the abstract just built")
+    parser.add_argument("--match", choices=("exact", "order"), default="exact",
+                        help="exact: outline and every pin shape equal; order: outline shape, edges, layers and pin order")
     args = parser.parse_args()
 
     macros = {}
@@ -219,7 +294,11 @@ def main():
             print(f"LEF ERROR {role} {path}: {error}")
             return 2
     reference, built = macros["reference"], macros["built"]
-    differences = compare(reference, built)
+    try:
+        differences = compare(reference, built) if args.match == "exact" else compare_order(reference, built)
+    except LefError as error:
+        print(f"LEF ERROR {error}")
+        return 2
     for line in differences:
         print(f"LEF DIFF {line}")
     shapes = sum(len(pin["shapes"]) for pin in reference["pins"].values())
@@ -227,7 +306,12 @@ def main():
     if differences:
         print(f"LEF FAIL {len(differences)} differences; {summary}")
         return 1
-    print(f"LEF PASS outline {' x '.join(map(str, built['size']))} um and {summary} equal in {args.built}")
+    if args.match == "exact":
+        print(f"LEF PASS outline {' x '.join(map(str, built['size']))} um and {summary} equal in {args.built}")
+    else:
+        ratio = built["size"][0] / built["size"][1]
+        print(f"LEF PASS outline {' x '.join(map(str, built['size']))} um ({ratio:.4f}:1) and {summary}: "
+              f"same pins, edges, layers and order along each edge in {args.built}")
     return 0
 
 

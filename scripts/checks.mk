@@ -116,26 +116,39 @@ tie-slew:
 	grep '^tie_slew:' $(CHECKS_DIR)/tie_slew.log
 
 # LEF ABSTRACT
-# The built abstract must keep release 1.1's outline, pins and pin shapes, which the chip has placed
+# The built abstract keeps release 2.0's pins, each on its edge and layer and in its order along the edge, on an
+# outline of the same 1.6:1 shape; release 2.0's abstract is kept in views/release-2.0/
 LEF_BUILT ?= build/backend/views/marengo_tjd.lef
-LEF_REFERENCE ?= views/release-1.2/marengo_tjd.lef
+LEF_REFERENCE ?= views/release-2.0/marengo_tjd.lef
+LEF_MATCH ?= order
 LEF_CASES := tests/cases/lef
 
 .PHONY: check-lef check-lef-bad
 check-lef:
-	python3 scripts/check_lef.py --reference $(LEF_REFERENCE) --built $(LEF_BUILT)
+	python3 scripts/check_lef.py --match $(LEF_MATCH) --reference $(LEF_REFERENCE) --built $(LEF_BUILT)
 
-# The reference passes against itself; the bad abstract fails on its taller outline, its moved pin and the
-# pin on another layer, and nothing else; the broken one cannot be read
+# The reference passes against itself both ways. The exact comparison fails the bad abstract on its taller
+# outline, its moved pin and the pin on another layer, and nothing else. The order comparison passes the smaller
+# abstract of the same shape and fails the bad smaller one on its outline's shape, a pin on another layer and
+# two pins swapped along the south edge, and nothing else. The broken abstract cannot be read.
 check-lef-bad:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_lef.py --reference $(LEF_REFERENCE) --built $(LEF_REFERENCE) > $(CHECKS_DIR)/lef-self.txt
-	python3 scripts/check_lef.py --reference $(LEF_CASES)/reference.lef --built $(LEF_CASES)/bad.lef \
+	python3 scripts/check_lef.py --match exact --reference $(LEF_REFERENCE) --built $(LEF_REFERENCE) > $(CHECKS_DIR)/lef-self.txt
+	python3 scripts/check_lef.py --match order --reference $(LEF_REFERENCE) --built $(LEF_REFERENCE) >> $(CHECKS_DIR)/lef-self.txt
+	python3 scripts/check_lef.py --match exact --reference $(LEF_CASES)/reference.lef --built $(LEF_CASES)/bad.lef \
 	  > $(CHECKS_DIR)/lef-bad.txt; test $$? -eq 1
 	grep -q 'LEF DIFF size: 2637.12 x 1651.86 built, 2637.12 x 1648.08 in the reference' $(CHECKS_DIR)/lef-bad.txt
 	grep -q 'LEF DIFF pin fe_bus_in\[0\]: RECT 0 1621.94 0.72 1622.14 on Metal3 built, RECT 0 1621.1 0.72 1621.3 in the reference' $(CHECKS_DIR)/lef-bad.txt
 	grep -q 'LEF DIFF pin scan_en: RECT 1997.18 0 1997.38 0.72 on Metal5 built, on Metal4 in the reference' $(CHECKS_DIR)/lef-bad.txt
 	test $$(grep -c 'LEF DIFF' $(CHECKS_DIR)/lef-bad.txt) -eq 3
+	python3 scripts/check_lef.py --match order --reference $(LEF_CASES)/reference.lef --built $(LEF_CASES)/order_good.lef \
+	  > $(CHECKS_DIR)/lef-order-good.txt
+	python3 scripts/check_lef.py --match order --reference $(LEF_CASES)/reference.lef --built $(LEF_CASES)/order_bad.lef \
+	  > $(CHECKS_DIR)/lef-order-bad.txt; test $$? -eq 1
+	grep -q 'LEF DIFF aspect: 1.5485:1 built (2373.41 x 1532.71), 1.6001:1 in the reference' $(CHECKS_DIR)/lef-order-bad.txt
+	grep -q 'LEF DIFF pin fe_bus_in\[0\]: 1 on the west edge on Metal2 built, 1 on the west edge on Metal3 in the reference' $(CHECKS_DIR)/lef-order-bad.txt
+	grep -q 'LEF DIFF order on the south edge: shape 2 is m_axis_tvalid built, scan_en in the reference' $(CHECKS_DIR)/lef-order-bad.txt
+	test $$(grep -c 'LEF DIFF' $(CHECKS_DIR)/lef-order-bad.txt) -eq 3
 	python3 scripts/check_lef.py --reference $(LEF_CASES)/reference.lef --built $(LEF_CASES)/broken.lef \
 	  > $(CHECKS_DIR)/lef-broken.txt; test $$? -eq 2
 	grep -q "LEF ERROR built $(LEF_CASES)/broken.lef: line 37: not a number: 'O.72'" $(CHECKS_DIR)/lef-broken.txt

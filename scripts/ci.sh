@@ -27,9 +27,9 @@ step() {
 step model python3 -m pytest -q tests/model
 
 # SPECIFICATION, DESIGN AND BENCH
-step signoff-function signoff run signoff/marengo_tjd_130.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+step signoff-function signoff run signoff/marengo_tjd_compact.toml --only lock,design,bench,mutants --out build/ci/signoff-function
 
-# FUNCTION AGAINST RELEASE 1.3
+# FUNCTION AGAINST RELEASE 2.0
 step lockstep make lockstep
 step lockstep-bad make lockstep-bad
 
@@ -41,7 +41,8 @@ step reset-xcheck-bad make reset-xcheck-bad
 step flow make ci-flow
 step floorplan-check make check-floorplan
 step lef-bad make check-lef-bad
-step early signoff run signoff/marengo_tjd_130.toml --early build/flow/placed.def --out build/ci/signoff-early
+step area-survey-bad make area-survey-bad
+step early signoff run signoff/marengo_tjd_compact.toml --early build/flow/placed.def --out build/ci/signoff-early
 step equivalence make equivalence
 
 if [ "$failed" -ne 0 ]; then

@@ -1000,7 +1000,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     layout = commands.add_parser("layout")
     layout.add_argument("--run", required=True)
-    layout.add_argument("--level", default="marengo_tjd_130", help="sign-off level whose run folder is read")
+    layout.add_argument("--level", default="marengo_tjd_compact", help="sign-off level whose run folder is read")
     layout.add_argument("--build", default="build")
     layout.add_argument("--tech-lef", required=True)
     layout.add_argument("--clock-slew", type=float, default=0.1)

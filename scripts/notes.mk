@@ -1,7 +1,7 @@
 # INTEGRATION NOTES
 # The tables of the integration notes come from one run's build folder, and RUN names that run in them
 NOTES_BUILD ?= build
-NOTES_LEVEL ?= marengo_tjd_130
+NOTES_LEVEL ?= marengo_tjd_compact
 NOTES_OUT := doc/generated
 NOTES_TECH_LEF = $(shell echo 'source flow/kit.tcl; puts $$tech_lef' | tclsh)
 

@@ -2,12 +2,12 @@
 # Runs the sign-off command on one level's built layout, then each of the project's own checks, and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
-level=${1:-marengo_tjd_130}
+level=${1:-marengo_tjd_compact}
 
 # LEVELS
-# Release 2.0, the 130 MHz grade, is built in build/flow and build/backend
+# Release 3.0, the 130 MHz grade on the compact outline, is built in build/flow and build/backend
 case $level in
-  marengo_tjd_130)
+  marengo_tjd_compact)
     backend=build/backend
     overrides=()
     ;;

@@ -56,11 +56,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement; each scan_out leaves its chain through an AND with test_mode"
 
-# POWER
-# Release 1.2's own target at the workload, with the locked SRAM figures, against 181.73 mW in release 1.1
+# GOALS OF RELEASE 3.0
+# Area recovery on the 130 MHz grade. Each goal is this level's own and tightens what the locked limits allow;
+# the figures of release 2.0 are those of its sign-off run, signoff-15.
+# The die at most 80% of release 2.0's 4,346,180 um2, on the same 1.6:1 shape (2358.72 x 1474.20 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3480000
+
+# Standard cells, fill left out, below release 2.0's 1,428,810 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 1350000
+
+# Power at the workload with the locked SRAM figures at 130 MHz, not above release 2.0's 154.72 mW
 [[goal]]
 figure = "power_mw"
-max = 160
+max = 155
 
 # HAND-OFF VIEWS
 # The copies in views/ must equal what the views stage writes from this build
