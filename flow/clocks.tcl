@@ -186,6 +186,44 @@ proc delay_read_registers {units lead least buffer} {
   return $inserted
 }
 
+# SRAM clock pins that the trees leave more than the bound ahead of the latest register take buffers ahead of
+# the pin until they are within it, so that the skew over every sink stays inside the limit. Returns the number
+# of buffers inserted.
+proc floor_memory_clocks {bound buffer} {
+  set registers {}
+  set memories {}
+  foreach pin [clock_sinks clk] {
+    if {[get_property [$pin instance] is_memory]} {
+      dict lappend memories [get_full_name [$pin instance]] $pin
+    } else {
+      lappend registers [clock_arrival clk $pin func_slow]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$registers]
+  set floor [expr {$latest - $bound}]
+  set inserted 0
+  foreach {name pins} $memories {
+    set unit [lindex [split $name .] 0]
+    set before [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival clk $pin func_slow}]]
+    set arrival $before
+    set stage 0
+    while {$arrival < $floor} {
+      if {[incr stage] > 3} {
+        error "clocks: $name clock still [format %.3f [expr {$floor - $arrival}]] ns early after three buffers"
+      }
+      set floor_buffer [insert_buffer -buffer_cell $buffer -load_pins $pins \
+        -buffer_name ${unit}_clock_floor -net_name ${unit}_clock_floor]
+      set_dont_touch $floor_buffer
+      incr inserted
+      estimate_parasitics -placement
+      set arrival [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival clk $pin func_slow}]]
+    }
+    puts [format "repair: %s clock %.3f ns, %.3f ns after %d buffers, latest register %.3f ns" $unit $before $arrival \
+      $stage $latest]
+  }
+  return $inserted
+}
+
 proc report_clock_latencies {file} {
   set channel [open $file w]
   puts $channel [format "%-8s %-10s %6s %10s %10s %8s  %s" clock scene sinks insertion_ns minimum_ns skew_ns "latest sink"]

@@ -5,10 +5,13 @@ open_design $::env(OUT_DIR)/stitched.odb
 set block [ord::get_db_block]
 
 # CLOCK TREE SETTINGS
-set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(root) sg13g2_buf_16
 set cts(leaf_fanout) 8                ;# the library's fanout limit binds clock nets too
 set cts(leaf_diameter) 60.0
+set cts(leaf_buffer) sg13g2_buf_2          ;# every leaf net within the span below takes this size
+set cts(leaf_downsize) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(leaf_span) 150.0                  ;# um, half-perimeter of the leaf net's pins
 set cts(args) {}
 if {[info exists ::env(CTS_HOOK)]} {
   source $::env(CTS_HOOK)
@@ -66,6 +69,33 @@ clock_tree_synthesis -clk_nets $tree_nets {*}$cts(common)
 repair_clock_nets
 set_propagated_clock [all_clocks]
 clear_bar_zones $block
+detailed_placement
+
+# LEAF SIZES
+# The builder drove most leaf nets, eight sinks within a 60 um cluster, from sg13g2_buf_8 (1,869 of 2,494 leaves
+# in release 2.0, 44,000 um2). A sg13g2_buf_2 drives such a net well within the slew limit, so larger leaf
+# buffers go down to it before the repair stage evens the trees out again.
+set resized 0
+set leaf_master [[ord::get_db] findMaster $cts(leaf_buffer)]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ni $cts(leaf_downsize)} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  set box [$net getTermBBox]
+  set span [expr {([$box dx] + [$box dy]) / double([$block getDefUnits])}]
+  if {$sinks <= $cts(leaf_fanout) && $span <= $cts(leaf_span)} {
+    $inst swapMaster $leaf_master
+    incr resized
+  }
+}
+puts "cts: $resized leaf buffers of [join $cts(leaf_downsize) {, }] resized to $cts(leaf_buffer)"
 detailed_placement
 
 # SPARE FLOPS

@@ -7,8 +7,8 @@ set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 
 # ECO SETTINGS
-set eco(setup_margin) 0.0
-set eco(hold_margin) 0.07            ;# sign-off at minimum RC read about 0.01 ns less than the flow on the shift paths
+set eco(setup_margin) 0.12            ;# sign-off at maximum RC read 0.13 ns less than these nominal rules
+set eco(hold_margin) 0.04            ;# sign-off at minimum RC read within 0.01 ns of the flow on the scan paths
 set eco(rules) $platform_dir/rcx_patterns.rules
 set eco(limit_margin) 12            ;# percent: sign-off's slow corner takes maximum RC, about 11% over these nominal rules
 

@@ -184,10 +184,15 @@ foreach inst $macros {
 # Logic placed in the spine, the LLR channels or the corridor over the columns pulls wires through the narrow
 # mouths between macros, so global placement keeps out of them and only buffers of later steps go there
 set spine_x0 [expr {$column_x(west) + $column_width}]
-set keep_out [list \
-  [list $spine_x0 $core_y0 $column_x(middle) $corridor_y] \
-  [list $column_x(east) [expr {$slot_y(apr0) - $floorplan(llr_channel)}] $core_x1 $slot_y(apr0)] \
-  [list $column_x(east) [expr {$slot_y(apr1) - $floorplan(llr_channel)}] $core_x1 $slot_y(apr1)]]
+# An LLR channel whose stores hold their read registers at their pins is left to those strips, since a
+# region under a soft blockage has no free rows for the placer
+set keep_out [list [list $spine_x0 $core_y0 $column_x(middle) $corridor_y]]
+foreach {apr det} {u_llr_apr0 u_llr_det0 u_llr_apr1 u_llr_det1} {
+  if {$apr ni $floorplan(read_units) && $det ni $floorplan(read_units)} {
+    set slot [string range $apr end-3 end]
+    lappend keep_out [list $column_x(east) [expr {$slot_y($slot) - $floorplan(llr_channel)}] $core_x1 $slot_y($slot)]
+  }
+}
 
 # The corridor over the two columns, less the bus stage regions
 set x $core_x0
@@ -202,6 +207,27 @@ foreach share {0.3333 0.6667} {
 if {$x < $column_x(middle) + $column_width} {
   lappend keep_out [list $x $corridor_y [expr {$column_x(middle) + $column_width}] $core_y1]
 }
+# Street corners: where a middle-column SRAM's pin edge meets the street, the wires between its pins and read
+# registers and the logic in the street turn the macro's corner, which overflowed global routing by up to three
+# tracks when cells filled the corner
+lassign $floorplan(street_corner) corner_width corner_depth
+foreach {unit column slot orientation} $floorplan(slots) {
+  if {$column ne "middle"} {
+    continue
+  }
+  set box [[macro_of $unit] getBBox]
+  set x1 [expr {[$box xMax] / double($dbu) + $floorplan(halo)}]
+  set x0 [expr {[$box xMax] / double($dbu) - $corner_width}]
+  set near [expr {$floorplan(halo) + ($unit in $floorplan(read_units) ? $floorplan(read_depth) : 0)}]
+  if {$orientation eq "R0"} {
+    set y1 [expr {[$box yMin] / double($dbu) - $near}]
+    lappend keep_out [list $x0 [expr {max($core_y0, $y1 - $corner_depth)}] $x1 $y1]
+  } else {
+    set y0 [expr {[$box yMax] / double($dbu) + $near}]
+    lappend keep_out [list $x0 $y0 $x1 [expr {min($core_y1, $y0 + $corner_depth)}]]
+  }
+}
+
 foreach box $keep_out {
   create_blockage -region $box -soft
 }

@@ -35,7 +35,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # GLOBAL PLACEMENT
 ties_hold [ord::get_db_block]
-global_placement -timing_driven -density $place(density)
+global_placement -timing_driven -density $place(density) -keep_resize_below_overflow $place(keep_resize)
 
 # READ REGISTERS
 # Each read register of the burst buffers goes under its SRAM's data pin, in the strip that the floorplan
@@ -81,6 +81,38 @@ foreach unit $floorplan(read_units) {
     incr moved
   }
   puts "place: $moved read registers of $unit under their SRAM pins"
+}
+
+# READ REGISTERS WITHIN REACH
+# The other SRAMs' reads have 1.5 ns to spare, so their registers stay where placement puts them, unless
+# that is beyond the reach: a read register of u_fwd_lo landed south of the middle macro row, and its SRAM
+# output drove 152 fF against the 64 fF limit. Such a register goes just outside the halo at its pin.
+set halo [expr {round($floorplan(halo) * [$block getDefUnits])}]
+foreach unit $place(reach_units) {
+  set memory [$block findInst $unit.g_macro.u_macro]
+  set box [$memory getBBox]
+  set farthest 0.0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^$unit\\.rdata\\\\?\\\[(\\d+)" [$inst getName] - bit]} {
+      continue
+    }
+    set pin [$memory findITerm "A_DOUT\[$bit\]"]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDefUnits])}]
+    if {$reach > $place(read_reach)} {
+      set height [[$inst getMaster] getHeight]
+      set y [expr {[$memory getOrient] eq "R0" ? [$box yMin] - $halo - $height : [$box yMax] + $halo}]
+      $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+      incr moved
+    } else {
+      set farthest [expr {max($farthest, $reach)}]
+    }
+  }
+  puts [format "place: %d read registers of %s moved to their pins, the others within %.0f um" $moved $unit $farthest]
 }
 
 # TIE-OFF

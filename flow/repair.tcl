@@ -5,18 +5,21 @@ open_design $::env(OUT_DIR)/cts.odb 1
 set block [ord::get_db_block]
 
 # REPAIR SETTINGS
-set repair(setup_margin) 0.05
+set repair(setup_margin) 0.20         ;# sign-off at maximum RC read up to 0.22 ns less than repair on the denser core
 set repair(hold_margin) 0.05          ;# sign-off at minimum RC read 0.025 ns where the flow had left 0.02 on shift paths
 set repair(sram_hold_margin) 0.10   ;# on top of the hold margin, at SRAM inputs alone
 set repair(max_utilization) 70
 set repair(slew_margin) 10          ;# percent, since extraction gave 2% more slew than the estimate on the reset tree
 set repair(hold_buffers) 30         ;# percent of the cells, before the repair gives up
+set repair(recover_margin) 0.10     ;# ns of setup slack that the area and power recovery leaves; empty skips it
 
 # The 512-word SRAMs' read registers clock this long after their SRAM, to within a buffer's delay
 set repair(read_skew_units) {u_bb0 u_bb1 u_llr_apr0 u_llr_apr1 u_llr_det0 u_llr_det1}
 set repair(read_skew_lead) 0.15
 set repair(read_skew_least) 0.05
 set repair(read_skew_buffer) sg13g2_buf_4
+set repair(memory_clock_bound) 0.45   ;# ns, of the 0.6 ns skew limit, from the latest register to each SRAM clock
+set repair(memory_clock_buffer) sg13g2_buf_4
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
@@ -29,6 +32,14 @@ if {[info commands even_clock_trees] ne ""} {
   estimate_parasitics -placement
   even_clock_trees
 }
+
+# SRAM CLOCK FLOOR
+# The SRAMs' gates hang on a short tap of their own, so the trees can leave an SRAM clock far ahead of the
+# latest register. Early SRAM clocks spare hold cells at their inputs and help the reads, but the skew limit
+# counts the SRAM pins, so each one is kept within the bound of the latest register.
+estimate_parasitics -placement
+set floor_buffers [floor_memory_clocks $repair(memory_clock_bound) $repair(memory_clock_buffer)]
+puts "repair: $floor_buffers buffers keep the SRAM clocks within $repair(memory_clock_bound) ns of the latest register"
 
 # SRAM READ SKEW
 # Inserted after the evening out, which would take it away again
@@ -92,6 +103,13 @@ repair_design -max_utilization $repair(max_utilization) -slew_margin $repair(sle
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
 repair_hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers) \
   -max_utilization $repair(max_utilization)
+
+# AREA AND POWER RECOVERY
+# Cells on paths with slack to spare go down in size, and buffers that no limit needs go, down to the
+# recovery margin, which keeps the routing stage's share of the slack
+if {$repair(recover_margin) ne ""} {
+  repair_timing -recover_power 100 -setup_margin $repair(recover_margin)
+}
 detailed_placement
 check_placement -verbose
 

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # ROUTE SETTINGS
 set route(antenna_cell) sg13g2_antennanp
 set route(antenna_margin) 10
-set route(setup_margin) 0.02
+set route(setup_margin) 0.12
 set route(hold_margin) 0.02
 set route(sram_hold_margin) 0.05
 set route(detail_args) {}

@@ -4,16 +4,16 @@ set flow(threads) 4
 # FLOORPLAN
 set floorplan(utilization) 0.52
 set floorplan(aspect) 1.6
-# Release 1.2 keeps the die of releases 1.0 and 1.1, which the chip has placed, so the outline no longer
-# follows the netlist's area. These are the figures that 52% of release 1.0's netlist gave. Empty sizes the
-# die from the netlist again.
-set floorplan(die) {2637.12 1648.08}
+# Release 3.0's die: 80% of release 2.0's 2637.12 x 1648.08 um at the same 1.6:1 shape, with the same margins.
+# Empty sizes the die from the netlist again.
+set floorplan(die) {2358.72 1474.20}
 set floorplan(core_margin) 20.0
-set floorplan(halo) 30.0
-set floorplan(spine) 60.0
+set floorplan(halo) 20.0
+set floorplan(spine) 80.0
 set floorplan(street_min) 150.0
-set floorplan(llr_channel) 100.0   ;# 40 um of rows between the two 30 um halos, under the pins of both stores
+set floorplan(llr_channel) 80.0                ;# 40 um between the two 20 um halos, held by the read registers of both stores
 set floorplan(stage_width) 240.0
+set floorplan(street_corner) {60.0 40.0}  ;# um along and off the pin edge, kept free of logic at the street
 set floorplan(band_u_share) 0.6      ;# of the height left to bands U and L
 set floorplan(job_share) 0.6         ;# of the height beside the LLR stores, north of them
 
@@ -21,7 +21,7 @@ set floorplan(job_share) 0.6         ;# of the height beside the LLR stores, nor
 set floorplan(corridor) 128.52
 
 # Units whose SRAM read registers are held along the SRAM's pin edge, and the strip's depth
-set floorplan(read_units) {u_bb0 u_bb1}
+set floorplan(read_units) {u_bb0 u_bb1 u_llr_apr0 u_llr_apr1 u_llr_det0 u_llr_det1}
 set floorplan(read_depth) 15.12
 
 # Unit instance, column, slot and orientation of each SRAM; R0 has its pins on the south edge
@@ -53,8 +53,12 @@ set routing(signal_layers) Metal2-Metal5
 set routing(clock_layers) Metal2-Metal5
 
 # PLACEMENT
-set place(density) 0.60
+set place(density) 0.72
+set place(keep_resize) 1           ;# the placer keeps its own buffering up to this overflow; 0 kept none and saved no area
 set place(repair_args) {}
+# The other SRAMs' read registers are placed freely, but none farther from its data pin than this (um)
+set place(reach_units) {u_fwd_lo u_fwd_hi u_dec0_win0 u_dec0_win1 u_dec1_win0 u_dec1_win1}
+set place(read_reach) 120.0
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 
 # SPARE CELLS

@@ -9,7 +9,7 @@
 set ties(cell,1) {sg13g2_tiehi L_HI}
 set ties(cell,0) {sg13g2_tielo L_LO}
 set ties(fanout) 8          ;# Liberty's default fanout limit, which sign-off applies to tie cells too
-set ties(cluster) 40.0      ;# um, side of the square that one tie cell serves
+set ties(cluster) 120.0     ;# um, side of the square that one tie cell serves
 
 proc tie_is_repeater {master} {
   regexp {^sg13g2_(buf|inv|dlygate\w*)_\d+$} $master

@@ -6,7 +6,8 @@ Two ways to compare:
 - order: the same shape of outline (width over height, to ASPECT_TOLERANCE), the same pins with the same
   direction and use, each pin shape on the same edge and layer, and the same order of pin shapes along each
   edge, for a block that keeps its edges and pin order on a new outline. A shape belongs to the edge nearest
-  to its centre; supply pins count as the signal pins do.
+  to its centre. Supply pins keep their count of shapes on each edge and layer; their taps stand in pairs at
+  the same place along the edge, so they take no part in the order.
 """
 import argparse
 import sys
@@ -266,9 +267,10 @@ def compare_order(reference, built):
             show = lambda places: ", ".join(f"{count} on the {edge} edge on {layer}"
                                            for (edge, layer), count in sorted(places.items()))
             differences.append(f"pin {name}: {show(built_places[name])} built, {show(reference_places[name])} in the reference")
+    signals = {name for name in common if reference["pins"][name]["use"] not in ("POWER", "GROUND")}
     for edge in EDGES:
-        ours = [name for _, name, _ in built_edges[edge] if name in common]
-        theirs = [name for _, name, _ in reference_edges[edge] if name in common]
+        ours = [name for _, name, _ in built_edges[edge] if name in signals]
+        theirs = [name for _, name, _ in reference_edges[edge] if name in signals]
         if sorted(ours) != sorted(theirs):
             continue  # already told pin by pin
         for index, (mine, other) in enumerate(zip(ours, theirs)):
