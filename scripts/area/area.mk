@@ -34,3 +34,20 @@ area-survey-bad:
 	  --route-log $(AREA_CASES)/route.log --run cut --out $(AREA_DIR)/cut.rst 2> $(AREA_DIR)/cut.txt; test $$? -eq 2
 	grep -q 'AREA SURVEY ERROR .*cut.def: no COMPONENTS section' $(AREA_DIR)/cut.txt
 	test ! -e $(AREA_DIR)/cut.rst
+
+# PATH CLASSES
+# Every setup endpoint of one database below 3 ns of slack, sorted into the plan's path classes: with SPEED_SPEF
+# on extracted parasitics, without it on the placement's own estimate
+SPEED_DB ?= $(AREA_BUILD)/backend/eco.odb
+SPEED_SPEF ?=
+SPEED_DIR := build/speed
+
+.PHONY: speed-survey
+speed-survey:
+	@mkdir -p $(SPEED_DIR)
+	DB=$(SPEED_DB) SPEF=$(SPEED_SPEF) CORNER=slow OUT=$(SPEED_DIR)/$(AREA_NAME) SURVEY_SLACK=3.0 \
+	  $(call run_pnr,scripts/speed/survey.tcl) > $(SPEED_DIR)/$(AREA_NAME).log 2>&1 \
+	  || { tail -n 20 $(SPEED_DIR)/$(AREA_NAME).log; false; }
+	python3 scripts/speed/classify.py $(SPEED_DIR)/$(AREA_NAME).tsv --title "Path classes of run $(AREA_RUN)" \
+	  > $(SPEED_DIR)/$(AREA_NAME).rst
+	cat $(SPEED_DIR)/$(AREA_NAME).rst

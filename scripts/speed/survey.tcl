@@ -1,5 +1,6 @@
 # Endpoint survey of a routed database at the grade's period.
-# Reads the database, one corner's Liberty and an extracted SPEF, the func mode's constraints as they stand
+# Reads the database, one corner's Liberty and an extracted SPEF (or, with SPEF empty, the placement's own
+# wire estimate, for a trial judged before routing), the func mode's constraints as they stand
 # (constraints/func.sdc, with the clock tree built), and writes every setup endpoint whose slack is below
 # SURVEY_SLACK (ns) as a tab-separated line: slack, path group, startpoint, endpoint. The worst path of
 # each endpoint is written in full to the report beside it.
@@ -11,7 +12,12 @@ set_thread_count 4
 foreach lef [all_lefs] { read_lef $lef }
 foreach lib [corner_libs $::env(CORNER)] { read_liberty $lib }
 read_db $::env(DB)
-read_spef $::env(SPEF)
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/func.sdc
 
