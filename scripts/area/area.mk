@@ -18,7 +18,8 @@ area-pictures:
 	python3 scripts/area/picture.py --def $(AREA_BUILD)/backend/eco.def --lef $(LEFS) --mode floorplan \
 	  --out doc/images/floorplan_$(AREA_NAME).png
 	python3 scripts/area/picture.py --def $(AREA_BUILD)/backend/repaired.def --lef $(LEFS) --mode congestion \
-	  --congestion $(AREA_BUILD)/backend/reports/route_congestion.rpt --out doc/images/congestion_$(AREA_NAME).png
+	  --congestion $(AREA_BUILD)/backend/reports/route_congestion.rpt --route-log $(AREA_BUILD)/backend/logs/route.log \
+	  --out doc/images/congestion_$(AREA_NAME).png
 	python3 scripts/area/picture.py --def $(AREA_BUILD)/backend/eco.def --lef $(LEFS) --mode units \
 	  --out doc/images/units_$(AREA_NAME).png
 

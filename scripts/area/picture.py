@@ -6,7 +6,8 @@ stage regions (yellow), the rows (light grey), pins (white ticks on the edge) an
 trunk nets' wires (magenta).
 congestion: the placed cell area per 20 um tile as a heat scale (black at 0%, red at 50%, yellow at 75% and white at
 100% of the tile), macros and halos as in the floorplan, and each global-route cell over capacity from the router's
-congestion report as a cyan box.
+congestion report as a cyan box. The router writes no report without overflow, so a missing report is taken as
+none only where the route log's last congestion table shows no overflow.
 
 units: each standard cell in its unit's colour (UNIT_COLORS), with macros and halos as in the floorplan.
 
@@ -113,9 +114,21 @@ def read_sizes(lefs):
     return sizes
 
 
-def read_congestion(paths):
+def last_overflow(log):
+    tables = re.findall(r"GRT-0096\].*?^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", Path(log).read_text(), re.M | re.S)
+    if not tables:
+        raise PictureError(f"{log}: no congestion table")
+    return int(tables[-1])
+
+
+def read_congestion(paths, log):
     boxes = []
     for path in paths:
+        if not Path(path).exists():
+            # The router writes no report without overflow, so a missing one stands only beside a clean table
+            if log is None or last_overflow(log) != 0:
+                raise PictureError(f"{path}: no congestion report, and no route log that shows no overflow")
+            continue
         text = Path(path).read_text()
         for match in re.finditer(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
             boxes.append([float(v) for v in match.groups()])
@@ -211,7 +224,7 @@ def draw(args):
     for x, y in layout["pins"]:
         canvas.fill([x - 1.5, y - 1.5, x + 1.5, y + 1.5], (255, 255, 255))
     if args.mode == "congestion":
-        for box in read_congestion(args.congestion):
+        for box in read_congestion(args.congestion, args.route_log):
             grown = [box[0] - 5, box[1] - 5, box[2] + 5, box[3] + 5]
             canvas.outline(grown, (0, 255, 255))
             canvas.fill(box, (0, 255, 255))
@@ -226,6 +239,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--mode", choices=("floorplan", "congestion", "units"), required=True)
     parser.add_argument("--congestion", nargs="*", default=[], help="the global router's congestion reports")
+    parser.add_argument("--route-log", help="the log whose last congestion table stands in for a report not written")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
