@@ -409,7 +409,7 @@ The plan of the area recovery (*Marengo-TJD plan*, section Area recovery, with t
    * - C4
      - The 80 um spine was sized against the 93 crossing nets, not the demand at its mouth, which includes both columns' SRAM pin access; the trials' overflows put that demand near the spine's supply.
      - high
-     - The plan gives the demand's cause and the trials' results: no overflow in the spine at placement or routing from ``area-3`` on. The spine's rows stay under the soft blockage.
+     - The plan gives the demand's cause and the trials' results: no overflow in the spine at placement or routing in ``area-3`` to ``area-6`` and ``area-8``. Read-register strips at every SRAM (``area-7``) overflowed beside the spine by 202 tracks and were taken out. The spine's rows stay under the soft blockage.
      - the route stage's congestion report (at most two tracks, none expected); sign-off ``routing``
    * - C5
      - Only an average fill was given, while the street keeps about half of its rows and the bands about 86%, so the street's cells could not stay at the bands' fill.

@@ -458,11 +458,11 @@ The macros keep their arrangement, because it follows the data flow and the surv
 - The width comes out of the street, which falls from 731 to 432 um. The street held the control units and the re-estimator at about 50% density.
 - The height comes out of band U (618 to 516 um) and band L (412 to 340 um). The corridor (128.52 um, which holds the 128 bus pin pairs at two Metal3 tracks each and the two bus stage regions) keeps its height.
 - Halos fall from 30 to 20 um. An SRAM's pins are all on one edge, so a halo serves only that edge's pin access and the keep-out at the others. The read-register strips (15.12 um) sit outside the halo, so the wire from an SRAM pin to its read register shortens from about 35 to about 25 um.
-- The spine between the columns widens from 60 to 80 um. It carries the ``clk`` trunk and the nets between the bands west of the street. With 40 um (trial ``area-2``) global routing at placement overflowed by 107 tracks on Metal2 at the spine's north mouth, with 60 um and 30 um halos (``area-1``) by 62 tracks there. The demand at the mouth is more than the 93 crossing nets: it holds the pin access of both columns' SRAMs, whose outer data pins lie within 3.3 um of the spine. With 80 um and no other change (``area-3``) the placement's global route had 2 tracks of overflow, none of them in the spine, and ``area-5`` to ``area-7`` had none there at placement or at the route stage. The spine's 40 um of rows between the halos stay under the soft blockage, so only later buffers land there (3,335 um2 in ``area-6``).
+- The spine between the columns widens from 60 to 80 um. It carries the ``clk`` trunk and the nets between the bands west of the street. With 40 um (trial ``area-2``) global routing at placement overflowed by 107 tracks on Metal2 at the spine's north mouth, with 60 um and 30 um halos (``area-1``) by 62 tracks there. The demand at the mouth is more than the 93 crossing nets: it holds the pin access of both columns' SRAMs, whose outer data pins lie within 3.3 um of the spine. With 80 um and no other change (``area-3``) the placement's global route had 2 tracks of overflow, none of them in the spine, and ``area-5``, ``area-6`` and ``area-8`` had none there at placement or at the route stage. The spine's 40 um of rows between the halos stay under the soft blockage, so only later buffers land there (3,335 um2 in ``area-6``).
 - Where a middle-column SRAM's pin edge meets the street, the wires between its pins or read registers and the logic in the street turn the macro's corner. Release 2.0 left its one track of overflow there (Metal5), and trial ``area-3`` three tracks at ``u_bb1``'s corner (two horizontal, one vertical on Metal4), which the route stage does not accept. A soft blockage of 60 x 40 um beyond the halo and strip at each of the four corners keeps the placement's logic out of them (0.010 mm2 in all), so fewer pins compete for the tracks that turn the corner. With it, ``area-5`` had one track of overflow at the route stage and ``area-6`` none.
 - The LLR channels fall from 100 to 80 um. Their soft blockages go, since the read registers of all four LLR stores now sit in strips at their pins as the burst buffers' do (design review item S3), and the strips take most of each channel between the two 20 um halos.
 
-With 1.35 mm2 of cells the rows outside the halos and channels (about 1.98 mm2) are filled to about 68%, against 52% in release 2.0. The street's rows fall to about half of release 2.0's, where the bands keep about 86%, so the street cannot keep its cells at the bands' fill: the placement moves part of them north and south of the LLR stores. In trial ``area-6`` the survey read 72.3% in band U, 70.0% in band L, 70.3% in the street and 57.9% in the LLR column (54.8%, 57.3%, 51.7% and 7.8% in release 2.0), and global routing used about a third of the tracks. The grid keeps its pitches and widths, so its share of Metal5 and TopMetal1 stays, while the edge bars and straps shorten with the die. The trunk nets, on the order of 750 as before, take two tracks a wire on Metal4 and Metal5 over the logic regions. In the spine, the trunk from the south pin to the band and gate taps takes two tracks of its roughly 240.
+At the floorplan the synthesized cells and the macros fill 63.2% of the core, against 50.5% on release 2.0's die, and the floorplan check holds that start to 58 to 64% (``floorplan(utilization)`` 0.63). With 1.35 mm2 of cells the rows outside the halos and channels (about 1.98 mm2) are filled to about 68%, against 52% in release 2.0. The street's rows fall to about half of release 2.0's, where the bands keep about 86%, so the street cannot keep its cells at the bands' fill: the placement moves part of them north and south of the LLR stores. In trial ``area-6`` the survey read 72.3% in band U, 70.0% in band L, 70.3% in the street and 57.9% in the LLR column (54.8%, 57.3%, 51.7% and 7.8% in release 2.0), and global routing used about a third of the tracks. The grid keeps its pitches and widths, so its share of Metal5 and TopMetal1 stays, while the edge bars and straps shorten with the die. The trunk nets, on the order of 750 as before, take two tracks a wire on Metal4 and Metal5 over the logic regions. In the spine, the trunk from the south pin to the band and gate taps takes two tracks of its roughly 240.
 
 Cells that a cause lets go
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,7 +544,7 @@ Over 8 synthesis seeds the RTL's lane took 3,822 um2 of logic (3,765 to 3,920), 
 Read registers and the offset step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All twelve SRAMs hold their read registers in a strip along the pin edge and under their data pins, so no read depends on where global placement puts its register (design review item S3). The strips of the forward-metric and window stores were added after trial ``area-6``, where placement left two read registers of ``u_fwd_lo`` far from their pins and the SRAM's outputs drove 152 fF against their 64 fF limit. The offset step of section Read fixes measures the six 512-word SRAMs after the trees are evened out and after the clock floor above. The run record gives, per SRAM, the clock arrivals that the new tree gives and the buffers that the step inserts.
+The six 512-word SRAMs hold their read registers in a strip along the pin edge and under their data pins, so no such read depends on where global placement puts its register (design review item S3 for the LLR stores). The forward-metric and window stores have 1.5 ns to spare on their reads, and their read registers stay where placement puts them, unless that is more than 120 um from the data pin: such a register goes just outside the halo at its pin. In trial ``area-6`` placement had left two read registers of ``u_fwd_lo`` south of the middle macro row, and the SRAM's outputs drove 152 fF against their 64 fF limit. Strips at those six SRAMs as well (trial ``area-7``) put 256 more registers beside the spine's mouths, and global routing overflowed there by 202 tracks, so the reach rule takes their place. The offset step of section Read fixes measures the six 512-word SRAMs after the trees are evened out and after the clock floor above.
 
 Sign-off
 --------

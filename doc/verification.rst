@@ -97,12 +97,12 @@ The model takes these readings where the interface leaves room. No run depends o
 - A job that reaches its count without ``tlast`` is processed, and its flag 1 goes into the next job's result.
 - The core sees ``mbist_start`` from the first ``clk`` edge after its release on. A pulse that falls before that edge requests no test, and one still high at that edge is a rising edge.
 
-Lockstep against release 1.3
+Lockstep against release 2.0
 ----------------------------
 
-Before the RTL is changed for speed, we run it beside release 1.3's RTL in every run of the top-level testbench. ``make lockstep`` builds a top under the name that the testbench instantiates. It holds the working tree's RTL (``rtl/``, with the file list of ``design.json``) and release 1.3's, every module of the latter renamed. Both copies take the same inputs, and the working tree's copy drives the testbench.
+Each RTL change that must keep the results runs beside the last release's RTL in every run of the top-level testbench: release 1.3's for the fold-in and the speed grade of release 2.0, and release 2.0's from release 3.0 on. ``make lockstep`` builds a top under the name that the testbench instantiates. It holds the working tree's RTL (``rtl/``, with the file list of ``design.json``) and the reference's, every module of the latter renamed. Both copies take the same inputs, and the working tree's copy drives the testbench.
 
-The reference is built the way release 1.3's own build made its copy. Commit ``4b42220`` is exported with ``git archive``, and that commit's ``eco/marengo_tjd_eco2.patch`` is applied to the export with ``patch -p1 --fuzz=0``. A patch that does not apply stops the check with exit 2. The testbench, its models, the cases, the runs and the clock period are this checkout's. The reference takes the kit's plain SRAM models, so that only the working tree's copy records the refit's tap words for the testbench.
+The reference is the export of its release's commit with ``git archive``: ``ed31fe0`` for release 2.0 (``LOCKSTEP_COMMIT``). A release made by an ECO patch is built the way its own build made its copy, with ``--eco-patch``: for release 1.3, commit ``4b42220`` with that commit's ``eco/marengo_tjd_eco2.patch`` applied with ``patch -p1 --fuzz=0``. A patch that does not apply stops the check with exit 2. The testbench, its models, the cases, the runs and the clock period are this checkout's. The reference takes the kit's plain SRAM models, so that only the working tree's copy records the refit's tap words for the testbench.
 
 From zero every bit is compared in every cycle, bit 30 of the quality beats included:
 
@@ -124,7 +124,7 @@ From a random start the address, data and mask pins of an SRAM port are compared
    * - Fault
      - Caught by
      - Testbench
-   * - release 1.3's patch applied to the export of ``8c00002``, which holds it already
+   * - release 1.3's patch applied to the export of ``8c00002``, which holds it already (the reference given with ``--eco-patch``)
      - exit 2, ``does not apply``
      - not run
    * - the detector's step information gate held open, from zero and from seed 1
@@ -146,7 +146,7 @@ From a random start the address, data and mask pins of an SRAM port are compared
      - ``u_llr_det0.A_ADDR``
      - passes
 
-Run ``lockstep-fold-1`` ran both targets on the RTL of commit ``8c00002``, where ``rtl/`` equals release 1.3's patched copy file for file. Every run passed its testbench with no difference. ``make lockstep`` took 85 s of wall time, of which the build took about 16 s with four threads, and ``make lockstep-bad`` took 107 s. Every planted fault was caught as the table above says.
+Run ``lockstep-fold-1`` ran both targets on the RTL of commit ``8c00002``, where ``rtl/`` equals release 1.3's patched copy file for file, against release 1.3. Run ``lockstep-area-1`` ran them on the RTL of commit ``b31351b``, with the memory test's twelve write-data copies, against release 2.0. In both every run passed its testbench with no difference, with the counts below, and every planted fault was caught as the table above says. ``make lockstep`` took 85 s and 98 s of wall time, of which the build took about 16 s with four threads, and ``make lockstep-bad`` took 107 s in the first. From random starts the copies of the write-data register begin unequal, and the comparison of every SRAM's data pins while it is enabled covers their load.
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +408,8 @@ Run ``signoff-15`` on release 2.0's RTL drew the same five survivors as run ``si
 
 - ``tjd_job_input.sv:286``, ``state == S_HEADER`` stuck at 1 in the enable of the gate of the job's header fields. The gate then also opens on a data beat whose header type is a job's, and the header's CRC check inside the bank takes it only if the beat is a whole valid header. The testbench's cases have no such beat. The job input's unit bench now sends two jobs with a valid job header as a data beat (``input_cases.py``), and it fails on this mutant with two wrong tags. The top testbench is locked at release 1.1's content, so sign-off's count keeps it as a survivor.
 
+Runs ``signoff-16`` and ``signoff-17`` on release 3.0's RTL drew the same five survivors and caught 28 of 30 and 17 of 20, with ``tjd_mbist.sv:175`` moved to line 176 by the write-data copies.
+
 Five mutants survive. From the RTL and the kit's SRAM model we found no port-level test for them, and the tool's proof decided none of them.
 
 .. list-table::
@@ -419,10 +421,10 @@ Five mutants survive. From the RTL and the kit's SRAM model we found no port-lev
    * - ``tjd_bmu.sv:762``, the handshake dropped from the decrement of ``starts_pending``
      - The opening step of a recursion is released a few cycles later. In ``workload`` on the RTL of commit ``5851af3`` the first result is taken at cycle 21,872 against 21,868, and ``job_cycles`` is 21,437 against 21,433.
      - Latency only. The detector takes no opening step before its own ``burst_start``, so no value changes, and the interface bounds the job time at 21,500 cycles.
-   * - ``tjd_mbist.sv:175``, the march branch of ``bist_wen`` taken in ``T_WAIT`` in place of ``T_MARCH``
+   * - ``tjd_mbist.sv:175`` (176 from release 3.0), the march branch of ``bist_wen`` taken in ``T_WAIT`` in place of ``T_MARCH``
      - ``bist_wen`` is set before the march and held, so every access of the march writes and no compare is made.
      - Each read becomes a write of the value that the element writes next, so the contents after the test are those of the real march. ``mbist_fail`` could differ only on a faulty memory, and the kit's models are fault-free.
-   * - ``tjd_mbist.sv:175``, ``bist_wen`` left high at the end of the march
+   * - ``tjd_mbist.sv:175`` (176 from release 3.0), ``bist_wen`` left high at the end of the march
      - ``bist_wen`` stays high from ``T_LEAVE`` to the next march.
      - ``tjd_sram`` passes it to the macro only with ``bist_men``, and the compare only with ``bist_men_full``, and all of these are low until the next march writes ``bist_wen`` again.
    * - ``tjd_bmu.sv:178``, ``issue_position`` without reset

@@ -60,3 +60,13 @@ signoff-14,speed-130,3b5ef90 (clean clone; empty build folder),signoff of mareng
 signoff-15,speed-130,ed31fe0 (clean clone; empty build folder),signoff of marengo_tjd_130,0.214,0.000,0.051,1,deck main rules 0; router 0,1428807,55.2
 drc-extra-7,speed-130,release 2.0's GDS of speed-9 (DEF equal to signoff-15's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
 release-13,speed-130,91dc768 (build of signoff-15; clean clone started empty),release bars of marengo_tjd_130,0.214,0.000,0.051,1,deck main rules 0; router 0,1428807,55.2
+area-1,area-recovery,fb436ed on the new outline alone (trial),repair,0.296,0.000,0.048,62 at placement,not routed,1408856,65.8
+area-2,area-recovery,fb436ed with halos 20 um; spine 40 um; synthesis at high effort (trial),repair,-0.453,not taken,0.051,123 at placement,not routed,1401250,65.5
+area-3,area-recovery,spine 80 um; leaf buffers at buf_4; ties per 120 um (trial),repair,0.218,0.000,0.052,3 at the route stage,not routed,1368626,65.3
+area-4,area-recovery,area-3 without the placement's own buffering (trial),repair,0.199,0.000,0.047,1 at placement,not routed,1372405,65.1
+area-5,area-recovery,area-3 with street corners; leaf buffers at buf_2; SRAM clock floor (trial),signoff --only (slack),0.047,0.000,0.029,1,router 0,1389602,65.4
+area-6,area-recovery,b31351b with margins 0.12/0.08/0.08 ns (trial),signoff --only (slack; failed slack and electrical),-0.024,not taken,0.040,0,router 0,1380210,65.3
+area-7,area-recovery,area-6 with read strips at every SRAM (trial),repair,0.002,0.000,0.051,202 at the route stage,not routed,1372907,65.3
+area-8,area-recovery,51f4b17 (trial; DEF equal to signoff-16's),signoff --only (slack),0.099,0.000,0.055,0,router 0,1389054,65.3
+signoff-16,area-recovery,648a106 (clean clone; empty build folder),signoff of marengo_tjd_compact (failed: faults; goals open),0.099,0.000,0.055,0,deck main rules 0; router 0,1389054,68.2
+drc-extra-8,area-recovery,release 3.0's GDS of area-8 (DEF equal to signoff-16's and signoff-17's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
