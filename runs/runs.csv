@@ -70,3 +70,5 @@ area-7,area-recovery,area-6 with read strips at every SRAM (trial),repair,0.002,
 area-8,area-recovery,51f4b17 (trial; DEF equal to signoff-16's),signoff --only (slack),0.099,0.000,0.055,0,router 0,1389054,65.3
 signoff-16,area-recovery,648a106 (clean clone; empty build folder),signoff of marengo_tjd_compact (failed: faults; goals open),0.099,0.000,0.055,0,deck main rules 0; router 0,1389054,68.2
 drc-extra-8,area-recovery,release 3.0's GDS of area-8 (DEF equal to signoff-16's and signoff-17's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
+signoff-17,area-recovery,c59c77c (clean clone; empty build folder),signoff of marengo_tjd_compact (open: goals),0.099,0.000,0.055,0,deck main rules 0; router 0,1389054,68.2
+release-14,area-recovery,b405e29 (clean clone; empty build folder; records after c59c77c),release bars of marengo_tjd_compact (failed: goals),0.099,0.000,0.055,0,deck main rules 0; router 0,1389054,68.2
