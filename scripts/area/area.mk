@@ -10,7 +10,8 @@ AREA_NAME = $(subst -,_,$(AREA_RUN))
 
 area-survey:
 	python3 scripts/area/survey.py --synth $(AREA_BUILD)/flow/synth.v --def $(AREA_BUILD)/backend/eco.def --lef $(LEFS) \
-	  --route-log $(AREA_BUILD)/backend/logs/route.log --run $(AREA_RUN) --out doc/generated/area_survey_$(AREA_NAME).rst
+	  --route-log $(AREA_BUILD)/backend/logs/route.log --congestion $(AREA_BUILD)/backend/reports/route_congestion.rpt \
+	  --run $(AREA_RUN) --out doc/generated/area_survey_$(AREA_NAME).rst
 
 # The floorplan with the trunk nets on the final layout; the congestion map of the route stage's global route
 # on the repaired placement; the units on the final layout

@@ -165,8 +165,15 @@ def read_congestion(path):
         tables.append(layers)
     if not tables:
         fail(f"{path}: no congestion table")
-    tight = re.findall(r"GRT-9011\] Tightest area \(([\d.]+), ([\d.]+)\) \(([\d.]+), ([\d.]+)\) um: (\d+)%", text)
-    return tables, tight
+    return tables
+
+
+def read_overflow_boxes(path):
+    """Each global-route cell over capacity in the router's congestion report; the router writes none without overflow."""
+    if path is None or not Path(path).exists():
+        return []
+    return [[float(v) for v in box] for box in
+            re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", Path(path).read_text())]
 
 
 def fmt(value):
@@ -413,7 +420,10 @@ def survey(args):
         region_rows.append([title, fmt(free), fmt(placed), f"{100 * placed / free:.1f}%" if free else ""])
 
     # ROUTING
-    tables, tight = read_congestion(args.route_log)
+    tables = read_congestion(args.route_log)
+    overflow_boxes = read_overflow_boxes(args.congestion)
+    if tables[-1]["Total"][3] and not overflow_boxes:
+        fail(f"the last congestion table shows overflow, and no congestion report gives its place")
     grid = layout["special"]
     die = layout["die"]
     die_area = (die[2] - die[0]) * (die[3] - die[1])
@@ -498,10 +508,11 @@ def survey(args):
     for title, tab in (("first", tables[0]), ("last", tables[-1])):
         body = [[layer] + [fmt(v[0]), fmt(v[1]), f"{v[2]:.2f}%", str(v[3])] for layer, v in tab.items()]
         out.append(f"\nThe {title} table:\n\n" + table(["Layer", "Resource", "Demand", "Usage", "Overflow"], body))
-    if tight:
-        x0, y0, x1, y1, pct = tight[-1]
-        out.append(f"\nThe tightest area of the last global route: ({x0}, {y0}) to ({x1}, {y1}) um, at {pct}% of what "
-                   "detailed routing can fill.\n")
+    if overflow_boxes:
+        places = "; ".join(f"({b[0]:.1f}, {b[1]:.1f}) to ({b[2]:.1f}, {b[3]:.1f}) um" for b in overflow_boxes)
+        out.append(f"\nGlobal-route cells over capacity in the congestion report: {places}.\n")
+    else:
+        out.append("\nNo global-route cell is over capacity.\n")
     out.append("\nSupply grid and clock trunks\n----------------------------\n")
     out.append(f"Grid metal is the supply nets' special wires (width times length), over the die's area. "
                f"Trunk nets are the {trunk_nets} nets routed with a non-default rule; their tracks count at two a wire, "
@@ -528,6 +539,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--route-log", required=True)
+    parser.add_argument("--congestion", help="the router's congestion report of the same global route")
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
