@@ -65,7 +65,7 @@ Closed:
 - the bit-exact reference model and its tests (`model/`, `tests/model/`), the self-checking testbench (`tb/`) and the unit benches,
 - the constraints for `func` and `shift` (`constraints/`), and the flow from synthesis to GDS with its hand-off views stage,
 - releases 1.0 to 2.0, each signed off at its commit,
-- CI (`.ci/run`) in a fresh clone of `ec475cc` with an empty `HOME`: 12 passed, 0 failed.
+- CI (`.ci/run`) in a fresh clone of `01f1989` with an empty `HOME`: 12 passed, 0 failed (and at `ec475cc` before the survey's last change).
 
 Open:
 
