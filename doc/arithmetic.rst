@@ -149,7 +149,7 @@ A hypothesis is the six symbols ``(a_n, a_(n-1), a_(n-2), b_n, b_(n-1), b_(n-2))
 - ``s = clamp((2 corr - energy) >>> shift, -256, 255)``, where ``shift`` is the configured metric scaling (0 to 12)
 - ``g = s + a_n (La >>> 1) + b_n (Lb >>> 1)``, where ``La`` and ``Lb`` are the a-priori values of the two new symbols in the burst domain
 
-``g`` lies in ``[-384, 382]`` and fits 10 bits. The energy depends only on the taps, and a hypothesis and its negation have equal energy, so 32 values per burst serve all 64 hypotheses.
+``g`` lies in ``[-384, 383]`` and fits 10 bits. The energy depends only on the taps, and a hypothesis and its negation have equal energy, so 32 values per burst serve all 64 hypotheses.
 
 A-priori values at position ``n``, per user:
 
@@ -227,12 +227,12 @@ When ``strong[u] < 64``, user ``u`` is held. The solve then skips the updates of
 
 The result reports the holds. A user's taps held bit (bit 30 of its quality beat, *Marengo-TJD interface*, section Result packet) is 1 when ``strong[u] < 64`` in at least one refit pass of the job, that is for at least one burst in at least one of iterations 1 to N-1, and 0 when the user was refitted in every pass. A job of one iteration has no refit pass, so its flags are 0. The bit says only that a hold happened. It does not count the holds, and it does not tell which burst or iteration was held.
 
-The count is a deliberately simple measure. It does not weigh how weak the other positions are, so a burst with 64 confident positions and 50 positions near zero is refitted, and one with 63 confident positions and 51 just below the threshold is held. The threshold of 64 is a fixed value of the block. We chose it with the reference model from the tap-error ratios that *Marengo-TJD integration notes*, section Metric shift, tabulates for every shift: at a shift one step above the one that the sample level calls for, most bursts count more than 64, and two steps above, almost none do.
+The count is a deliberately simple measure. It does not weigh how weak the other positions are, so a burst with 64 confident positions and 50 positions near zero is refitted, and one with 63 confident positions and 51 just below the threshold is held. The threshold of 64 is a fixed value of the block. We chose it with the reference model from the tap-error ratios that *Marengo-TJD integration notes*, section Metric shift, tabulates for every shift: in the table's jobs, most bursts count more than 64 at a shift one step above the one that the sample level calls for, and almost none two steps above. It does not keep every burst above the rule's shift from shrinking: in jobs with independent channels per burst and user, refitted taps up to 1.6 times worse than supplied were seen at shifts one and two above the rule's, and at the default of 8 for samples of 68 LSB.
 
 Decoders
 --------
 
-Each user's decoder runs the max-log-MAP algorithm on the TCH/FS code of TS 45.003, Section 3.1.3: rate 1/2, constraint length 5, ``G0 = 1 + D^3 + D^4`` and ``G1 = 1 + D + D^3 + D^4``. Steps are ``k = 0 .. 188``, the last four inputs are the tail bits (0), and code bits ``2k`` and ``2k+1`` come from ``G0`` and ``G1`` at step ``k``.
+Each user's decoder runs the max-log-MAP algorithm on the TCH/FS code of TS 45.003, Section 3.1.3: rate 1/2, constraint length 5, ``G0 = 1 + D^3 + D^4`` and ``G1 = 1 + D + D^3 + D^4``. Steps are ``k = 0 .. 188``, the last four inputs are the tail bits (0), and code bits ``2k`` and ``2k+1`` come from ``G0`` and ``G1`` at step ``k``. The recursions still allow both inputs at these steps, and only window 2's start uses the termination.
 
 The state after step ``k`` is ``T = 8 u(k) + 4 u(k-1) + 2 u(k-2) + u(k-3)``. The predecessors of ``T`` are ``Q(z) = 2 (T mod 8) + z`` for ``z = 0, 1``, where ``z`` is ``u(k-4)``. The transition's code bits are ``c0 = u(k) ^ u(k-3) ^ u(k-4)`` and ``c1 = u(k) ^ u(k-1) ^ u(k-3) ^ u(k-4)``.
 

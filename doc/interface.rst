@@ -136,7 +136,7 @@ Every packet starts with a header beat.
      - 1 job, 2 configuration, others unknown
    * - 43:32
      - count
-     - beats in the packet, header included
+     - beats in the packet, header included; 0 ends the packet at its header, as 1 does
    * - 31:16
      - tag
      - job tag, returned in the job's result
@@ -235,7 +235,7 @@ After reset the first beat taken is checked as a header. A beat that fails the h
      - packet dropped, no result for a job
      - 1
    * - count reached without ``tlast``
-     - packet ends at its count, following beats are checked as a header
+     - packet ends at its count and is used (a job processed, a configuration applied), following beats are checked as a header
      - 1
    * - unknown type
      - packet dropped through its count or ``tlast``
@@ -250,7 +250,9 @@ After reset the first beat taken is checked as a header. A beat that fails the h
      - no result for that job
      - 5
 
-A job that completes at its count without ``tlast`` on its last beat is processed, and flag 1 is raised. Flags gather from the previous job header that was taken up to the next one, and go into that next job's result. A dropped job therefore never produces a result, and the next job's result says that something before it in the stream was lost. The source can match every result to its job by the tag.
+A packet that meets several cases raises the flag of the first, and flag 5 if it is a job. Whether it raises the flags of later cases is free.
+
+Flags gather from the previous job header that was taken up to the next one, and go into that next job's result. A dropped job therefore never produces a result, and the next job's result says that something before it in the stream was lost. A job header that is taken takes the flags gathered before it, even when the job is dropped later. The next job's result then carries the flags of that drop. The source can match every result to its job by the tag.
 
 Ordering and backpressure
 -------------------------
@@ -272,7 +274,7 @@ A result packet has 22 beats, with ``m_axis_tlast`` on beat 21.
    * - 0
      - bits 31:16 sync ``0xC35A``, bits 15:0 the job's tag
    * - 1
-     - bits 23:16 flags (table above), bits 2:0 the number of iterations run, other bits 0
+     - bits 23:16 flags, bit 16 + n is flag n of the table above, bits 2:0 the number of iterations run, other bits 0
    * - 2
      - user 0 quality: bit 31 parity holds, bit 30 taps held, bits 8:0 error count, other bits 0
    * - 3 to 11
@@ -291,14 +293,14 @@ The taps held bits of a result are those of the job whose tag beat 0 carries. Th
 Reset
 -----
 
-``rst_n`` resets the core alone. It is asserted asynchronously and released two ``clk`` edges after it rises. While the core is in reset, ``s_axis_tready``, ``m_axis_tvalid``, ``mbist_done`` and ``mbist_fail`` are low. A reset discards the jobs held in the burst buffers, any packet being received and any result packet in flight, and returns the settings to their defaults. A result packet cut by reset has no ``tlast``. The consumer recognizes the next packet by its sync field. The first beat taken after reset is checked as a header.
+``rst_n`` resets the core alone. It is asserted asynchronously and released two ``clk`` edges after it rises. While the core is in reset, ``s_axis_tready``, ``m_axis_tvalid``, ``mbist_done`` and ``mbist_fail`` are low. A reset discards the jobs held in the burst buffers, any packet being received, any result packet in flight and the flags gathered since the last job header, and returns the settings to their defaults. A result packet cut by reset has no ``tlast``. The consumer recognizes the next packet by its sync field. The first beat taken after reset is checked as a header.
 
 The front-end bus flops have no reset, and ``fe_bus_out`` keeps following ``fe_bus_in`` through a core reset. ``fe_clk`` has no reset of its own.
 
 Memory test
 -----------
 
-A rising edge on ``mbist_start`` (synchronized to ``clk``) requests the test. From then the input takes no new header, and ``s_axis_tready`` stays low once the packet in progress has ended. The test starts when no job is held and the last result has been sent. It writes and reads every word of all 12 SRAMs through their BIST ports with a March C- sequence, at speed. When it ends, ``mbist_done`` rises and ``mbist_fail`` shows whether any read differed. Both hold until the next request, and the input then accepts packets again. Memory contents are undefined after the test, which is harmless because every job overwrites what it reads. A core reset during the test ends it at once. The SRAMs' rule of quiet cycles around ``A_BIST_EN`` is then not kept, which leaves their contents undefined, as after any test.
+A rising edge on ``mbist_start`` (synchronized to ``clk``) requests the test at the third ``clk`` edge after ``mbist_start`` rises (the fourth if the first synchronizer stage misses its edge). A header taken up to that edge is processed before the test, and ``mbist_done`` and ``mbist_fail`` fall at it. From then the input takes no new header, and ``s_axis_tready`` stays low once the packet in progress has ended. The test starts once the packet in progress, or a drop after a failed header, has ended, no job is held and the last result has been sent. It writes and reads every word of all 12 SRAMs through their BIST ports with a March C- sequence, at speed. When it ends, ``mbist_done`` rises and ``mbist_fail`` shows whether any read differed. Both hold until the next request, and the input then accepts packets again. A core reset clears the synchronizer, so ``mbist_start`` still high at the first ``clk`` edge after the core leaves reset counts as a rising edge and requests a test. Lower ``mbist_start`` before ``rst_n`` rises to end a test without starting another. Memory contents are undefined after the test, which is harmless because every job overwrites what it reads. A core reset during the test ends it at once. The SRAMs' rule of quiet cycles around ``A_BIST_EN`` is then not kept, which leaves their contents undefined, as after any test.
 
 Test modes
 ----------
@@ -313,4 +315,4 @@ Front-end bus
 Performance
 -----------
 
-A four-iteration job takes at most 12,500 ``clk`` cycles with 16 detector units and 21,500 with 8, from the start of its processing to the end of the next job's processing in back-to-back operation. Every job is allowed 24,000 cycles.
+A four-iteration job takes at most 12,500 ``clk`` cycles with 16 detector units and 21,500 with 8, measured between the ends of successive jobs' processing in back-to-back operation. Every job is allowed 24,000 cycles.

@@ -83,7 +83,7 @@ The estimates counted arithmetic alone, and the design holds 10,513 registers wh
 Critical loop
 -------------
 
-The detector recursion closes one trellis step per cycle at 16 units: a 12-bit add, two levels of modular compare and a select. It cannot be pipelined without halving throughput. Metrics wrap in two's complement and are compared by the sign of the difference, so no normalizing subtract sits in the loop. The spread of the 16 metrics is at most two steps of branch metric, 2 x 766, which stays under half the 4,096 range. We estimate the loop at about 6.9 ns at the slow corner with scan flops, 5% OCV and 0.26 ns uncertainty. All six pairwise compares with a one-hot select would save about 1.5 ns for about 2,000 cells, and are held in reserve.
+The detector recursion closes one trellis step per cycle at 16 units: a 12-bit add, two levels of modular compare and a select. It cannot be pipelined without halving throughput. Metrics wrap in two's complement and are compared by the sign of the difference, so no normalizing subtract sits in the loop. The spread of the 16 metrics is at most two steps of branch metric, 2 x 767, which stays under half the 4,096 range. We estimate the loop at about 6.9 ns at the slow corner with scan flops, 5% OCV and 0.26 ns uncertainty. All six pairwise compares with a one-hot select would save about 1.5 ns for about 2,000 cells, and are held in reserve.
 
 The decoder loop is radix 2 on 13 bits and is not critical. Its metric spread is at most four steps of 508 plus the 1,024 start offset, under half of 8,192.
 

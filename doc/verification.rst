@@ -90,12 +90,7 @@ The source holds each beat until it is taken, drives random data while ``s_axis_
 Interpretations
 ---------------
 
-The model takes these readings where the interface leaves room. No run depends on the first two.
-
-- Flags move into a job when its valid job header is taken, whatever its count. A job dropped later loses them. Every dropped job in ``malformed`` follows a good job, so no flag is pending at its header.
-- A configuration packet that reaches its count without ``tlast`` is applied, and flag 1 is raised.
-- A job that reaches its count without ``tlast`` is processed, and its flag 1 goes into the next job's result.
-- The core sees ``mbist_start`` from the first ``clk`` edge after its release on. A pulse that falls before that edge requests no test, and one still high at that edge is a rising edge.
+The model takes the readings that *Marengo-TJD interface* states in its sections Errors on the input and Memory test. No run depends on how flags move into a job that is dropped after its header, or on a configuration packet that reaches its count without ``tlast``: every dropped job in ``malformed`` follows a good job, so no flag is pending at its header.
 
 Lockstep against release 2.0
 ----------------------------

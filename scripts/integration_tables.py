@@ -984,7 +984,9 @@ def shift_tables(args):
             f"from ``python3 scripts/integration_tables.py shift --source {args.source} --amplitudes {amplitudes} --seeds {seeds}``,",
             f"which runs the reference model of the checkout in ``{args.source}``.",
             "Each job has noise of a ninth and tap estimate errors of a twelfth of the channel amplitude per sample part.",
-            "The shift that the rule gives is in bold.", ""]
+            "The shift that the rule gives is in bold. A ratio of 1.00 means that the refit held every burst of these jobs, and is no bound:",
+            "in jobs with independent channels per burst and user, ratios up to 1.62 were seen one and two shifts above the rule's,",
+            "and 1.53 at shift 8 for samples of 68 LSB.", ""]
     body += table(["Sample RMS (LSB)", "Rule", "Best"] + [f"Shift {shift}" for shift in shifts], rows)
     ranges = []
     for shift in range(0, 8):

@@ -88,7 +88,7 @@ Open:
 - some compare points of sign-off's `rtl` check rest on random cycles, not a proof,
 - minimum and maximum RC come from the nominal extraction's capacitance times 0.88 and 1.12, and the static drop and the supply current take ideal supplies at the five taps of each rail,
 - the electromigration record covers the supply nets alone, at DC, without the inside of the SRAMs or the chip's TopMetal2,
-- a shift below the rule's still clamps the metrics, and at the highest sample level shifts 0 to 3 leave the taps up to 1.46 times worse than supplied; the decoded bits' error rate against the shift was not measured.
+- a shift below the rule's still clamps the metrics, and at the highest sample level shifts 0 to 3 leave the taps up to 1.46 times worse than supplied; above the rule's shift the hold does not keep every burst from shrinking, and in jobs with independent channels per burst and user the refit left taps up to 1.6 times worse than supplied at one and two shifts above the rule's and at the reset default of 8 for samples of 68 LSB, so a host should send the rule's shift; the decoded bits' error rate against the shift was not measured.
 
 ## Building and testing
 
