@@ -93,3 +93,13 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 4390000
+
+# CLOCK TREES
+# Insertion at most 3.0 ns and skew at most 0.6 ns per domain, at sign-off's own extraction and corners
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.6
