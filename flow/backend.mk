@@ -38,7 +38,7 @@ $(eval $(call backend_stamp,cts,$(BACKEND_DIR)/stitched.odb flow/cts.tcl flow/cl
 $(eval $(call backend_stamp,repair,$(BACKEND_DIR)/cts.odb flow/repair.tcl flow/clocks.tcl $(REPAIR_HOOK) $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,route,$(BACKEND_DIR)/repaired.odb flow/route.tcl $(ROUTE_HOOK) $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,finish,$(BACKEND_DIR)/routed.odb flow/finish.tcl flow/gds.tcl flow/merge_gds.py $(SESSION_SCRIPTS)))
-$(eval $(call backend_stamp,eco,$(BACKEND_DIR)/final.odb flow/eco.tcl flow/clocks.tcl flow/gds.tcl flow/merge_gds.py $(ECO_SCRIPTS) $(SESSION_SCRIPTS)))
+$(eval $(call backend_stamp,eco,$(BACKEND_DIR)/final.odb flow/eco.tcl flow/clocks.tcl flow/parasitics.tcl flow/gds.tcl flow/merge_gds.py $(ECO_SCRIPTS) $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,views,$(BACKEND_DIR)/eco.odb flow/views.tcl $(SESSION_SCRIPTS)))
 
 # STAGES
@@ -95,8 +95,11 @@ $(BACKEND_DIR)/views/marengo_tjd.lef: $(BACKEND_DIR)/views.sha
 # CHECKS
 backend-checks: check-clocks check-trunks scan-shift-sim
 
+# The clock check times with sign-off's parasitics of the same layout, so it follows a sign-off run
+CLOCKS_SIGNOFF_RUN ?= build/signoff/marengo_tjd_compact
+
 check-clocks: $(BACKEND_DIR)/eco.odb
-	OUT_DIR=$(BACKEND_DIR) DB=$(BACKEND_DIR)/eco.odb $(call run_pnr,scripts/check_clocks.tcl) \
+	OUT_DIR=$(BACKEND_DIR) SIGNOFF_RUN=$(CLOCKS_SIGNOFF_RUN) DB=$(BACKEND_DIR)/eco.odb $(call run_pnr,scripts/check_clocks.tcl) \
 	  > $(BACKEND_DIR)/logs/check_clocks.log 2>&1; status=$$?; grep '^check_clocks:' $(BACKEND_DIR)/logs/check_clocks.log; test $$status -eq 0
 
 check-trunks: $(BACKEND_DIR)/eco.odb
@@ -113,7 +116,7 @@ backend-checks-bad:
 	python3 scripts/check_trunks.py --def tests/cases/trunks_bad.def --lef $(LEFS) > $(BACKEND_DIR)/check_trunks_bad.txt 2>&1; \
 	  test $$? -eq 1 && grep -q 'clknet_bad_layer' $(BACKEND_DIR)/check_trunks_bad.txt && grep -q 'clknet_bad_width' $(BACKEND_DIR)/check_trunks_bad.txt
 	mkdir -p $(BACKEND_DIR)/clocks_bad/reports
-	OUT_DIR=$(BACKEND_DIR)/clocks_bad DB=$(BACKEND_DIR)/eco.odb EDIT=tests/cases/clock_tree_bad.tcl $(call run_pnr,scripts/check_clocks.tcl) \
+	OUT_DIR=$(BACKEND_DIR)/clocks_bad SIGNOFF_RUN=$(CLOCKS_SIGNOFF_RUN) DB=$(BACKEND_DIR)/eco.odb EDIT=tests/cases/clock_tree_bad.tcl $(call run_pnr,scripts/check_clocks.tcl) \
 	  > $(BACKEND_DIR)/check_clocks_bad.txt 2>&1; test $$? -eq 1 && grep -q 'fe_clk .* skew .* over' $(BACKEND_DIR)/check_clocks_bad.txt
 	scripts/scan_shift_sim --netlist $(BACKEND_DIR)/eco.v --plant tests/cases/scan_chain_bad.txt --out $(BACKEND_DIR)/scan_shift_bad \
 	  > $(BACKEND_DIR)/scan_shift_bad.txt 2>&1; test $$? -eq 1 && grep -q 'chain 3 cycle' $(BACKEND_DIR)/scan_shift_bad.txt

@@ -8,9 +8,22 @@ set limit(skew) 0.6
 open_design $::env(DB) 1
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/check_clocks.spef
-read_spef $::env(OUT_DIR)/check_clocks.spef
+# Sign-off's own extraction of the same layout, from its run's folder (SIGNOFF_RUN): maximum RC at the
+# slow corner and minimum RC at the fast one, in both modes
+if {![info exists ::env(SIGNOFF_RUN)]} {
+  error "check_clocks: no sign-off run given (SIGNOFF_RUN)"
+}
+foreach corner {slow fast} {
+  set spef $::env(SIGNOFF_RUN)/parasitics/$cell_corner($corner).spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(DB)]} {
+    error "check_clocks: no sign-off parasitics at $spef newer than $::env(DB)"
+  }
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_$corner $spef
+  }
+  puts "check_clocks: $corner corner timed with $spef"
+}
+puts "check_clocks: insertion is the latest late arrival of the rising edge at a register or SRAM clock pin, skew the spread of those arrivals"
 
 # A planted fault goes in after extraction, so its new nets carry pin loads alone
 if {[info exists ::env(EDIT)]} {
