@@ -2,11 +2,10 @@
 set flow(threads) 4
 
 # FLOORPLAN
-set floorplan(utilization) 0.63    ;# cells and macros over the core at the floorplan: 63.2% on release 3.0's die (52% to release 2.0)
+set floorplan(utilization) 0.52
 set floorplan(aspect) 1.6
-# Release 3.0's die: 80% of release 2.0's 2637.12 x 1648.08 um at the same 1.6:1 shape, with the same margins.
-# Empty sizes the die from the netlist again.
-set floorplan(die) {2358.72 1474.20}
+# A fixed die as {width height} in um; empty sizes the die from the netlist at the utilization above
+set floorplan(die) {}
 set floorplan(core_margin) 20.0
 set floorplan(halo) 20.0
 set floorplan(spine) 80.0
