@@ -187,9 +187,9 @@ proc delay_read_registers {units lead least buffer} {
 }
 
 # SRAM clock pins that the trees leave more than the bound ahead of the latest register take buffers ahead of
-# the pin until they are within it, so that the skew over every sink stays inside the limit. Returns the number
-# of buffers inserted.
-proc floor_memory_clocks {bound buffer} {
+# the pin until they are within it, so that the skew over every sink stays inside the limit. refresh is the
+# command that renews the parasitics after each buffer. Returns the number of buffers inserted.
+proc floor_memory_clocks {bound buffer {refresh {estimate_parasitics -placement}}} {
   set registers {}
   set memories {}
   foreach pin [clock_sinks clk] {
@@ -215,11 +215,102 @@ proc floor_memory_clocks {bound buffer} {
         -buffer_name ${unit}_clock_floor -net_name ${unit}_clock_floor]
       set_dont_touch $floor_buffer
       incr inserted
-      estimate_parasitics -placement
+      eval $refresh
       set arrival [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival clk $pin func_slow}]]
     }
     puts [format "repair: %s clock %.3f ns, %.3f ns after %d buffers, latest register %.3f ns" $unit $before $arrival \
       $stage $latest]
+  }
+  return $inserted
+}
+
+# Register clock pins below a clock gate, as the database's instance/pin names, walked through the buffers of its tree
+proc gate_register_pins {gate} {
+  set names {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_repeater $inst]} {
+        if {[[$iterm getMTerm] getName] eq "A"} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $names
+}
+
+# Clock gates whose registers the trees leave more than the bound ahead of the latest register take
+# buffers right behind the gate, ahead of the bank's whole tree, until the bank's earliest register is
+# within the bound, while the bank's latest register stays at least room ahead of the clock's latest
+# register. The gates of the SRAMs drive no register and are left to the SRAM floor. refresh is the
+# command that renews the parasitics after each buffer. Returns the number of buffers inserted.
+proc floor_gated_clocks {bound room buffer refresh} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach pin [clock_sinks clk] {
+    if {![get_property [$pin instance] is_memory]} {
+      set name "[[sta::sta_to_db_inst [$pin instance]] getName]/[get_name $pin]"
+      dict set sinks $name [list $pin [clock_arrival clk $pin func_slow]]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {name sink} $sinks {lindex $sink 1}]]
+  set floor [expr {$latest - $bound}]
+  set inserted 0
+  foreach gate [$block getInsts] {
+    if {![string match {sg13g2_slgcp_*} [[$gate getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    set times {}
+    foreach name [gate_register_pins $gate] {
+      if {[dict exists $sinks $name]} {
+        lassign [dict get $sinks $name] pin time
+        lappend pins $pin
+        lappend times $time
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set before [tcl::mathfunc::min {*}$times]
+    set early $before
+    set late [tcl::mathfunc::max {*}$times]
+    set stage 0
+    while {$early < $floor && $late + $room <= $latest} {
+      if {[incr stage] > 3} {
+        error "clocks: gate [$gate getName] still [format %.3f [expr {$floor - $early}]] ns early after three buffers"
+      }
+      set net [[$gate findITerm GCLK] getNet]
+      set name [string map {. _} [$gate getName]]
+      set floor_buffer [insert_buffer -buffer_cell $buffer -net [$net getName] \
+        -buffer_name ${name}_clock_floor -net_name ${name}_clock_floor]
+      set_dont_touch $floor_buffer
+      incr inserted
+      eval $refresh
+      set times [lmap pin $pins {clock_arrival clk $pin func_slow}]
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
+    }
+    if {$before < $floor} {
+      puts [format "clocks: gate %s, %d registers from %.3f ns, %.3f to %.3f ns after %d buffers, latest register %.3f ns" \
+        [$gate getName] [llength $pins] $before $early $late [expr {min($stage, 3)}] $latest]
+    }
   }
   return $inserted
 }

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 open_design $::env(OUT_DIR)/final.odb 1
 set block [ord::get_db_block]
@@ -7,10 +8,14 @@ set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 
 # ECO SETTINGS
-set eco(setup_margin) 0.12            ;# sign-off at maximum RC read 0.13 ns less than these nominal rules
-set eco(hold_margin) 0.04            ;# sign-off at minimum RC read within 0.01 ns of the flow on the scan paths
-set eco(rules) $platform_dir/rcx_patterns.rules
-set eco(limit_margin) 12            ;# percent: sign-off's slow corner takes maximum RC, about 11% over these nominal rules
+# The repairs time the routed design with sign-off's extraction rules, cut resistances and RC corners,
+# so the margins cover only the nets that the change routes again
+set eco(setup_margin) 0.05
+set eco(hold_margin) 0.04
+set eco(limit_margin) 5             ;# percent
+set eco(clock_bound) 0.50            ;# ns, from the latest register to each gated bank and SRAM clock
+set eco(clock_room) 0.20
+set eco(clock_buffer) sg13g2_buf_4
 
 proc net_pins {net} {
   set pins {}
@@ -24,9 +29,7 @@ proc net_pins {net} {
 }
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $eco(rules)
-write_spef $::env(OUT_DIR)/eco_before.spef
-read_spef $::env(OUT_DIR)/eco_before.spef
+read_signoff_parasitics $::env(OUT_DIR)/eco_before
 report_scenes $reports/eco_before_slack.txt
 
 # EDITS
@@ -46,6 +49,14 @@ foreach script [split [string trim [expr {[info exists ::env(ECO_SCRIPTS)] ? $::
     source $script
   }
 }
+# CLOCK FLOOR
+# Gated banks and SRAM clocks that sign-off's parasitics leave more than the bound ahead of the latest
+# register take buffers here, as in the repair stage, and new trunk nets take the trunk rule. The parasitics
+# stay those of the routed design, and a new net carries its pin loads alone, until the extraction below.
+set clock_buffers [floor_gated_clocks $eco(clock_bound) $eco(clock_room) $eco(clock_buffer) {}]
+incr clock_buffers [floor_memory_clocks $eco(clock_bound) $eco(clock_buffer) {}]
+puts "eco: $clock_buffers clock floor buffers, [llength [assign_trunk_rule $block]] root and trunk nets on clock_trunk"
+
 # The clock trees stay as the tree stage built and routed them, since a resized clock buffer
 # reroutes its trunk outside the tree stage's rules
 set clock_cells {}
@@ -158,9 +169,7 @@ if {[llength $spare_faults] || ![array size by_master]} {
   error "eco: [llength $spare_faults] faults in the spare cells, [array size by_master] masters found"
 }
 
-extract_parasitics -ext_model_file $eco(rules)
-write_spef $::env(OUT_DIR)/eco.spef
-read_spef $::env(OUT_DIR)/eco.spef
+read_signoff_parasitics $::env(OUT_DIR)/eco
 report_scenes $reports/eco_slack.txt
 foreach corner {slow fast} {
   write_sdf -scene shift_$corner $::env(OUT_DIR)/eco_$corner.sdf

@@ -18,8 +18,10 @@ set repair(read_skew_units) {u_bb0 u_bb1 u_llr_apr0 u_llr_apr1 u_llr_det0 u_llr_
 set repair(read_skew_lead) 0.15
 set repair(read_skew_least) 0.05
 set repair(read_skew_buffer) sg13g2_buf_4
-set repair(memory_clock_bound) 0.45   ;# ns, of the 0.6 ns skew limit, from the latest register to each SRAM clock
+set repair(memory_clock_bound) 0.40   ;# ns, of the 0.6 ns skew limit, from the latest register to each SRAM clock
 set repair(memory_clock_buffer) sg13g2_buf_4
+set repair(gated_clock_bound) 0.40    ;# ns, from the latest register to each gated bank's earliest
+set repair(gated_clock_room) 0.20     ;# ns that a bank's latest register stays ahead of the latest for another buffer
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
@@ -32,6 +34,16 @@ if {[info commands even_clock_trees] ne ""} {
   estimate_parasitics -placement
   even_clock_trees
 }
+
+# GATED BANK FLOOR
+# The tree builder leaves the gated branches unbalanced, and the evening out stops short of them, so banks
+# whose gate hangs near a tap (the decoders' forward metrics and the re-estimator's banks) came 0.45 ns and
+# more ahead of the latest register here and over 0.6 ns ahead of the SRAM read registers at sign-off's
+# maximum RC. Each such bank takes buffers behind its gate.
+estimate_parasitics -placement
+set gate_buffers [floor_gated_clocks $repair(gated_clock_bound) $repair(gated_clock_room) $repair(memory_clock_buffer) \
+  {estimate_parasitics -placement}]
+puts "repair: $gate_buffers buffers keep the gated banks within $repair(gated_clock_bound) ns of the latest register"
 
 # SRAM CLOCK FLOOR
 # The SRAMs' gates hang on a short tap of their own, so the trees can leave an SRAM clock far ahead of the

@@ -38,7 +38,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_liberty $lib
   }
   read_db $::env(OUT_DIR)/eco.odb
-  read_spef $::env(OUT_DIR)/eco.spef
+  read_spef $::env(OUT_DIR)/eco_$corner.spef
   set ::clock_tree_built 1
 
   # TIMING MODEL
@@ -63,7 +63,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
   # NETLIST AND PARASITICS
   write_verilog -remove_cells $fill_cells $views/$design.v
-  file copy -force $::env(OUT_DIR)/eco.spef $views/$design.spef
+  file copy -force $::env(OUT_DIR)/eco_typical.spef $views/$design.spef
 
   # CONSTRAINTS
   # The port budgets are written as they stand against the tree's mean arrival in each mode, which
@@ -72,7 +72,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_sdc -mode $mode $project_dir/constraints/$mode.sdc
     define_scene ${mode}_slow -mode $mode -liberty [corner_libs slow]
   }
-  read_spef $::env(OUT_DIR)/eco.spef
+  read_spef $::env(OUT_DIR)/eco_slow.spef
   set ::clock_tree_built 1
   foreach mode {func shift} {
     read_sdc -mode $mode $project_dir/constraints/$mode.sdc
