@@ -38,7 +38,7 @@ $(eval $(call backend_stamp,cts,$(BACKEND_DIR)/stitched.odb flow/cts.tcl flow/cl
 $(eval $(call backend_stamp,repair,$(BACKEND_DIR)/cts.odb flow/repair.tcl flow/clocks.tcl $(REPAIR_HOOK) $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,route,$(BACKEND_DIR)/repaired.odb flow/route.tcl $(ROUTE_HOOK) $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,finish,$(BACKEND_DIR)/routed.odb flow/finish.tcl flow/gds.tcl flow/merge_gds.py $(SESSION_SCRIPTS)))
-$(eval $(call backend_stamp,eco,$(BACKEND_DIR)/final.odb flow/eco.tcl flow/clocks.tcl flow/parasitics.tcl flow/gds.tcl flow/merge_gds.py $(ECO_SCRIPTS) $(SESSION_SCRIPTS)))
+$(eval $(call backend_stamp,eco,$(BACKEND_DIR)/final.odb flow/eco.tcl flow/clocks.tcl flow/parasitics.tcl $(REPAIR_HOOK) flow/gds.tcl flow/merge_gds.py $(ECO_SCRIPTS) $(SESSION_SCRIPTS)))
 $(eval $(call backend_stamp,views,$(BACKEND_DIR)/eco.odb flow/views.tcl $(SESSION_SCRIPTS)))
 
 # STAGES

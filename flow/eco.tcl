@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+# The repair stage's hook holds trunk nets to their layers, for the trunk nets that the clock floor below adds
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 
 open_design $::env(OUT_DIR)/final.odb 1
 set block [ord::get_db_block]
