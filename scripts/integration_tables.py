@@ -829,7 +829,7 @@ def layout_tables(args):
                          f"{mean:.3f}", f"{tree_min:.3f} to {tree_max:.3f}",
                          "" if minimum_period is None else f"{minimum_period:.3f}"])
     body = [f"Clock insertion of {source}. The latest sink and the skew are the project's clock check over every sink, SRAM clock pins included,",
-            "which runs at the slow and fast corners. The mean arrival is sign-off's, over the registers against which the port budgets count.",
+            "which runs at the slow corner with maximum RC and the fast corner with minimum RC, on sign-off's parasitics. The mean arrival is sign-off's, over the registers against which the port budgets count.",
             f"The Liberty columns are the views' clock tree path and minimum period at a clock transition of {args.clock_slew:.3f} ns at the pin.", ""]
     body += table(["Clock", "Corner", "Sinks", "Latest sink (ns)", "Skew (ns)", "Mean arrival (ns)", "Liberty tree path (ns)", "Liberty minimum period (ns)"], rows)
     outputs.append((out / "integration_clocks.rst", command, body))
