@@ -13,7 +13,7 @@ Load
 
 The currents come from the sign-off command's ``power`` and ``ir`` checks. We read their scripts and logs in the run folder, and the command's help.
 
-- The ``power`` check simulates the testbench's ``workload`` run on the final netlist, with ``clk`` at the level's period (7.69 ns from release 2.0, 8.55 ns before) and ``fe_clk`` at 9.616 ns. That run feeds four different four-iteration jobs back to back with the result sink always ready, and the testbench drives ``fe_bus_in`` with new random data at every ``fe_clk`` edge, so each bus bit toggles at 50%. The activity of every pin (all of them annotated in runs ``signoff-15`` and ``signoff-17``) is averaged over the whole run, 666 us at 7.69 ns, in which the four jobs take 85,732 of the 86,567 ``clk`` cycles. The simulation has no cell delays, so glitch power is not counted.
+- The ``power`` check simulates the testbench's ``workload`` run on the final netlist, with ``clk`` at the level's period (7.69 ns from release 2.0, 8.55 ns before) and ``fe_clk`` at 9.616 ns. That run feeds four different four-iteration jobs back to back with the result sink always ready, and the testbench drives ``fe_bus_in`` with new random data at every ``fe_clk`` edge, so each bus bit toggles at 50%. The activity of every pin (all of them annotated in runs ``signoff-15``, ``signoff-17`` and ``signoff-19``) is averaged over the whole run, 666 us at 7.69 ns, in which the four jobs take 85,732 of the 86,567 ``clk`` cycles. The simulation has no cell delays, so glitch power is not counted.
 - Power is computed with the typical corner's Liberty (``typ_1p20V_25C``) and the parasitics extracted at that corner. The project's sign-off configuration names no corner, and the typical one is the command's default.
 - Each SRAM instance gets its datasheet power at one access per cycle at 130 MHz on top of its simulated power: 11.89, 3.35, 7.39 and 9.44 mW for the 512x64, 512x16, 64x64 and 256x64 macros, 85.6 mW for the 12 (10.70, 3.01, 6.65 and 8.49 mW, 77.0 mW, at 117 MHz up to release 1.3). These are the ``power.macro_mw`` figures of the locked limits. In runs ``signoff-15`` and ``signoff-17`` the simulated power of the 12 SRAMs is only 1.9 mW (87.5 mW with the datasheet figures), so the double count that the plan keeps as margin is about 2 mW, not the third that it expected.
 - The ``ir`` check turns each instance's power into a current at 1.2 V, sets each layer's resistance to the kit's sheet and via values, and solves each rail on its own with OpenROAD's static analysis (``analyze_power_grid``). The rail is held at an ideal 1.2 V or 0 V over the five tap shapes. The solver writes the current of every resistor of its grid (``ir/NET.current.csv``) and the voltage at every cell and SRAM supply pin (``ir/NET.voltage.csv``). The command judges only the drop from the voltages.
@@ -54,22 +54,22 @@ Results
 
 .. include:: generated/em_tables.rst
 
-In run ``signoff-17`` (release 3.0, at 148.4 mW and 130 MHz, on the 2358.72 x 1474.20 um die with the same five taps a rail) nothing lies above 0.58 of the bound, and the static drop is 0.611% on ``VDD`` and 0.578% on ``VSS``. The most loaded places are again at the south ``VDD`` pad near W/4 and at the north ``VSS`` pads:
+In run ``signoff-19`` (release 3.0, at 149.3 mW and 130 MHz, on the 2594.40 x 1621.62 um die with the same five taps a rail) nothing lies above 0.67 of the bound, and the static drop is 0.602% on ``VDD`` and 0.471% on ``VSS``. The most loaded places are at the south ``VDD`` tap near W/4 and at the north ``VSS`` taps:
 
-- The ``VDD`` pad on the south edge near W/4 carries 32.1 mA, a quarter of the rail. The ``VDD`` Metal5 strips beside its TopVia1 arrays reach 0.579 of the bound, the Via4 arrays into ``u_dec0_win0``'s Metal4 supply pins beneath them 0.497 and that pin metal 0.447, and the TopMetal1 leaving the pad 0.276.
-- The Metal5 of ``VSS`` near the north pad at W/2 reaches 0.474, and the most loaded followpin, on ``VDD`` Metal1, 0.508.
+- The ``VDD`` tap on the south edge near W/4 carries 33.4 mA, 27% of the rail. The ``VDD`` Metal5 strips beside its TopVia1 arrays reach 0.666 of the bound, the Via4 arrays beneath them 0.515, the Metal4 supply pins 0.469, and the TopMetal1 leaving the tap 0.287.
+- The Metal5 of ``VSS`` at the north tap near W/2 reaches 0.604, and the most loaded followpin, on ``VDD`` Metal1, 0.523.
 
-The smaller die carries the same current over shorter straps and bars: the drop rose from 0.433% in release 2.0 (run ``signoff-15``, at 154.7 mW) to 0.611%, since the rows are denser and the straps fewer, while the most loaded wire fell from 0.663 to 0.579 of the bound with the power. Release 1.2 reached 0.587 at 137.2 mW (run ``signoff-10``) and release 1.1 0.756 at 181.7 mW (run ``signoff-9``). A fast die at 1.32 V would raise the most loaded segment of release 3.0 by about 10%, to 0.64 of the bound, and 1.25 times the load, which the specification applies to the drop alone, to 0.72.
+On the compact die of run ``signoff-17`` (148.4 mW) the drop was 0.611% and the most loaded wire, at the same south ``VDD`` tap, 0.579 of the bound; the causes of the difference were not analyzed. Release 2.0 (run ``signoff-15``, at 154.7 mW) had 0.433% and 0.663.
 
 .. figure:: images/grid_drop.png
    :width: 100%
 
-   Worst drop in each 10 um square of the core in run ``signoff-17``, ``VDD`` above and ``VSS`` below. Boxes are the SRAMs, black marks the taps.
+   Worst drop in each 10 um square of the core in run ``signoff-19``, ``VDD`` above and ``VSS`` below. Boxes are the SRAMs, black marks the taps.
 
 .. figure:: images/grid_em.png
    :width: 100%
 
-   Current on Metal5, the most loaded wire layer, as a share of its bound in run ``signoff-17``, with each rail's most loaded place magnified below.
+   Current on Metal5, the most loaded wire layer, as a share of its bound in run ``signoff-19``, with each rail's most loaded place magnified below.
 
 Not covered
 -----------

@@ -116,7 +116,7 @@ Clocks, resets and modes
 
 The clocks are asynchronous and no signal crosses between them. ``rst_n`` resets the core alone, asserted asynchronously and released through a two-flop synchronizer. The bus flops have no reset. In ``func``, ``test_mode`` and ``scan_en`` are held at 0. In ``shift`` ``test_mode`` is held at 1, ``scan_en`` is free with half of each clock's period as input delay, and both clocks run at 25 MHz, so shift and capture are both timed there. Scan is full, with flops swapped to scan flops after the floorplan and stitched by placement into 8 chains on ``clk`` and 2 on ``fe_clk``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
 
-The clock tree of ``clk`` starts at the south edge under the spine and runs a trunk up the spine with east-west branches on Metal5. ``fe_clk`` enters on the west edge at the corridor and runs along it. Root and trunk nets, meaning every clock net that drives only clock buffers or gates, are routed on Metal4 or Metal5 at twice minimum width. Insertion delay is at most 3.0 ns and skew at most 0.6 ns per domain, over every sink including the SRAM clock pins. The estimate to the north-east corner is 2.5 to 2.8 ns, so it is measured at the first tree.
+The clock tree of ``clk`` starts at the south edge under the spine and runs a trunk up the spine with east-west branches on Metal5. ``fe_clk`` enters on the west edge at the corridor and runs along it. Root and trunk nets, meaning every clock net that drives only clock buffers or gates, are routed on Metal4 or Metal5 at twice minimum width. Insertion delay is at most 3.0 ns and skew at most 0.6 ns per domain, over every sink including the SRAM clock pins, at each corner with sign-off's parasitics: maximum RC at the slow corner and minimum RC at the fast one. Insertion is the latest arrival of the rising edge at a sink, and skew the spread of those late arrivals over the domain's sinks. The estimate to the north-east corner is 2.5 to 2.8 ns, so it is measured at the first tree.
 
 Port budgets
 ------------
@@ -156,7 +156,7 @@ In ``shift`` every port has half the 40 ns period. Minimum input and output dela
 Floorplan
 ---------
 
-The outline is the die, a 1.6:1 rectangle with its long side west to east, since the chip sees the block's boundary in its LEF and DEF. The core inside it starts at 52% utilization, counted as standard-cell and macro area over core area after the scan swap and before the clock tree and repair, and keeps margins of 20.16 um west and east and 22.68 um north and south for the supply bars, so the core's own aspect is about 1.62:1. The die is rounded to one site in width and one row in height. The macros take 0.870 mm2 (two 784.48 x 191.34 um, four 236.8 x 191.34, four 784.48 x 64.36 and two 784.48 x 118.78). With 0.55 mm2 of cells the core would be 2.730 mm2, about 2,090 x 1,306 um, and every 0.1 mm2 of cells adds about 70 um of width. The floorplan stage computed the outline of release 1.0 from the synthesized netlist, so the outline followed the corrected size. Later releases keep that outline.
+The outline is the die, a 1.6:1 rectangle with its long side west to east, since the chip sees the block's boundary in its LEF and DEF. The core inside it starts at 52% utilization, counted as standard-cell and macro area over core area after the scan swap and before the clock tree and repair, and keeps margins of 20.16 um west and east and 22.68 um north and south for the supply bars, so the core's own aspect is about 1.62:1. The die is rounded to one site in width and one row in height. The macros take 0.870 mm2 (two 784.48 x 191.34 um, four 236.8 x 191.34, four 784.48 x 64.36 and two 784.48 x 118.78). With 0.55 mm2 of cells the core would be 2.730 mm2, about 2,090 x 1,306 um, and every 0.1 mm2 of cells adds about 70 um of width. The floorplan stage computed the outline of release 1.0 from the synthesized netlist, so the outline followed the corrected size. Releases 1.1 to 2.0 keep that outline, and release 3.0 computes its own from its netlist (section Area recovery, Outline).
 
 SRAM pins are all on the bottom edge, and the macros block Metal1 to Metal4. We place them as strips with their backs to the die edge or to each other and their pins facing the logic that uses them.
 
@@ -362,7 +362,7 @@ The 512-word reads leave no room for the wire that release 1.2 had between the S
 - The burst buffers' read registers are placed at the SRAM pins. The floorplan holds them in a 15 um strip along the SRAM's pin edge, just outside its halo, and placement moves each one under its data pin after global placement. Timing-driven placement buffers the data pins while the registers still sit among their loads, so those buffers are taken off again and the data nets are kept from later repair. The wire from the pin is then about 35 um. The LLR stores' read registers stay free, since their pins face a 100 um channel that global placement keeps clear with a soft blockage. Their reads had +0.21 ns or more after routing in run ``speed-4`` on the flow's extraction.
 - The read registers of the six 512-word SRAMs take their clock at least 0.10 ns after their SRAM's clock pin, both as late arrivals at the slow corner. After the clock trees are built and evened out, a ``buf_4`` is inserted ahead of the read registers on each leaf net whose latest register is more than 0.05 ns short of the SRAM's arrival plus 0.15 ns, and the arrivals are measured again after each insertion, up to three buffers a net. A ``buf_4`` adds 0.1 to 0.4 ns, so an offset lands between 0.10 and about 0.5 ns. The net ahead of each inserted buffer drives only that buffer, so it takes the trunk rule with the other root and trunk nets. The SRAM's own clock does not move, so its write and address paths keep their budget and their hold. The cost lands on the paths leaving the read registers, which had more than 2 ns of slack at 7.69 ns on release 1.2, and on hold into the read registers along the scan chains, which the flow repairs.
 
-The designed skew must stay inside the 0.6 ns limit, which binds as an absolute bound: no read register may arrive later than the earliest sink plus 0.6 ns. The SRAM clock pins are the latest sinks of ``clk`` in ``speed-1`` (2.21 to 2.29 ns at the slow corner against 1.97 to 2.10 ns for the registers), so the offset raises the latest arrival by its own size. The flow's clock check measures skew over every register and SRAM clock pin at both corners, and sign-off's clock check measures it again.
+The designed skew must stay inside the 0.6 ns limit, which binds as an absolute bound: no read register may arrive later than the earliest sink plus 0.6 ns. The SRAM clock pins are the latest sinks of ``clk`` in ``speed-1`` (2.21 to 2.29 ns at the slow corner against 1.97 to 2.10 ns for the registers), so the offset raises the latest arrival by its own size. The project's clock check measures skew over every register and SRAM clock pin at both corners with sign-off's parasitics, and sign-off measures it over the registers.
 
 We also tried the other way of spending skew on the reads, advancing the SRAM clocks, by letting the tree's evening-out step spend up to 0.25 ns of useful skew on the data paths with a skew bound of 0.45 ns (run ``speed-4b``). It gave -0.021 ns of setup slack after routing against +0.027 ns for the offset of run ``speed-4``, at 0.436 ns of skew against 0.453 ns, and a global route at the limit of two tracks of overflow. The offset is kept, since it is placed by the flow on measured arrivals and leaves every SRAM input path as it was.
 
@@ -383,7 +383,7 @@ Scan enable
 Area recovery
 -------------
 
-Release 3.0 is release 2.0's function at 7.69 ns on a die of at most 3.48 mm2, 80% of release 2.0's, with the same 1.6:1 shape, the same pins on the same edges in the same order and layers, the same taps and the same grid layers. Its goals are at most 1.35 mm2 of standard cells (release 2.0: 1.429 mm2) and at most 155 mW at the workload (154.72 mW). A chip that keeps release 2.0's footprint builds release 2.0 from its commit.
+Release 3.0 is release 2.0's function at 7.69 ns with the same 1.6:1 shape, the same pins on the same edges in the same order and layers, the same taps and the same grid layers. Its goals are a die of at most 3.48 mm2 (80% of release 2.0's), at most 1.35 mm2 of standard cells (release 2.0: 1.429 mm2) and at most 155 mW at the workload (154.72 mW). The specification's 52% starting utilization sets the die, which misses the first goal (section Outline). A chip that keeps release 2.0's footprint builds release 2.0 from its commit.
 
 Where the area goes
 ~~~~~~~~~~~~~~~~~~~
@@ -451,18 +451,16 @@ The core held 0.877 mm2 of macros (21.1%), 0.365 mm2 of halos (8.8%), 0.211 mm2 
 Outline
 ~~~~~~~
 
-The die is 2358.72 x 1474.20 um, 3,477,225 um2 (80.0% of release 2.0's), exactly 1.6:1, with the same margins of 20.16 um west and east and 22.68 um north and south. The core is 2318.40 x 1428.84 um (3.313 mm2). The die loses 278 um of width and 174 um of height.
+The die is 2594.40 x 1621.62 um, 4,207,131 um2 (96.8% of release 2.0's), 1.5999:1 with the same margins of 20.16 um west and east and 22.68 um north and south. The floorplan stage computes it from the netlist at the specification's 52% starting utilization: 1,223,247 um2 of cells after the scan swap and 869,760 um2 of SRAMs on a core of 2554.08 x 1576.26 um. The floorplan check holds the start to 51 to 53% and reads 52.0%. The goal of a die of at most 3.48 mm2 does not fit the specification: the same cells and SRAMs fill 63.2% of a core of that size. It stays open in ``tb/pending``, and release 3.0's recovery lies in the cells.
 
 The macros keep their arrangement, because it follows the data flow and the survey found no channel that limits routing. The burst buffers feed the branch metrics in band U, the forward-metric stores serve the ACS array in band U, the window stores face the decoders in band L, and the LLR stores, where the detector and the decoders exchange LLRs, stand against the east edge at the street between the bands. A picture of the units in release 2.0 (run record) shows band U holding the branch metrics and the detector, band L the two decoders, and the street the re-estimator, sequencer, job input and result output. The middle macro row (the forward-metric stores back to back with decoder 1's window stores) is the only barrier between the bands, and 197 nets cross it in trial ``area-3``, 93 of them with every pin west of the street.
 
-- The width comes out of the street, which falls from 731 to 432 um. The street held the control units and the re-estimator at about 50% density.
-- The height comes out of band U (618 to 516 um) and band L (412 to 340 um). The corridor (128.52 um, which holds the 128 bus pin pairs at two Metal3 tracks each and the two bus stage regions) keeps its height.
 - Halos fall from 30 to 20 um. An SRAM's pins are all on one edge, so a halo serves only that edge's pin access and the keep-out at the others. The read-register strips (15.12 um) sit outside the halo, so the wire from an SRAM pin to its read register shortens from about 35 to about 25 um.
 - The spine between the columns widens from 60 to 80 um. It carries the ``clk`` trunk and the nets between the bands west of the street. With 40 um (trial ``area-2``) global routing at placement overflowed by 107 tracks on Metal2 at the spine's north mouth, with 60 um and 30 um halos (``area-1``) by 62 tracks there. The demand at the mouth is more than the 93 crossing nets: it holds the pin access of both columns' SRAMs, whose outer data pins lie within 3.3 um of the spine. With 80 um and no other change (``area-3``) the placement's global route had 2 tracks of overflow, none of them in the spine, and ``area-5``, ``area-6`` and ``area-8`` had none there at placement or at the route stage. The spine's 40 um of rows between the halos stay under the soft blockage, so only later buffers land there (3,335 um2 in ``area-6``).
 - Where a middle-column SRAM's pin edge meets the street, the wires between its pins or read registers and the logic in the street turn the macro's corner. Release 2.0 left its one track of overflow there (Metal5), and trial ``area-3`` three tracks at ``u_bb1``'s corner (two horizontal, one vertical on Metal4), which the route stage does not accept. A soft blockage of 60 x 40 um beyond the halo and strip at each of the four corners keeps the placement's logic out of them (0.010 mm2 in all), so fewer pins compete for the tracks that turn the corner. With it, ``area-5`` had one track of overflow at the route stage and ``area-6`` none.
 - The LLR channels fall from 100 to 80 um. Their soft blockages go, since the read registers of all four LLR stores now sit in strips at their pins as the burst buffers' do (design review item S3), and the strips take most of each channel between the two 20 um halos.
 
-At the floorplan the synthesized cells and the macros fill 63.2% of the core, against 50.5% on release 2.0's die, and the floorplan check holds that start to 58 to 64% (``floorplan(utilization)`` 0.63). With 1.35 mm2 of cells the rows outside the halos and channels (about 1.98 mm2) are filled to about 68%, against 52% in release 2.0. The street's rows fall to about half of release 2.0's, where the bands keep about 86%, so the street cannot keep its cells at the bands' fill: the placement moves part of them north and south of the LLR stores. In trial ``area-6`` the survey read 72.3% in band U, 70.0% in band L, 70.3% in the street and 57.9% in the LLR column (54.8%, 57.3%, 51.7% and 7.8% in release 2.0), and global routing used about a third of the tracks. The grid keeps its pitches and widths, so its share of Metal5 and TopMetal1 stays, while the edge bars and straps shorten with the die. The trunk nets, on the order of 750 as before, take two tracks a wire on Metal4 and Metal5 over the logic regions. In the spine, the trunk from the south pin to the band and gate taps takes two tracks of its roughly 240.
+The grid keeps its pitches and widths. The trunk nets, on the order of 750 as before, take two tracks a wire on Metal4 and Metal5 over the logic regions. In the spine, the trunk from the south pin to the band and gate taps takes two tracks of its roughly 240.
 
 Cells that a cause lets go
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,14 +514,19 @@ Setup repair, electrical repair and the clock tree then work on a denser placeme
 Margins
 ~~~~~~~
 
-The denser core read 0.14 ns less setup at sign-off (maximum RC) than at the flow's ECO stage on its nominal extraction in trial ``area-5`` (+0.047 against +0.188 ns, on the detector loop), where release 2.0 read 0.09 ns less. With margins of 0.12 ns at repair and 0.08 ns at the route and ECO stages (``area-6``), sign-off read -0.024 ns on a branch-metric path into ``capture_gamma`` that the repair stage had left at about +0.2 ns, since the path's launch clock came 0.22 ns after its capture clock and a long net on it grew with extraction. The setup margins are therefore 0.20 ns at repair, where the placement can still move, and 0.12 ns at the route and ECO stages (0.05, 0.02 and 0 in release 2.0). Sign-off's own reading at maximum RC is the judge, and the run record gives each stage's reading per trial.
+The denser core read 0.14 ns less setup at sign-off (maximum RC) than at the flow's ECO stage on its nominal extraction in trial ``area-5`` (+0.047 against +0.188 ns, on the detector loop), where release 2.0 read 0.09 ns less. With margins of 0.12 ns at repair and 0.08 ns at the route and ECO stages (``area-6``), sign-off read -0.024 ns on a branch-metric path into ``capture_gamma`` that the repair stage had left at about +0.2 ns, since the path's launch clock came 0.22 ns after its capture clock and a long net on it grew with extraction. The setup margins are therefore 0.20 ns at repair, where the placement can still move, and 0.12 ns at the route stage (0.05 and 0.02 in release 2.0). The ECO stage extracts the routed design as sign-off does (the kit's rules, the technology LEF's cut resistances, the capacitance times 1.12 at the slow corner and 0.88 at the fast one) and repairs against that with 0.05 ns of setup margin, 0.04 ns of hold margin and 5% on the limits, which cover only the nets that it routes again. Its extraction gave about 3% more capacitance over all nets than sign-off's. Sign-off's own reading at maximum RC is the judge, and the run records give each stage's reading per trial.
 
 SRAM clocks and hold
 ~~~~~~~~~~~~~~~~~~~~
 
 The kit asks up to 1.38 ns of hold on an SRAM's address pins and 1.22 ns on its data and mask pins at the slow corner, and 0.64 ns (address) and 0.67 ns (``A_MEN``) at the fast one. The clock trunk in the spine has a tap for each band and one for the twelve SRAM clock gates at the spine's middle, and each gate drives its SRAM through a short tree of its own, while the band taps drive trees of up to eight levels over the registers. The SRAM clocks therefore come early: 0.20 to 0.38 ns before their read registers in release 2.0, and up to 0.68 ns before the latest register in trial ``area-5``, where the LLR stores, the farthest from the spine, came 0.55 ns early. An early SRAM clock spares hold cells at its inputs, since the data leaves its registers later, and it helps every read. It costs the writes, enables and addresses the same amount: their worst path had +0.629 ns in release 2.0's survey, when the SRAM clocks were the latest sinks.
 
-The skew limit of 0.6 ns counts the SRAM clock pins, and ``area-5`` stood at 0.685 ns after the evening out. The repair stage therefore keeps each SRAM's clock within 0.45 ns of the latest register at the slow corner, by ``buf_4`` buffers ahead of the SRAM's clock pins (about 0.13 ns each there), up to three, measured after each. Then the read offset step of section Read fixes runs, and both come before every repair, hold included. The nets ahead of the new buffers drive buffers alone, so they take the trunk rule with the other trunk nets, which is assigned after both steps. The repair stage reports the skew over every ``clk`` sink after both steps, and the clock check reads it again on the final layout at both corners. The remaining 0.15 ns of the limit covers the difference between the repair stage's estimate and the extracted layout (0.03 ns in release 2.0). The writes and addresses are judged by class at sign-off, in the run record.
+The skew limit of 0.6 ns counts every sink, the SRAM clock pins included, at sign-off's parasitics. The tree stage builds the trees behind the clock gates first and those above them without balancing one branch against another, and the evening out of the repair stage stops short of the gated banks: it left ``clk`` at 0.57 ns on the placement's estimate, with the banks whose gate hangs near a tap (both decoders' forward metrics, the re-estimator's banks) earliest. At sign-off's maximum RC these came 0.6 ns and more ahead of the SRAM read registers, the latest sinks. The repair stage therefore takes two floor steps after the evening out, each at the slow corner with ``buf_4`` buffers (about 0.1 to 0.13 ns each), measured after each buffer, up to three:
+
+- each clock gate whose registers start more than 0.40 ns ahead of the latest register takes buffers right behind the gate, ahead of the bank's whole tree, while the bank's latest register stays 0.20 ns ahead of the latest register,
+- each SRAM whose clock pins are more than 0.40 ns ahead of the latest register takes buffers ahead of its clock pins.
+
+Then the read offset step of section Read fixes runs, and all three come before every repair, hold included. The nets ahead of the new buffers drive buffers alone, so they take the trunk rule with the other trunk nets, which is assigned after the steps. The ECO stage repeats both floors at 0.50 ns on its sign-off extraction, and its new trunk nets take the trunk rule too. The repair stage reports the skew over every ``clk`` sink after the steps, and the clock check reads it on the final layout at both corners with sign-off's own parasitics. The writes and addresses are judged by class at sign-off, in the run record.
 
 Memory test write data
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -549,4 +552,4 @@ The six 512-word SRAMs hold their read registers in a strip along the pin edge a
 Sign-off
 --------
 
-The level of release 3.0 is ``marengo_tjd_compact`` (release 2.0's was ``marengo_tjd_130``, at its commit). ``signoff/marengo_tjd_compact.toml`` includes the specification's limits in ``signoff/marengo_tjd_130.limits.toml`` unchanged and adds the goals of release 3.0: die, standard-cell area and power. The limits hold both clocks and modes, the port budgets, 64,000 cells as a ceiling against gross growth, the SRAM powers, 1.6% IR drop, signals up to Metal5 and supplies up to TopMetal1, and the job-cycle goals. The project's own scripts measure utilization, skew, insertion delay, trunk width, electromigration and scan shift.
+The level of release 3.0 is ``marengo_tjd_compact`` (release 2.0's was ``marengo_tjd_130``, at its commit). ``signoff/marengo_tjd_compact.toml`` includes the specification's limits in ``signoff/marengo_tjd_130.limits.toml`` unchanged and adds the goals of release 3.0: die, standard-cell area and power. The limits hold both clocks and modes, the port budgets, 64,000 cells as a ceiling against gross growth, the SRAM powers, 1.6% IR drop, signals up to Metal5 and supplies up to TopMetal1, the job-cycle goals, and insertion and skew goals on sign-off's own figures over the registers. The project's own scripts measure utilization, skew and insertion delay over every sink with sign-off's parasitics, trunk width, electromigration and scan shift.

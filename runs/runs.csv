@@ -72,3 +72,11 @@ signoff-16,area-recovery,648a106 (clean clone; empty build folder),signoff of ma
 drc-extra-8,area-recovery,release 3.0's GDS of area-8 (DEF equal to signoff-16's and signoff-17's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
 signoff-17,area-recovery,c59c77c (clean clone; empty build folder),signoff of marengo_tjd_compact (open: goals),0.099,0.000,0.055,0,deck main rules 0; router 0,1389054,68.2
 release-14,area-recovery,b405e29 (clean clone; empty build folder; records after c59c77c),release bars of marengo_tjd_compact (failed: goals),0.099,0.000,0.055,0,deck main rules 0; router 0,1389054,68.2
+clock-0,outline-and-clock-skew,c59c77c (rebuild; empty build folder),signoff --only timing,0.099,0.000,0.055,0,router 0,not taken,not taken
+clock-1,outline-and-clock-skew,c59c77c's flow at 52% starting utilization (trial),eco (nominal extraction),0.115,0.000,0.094,0,router 0,not taken,not taken
+clock-2,outline-and-clock-skew,evening out judged by skew alone on the compact die (trial),repair (stopped),not taken,not taken,not taken,not routed,not routed,not taken,not taken
+clock-3,outline-and-clock-skew,evening out judged by skew alone at 52% (trial),repair (stopped),not taken,not taken,not taken,not routed,not routed,not taken,not taken
+clock-4,outline-and-clock-skew,gated bank floor and ECO on sign-off's extraction on the compact die (trial),signoff --only timing,0.175,0.000,0.082,0,router 0,not taken,not taken
+clock-5,outline-and-clock-skew,gated bank floor and ECO on sign-off's extraction at 52% (trial),signoff --only timing,0.141,0.000,0.079,0,router 0,not taken,not taken
+signoff-18,outline-and-clock-skew,c321092 (clean clone; empty build folder),signoff of marengo_tjd_compact (failed: faults; goals open; own trunk check failed),0.141,0.000,0.079,0,deck main rules 0; router 0,1394758,56.2
+signoff-19,outline-and-clock-skew,c57c446 (clean clone; empty build folder),signoff of marengo_tjd_compact (open: goals),0.141,0.000,0.079,0,deck main rules 0; router 0,1394758,56.2

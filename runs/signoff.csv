@@ -44,20 +44,20 @@ marengo_tjd_compact,bench_taps_held_clear_user0,0
 marengo_tjd_compact,bench_taps_held_clear_user1,0
 marengo_tjd_compact,bench_taps_held_set_user0,4
 marengo_tjd_compact,bench_taps_held_set_user1,4
-marengo_tjd_compact,cell_area_um2,1.38905e+06
-marengo_tjd_compact,core_area_um2,3.31262e+06
-marengo_tjd_compact,die_area_um2,3.47723e+06
+marengo_tjd_compact,cell_area_um2,1.39476e+06
+marengo_tjd_compact,core_area_um2,4.02589e+06
+marengo_tjd_compact,die_area_um2,4.20713e+06
 marengo_tjd_compact,excepted_endpoints,2084
 marengo_tjd_compact,exceptions,4
-marengo_tjd_compact,hold_slack_ns,0.054926
+marengo_tjd_compact,hold_slack_ns,0.079221
 marengo_tjd_compact,job_cycles_over_plan,-67
 marengo_tjd_compact,max_delays_ns,47.69
 marengo_tjd_compact,period_ns,7.69
-marengo_tjd_compact,power_mw,148.43
-marengo_tjd_compact,setup_slack_ns,0.09909
+marengo_tjd_compact,power_mw,149.279
+marengo_tjd_compact,setup_slack_ns,0.140581
 marengo_tjd_compact,synth_cells,69051
 marengo_tjd_compact,timed_endpoints,56848
-marengo_tjd_compact,wire_length_um,5.16834e+06
+marengo_tjd_compact,wire_length_um,5.23963e+06
 marengo_tjd_eco1,bench_acs_units,8
 marengo_tjd_eco1,bench_job_cycles,21433
 marengo_tjd_eco1,bench_refit_error_ratio,1
