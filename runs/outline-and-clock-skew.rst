@@ -133,4 +133,8 @@ Run ``signoff-19`` was a clean clone of ``c57c446`` with an empty build folder, 
 
 The own checks, from the run's verdict file: the clock check, the trunk check, the scan shift on the final netlist at zero delay and both corners (10,696 flops on 10 chains), the reset in shift (1,039 flops), the grid report (``GRID PASS``), the tie report and tie slew, the equivalence of the final netlist (``EQUIVALENT``), the LEF check against release 2.0 (same 388 pins, edges, layers and order, 1.5999:1), and the lockstep against release 2.0 (0 differences), each with its planted case. CI in a fresh clone of ``c321092`` with an empty ``HOME`` gave ``12 passed, 0 failed``; the commit after it changes only the ECO stage and the slow timing view.
 
+Run ``drc-extra-10`` ran the kit's extra DRC rules alone (``make drc-extra``, 4 cores, 84 minutes beside the sign-off run) on the GDS of ``clock-5`` after the ECO stage's second run, whose DEF equals ``signoff-19``'s: 862 rules, 0 markers.
+
+Run ``release-15`` applied the release bars (``signoff run signoff/marengo_tjd_compact.toml --release -j 8``) to a clean clone of ``3fe044c``, where only records follow ``c57c446``, built with ``make views`` into an empty build folder: ``SIGNOFF FAIL marengo_tjd_compact (not signed off): 31 passed; failed: goals``. The bars allow nothing open, so the two open goals fail them; ``lock``, ``rebuilt``, ``record`` (23 figures) and ``faults`` passed.
+
 Not checked here: the rebuilds of releases 1.0 to 2.0 were not rerun; the trials' cell areas were not taken; the kit's density rules were not run.

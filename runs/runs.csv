@@ -80,3 +80,5 @@ clock-4,outline-and-clock-skew,gated bank floor and ECO on sign-off's extraction
 clock-5,outline-and-clock-skew,gated bank floor and ECO on sign-off's extraction at 52% (trial),signoff --only timing,0.141,0.000,0.079,0,router 0,not taken,not taken
 signoff-18,outline-and-clock-skew,c321092 (clean clone; empty build folder),signoff of marengo_tjd_compact (failed: faults; goals open; own trunk check failed),0.141,0.000,0.079,0,deck main rules 0; router 0,1394758,56.2
 signoff-19,outline-and-clock-skew,c57c446 (clean clone; empty build folder),signoff of marengo_tjd_compact (open: goals),0.141,0.000,0.079,0,deck main rules 0; router 0,1394758,56.2
+drc-extra-10,outline-and-clock-skew,release 3.0's GDS of clock-5 (DEF equal to signoff-19's),kit's extra DRC rules alone,not run,not run,not run,not run,deck main and extra rules 0,not taken,not taken
+release-15,outline-and-clock-skew,3fe044c (clean clone; empty build folder; records after c57c446),release bars of marengo_tjd_compact (failed: goals),0.141,0.000,0.079,0,deck main rules 0; router 0,1394758,56.2
