@@ -70,7 +70,7 @@ Closed:
 - the bit-exact reference model and its tests (`model/`, `tests/model/`), the self-checking testbench (`tb/`) and the unit benches,
 - the constraints for `func` and `shift` (`constraints/`), and the flow from synthesis to GDS with its hand-off views stage,
 - releases 1.0 to 2.0, each signed off at its commit,
-- CI (`.ci/run`) in a fresh clone of `c321092` with an empty `HOME`: 12 passed, 0 failed (the later commits change the ECO stage, the views and the records, which CI does not build).
+- CI (`.ci/run`) in a fresh clone of `17c3e15` with an empty `HOME`: 12 passed, 0 failed (and at `c321092` before the ECO stage's last change).
 
 Open:
 
